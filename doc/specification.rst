@@ -1,0 +1,535 @@
+=======================================
+Weisshorn-RNS Specification
+=======================================
+
+1 Design
+========
+
+Weisshorn-RNS is the base-extension multiply-accumulate engine of the key-switching cluster. It takes tiles of 256
+polynomial coefficients held in an input base Q = {q_0 .. q_{L-1}} of L prime moduli and returns the same coefficients
+in an output base P = {p_0 .. p_{L-1}}. The conversion is the exact base extension with overflow correction of the
+Cox-Rower architecture, as used in "A high speed coprocessor for elliptic curve", section Hardware architecture. The
+block is one flat ASAP7 level, ``weisshorn_rns``, with the lane count L as its only sizing parameter (``LANES``).
+
+For a coefficient with input residues x_i, lane i first scales its residue to ``xi_i = (x_i * (Q/q_i)^-1) mod q_i``. Every
+lane then receives every scaled residue over a full crossbar and forms
+
+::
+
+    y_j = ( sum_i xi_i * ((Q/q_i) mod p_j)  -  alpha * (Q mod p_j) ) mod p_j
+
+where alpha = floor(sum_i xi_i / q_i) is the number of times Q was overshot. A correction unit estimates alpha from
+the top bits of the scaled residues and broadcasts it to all lanes.
+
+The block contains the following units:
+
+* a load unpacker, which pairs load beats and writes them into the lanes' data banks,
+* L residue lanes, each with a data bank, a pipelined 28 x 28 bit multiplier, a 60-bit carry-save accumulator and two
+  Montgomery reducers (one for scaling modulo q_j, one for results modulo p_j),
+* an L-by-L crossbar that carries each lane's scaled residue to every lane,
+* the correction unit, which forms alpha in three pipeline stages,
+* a constant bank that holds the multipliers by diagonal, so that one read serves every lane,
+* a result packer with a small result FIFO,
+* a sequencer with the AXI4-Lite registers, the tile queue and the clock-domain crossing for commands.
+
+The ports, registers and the behaviour seen at them are given in the interface description (doc/interface.rst).
+
+2 Parameters
+============
+
+L is planned at 6 and may be set from 4 to 8. It is chosen from a trial placement as the value whose placed cell
+count comes nearest 51,000 (section 11). The figures that follow from L are given in the table below.
+
+=============================  ============================  ======  ======  ======  ======  ======
+Figure                         Rule                          L = 4   L = 5   L = 6   L = 7   L = 8
+=============================  ============================  ======  ======  ======  ======  ======
+Cycles per coefficient         L + 1                         5       6       7       8       9
+Cycles per tile                256 (L + 1)                   1,280   1,536   1,792   2,048   2,304
+Bank read to result write      section 4.2                   17      19      20      21      22
+Limit on that latency          L + 15                        19      20      21      22      23
+Constant words per set         L + 3                         7       8       9       10      11
+Constant sets resident         min(8, floor(64 / (L + 3)))   8       8       7       6       5
+Result FIFO entries            ceil((L+15)/(L+1)) + 1        5       5       4       4       4
+alpha width (bits)             ceil(log2(L + 1))             3       3       3       3       4
+Accumulator terms              L products + alpha            5       6       7       8       9
+=============================  ============================  ======  ======  ======  ======  ======
+
+The constant bank has room for nine sets at L = 4, but the set fields of the COMMIT and QUEUE registers are three
+bits wide, so the number of sets is limited to eight.
+
+3 Arithmetic
+============
+
+The results are bit-exact against the reference model (model/rns_model.py). This section gives the rules that fix
+every bit and derives the widths and margins.
+
+3.1 Moduli and Constants
+------------------------
+
+Every modulus has the form q = 2^28 - k * 2^17 + 1 with 0 < k < 2^10, and all 2L moduli of a base pair are distinct
+primes. The smallest modulus is 1025 * 2^17 + 1, so every modulus lies between 2^27 and 2^28, and q - 1 = 2^17 (2^11 - k)
+is a multiple of 2^17. Residues are 28 bits wide and fully reduced.
+
+The constants are stored premultiplied by R = 2^34, so that each Montgomery reduction returns a plain residue. For
+output lane j and diagonal d they are given in the table below.
+
+=========  =======================================  ======================================
+Constant   Value                                    Use
+=========  =======================================  ======================================
+s_j        ((Q/q_j)^-1 * 2^34) mod q_j              scaling multiply of lane j
+D_{d,j}    ((Q/q_{(j+d) mod L}) * 2^34) mod p_j     product of diagonal d in lane j
+C_j        (-Q * 2^34) mod p_j                      correction term, multiplied by alpha
+r_j        floor(2^39 / q_j)                        reciprocal for the overflow estimate
+k_q, k_p   k of q_j and of p_j                      Montgomery reduction in lane j
+=========  =======================================  ======================================
+
+Because 2^27 < q_j < 2^28, the reciprocal satisfies 2^11 < r_j < 2^12 and fits in 12 bits.
+
+3.2 Montgomery Reduction
+------------------------
+
+Each reducer computes REDC(T) = T * 2^-34 mod q for T < 2^60 in two steps of 2^17. A step takes m = (-T) mod 2^17, so
+that T + m q is a multiple of 2^17. Since q - 1 = 2^17 (2^11 - k), the division is exact without multiplying by q:
+
+::
+
+    T' = (T + m q) / 2^17 = (T + m) / 2^17 + m (2^11 - k)
+
+The step therefore needs a 17 x 11 bit multiply, an add and a shift. The bound after two steps follows from
+T <= 2^60 - 1 and m <= 2^17 - 1:
+
+::
+
+    T1 = (T  + m q) / 2^17  <  2^43 + q               (44 bits)
+    T2 = (T1 + m q) / 2^17  <  (2^43 + q + 2^17 q - q) / 2^17  =  2^26 + q
+
+Because q > 2^27, 2^26 is less than q/2, so T2 < 1.5 q. One conditional subtraction of q then gives a fully reduced
+result, and the final stage compares T2 with q and subtracts 0 or q.
+
+3.3 Scaling and Accumulation
+----------------------------
+
+Lane i scales its input with xi_i = REDC_{q_i}(x_i * s_i). The product is below 2^56, and any 28-bit input is
+accepted. An input at or above q_i is taken modulo q_i by the same multiply.
+
+Lane j accumulates L products and the correction term before one reduction:
+
+::
+
+    y_j = REDC_{p_j}( sum_{d=0}^{L-1} xi_{(j+d) mod L} * D_{d,j}  +  alpha * C_j )
+
+Each product is below 2^56, so the sum is below 8 * 2^56 + 8 * 2^28 < 2^59 + 2^31 < 2^60 at L = 8. A 60-bit
+accumulator holds every case without overflow and meets the input range of the reducer in section 3.2. The
+accumulator keeps its sum in carry-save form and resolves it once, in R1.
+
+3.4 Overflow Estimate
+---------------------
+
+The correction unit takes t_i = floor(xi_i / 2^16), the top 12 bits of each scaled residue, and forms
+
+::
+
+    alpha_est = floor( (sum_i t_i * r_i + 2^22) / 2^23 )
+
+One unit of alpha is 2^23 in this sum, because xi_i / q_i = (xi_i / 2^16) (2^39 / q_i) / 2^23. The offset 2^22 is half
+a unit.
+
+Both truncations round down, so the sum never exceeds the exact value 2^23 * sum_i xi_i / q_i. The loss in each term
+is bounded as follows:
+
+* t_i drops less than 2^16 of xi_i, which weighs less than 2^16 / q_i < 2^-11 of a unit, because q_i > 2^27,
+* r_i drops less than 1, which costs t_i / 2^23 < 2^12 / 2^23 = 2^-11 of a unit.
+
+Each term is short by less than 2^-10 of a unit, and the whole sum by less than e = L * 2^-10 of a unit (at most 1/128
+at L = 8).
+
+Let x be the integer with residues x_i, 0 <= x < Q. The exact relation sum_i xi_i / q_i = alpha + x/Q gives
+
+::
+
+    alpha_est = floor( alpha + x/Q + 1/2 - delta ),   0 <= delta < L * 2^-10
+
+The estimate behaves as follows over the input range:
+
+* For x < Q/2, x/Q + 1/2 is below 1 and x/Q + 1/2 - delta is at least 1/2 - 1/128 > 0, so alpha_est = alpha exactly
+  and y_j = x mod p_j.
+* For x >= Q/2 + L * 2^-10 * Q, the argument is at least alpha + 1, and below alpha + 1.5, so alpha_est = alpha + 1
+  and y_j = (x - Q) mod p_j. The output is then the residue of the negative value x - Q.
+* In the band between, alpha_est is alpha or alpha + 1 depending on the truncated bits, and the reference model
+  gives the outcome for each input.
+
+Since Q is odd, the exact range is 0 <= x <= (Q - 1)/2. The sum is below (L + 1/2) * 2^23 < 2^27, so the estimate
+lies in 0 .. L and is ceil(log2(L + 1)) bits wide (3 bits at L = 6). It reaches L when every scaled residue is close to
+q_i - 1, for example with every x_i equal to q_i - 1 at L = 8 and k from 947 to 1023.
+
+4 Pipeline and Schedule
+=======================
+
+4.1 Slot Schedule
+-----------------
+
+A coefficient occupies each lane's multiplier for L + 1 cycles: L diagonal products of coefficient n and the scaling
+multiply of coefficient n + 1. The scaling result passes five stages (S1 to S5) into the lane's exchange register, and
+every lane reads that register through the crossbar one cycle ahead of each diagonal product that needs it.
+
+Two conditions fix the position of the scaling slot. The exchange register may be rewritten only at the end of the
+cycle of its last read for coefficient n, which is the crossbar cycle of diagonal L-1. The new value must also be in
+place for the crossbar cycle of diagonal 0 of coefficient n + 1. With slot 0 of the period holding diagonal 0, a
+scaling multiply in slot p is written into the exchange register at the end of slot p + 4. The first condition gives
+p + 4 >= L - 1 and the second p + 5 <= L, so p = L - 5 for L >= 6. At L = 4 and 5 that position does not exist, and
+the scaling multiply takes the slot ahead of diagonal 0. At L = 5 the scaled residue then waits one cycle in the
+exchange register.
+
+The resulting order of the multiplier slots is given in the table below.
+
+=====  ====================================  ==========================
+L      Multiplier slots in one period        Scaling slot
+=====  ====================================  ==========================
+4      S, D0, D1, D2, D3                     ahead of diagonal 0
+5      S, D0, D1, D2, D3, D4                 ahead of diagonal 0
+6      D0, S, D1 .. D5                       after diagonal 0
+7      D0, D1, S, D2 .. D6                   after diagonal 1
+8      D0, D1, D2, S, D3 .. D7               after diagonal 2
+=====  ====================================  ==========================
+
+Each lane has two reducers because the scaling reduction (modulo q_j) and the result reduction (modulo p_j) fall into
+the same cycle at some values of L.
+
+4.2 Cycle Budget
+----------------
+
+Cycle 0 is the bank read cycle, in which a coefficient's address is presented to its data bank. The result write is
+the cycle in which its result enters the result FIFO. The stages in between are given in the table below for L of 6
+and more.
+
+========  ======  ================  ==============================================================
+Stage     Cycles  Cycle numbers     Work
+========  ======  ================  ==============================================================
+A         1       0                 data bank address (bank read cycle)
+B         1       1                 bank data out, half select into the lane input register
+S1, S2    2       2, 3              scaling multiply, radix-4 Booth partial products to carry-save
+S3, S4    2       4, 5              Montgomery steps 1 and 2 on carry-save input
+S5        1       6                 final subtraction into the exchange register
+X         1       7                 crossbar into the destination operand register
+M         L + 3   8 .. L + 10       L products in two stages with the scaling gap, accumulate
+R1 to R3  3       L + 11 .. L + 13  resolve with the alpha term, Montgomery steps 1 and 2
+R4        1       L + 14            final subtraction, result write
+========  ======  ================  ==============================================================
+
+The result write comes L + 14 cycles after the bank read (20 at L = 6), one cycle inside the limit of L + 15. At L = 5
+the wait in the exchange register replaces the gap inside M, and the total is the same. At L = 4 the gap lies ahead of
+diagonal 0, M takes L + 2 cycles and the total is L + 13.
+
+The exchange is one register-to-register cycle, from lane i's exchange register through lane j's L:1 select into lane
+j's operand register. The correction unit takes three cycles after S5: each lane forms t_i * r_i during X, the adder
+tree sums the products and the offset, and the last stage completes the carry and broadcasts alpha. Each lane needs
+alpha before R1, at least L + 2 cycles after X. A tag with the tile, the constant set copy and the coefficient index
+travels with every coefficient.
+
+4.3 Banks
+---------
+
+The block holds seven macros at L = 6, as given in the table below.
+
+=============  ================  ===============  =====  =========================================
+Instance       Macro             Size (um)        Count  Contents
+=============  ================  ===============  =====  =========================================
+data bank      fakeram_256x64    16.72 x 42.00    L      two tile buffers of 128 pair words
+constant bank  fakeram7_64x256   33.25 x 46.80    1      constant sets, one 32-bit slot per lane
+=============  ================  ===============  =====  =========================================
+
+Word n of a tile buffer holds coefficients 2n (bits 31:0) and 2n + 1 (bits 63:32) of the lane's residue. Buffer 0 is
+words 0 to 127 and buffer 1 words 128 to 255. The macros have no write mask, so the load unpacker pairs two beats and
+writes the word whole. The compute side reads each word twice, once for each coefficient, so that every coefficient has
+its own bank read and the odd coefficient of a pair keeps the latency of section 4.2. Compute reads take one cycle in
+L + 1, and load writes use the others.
+
+A constant set occupies L + 3 consecutive rows of the constant bank, starting at row s (L + 3) for set s. Slot j of a
+row is bits 32j + 31 to 32j. The words of a set are listed in the table below.
+
+======  ===============  =============================================================
+Word    Name             Slot j
+======  ===============  =============================================================
+0       moduli           k of q_j in bits 31:22, k of p_j in bits 21:12, r_j in bits 11:0
+1       scaling          s_j
+2       correction       C_j
+3 + d   diagonal d       D_{d,j}, for d = 0 .. L-1
+======  ===============  =============================================================
+
+In diagonal cycle d, lane j multiplies the scaled residue of lane (j + d) mod L by slot j of diagonal d, so one row
+serves every lane. The constant bank is read once for each of the L diagonal products of a period. The remaining cycle
+carries no diagonal read and serves the prefetch of words 0 to 2 and the constant commits.
+
+Words 0 to 2 are prefetched into one of two shadow copies. The last coefficients of one tile and the first of the
+next are in the pipeline together, and a bit in each coefficient's tag selects its copy. A set is busy from the queueing
+of a tile that uses it until that tile's last coefficient has left R4, and a commit to a busy set waits. The rules for
+commands and their order are given in the interface description.
+
+The fakeram7_64x256 macro comes without a simulation model, so the project provides its own behavioural model for
+simulation. Both fakeram Liberty views are typical only, so sign-off derates them by 10%, and every timing or power
+figure that depends on them is an estimate.
+
+4.4 Result FIFO
+---------------
+
+A bank read is issued only when an entry of the result FIFO is reserved for that coefficient, one entry per
+coefficient, so backpressure delays new reads and never stalls the pipeline. With reads every L + 1 cycles and the
+latency bound of L + 15 cycles, at most ceil((L + 15)/(L + 1)) coefficients lie between bank read and result write at
+one time. One more entry holds the beat at the FIFO head while it is handed over and its credit returns, which gives a
+depth of ceil((L + 15)/(L + 1)) + 1 (4 at L = 6).
+
+The depth also covers the full hold time of an entry. An entry reserved in cycle 0 is written in cycle L + 14, shown at
+result_valid in cycle L + 15, taken at the end of that cycle, and its credit is seen in cycle L + 17 at the latest. It
+is therefore held for L + 17 cycles, and ceil((L + 17)/(L + 1)) entries are needed (5, 4, 4, 3, 3 for L = 4 to 8), which
+the chosen depth meets at every L.
+
+5 Clocks and Modes
+==================
+
+5.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other. Their targets are given in the table below.
+
+==========  ===========  ============  ============  ===========  ===================================
+Clock       Period func  Period shift  Setup uncert  Hold uncert  Domain
+==========  ===========  ============  ============  ===========  ===================================
+clk_core    943 ps       10 ns         28 ps         10 ps        lanes, sequencer core half, streams
+clk_fabric  1,887 ps     10 ns         28 ps         10 ps        AXI4-Lite, registers, staging
+==========  ===========  ============  ============  ===========  ===================================
+
+Sign-off is at the slow corner (SS, 0.63 V, 100 C, 5% OCV), and hold is also checked at the fast corner. Every crossing
+between the domains goes through a two-flop synchronizer wrapper or through a handshake whose data is held stable while
+its request is synchronized. The data paths of such a handshake are bounded by a maximum delay of one core period
+(943 ps) instead of being cut, so that the data settle before the request arrives.
+
+Both clock trees enter from the west edge. Clock gates (section 7.2) sit at the root of each gated group.
+
+5.2 Port Budgets
+----------------
+
+Port delays count from the mean clock arrival at the port's registers. Every input is driven by a BUFx4_ASAP7_75t_L
+and every output drives a fixed load. The budgets are given in the table below, with the time left inside the block
+after the uncertainty.
+
+=================  ==========  ==============  =========  =====  ===============
+Ports              Clock       External delay  Min delay  Load   Left in block
+=================  ==========  ==============  =========  =====  ===============
+load_*             clk_core    377 ps          0 ps       4 fF   538 ps
+result_*           clk_core    377 ps          0 ps       4 fF   538 ps
+s_axil_*           clk_fabric  943 ps          0 ps       8 fF   916 ps
+=================  ==========  ==============  =========  =====  ===============
+
+The stream budget is tight because the scratchpad abuts the south edge. Each stream bit therefore has its own port
+register next to its pin (section 8.2). Scan ports drive and see 8 fF, are timed in the shift mode only, and scan_en and
+test_mode are static in each mode.
+
+5.3 Modes
+---------
+
+The block is signed off in two modes, as given in the table below.
+
+=======  =======  =========  ====================================================
+Mode     scan_en  test_mode  Clocks
+=======  =======  =========  ====================================================
+func     0        0          clk_core 943 ps, clk_fabric 1,887 ps, asynchronous
+shift    1        1          both clocks at 10 ns, driven in phase by the tester
+=======  =======  =========  ====================================================
+
+6 Resets
+========
+
+6.1 Reset Copies
+----------------
+
+rst_core_n and rst_fabric_n are asserted low and asynchronous to both clocks. Each pin is synchronized into both
+domains by a plain two-flop synchronizer of the pin level, so assertion and release are both synchronous. This gives
+four copies. Logic resets synchronously from the copy of its own domain, and datapath flops have no reset. When
+test_mode is 1, each copy is replaced by its pin so that the tester controls reset directly.
+
+An asynchronously asserted copy is avoided on purpose. It could drop an AXI4-Lite ready or valid in the middle of a
+cycle, or clear one half of a handshake at a time the other half cannot see.
+
+The synchronized reset is ORed into every clock-gate enable, so that gated registers are cleared. It also gates
+load_ready, result_valid and the AXI4-Lite ready and valid outputs directly, so that no port completes a transfer while
+the logic behind it is in reset.
+
+6.2 Effect of Each Reset
+------------------------
+
+The effect of each reset is given in the table below. A reset of one domain alone leaves the other domain running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 26 26
+
+   * - Reset
+     - Core domain
+     - Fabric domain
+     - Command crossing
+   * - rst_core_n alone
+     - Tile queue, buffer flags, load position, pipeline and result FIFO cleared. Data bank contents kept but counted
+       empty. Constant bank kept.
+     - Registers and staging kept. AXI4-Lite ready outputs low while the core is in reset.
+     - Both halves cleared. A command in flight is dropped and DROP_CORE is set.
+   * - rst_fabric_n alone
+     - Untouched. Queued and running tiles, full and partly loaded buffers survive.
+     - Registers, staging and AXI4-Lite cleared.
+     - Both halves cleared. A command not yet executed is dropped and DROP_FABRIC is set.
+   * - Both
+     - As for rst_core_n alone.
+     - As for rst_fabric_n alone.
+     - Both halves cleared. Both drop flags cleared.
+
+A drop flag is kept in the domain that was not reset, so the reset that drops a command does not clear its own flag,
+and a command is never executed twice. The constant bank is cleared by no reset, and its contents after power-up are
+undefined until committed.
+
+6.3 Minimum Reset Length
+------------------------
+
+The minimum length of a reset pulse is three cycles of the slower clock: 3 x 1,887 ps = 5.7 ns in the func mode and
+3 x 10 ns = 30 ns in the shift mode. This holds for each pin, alone or with the other.
+
+The length follows from the two-flop copies and from the rule that both halves of every handshake are cleared at
+once. Let the pin be low for W, and let T_s and T_f be the slower and the faster period. A copy asserts after at most
+two cycles of its own clock plus the setup time of the first stage, and it releases no sooner than one cycle less the
+hold time after the pin rises. The copies in both domains are therefore asserted together from at latest 2 T_s after
+the pin falls until at earliest T_f after it rises. For every half of every handshake to be cleared at the same time,
+this window must contain a full cycle of the slower clock, and with it at least one edge of each clock:
+
+::
+
+    W + T_f - 2 T_s  >=  T_s      so      W  >=  3 T_s - T_f
+
+Three cycles of the slower clock meet this with T_f to spare (943 ps in func, 10 ns in shift), which covers the setup
+and hold windows of the first stages. Within the window, each domain sees at least one edge with its copy asserted, so
+every synchronous control flop, every pipeline valid bit and every gated register is cleared.
+
+Both halves of the command crossing, its request and acknowledge synchronizer stages included, are cleared by the
+copies of their own domain. A request that was in flight therefore cannot reach the other half once both have been
+cleared.
+
+After the pin rises, a domain takes transfers from the third rising edge of its clock on. The first edge loads the
+first stage, the second releases the copy, and the ready outputs are high in the cycle that ends with the third edge.
+If the pin rises inside the setup window of the first edge, this moves one edge later.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Every flip-flop is replaced by a scan flop after the floorplan, and the chains are stitched by location after global
+placement. There are 8 chains, balanced so that their lengths differ by at most one flop. Chains 0 to 6 hold core
+domain flops. Chain 7 holds the fabric domain flops first and then core domain flops, with a lockup latch between the
+two domains to absorb the skew between the clock trees.
+
+The synchronizer stages are scanned like any other flop, because test_mode bypasses the reset copies. A first stage
+is left off the chains only where scan insertion cannot convert it. Each flop left off is named with its reason in the
+run record of the scan step.
+
+Scan ports are scan_in[7:0] and scan_out[7:0]. The RTL ties scan_out to zero and leaves scan_in unread, and the chains
+connect them after placement.
+
+7.2 Clock Gating
+----------------
+
+Clock gates are integrated clock-gating cells behind a wrapper (``rns_clock_gate``) with the test enable tied to scan_en,
+so every gated register shifts in the shift mode. The gated groups are:
+
+* each lane, when no tile is running,
+* the exchange and accumulator registers of each lane,
+* the configuration registers,
+* the constant staging register.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a 1.6:1 rectangle, with the long edges north and south. It is sized for a starting utilization of 46%,
+set low to leave room for the crossbar's wiring through the middle band. The area is
+
+::
+
+    A = A_macros + A_cells / 0.46,     W = sqrt(1.6 A),     H = W / 1.6
+
+where A_macros includes the 4 um halos. At L = 6 the six data banks take 6 x 24.72 x 50.00 = 7,416 um2 and the constant
+bank 41.25 x 54.80 = 2,261 um2, in all 9,677 um2. For the planned outline of 225 x 140 um (31,500 um2), about 21,800 um2
+remains, which at 46% holds about 10,000 um2 of cells, or 0.22 um2 per cell at the 46,000 cells expected from synthesis.
+The outline is fixed at RTL freeze from the synthesized area.
+
+8.2 Pins
+--------
+
+The load and result streams share the south edge in the order of the scratchpad port. The four handshake pins
+(load_valid, load_ready, result_valid, result_ready) come first at the west end. Then each slot follows in turn from
+slot 0 at the west, and within a slot the 32 load bits come first and the 32 result bits of the same lane after them,
+each in ascending bit order. Slots 0 to L-1 take equal shares of the edge. Slots L to 7 carry no data and are packed at a
+fine pitch at the east end, so that the lanes spread over the whole width.
+
+The west edge holds the AXI4-Lite pins, both clocks, both resets, scan_en, test_mode and the scan chains. The fabric
+domain logic and the synchronizers are placed in the north-west corner, close to these pins.
+
+8.3 Regions
+-----------
+
+The floorplan follows the data flow from the south edge up through each lane, as given in the table below.
+
+=============  ===============================================================================================
+Region         Placement
+=============  ===============================================================================================
+South band     stream port registers, load unpacker and result packer, each lane's share above its own slot
+Lane columns   lane j above slot j, multiplier and reducers in the middle of the column
+Middle band    crossbar trunk (horizontal, M4 and M6), correction unit at the centre of the lanes
+North row      data banks 0 to L-1 above their lanes, constant bank at the centre, 4 um halos
+West edge      AXI4-Lite, clock, reset and scan pins, fabric domain logic and synchronizers in the north-west
+=============  ===============================================================================================
+
+The data banks have all their pins on one vertical M4 edge (west in R0). Each data bank is placed as close above its
+own lane column as the row allows, in R0 if it lies east of the centre line of that column and in MY if it lies west,
+so that its pin edge faces its lane's logic. The constant bank sits at the centre of the row in R0. Keeping the macros
+in one row at the north edge leaves the middle band free for the exchange and the alpha broadcast. Soft blockages keep
+the channels beside the pin edges free for pin escape and for the hold buffers that every fakeram input needs.
+
+Signals route on M2 to M7, with M1 used inside the cells. M8 and M9 carry power only.
+
+9 Power Grid
+============
+
+Rails run on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9. Power enters from bumps placed as two arrays,
+VDD and VSS, each at a 50 um pitch and offset from the other by 25 um in both directions. Each pad is 16 um square
+with M9 straps under it, and sign-off takes each pad's footprint on M9 as several source points. On the planned outline
+the VDD array has its centres at (25 + 50 i, 25 + 50 j) um and the VSS array at (50 + 50 i, 50 + 50 j) um, which gives
+12 VDD and 8 VSS bumps.
+
+The static IR drop is held to 3% per rail, about 19 mV at 0.63 V. This is the block's own share, and the drop of the
+cluster above it adds to it. For the analysis each data bank draws 3 mW and the constant bank 5 mW, as estimates. The
+whole block is expected near 90 mW over 0.0315 mm2, about 2.9 W/mm2, so the grid is sized from an early power estimate
+and idle lanes are clock gated.
+
+10 Timing Paths
+===============
+
+The base threshold voltage is LVT. SLVT cells are used only by slack-driven swaps and are held to 28% of all cells.
+The paths expected to limit the clock are the Montgomery steps, the carry-save accumulate, the exchange across the
+middle band and the path from the data bank output into the lane input register. The exchange has no spare stage,
+because the latency bound leaves none, so each lane pair must close in one register-to-register cycle.
+
+11 Size and Lane Count
+======================
+
+At L = 6 synthesis is expected to give about 46,000 cells: 6,500 per lane with its two reducers, 2,000 in the
+correction unit, 1,800 in the result packer and 3,000 in the sequencer and AXI4-Lite logic. The target of 51,000 cells
+counts placed cells, which include repair and clock tree buffers and about five hold buffers on each fakeram input.
+L is therefore chosen from 4 to 8 by the placed cell count of a trial placement, taking the value nearest 51,000, and
+not by the synthesis count alone. The run record of the trial gives the synthesized and placed counts for each L tried.
+
+12 Estimates
+============
+
+Figures that rest on the typical-only fakeram Liberty views are estimates. These are the timing of every path into
+and out of a macro, the macro power of 3 mW and 5 mW, the static IR drop that follows from them, and the share of the
+90 mW block power that the macros take. Sign-off derates the fakeram timing by 10% to cover the missing corners.
