@@ -1,0 +1,404 @@
+=======================================
+Weisshorn-RNS Interface
+=======================================
+
+1 Operation
+===========
+
+Weisshorn-RNS converts tiles of 256 coefficients from the input base Q to the output base P. Software writes the
+constants of a base pair into the constant bank over AXI4-Lite, one 256-bit row at a time through a staging register.
+It then queues one tile at a time on a constant set. The scratchpad streams the tile's coefficients in over the load
+stream, one coefficient per beat, and takes the converted coefficients from the result stream in the same order.
+
+The engine holds two tiles of input data and up to eight constant sets (seven at L = 6). Loading, queueing and
+constant writes for later tiles overlap with the computation of the running tile. With the next tile loaded and queued
+in time, the result stream carries one coefficient every L + 1 core cycles without a gap between tiles.
+
+The arithmetic, the pipeline and the reset rules behind this description are derived in the specification
+(doc/specification.rst). L is the lane count (``LANES``), planned at 6.
+
+2 Ports
+=======
+
+The ports are listed in the table below, in the order of the module header. Inputs marked static are held constant
+within a mode.
+
+=================  ====  =====  ==========  ============================================================
+Port               Dir   Width  Clock       Description
+=================  ====  =====  ==========  ============================================================
+clk_core           in    1                  core clock, 943 ps (func), 10 ns (shift)
+clk_fabric         in    1                  AXI4-Lite clock, 1,887 ps (func), 10 ns (shift)
+rst_core_n         in    1      async       core domain reset, asserted low
+rst_fabric_n       in    1      async       fabric domain reset, asserted low
+load_valid         in    1      clk_core    load beat valid
+load_ready         out   1      clk_core    load beat accepted
+load_data          in    256    clk_core    one coefficient in base Q, one slot per lane
+result_valid       out   1      clk_core    result beat valid
+result_ready       in    1      clk_core    result beat taken
+result_data        out   256    clk_core    one coefficient in base P, one slot per lane
+s_axil_awvalid     in    1      clk_fabric  write address valid
+s_axil_awready     out   1      clk_fabric  write address ready
+s_axil_awaddr      in    12     clk_fabric  write byte address
+s_axil_awprot      in    3      clk_fabric  ignored
+s_axil_wvalid      in    1      clk_fabric  write data valid
+s_axil_wready      out   1      clk_fabric  write data ready
+s_axil_wdata       in    32     clk_fabric  write data
+s_axil_wstrb       in    4      clk_fabric  byte strobes, used by STAGE only
+s_axil_bvalid      out   1      clk_fabric  write response valid
+s_axil_bready      in    1      clk_fabric  write response ready
+s_axil_bresp       out   2      clk_fabric  OKAY (0) or SLVERR (2)
+s_axil_arvalid     in    1      clk_fabric  read address valid
+s_axil_arready     out   1      clk_fabric  read address ready
+s_axil_araddr      in    12     clk_fabric  read byte address
+s_axil_arprot      in    3      clk_fabric  ignored
+s_axil_rvalid      out   1      clk_fabric  read data valid
+s_axil_rready      in    1      clk_fabric  read data ready
+s_axil_rdata       out   32     clk_fabric  read data
+s_axil_rresp       out   2      clk_fabric  OKAY (0) or SLVERR (2)
+scan_en            in    1      static      scan shift enable, also the test enable of the clock gates
+test_mode          in    1      static      reset copies taken from the pins
+scan_in            in    8                  scan chain inputs 0 to 7
+scan_out           out   8                  scan chain outputs 0 to 7
+=================  ====  =====  ==========  ============================================================
+
+The func mode has scan_en = 0 and test_mode = 0. The shift mode has scan_en = 1 and test_mode = 1 with both clocks at
+10 ns. Everything below describes the func mode.
+
+3 Load and Result Streams
+=========================
+
+3.1 Beat Format
+---------------
+
+A beat carries one coefficient, with slot s in bits 32s + 31 to 32s. The residue of lane s is bits 32s + 27 to 32s of
+its slot. The use of each part of a beat is given in the table below.
+
+============================  =====================================  ===================================
+Part of the beat              load_data                              result_data
+============================  =====================================  ===================================
+slot s < L, bits 27:0         residue x_s, any 28-bit value          residue y_s, below p_s
+slot s < L, bits 31:28        ignored                                0
+slot s >= L                   ignored                                0
+============================  =====================================  ===================================
+
+A load residue at or above q_s is taken modulo q_s. A result slot holds x mod p_s when the coefficient lies in the
+exact range x < Q/2, and (x - Q) mod p_s when x >= Q/2 + L * 2^-10 * Q. In the band between, either may appear, and the
+reference model gives the one that the engine produces. The derivation is in the specification, section 3.4.
+
+3.2 Handshake
+-------------
+
+A beat is transferred at a rising edge of clk_core at which valid and ready are both high. load_ready does not depend
+on load_valid, and result_valid does not depend on result_ready. Once result_valid is high, it stays high and
+result_data stays unchanged until the beat is taken, except when rst_core_n clears the stream (section 9). load_valid
+may fall without a transfer.
+
+3.3 Tiles and Buffers
+---------------------
+
+A tile is 256 consecutive load beats, coefficient 0 first. The engine has two tile buffers and fills them in the order
+0, 1, 0, 1 and so on, independently of the tile queue. load_ready is high while the buffer being filled is free, so a
+tile can be loaded before or after it is queued. It is low only while both buffers hold tiles that have not been read
+out, and while the core domain is in reset. While a buffer is free, beats are accepted in every cycle.
+
+Tiles are paired with loaded buffers in order. Counting from the end of the last core reset, the k-th QUEUE command
+runs on the k-th loaded tile. A tile starts when it is at the head of the queue and its buffer is full. Its buffer is
+free again once its last coefficient has been read from the data bank.
+
+Results leave in coefficient order, and tiles in the order in which they were queued.
+
+4 Registers
+===========
+
+4.1 Register Map
+----------------
+
+The registers sit on the AXI4-Lite port, with 12-bit byte addresses and 32-bit data. Address bits 1:0 are ignored. The
+map is given in the table below.
+
+=============  ==========  ==========  ===========  =================================================
+Offset         Name        Access      Reset        Description
+=============  ==========  ==========  ===========  =================================================
+0x000          ID          RO          see 4.2      block identity and size
+0x004          STATUS      RO, W1C     0            command, reset and engine state
+0x010          COMMIT      WO          -            write the staging register into a constant row
+0x014          QUEUE       WO          -            queue one tile on a constant set
+0x020 + 4 s    STAGE[s]    RW          0            staging slot s, for s = 0 to 7
+=============  ==========  ==========  ===========  =================================================
+
+The responses are as follows:
+
+* Every access to an address in the table is answered OKAY, except the out-of-range COMMIT and QUEUE writes of section
+  4.4 and 4.5 and the held writes dropped by a core reset (section 9.1).
+* A read of COMMIT or QUEUE returns 0. A write to ID is ignored.
+* Any other address is answered SLVERR, a write to it is ignored and a read returns 0.
+* s_axil_wstrb selects bytes for STAGE writes. COMMIT, QUEUE and STATUS act on the whole word and ignore it.
+
+4.2 ID
+------
+
+The fields of ID are given in the table below.
+
+=======  ============  ===================================================
+Bits     Field         Value
+=======  ============  ===================================================
+31:16    MAGIC         0x5752
+15:8     SETS          constant sets resident, min(8, floor(64 / (L + 3)))
+7:0      LANES         L
+=======  ============  ===================================================
+
+4.3 STATUS
+----------
+
+The fields of STATUS are given in the table below. Bits 31:5 read 0.
+
+=====  ===========  ======  =============================================================================
+Bit    Field        Access  Meaning
+=====  ===========  ======  =============================================================================
+0      CMD_BUSY     RO      a COMMIT or QUEUE write has taken effect and its command is not done
+1      CORE_RESET   RO      the core domain is in reset, as seen in the fabric domain
+2      DROP_CORE    W1C     a command was dropped by a core reset. Kept in the fabric domain
+3      DROP_FABRIC  RO      a command was dropped by a fabric reset. Kept in the core domain, cleared when
+                            the core accepts the next command
+4      ENGINE_BUSY  RO      a tile is queued or running, synchronized from the core domain
+=====  ===========  ======  =============================================================================
+
+DROP_FABRIC and ENGINE_BUSY pass through a two-flop synchronizer, so they follow the core domain after two or three
+fabric cycles.
+
+Because ARREADY is low while the core is in reset (section 9.1), a read of STATUS waits for the reset to end. CORE_RESET
+is therefore seen as 1 only by a read accepted just as the reset reaches the fabric domain.
+
+4.4 COMMIT
+----------
+
+A write to COMMIT copies the staging register into constant row SET * (L + 3) + WORD. Its fields are given in the table
+below, and all other bits are ignored.
+
+=======  ======  ===============================================================
+Bits     Field   Range
+=======  ======  ===============================================================
+3:0      WORD    0 to L + 2 (word within the set, section 6)
+10:8     SET     0 to SETS - 1
+=======  ======  ===============================================================
+
+A write with WORD or SET out of range is answered SLVERR and does nothing.
+
+4.5 QUEUE
+---------
+
+A write to QUEUE queues one tile on constant set SET, given in bits 2:0. All other bits are ignored. A write with SET at
+or above SETS is answered SLVERR and does nothing.
+
+4.6 STAGE
+---------
+
+STAGE[s] holds slot s of the 256-bit staging register, that is bits 32s + 31 to 32s of the row that COMMIT writes. Bytes
+are written by s_axil_wstrb. Slots at and above L ignore writes and read 0. A fabric reset clears the staging register.
+
+5 Commands
+==========
+
+5.1 Execution Order
+-------------------
+
+COMMIT and QUEUE writes are commands that the core domain executes. A command takes effect in the fabric domain at the
+edge at which its write is accepted, sets CMD_BUSY and is answered OKAY. It then crosses to the core domain. CMD_BUSY
+falls when the core's completion has crossed back.
+
+Commands execute in the order of their writes. While CMD_BUSY is 1, a write to STAGE, COMMIT or QUEUE is held. It takes
+no effect and gets no response until CMD_BUSY is 0, and then takes effect as if written at that time. Whether its AW and
+W transfers are accepted before then is free. Writes to STATUS and all reads are never held. The staging register
+therefore never changes under a waiting commit, and a tile queued after a commit always runs with the committed word.
+Software can issue STAGE, COMMIT and QUEUE writes back to back without polling CMD_BUSY.
+
+5.2 Waiting Commands
+--------------------
+
+A set is busy while any tile queued on it earlier has not yet written its last result. A commit to a busy set waits
+until the set is free. Only tiles queued before the commit can delay it, because later QUEUE writes are held behind it.
+A commit to a set that is not busy is written during a running tile as well, without disturbing it.
+
+The tile queue holds four tiles that are queued and not yet started. A QUEUE command waits while the queue is full and
+is done when a tile starts. A tile that waits for its data keeps its queue entry, so software that queues more than four
+tiles ahead must keep the load stream going.
+
+A constant row takes effect for every tile queued after the commit is done. A set queued before it was ever committed
+computes with whatever the constant bank holds, which is undefined after power-up.
+
+6 Constant Sets
+===============
+
+A constant set has L + 3 words, and slot j of each word belongs to lane j. The words are given in the table below. The
+values are defined in the specification, section 3.1, and the reference model writes them.
+
+======  ==============  ====================================================================
+WORD    Name            Slot j
+======  ==============  ====================================================================
+0       moduli          bits 31:22 k of q_j, bits 21:12 k of p_j, bits 11:0 floor(2^39 / q_j)
+1       scaling         ((Q/q_j)^-1 * 2^34) mod q_j
+2       correction      (-Q * 2^34) mod p_j
+3 + d   diagonal d      ((Q/q_{(j+d) mod L}) * 2^34) mod p_j, for d = 0 to L - 1
+======  ==============  ====================================================================
+
+Every modulus must be a prime of the form 2^28 - k * 2^17 + 1 with 0 < k < 1024, and the 2L moduli of a set distinct.
+The residue constants must be fully reduced, with bits 31:28 of their slots zero.
+
+7 Latency and Rate
+==================
+
+Inside the block a coefficient is written into the result FIFO L + 14 cycles after its data bank read (20 at L = 6),
+one cycle inside the limit of L + 15. At L = 4 the pipeline is one cycle shorter, L + 13. At the ports this appears as
+follows.
+
+Let cycle c be the clk_core cycle that ends with the edge at which the last beat of a tile is taken. If the engine is
+idle, result_ready is high and the tile's QUEUE command was done before its first beat, its first bank read is in cycle c + 2 and
+result_valid rises for its first coefficient in cycle c + L + 17 (cycle c + 23 at L = 6). The latency from bank read to
+result write is therefore the cycle of the first result_valid less c + 3. The timing of the first result is summarized
+in the table below.
+
+==================================  =============  ===========
+Event                               Cycle          At L = 6
+==================================  =============  ===========
+last load beat taken                c              c
+last pair word written              c + 1          c + 1
+first bank read                     c + 2          c + 2
+first result write                  c + L + 16     c + 22
+first result_valid                  c + L + 17     c + 23
+==================================  =============  ===========
+
+If the next tile is queued and completely loaded before the running tile's last bank read, and result_ready stays
+high, result beats come exactly every L + 1 cycles (7 at L = 6), across tile boundaries as well. A tile then takes
+256 (L + 1) cycles (1,792 at L = 6).
+
+When result_ready is low, the result FIFO fills and bank reads wait for free entries. The pipeline never stalls, so no
+result is lost and the order is kept. The FIFO holds ceil((L + 15)/(L + 1)) + 1 entries (4 at L = 6), which is enough
+for the full rate to resume when result_ready returns.
+
+8 Programming Sequence
+======================
+
+A typical session runs as follows:
+
+1. Release both resets and wait until the readies of the AXI4-Lite port are high.
+2. Read ID and check LANES and SETS.
+3. For each word of a constant set, write STAGE[0] to STAGE[L-1] and then COMMIT with the set and word. Later writes
+   are held while a commit is busy, so the writes can follow each other without polling.
+4. Write QUEUE with the set number, once for each tile.
+5. Stream each tile's 256 load beats, in the order of the QUEUE writes.
+6. Take 256 result beats for each tile, in the same order.
+7. Read STATUS at the end and check that DROP_CORE and DROP_FABRIC are 0. ENGINE_BUSY is 0 once the last tile has
+   written its last result.
+
+Sets may be rewritten while other sets are in use, as section 5.2 describes.
+
+9 Resets at the Ports
+=====================
+
+The reset pins, their minimum length of three cycles of the slower clock (5.7 ns in func) and the effect inside each
+domain are given in the specification, section 6. This section states what is seen at the ports. No port completes a
+transfer while the logic behind it is in reset.
+
+9.1 Core Reset Alone
+--------------------
+
+While rst_core_n is low, and until its copies release, the following holds:
+
+* load_ready is low. A partly loaded tile is discarded, and full buffers count as empty. After the reset, loading
+  starts again with coefficient 0 into buffer 0, so every tile that had not started must be loaded again.
+* result_valid is low. A beat that was shown and not taken is withdrawn, and the results of running tiles are lost.
+* The tile queue is emptied, so every tile that had not finished must be queued again.
+* s_axil_awready, s_axil_wready and s_axil_arready are low. A response that is already valid stays valid until it is
+  taken. A write whose address or data was accepted before the reset completes after it.
+* A command in flight is dropped, CMD_BUSY falls and DROP_CORE is set. A commit may already be in the constant bank,
+  so software repeats the command, which is safe because a commit writes the same row again and the queue is empty.
+* A write that was held behind that command is answered SLVERR and takes no effect.
+* The registers, the staging register and the constant bank keep their contents.
+
+9.2 Fabric Reset Alone
+----------------------
+
+While rst_fabric_n is low, and until its copies release, the following holds:
+
+* All AXI4-Lite outputs are low. A transfer in progress is abandoned without a response, so the master must be reset
+  with the port.
+* The registers and the staging register are cleared, so STATUS reads 0 apart from DROP_FABRIC and ENGINE_BUSY, and
+  constants must be staged again.
+* The streams and the core domain carry on. Queued and running tiles, full buffers and a partly loaded buffer are kept,
+  loading continues, and results keep coming.
+* A command that the core had not yet executed is dropped and DROP_FABRIC is set. A command already executed stays in
+  effect. Later QUEUE writes pair with the loaded tiles in order, continuing the count of section 3.3.
+
+9.3 Both Resets
+---------------
+
+When both pins are low together, each domain is cleared as in sections 9.1 and 9.2, and both drop flags read 0 after
+the reset. The engine is then in its power-up state, except that the constant bank keeps its contents.
+
+9.4 First Access After a Reset
+------------------------------
+
+After a pin rises, its copies release at the second rising edge of each clock, and the first transfer is taken at the
+third rising edge. If the pin rises within the setup time of the first edge, each step moves one edge later. The
+outcome for each port is given in the table below.
+
+=================  ====================================  ========================================================
+Reset that ends    Load and result streams               AXI4-Lite
+=================  ====================================  ========================================================
+rst_core_n         first beat at the 3rd clk_core edge   first AW, W or AR transfer at the 3rd clk_fabric edge
+rst_fabric_n       not interrupted                       first transfer at the 3rd clk_fabric edge
+both               first beat at the 3rd clk_core edge   first transfer at the 3rd clk_fabric edge after the later
+                                                         of the two pins rises
+=================  ====================================  ========================================================
+
+A beat or access presented in an earlier cycle is not lost. It waits, because the ready stays low until that edge.
+
+10 Requests That Meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Data bank port
+     - compute read and load write in the same cycle
+     - The compute read wins and the write waits one cycle. Reads take one cycle in L + 1, so a write never waits
+       longer, and the load stream is not slowed.
+   * - Data bank address
+     - load write into a buffer that is being computed
+     - Cannot occur, because a buffer is loaded only once its last coefficient has been read.
+   * - Constant bank port
+     - diagonal reads, prefetch of a set's first three words, commit
+     - A running tile reads one diagonal in each of L cycles of every period of L + 1. The prefetch and commits use
+       the remaining cycle, and every cycle when no tile is running. The order between a prefetch and a commit is free,
+       because a commit never writes a busy set and the prefetch reads only busy sets.
+   * - Constant set
+     - commit to a set that a queued or running tile uses
+     - The commit waits until every tile queued on that set before it has written its last result. Tiles queued after
+       the commit do not count.
+   * - Staging register
+     - STAGE write while a commit waits
+     - The write is held until the commit is done (section 5.1).
+   * - Tile queue
+     - QUEUE command with four tiles waiting
+     - The command waits and CMD_BUSY stays 1 until a tile starts.
+   * - Any register
+     - AXI4-Lite write and read in the same cycle
+     - The read returns the value before the write.
+   * - DROP_CORE
+     - write 1 to clear at the edge at which a core reset sets it
+     - The set wins, and the bit reads 1.
+   * - Write channels
+     - AW and W transfers
+     - Either may come first, or both together. One write is taken at a time.
+   * - Read and write
+     - a read and a write to different registers
+     - They proceed independently, one of each at a time, and their order is free.
+   * - Result FIFO
+     - result_ready low while coefficients are in flight
+     - New bank reads wait for a free entry. Coefficients already in flight are written into their reserved entries.
