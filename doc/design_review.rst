@@ -1,0 +1,136 @@
+=======================================
+Weisshorn-RNS Design Review
+=======================================
+
+1 Findings
+==========
+
+The table below lists each fault found by reviewing the plan against its own cases, with the fix that was made and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-1
+     - At L = 6 with the scaling multiply in slot 0, the scaled residue of coefficient n + 2 overwrites the exchange
+       register while diagonal 5 of n + 1 still reads it. Holding it instead costs two cycles, and the latency becomes
+       22 cycles against 21 (26 against 23 at L = 8).
+     - high
+     - The scaling multiply takes slot L - 5 (ahead of diagonal 0 at L = 4 and 5), the exchange register is rewritten
+       at the end of its last read, M spans L + 3 cycles and R4 writes the result FIFO. Bank read to result write is
+       L + 14 cycles.
+     - RTL assertion on every coefficient's latency, testbench figure latency_cycles and its sign-off goal
+     - open
+   * - DR-2
+     - One bank read serving coefficients 2n and 2n + 1 makes the odd one wait a period for its scaling slot, and it is
+       written 27 cycles after its read against 21.
+     - high
+     - The pair word is read once for each coefficient, one read in L + 1 cycles, and load writes take the other cycles.
+     - the latency assertion on both halves of every word, and a testbench run with loading during computation
+     - open
+   * - DR-3
+     - With result_ready low from the start of a tile, four reads reserve four FIFO entries but launch eight
+       coefficients, so results five to eight are written into a full FIFO and lost.
+     - medium
+     - One bank read and one reserved entry per coefficient. The FIFO holds ceil((L + 15)/(L + 1)) + 1 entries.
+     - testbench runs with result_ready low for longer than a tile and with random backpressure, every coefficient
+       accounted for by the scoreboard
+     - open
+   * - DR-4
+     - A core reset clears the commit acknowledge before the fabric side has seen it, so the commit runs twice. A fabric
+       reset during a waiting commit writes the next commit's data under the old request. AXI4-Lite accepts a commit
+       while the core is in reset.
+     - high
+     - Each reset is synchronized into both domains and clears both halves of every handshake. Drop flags are kept in
+       the domain that was not reset. The AXI4-Lite readies are low while the core is in reset. The minimum reset is
+       three cycles of the slower clock.
+     - testbench runs with each reset alone in mid-traffic and in each cycle of a command handshake, both resets
+       together, at the minimum length, from a random start state, and an access in the first cycle after each reset
+     - open
+   * - DR-5
+     - With back-to-back tiles on different sets, the last coefficients of tile A still need A's correction word and
+       k_p while tile B's first coefficient needs B's scaling word, so a single shadow copy corrupts A's last results.
+       A commit to a queued tile's set passes a check made only against the running tile.
+     - high
+     - Two shadow copies, selected by a bit in each coefficient's tag. A set is busy from queueing until its tile's last
+       coefficient leaves R4, and a commit to a busy set waits.
+     - testbench run alternating sets on back-to-back tiles, with commits aimed at the running and the queued set
+     - open
+   * - DR-6
+     - A configuration register behind a clock gate enabled by its write strobe is never cleared by a synchronous reset.
+       load_ready is still high at the first edge of reset, so the scratchpad counts a beat that the unpacker drops.
+     - medium
+     - The synchronized reset is ORed into every clock-gate enable and gates load_ready, result_valid and the AXI4-Lite
+       ready and valid outputs directly.
+     - four-state simulation with no control output unknown after reset, and a testbench assertion that no transfer
+       completes while its domain is in reset
+     - open
+   * - DR-7
+     - At L = 8 with k from 947 to 1023 and every scaled residue at q_i - 1, the true count is 7 and the estimate 8,
+       which wraps in a 3-bit field.
+     - medium
+     - alpha is ceil(log2(L + 1)) bits wide. The specification gives the exact range x < Q/2 and the result above it.
+     - model and testbench cases with every scaled residue at q_i - 1 and at both edges of the exact range
+     - open
+   * - DR-8
+     - Six 12 x 12 bit products summed with the offset take about 1,290 ps at the slow corner in LVT, and about
+       1,040 ps in SLVT, against 943 ps.
+     - high
+     - The correction unit takes three stages: the products in each lane during X, the adder tree, and the final
+       carry with the broadcast. alpha is needed at R1, at least L + 2 cycles after X.
+     - slow-corner timing of the placed trial netlist, in its run record
+     - open
+   * - DR-9
+     - About 90 mW over 225 x 140 um is 2.9 W/mm2. With one source point per bump at a 50 um pitch, the static drop
+       comes to about 5% against 3%.
+     - high
+     - M9 straps under each 16 um pad, each pad given to sign-off as several source points, the grid sized from an
+       early power estimate and idle lanes clock gated.
+     - the IR check of sign-off, with the power and drop figures in the record of the first full run
+     - open
+   * - DR-10
+     - At L = 6, slots at fixed eighths of the south edge put all lane logic into the west three quarters, which
+       starts at 62% cell density instead of 46% and exceeds 70% after repair.
+     - medium
+     - Slots 0 to L - 1 share the south edge equally, and unused slots are packed at the east end.
+     - the floorplan check in CI (pin sides and order) and the density map of the trial placement
+     - open
+   * - DR-11
+     - The plan's own figures give 50,800 synthesized cells at L = 8, which matches 51,000 but comes to about 60,000
+       placed cells and nine macros.
+     - medium
+     - L is chosen by the placed cell count of a trial placement.
+     - the trial run record, with synthesized and placed counts for each L tried
+     - open
+   * - DR-12
+     - A tile queued after a commit that waits on a busy set ran with the old constants, and a STAGE write could change
+       the staging register under the waiting commit.
+     - high
+     - Commands execute in the order of their AXI4-Lite writes, and STAGE, COMMIT and QUEUE writes are held while a
+       command is busy.
+     - testbench run with a commit to a busy set followed at once by STAGE writes and a QUEUE on that set
+     - open
+   * - DR-13
+     - A reset copy asserted asynchronously could drop an AXI4-Lite ready or valid in mid-cycle and hang the port, or
+       clear one half of a handshake at an edge the other half never sees.
+     - high
+     - Every reset copy is a two-flop synchronizer of the pin, so assertion is synchronized as well as release.
+     - testbench runs with each reset asserted in each cycle of an AXI4-Lite transfer and of a command handshake
+     - open
+   * - DR-14
+     - rst_fabric_n alone left queued and loaded tiles undefined, so the tile data and the queued sets could lose step.
+     - medium
+     - A fabric reset leaves the core domain untouched. Queued tiles and full or partly loaded buffers survive and pair
+       in order with later QUEUE writes.
+     - testbench run with a fabric reset between QUEUE writes while tiles are loaded and partly loaded
+     - open
+
+One further point was not a fault. The plan first called for a final subtraction of 0, q or 2q after the Montgomery
+steps, but the result of the two steps is below 1.5 q (specification, section 3.2), so 0 or q is enough.
