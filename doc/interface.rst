@@ -102,8 +102,8 @@ tile can be loaded before or after it is queued. It is low only while both buffe
 out, and while the core domain is in reset. While a buffer is free, beats are accepted in every cycle.
 
 Tiles are paired with loaded buffers in order. Counting from the end of the last core reset, the k-th QUEUE command
-runs on the k-th loaded tile. A tile starts when it is at the head of the queue and its buffer is full. Its buffer is
-free again once its last coefficient has been read from the data bank.
+runs on the k-th loaded tile. A QUEUE command that was dropped does not count. A tile starts when it is at the head of
+the queue and its buffer is full. Its buffer is free again once its last coefficient has been read from the data bank.
 
 Results leave in coefficient order, and tiles in the order in which they were queued.
 
@@ -206,9 +206,9 @@ COMMIT and QUEUE writes are commands that the core domain executes. A command ta
 edge at which its write is accepted, sets CMD_BUSY and is answered OKAY. It then crosses to the core domain. CMD_BUSY
 falls when the core's completion has crossed back.
 
-Commands execute in the order of their writes. While CMD_BUSY is 1, a write to STAGE, COMMIT or QUEUE is held. It takes
-no effect and gets no response until CMD_BUSY is 0, and then takes effect as if written at that time. Whether its AW and
-W transfers are accepted before then is free. Writes to STATUS and all reads are never held. The staging register
+Commands execute in the order of their writes. While CMD_BUSY is 1, a write to STAGE, COMMIT or QUEUE is held. Its AW
+and W transfers are accepted, but it takes no effect and gets no response until CMD_BUSY is 0, and then takes effect as
+if written at that time. Writes to ID and STATUS and all reads are never held. The staging register
 therefore never changes under a waiting commit, and a tile queued after a commit always runs with the committed word.
 Software can issue STAGE, COMMIT and QUEUE writes back to back without polling CMD_BUSY.
 

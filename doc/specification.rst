@@ -160,7 +160,7 @@ The estimate behaves as follows over the input range:
 
 Since Q is odd, the exact range is 0 <= x <= (Q - 1)/2. The sum is below (L + 1/2) * 2^23 < 2^27, so the estimate
 lies in 0 .. L and is ceil(log2(L + 1)) bits wide (3 bits at L = 6). It reaches L when every scaled residue is close to
-q_i - 1, for example with every x_i equal to q_i - 1 at L = 8 and k from 947 to 1023.
+q_i - 1, because alpha is then L - 1 and x lies close to Q. At L = 8 this needs four bits.
 
 4 Pipeline and Schedule
 =======================
@@ -320,8 +320,8 @@ result_*           clk_core    377 ps          0 ps       4 fF   538 ps
 s_axil_*           clk_fabric  943 ps          0 ps       8 fF   916 ps
 =================  ==========  ==============  =========  =====  ===============
 
-The stream budget is tight because the scratchpad abuts the south edge. Each stream bit therefore has its own port
-register next to its pin (section 8.2). Scan ports drive and see 8 fF, are timed in the shift mode only, and scan_en and
+The stream budget is tight because the scratchpad abuts the south edge, so the registers of each slot are placed in the
+south band directly above its pins (section 8.2). Scan ports drive and see 8 fF, are timed in the shift mode only, and scan_en and
 test_mode are static in each mode.
 
 5.3 Modes
