@@ -134,8 +134,9 @@ The correction unit takes t_i = floor(xi_i / 2^16), the top 12 bits of each scal
 One unit of alpha is 2^23 in this sum, because xi_i / q_i = (xi_i / 2^16) (2^39 / q_i) / 2^23. The offset 2^22 is half
 a unit.
 
-Both truncations round down, so the sum never exceeds the exact value 2^23 * sum_i xi_i / q_i. The loss in each term
-is bounded as follows:
+Both truncations round down, so the sum never exceeds the exact value 2^23 * sum_i xi_i / q_i. Rounding down in both
+places gives the error a single sign, and the offset of half a unit can then absorb it from below without ever lifting
+the estimate above alpha in the exact range. The loss in each term is bounded as follows:
 
 * t_i drops less than 2^16 of xi_i, which weighs less than 2^16 / q_i < 2^-11 of a unit, because q_i > 2^27,
 * r_i drops less than 1, which costs t_i / 2^23 < 2^12 / 2^23 = 2^-11 of a unit.
@@ -321,8 +322,8 @@ s_axil_*           clk_fabric  943 ps          0 ps       8 fF   916 ps
 =================  ==========  ==============  =========  =====  ===============
 
 The stream budget is tight because the scratchpad abuts the south edge, so the registers of each slot are placed in the
-south band directly above its pins (section 8.2). Scan ports drive and see 8 fF, are timed in the shift mode only, and scan_en and
-test_mode are static in each mode.
+south band directly above its pins (section 8.2). Scan inputs have the same driver, and scan outputs drive 8 fF. They
+are timed in the shift mode only. scan_en and test_mode are held constant within each mode.
 
 5.3 Modes
 ---------
@@ -404,7 +405,8 @@ this window must contain a full cycle of the slower clock, and with it at least 
 
 Three cycles of the slower clock meet this with T_f to spare (943 ps in func, 10 ns in shift), which covers the setup
 and hold windows of the first stages. Within the window, each domain sees at least one edge with its copy asserted, so
-every synchronous control flop, every pipeline valid bit and every gated register is cleared.
+every synchronous control flop, every pipeline valid bit and every gated register is cleared. In the shift mode the
+copies follow the pins directly, and the same three cycles apply.
 
 Both halves of the command crossing, its request and acknowledge synchronizer stages included, are cleared by the
 copies of their own domain. A request that was in flight therefore cannot reach the other half once both have been
