@@ -160,7 +160,8 @@ Bit    Field        Access  Meaning
 2      DROP_CORE    W1C     a command was dropped by a core reset. Kept in the fabric domain
 3      DROP_FABRIC  RO      a command was dropped by a fabric reset. Kept in the core domain, cleared when
                             the core accepts the next command
-4      ENGINE_BUSY  RO      a tile is queued or running, synchronized from the core domain
+4      ENGINE_BUSY  RO      a tile is queued or has not yet written its last result, synchronized from the
+                            core domain
 =====  ===========  ======  =============================================================================
 
 DROP_FABRIC and ENGINE_BUSY pass through a two-flop synchronizer, so they follow the core domain after two or three
@@ -203,14 +204,14 @@ are written by s_axil_wstrb. Slots at and above L ignore writes and read 0. A fa
 -------------------
 
 COMMIT and QUEUE writes are commands that the core domain executes. A command takes effect in the fabric domain at the
-edge at which its write is accepted, sets CMD_BUSY and is answered OKAY. It then crosses to the core domain. CMD_BUSY
-falls when the core's completion has crossed back.
+edge at which the later of its AW and W transfers is taken, sets CMD_BUSY and is answered OKAY. It then crosses to the
+core domain. CMD_BUSY falls when the core's completion has crossed back.
 
 Commands execute in the order of their writes. While CMD_BUSY is 1, a write to STAGE, COMMIT or QUEUE is held. Its AW
 and W transfers are accepted, but it takes no effect and gets no response until CMD_BUSY is 0, and then takes effect as
-if written at that time. Writes to ID and STATUS and all reads are never held. The staging register
-therefore never changes under a waiting commit, and a tile queued after a commit always runs with the committed word.
-Software can issue STAGE, COMMIT and QUEUE writes back to back without polling CMD_BUSY.
+if written at that time. Writes to ID and STATUS and all reads are never held. The staging register therefore never
+changes under a waiting commit, and a tile queued after a commit always runs with the committed word. Software can
+issue STAGE, COMMIT and QUEUE writes back to back without polling CMD_BUSY.
 
 5.2 Waiting Commands
 --------------------
@@ -252,10 +253,10 @@ one cycle inside the limit of L + 15. At L = 4 the pipeline is one cycle shorter
 follows.
 
 Let cycle c be the clk_core cycle that ends with the edge at which the last beat of a tile is taken. If the engine is
-idle, result_ready is high and the tile's QUEUE command was done before its first beat, its first bank read is in cycle c + 2 and
-result_valid rises for its first coefficient in cycle c + L + 17 (cycle c + 23 at L = 6). The latency from bank read to
-result write is therefore the cycle of the first result_valid less c + 3. The timing of the first result is summarized
-in the table below.
+idle, result_ready is high and the tile's QUEUE command was done (CMD_BUSY back at 0) before its first beat, its first
+bank read is in cycle c + 2 and result_valid is first high, for its first coefficient, in cycle c + L + 17 (cycle c +
+23 at L = 6). The latency from bank read to result write is therefore the cycle of the first result_valid less c + 3.
+The timing of the first result is summarized in the table below.
 
 ==================================  =============  ===========
 Event                               Cycle          At L = 6
@@ -309,7 +310,7 @@ While rst_core_n is low, and until its copies release, the following holds:
 * result_valid is low. A beat that was shown and not taken is withdrawn, and the results of running tiles are lost.
 * The tile queue is emptied, so every tile that had not finished must be queued again.
 * s_axil_awready, s_axil_wready and s_axil_arready are low. A response that is already valid stays valid until it is
-  taken. A write whose address or data was accepted before the reset completes after it.
+  taken. A write of which only the address or only the data was accepted before the reset completes after it.
 * A command in flight is dropped, CMD_BUSY falls and DROP_CORE is set. A commit may already be in the constant bank,
   so software repeats the command, which is safe because a commit writes the same row again and the queue is empty.
 * A write that was held behind that command is answered SLVERR and takes no effect.
