@@ -211,7 +211,7 @@ Commands execute in the order of their writes. While CMD_BUSY is 1, a write to S
 and W transfers are accepted, but it takes no effect and gets no response until CMD_BUSY is 0, and then takes effect as
 if written at that time. Writes to ID and STATUS and all reads are never held. The staging register therefore never
 changes under a waiting commit, and a tile queued after a commit always runs with the committed word. Software can
-issue STAGE, COMMIT and QUEUE writes back to back without polling CMD_BUSY.
+send STAGE, COMMIT and QUEUE writes back to back without polling CMD_BUSY.
 
 5.2 Waiting Commands
 --------------------

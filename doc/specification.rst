@@ -169,7 +169,7 @@ q_i - 1, because alpha is then L - 1 and x lies close to Q. At L = 8 this needs 
 4.1 Slot Schedule
 -----------------
 
-A coefficient occupies each lane's multiplier for L + 1 cycles: L diagonal products of coefficient n and the scaling
+In every period of L + 1 cycles, each lane's multiplier does the L diagonal products of coefficient n and the scaling
 multiply of coefficient n + 1. The scaling result passes five stages (S1 to S5) into the lane's exchange register, and
 every lane reads that register through the crossbar one cycle ahead of each diagonal product that needs it.
 
@@ -273,7 +273,7 @@ figure that depends on them is an estimate.
 4.4 Result FIFO
 ---------------
 
-A bank read is issued only when an entry of the result FIFO is reserved for that coefficient, one entry per
+A bank read starts only when an entry of the result FIFO is reserved for that coefficient, one entry per
 coefficient, so backpressure delays new reads and never stalls the pipeline. With reads every L + 1 cycles and the
 latency bound of L + 15 cycles, at most ceil((L + 15)/(L + 1)) coefficients lie between bank read and result write at
 one time. One more entry holds the beat at the FIFO head while it is handed over and its credit returns, which gives a
