@@ -1,0 +1,26 @@
+// ------------------------------------------------------------------------------
+// rns_reset_sync  Reset copy for one clock domain
+// ------------------------------------------------------------------------------
+
+module rns_reset_sync (
+  input  logic clk,
+  input  logic rst_n_async,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic rst_n_sync;
+
+  // Pin level, assertion and release both synchronized
+  rns_sync_2ff #(
+    .WIDTH (1)
+  ) u_sync (
+    .clk (clk),
+    .d   (rst_n_async),
+    .q   (rst_n_sync)
+  );
+
+  // Tester drives reset directly
+  assign rst = test_mode ? !rst_n_async : !rst_n_sync;
+
+endmodule
