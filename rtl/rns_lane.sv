@@ -1,0 +1,338 @@
+// ------------------------------------------------------------------------------
+// rns_lane  Residue lane: scaling, diagonal products, reduction
+// ------------------------------------------------------------------------------
+
+module rns_lane #(
+  parameter int LANES      = 6,
+  parameter int ALPHA_BITS = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  enable,
+  // data bank
+  input  logic                  bank_ce,
+  input  logic                  bank_we,
+  input  logic [7:0]            bank_addr,
+  input  logic [63:0]           bank_wdata,
+  input  logic                  odd_half,
+  // constants
+  input  logic [31:0]           const_slot,
+  input  logic [1:0]            load_moduli,
+  input  logic [1:0]            load_scale,
+  input  logic [1:0]            load_correction,
+  input  logic                  copy_scale,
+  input  logic                  copy_q,
+  input  logic                  copy_p,
+  // scaling
+  input  logic                  coef_scale,
+  input  logic                  mul_scale,
+  input  logic                  exchange_load,
+  output logic [27:0]           exchange,
+  output logic [11:0]           recip,
+  // diagonal products
+  input  logic [LANES-1:0]      select_next,
+  output logic [LANES-1:0]      select,
+  input  logic [27:0]           operand_next,
+  input  logic                  acc_load,
+  input  logic                  acc_init,
+  input  logic [ALPHA_BITS-1:0] alpha,
+  output logic [27:0]           result
+);
+
+  import rns_pkg::*;
+
+  // ============================================================================
+  // Clock gates
+  // ============================================================================
+
+  logic lane_clk;
+  logic exchange_clk;
+  logic acc_clk;
+
+  rns_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  rns_clock_gate u_exchange_gate (
+    .clk         (clk),
+    .enable      (exchange_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (exchange_clk)
+  );
+
+  rns_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (acc_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  // ============================================================================
+  // Shadow copies of words 0 to 2
+  // ============================================================================
+
+  logic [1:0][9:0]  q_high;
+  logic [1:0][9:0]  p_high;
+  logic [1:0][11:0] recips;
+  logic [1:0][27:0] scales;
+  logic [1:0][27:0] corrections;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic        moduli_clk;
+    logic        scale_clk;
+    logic        correction_clk;
+    logic [9:0]  copy_q_high;
+    logic [9:0]  copy_p_high;
+    logic [11:0] copy_recip;
+    logic [27:0] copy_scale_word;
+    logic [27:0] copy_correction;
+
+    rns_clock_gate u_moduli_gate (
+      .clk         (clk),
+      .enable      (load_moduli[copy] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (moduli_clk)
+    );
+
+    rns_clock_gate u_scale_gate (
+      .clk         (clk),
+      .enable      (load_scale[copy] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (scale_clk)
+    );
+
+    rns_clock_gate u_correction_gate (
+      .clk         (clk),
+      .enable      (load_correction[copy] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (correction_clk)
+    );
+
+    // Kept as the low bits of 2^11 - k, whose bit 10 is always set
+    always_ff @(posedge moduli_clk) begin
+      copy_q_high <= -const_slot[31:22];
+      copy_p_high <= -const_slot[21:12];
+      copy_recip  <= const_slot[11:0];
+    end
+
+    always_ff @(posedge scale_clk)
+      copy_scale_word <= const_slot[27:0];
+
+    always_ff @(posedge correction_clk)
+      copy_correction <= const_slot[27:0];
+
+    assign q_high[copy]      = copy_q_high;
+    assign p_high[copy]      = copy_p_high;
+    assign recips[copy]      = copy_recip;
+    assign scales[copy]      = copy_scale_word;
+    assign corrections[copy] = copy_correction;
+  end
+
+  assign recip = recips[copy_q];
+
+  // ============================================================================
+  // B: bank read and half select
+  // ============================================================================
+
+  logic [63:0] bank_rdata;
+  logic [27:0] input_value;
+
+  rns_data_bank u_bank (
+    .clk   (clk),
+    .ce    (bank_ce),
+    .we    (bank_we),
+    .addr  (bank_addr),
+    .wdata (bank_wdata),
+    .rdata (bank_rdata)
+  );
+
+  always_ff @(posedge lane_clk)
+    input_value <= odd_half ? bank_rdata[59:32] : bank_rdata[27:0];
+
+  // ============================================================================
+  // Multiplier operands: Booth digits of s or of a diagonal word
+  // ============================================================================
+
+  logic [27:0]      coef_value;
+  logic [14:0][2:0] coef_booth;
+  logic [14:0][2:0] coef_digits;
+
+  assign coef_value = coef_scale ? scales[copy_scale] : const_slot[27:0];
+
+  rns_booth_encode #(
+    .BITS (28)
+  ) u_coef_encode (
+    .value  (coef_value),
+    .digits (coef_booth)
+  );
+
+  always_ff @(posedge lane_clk)
+    coef_digits <= coef_booth;
+
+  // ============================================================================
+  // X: exchange operand, one-hot select registered ahead
+  // ============================================================================
+
+  logic [27:0] operand;
+
+  always_ff @(posedge lane_clk) begin
+    select  <= select_next;
+    operand <= operand_next;
+  end
+
+  // ============================================================================
+  // S1, S2 and M: shared multiplier
+  // ============================================================================
+
+  logic [62:0] product_sum;
+  logic [62:0] product_carry;
+  logic [16:0] low_negated;
+  logic [1:0]  low_carries;
+
+  rns_mul28 u_mul (
+    .clk              (lane_clk),
+    .scale_operand    (input_value),
+    .diagonal_operand (operand),
+    .use_scale        (mul_scale),
+    .digits           (coef_digits),
+    .product_sum      (product_sum),
+    .product_carry    (product_carry),
+    .low_negated      (low_negated),
+    .low_carries      (low_carries)
+  );
+
+  // ============================================================================
+  // S3 to S5: reduction modulo q_j into the exchange register
+  // ============================================================================
+
+  logic [5:0][2:0] q_booth;
+  logic [5:0][2:0] q_digits;
+  logic [27:0]     scaled;
+
+  rns_booth_encode #(
+    .BITS (11)
+  ) u_q_encode (
+    .value  ({1'b1, q_high[copy_q]}),
+    .digits (q_booth)
+  );
+
+  always_ff @(posedge lane_clk)
+    q_digits <= q_booth;
+
+  rns_mont_reduce u_scale_reduce (
+    .clk          (lane_clk),
+    .high_sum     (product_sum[62:17]),
+    .high_carry   (product_carry[62:17]),
+    .low_negated  (low_negated),
+    .low_carries  (low_carries),
+    .digits       (q_digits),
+    .modulus_high (q_high[copy_q]),
+    .result       (scaled)
+  );
+
+  // Rewritten at the end of the cycle of its last read for the previous coefficient
+  always_ff @(posedge exchange_clk)
+    exchange <= scaled;
+
+  // ============================================================================
+  // M: lazy carry-save accumulator
+  // ============================================================================
+
+  logic [ACC_BITS-1:0]          acc_sum;
+  logic [ACC_BITS-1:0]          acc_carry;
+  logic [3:0][ACC_BITS-1:0]     acc_rows;
+  logic [1:0][ACC_BITS-1:0]     acc_next;
+
+  assign acc_rows[0] = acc_init ? '0 : acc_sum;
+  assign acc_rows[1] = acc_init ? '0 : acc_carry;
+  assign acc_rows[2] = product_sum[ACC_BITS-1:0];
+  assign acc_rows[3] = product_carry[ACC_BITS-1:0];
+
+  rns_csa_tree #(
+    .ROWS     (4),
+    .WIDTH    (ACC_BITS),
+    .OUT_ROWS (2)
+  ) u_acc_tree (
+    .rows   (acc_rows),
+    .result (acc_next)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc_sum   <= acc_next[0];
+    acc_carry <= acc_next[1];
+  end
+
+  // ============================================================================
+  // Alpha term, formed in the cycle before R1
+  // ============================================================================
+
+  logic [31:0] alpha_term;
+
+  always_ff @(posedge lane_clk)
+    alpha_term <= 32'(alpha) * 32'(corrections[copy_p]);
+
+  // ============================================================================
+  // R1: resolve the accumulator with the alpha term
+  // ============================================================================
+
+  logic [2:0][ACC_BITS-1:0]        resolve_rows;
+  logic [1:0][ACC_BITS-1:0]        resolve_pair;
+  logic [ACC_BITS-1:0]             total;
+  logic [ACC_BITS-STEP_BITS-1:0]   total_high;
+  logic [STEP_BITS-1:0]            total_negated;
+  logic                            total_low_nonzero;
+
+  assign resolve_rows[0] = acc_sum;
+  assign resolve_rows[1] = acc_carry;
+  assign resolve_rows[2] = ACC_BITS'(alpha_term);
+
+  rns_csa_tree #(
+    .ROWS     (3),
+    .WIDTH    (ACC_BITS),
+    .OUT_ROWS (2)
+  ) u_resolve_tree (
+    .rows   (resolve_rows),
+    .result (resolve_pair)
+  );
+
+  assign total = resolve_pair[0] + resolve_pair[1];
+
+  always_ff @(posedge lane_clk) begin
+    total_high        <= total[ACC_BITS-1:STEP_BITS];
+    total_negated     <= ~resolve_pair[0][STEP_BITS-1:0] + ~resolve_pair[1][STEP_BITS-1:0] + STEP_BITS'(2);
+    total_low_nonzero <= |total[STEP_BITS-1:0];
+  end
+
+  // ============================================================================
+  // R2 to R4: reduction modulo p_j
+  // ============================================================================
+
+  logic [5:0][2:0] p_booth;
+  logic [5:0][2:0] p_digits;
+
+  rns_booth_encode #(
+    .BITS (11)
+  ) u_p_encode (
+    .value  ({1'b1, p_high[copy_p]}),
+    .digits (p_booth)
+  );
+
+  always_ff @(posedge lane_clk)
+    p_digits <= p_booth;
+
+  rns_mont_reduce u_result_reduce (
+    .clk          (lane_clk),
+    .high_sum     (46'(total_high)),
+    .high_carry   ('0),
+    .low_negated  (total_negated),
+    .low_carries  ({1'b0, total_low_nonzero}),
+    .digits       (p_digits),
+    .modulus_high (p_high[copy_p]),
+    .result       (result)
+  );
+
+endmodule

@@ -1,0 +1,130 @@
+// ------------------------------------------------------------------------------
+// rns_mont_reduce  Two Montgomery steps of 2^17 and final subtraction
+// ------------------------------------------------------------------------------
+
+module rns_mont_reduce (
+  input  logic            clk,
+  input  logic [45:0]     high_sum,
+  input  logic [45:0]     high_carry,
+  input  logic [16:0]     low_negated,
+  input  logic [1:0]      low_carries,
+  input  logic [5:0][2:0] digits,
+  input  logic [9:0]      modulus_high,
+  output logic [27:0]     result
+);
+
+  import rns_pkg::*;
+
+  // The input is T = (high << 17) + low in carry-save, with m = -T mod 2^17 and the
+  // number of carries out of the low bits already formed, so each step is
+  // (T + m) / 2^17 + m (2^11 - k) = high + carries + m * digits.
+  // Rows are modulo 2^46 and then 2^29. Both steps keep what the next one needs, since
+  // the result is below 1.5 q < 2^29.
+
+  localparam int WIDTH1 = 46;
+  localparam int WIDTH2 = WIDTH1 - STEP_BITS;
+
+  // ============================================================================
+  // Step 1
+  // ============================================================================
+
+  logic [6:0][WIDTH1-1:0] partials1;
+  logic [8:0][WIDTH1-1:0] rows1;
+  logic [1:0][WIDTH1-1:0] sum1;
+  logic [STEP_BITS:0]     low_sum1;
+  logic [STEP_BITS-1:0]   negated1;
+  logic [WIDTH2-1:0]      high_sum1;
+  logic [WIDTH2-1:0]      high_carry1;
+  logic [STEP_BITS-1:0]   low_negated1;
+  logic [1:0]             low_carries1;
+
+  rns_booth_rows #(
+    .BITS   (STEP_BITS),
+    .DIGITS (6),
+    .WIDTH  (WIDTH1)
+  ) u_rows1 (
+    .multiplicand (low_negated),
+    .digits       (digits),
+    .rows         (partials1)
+  );
+
+  // Bit 1 of the offset row is free, so the carries join the first row's +1 there
+  assign rows1[0] = high_sum;
+  assign rows1[1] = high_carry;
+  assign rows1[7:2] = partials1[5:0];
+  assign rows1[8] = {partials1[6][WIDTH1-1:2], 2'(partials1[6][0] + low_carries)};
+
+  rns_csa_tree #(
+    .ROWS     (9),
+    .WIDTH    (WIDTH1),
+    .OUT_ROWS (2)
+  ) u_tree1 (
+    .rows   (rows1),
+    .result (sum1)
+  );
+
+  assign low_sum1 = {1'b0, sum1[0][STEP_BITS-1:0]} + {1'b0, sum1[1][STEP_BITS-1:0]};
+  assign negated1 = ~sum1[0][STEP_BITS-1:0] + ~sum1[1][STEP_BITS-1:0] + STEP_BITS'(2);
+
+  always_ff @(posedge clk) begin
+    high_sum1    <= sum1[0][WIDTH1-1:STEP_BITS];
+    high_carry1  <= sum1[1][WIDTH1-1:STEP_BITS];
+    low_negated1 <= negated1;
+    low_carries1 <= {1'b0, low_sum1[STEP_BITS]} + {1'b0, |low_sum1[STEP_BITS-1:0]};
+  end
+
+  // ============================================================================
+  // Step 2
+  // ============================================================================
+
+  logic [6:0][WIDTH2-1:0] partials2;
+  logic [8:0][WIDTH2-1:0] rows2;
+  logic [1:0][WIDTH2-1:0] sum2;
+  logic [WIDTH2-1:0]      reduced_sum;
+  logic [WIDTH2-1:0]      reduced_carry;
+
+  rns_booth_rows #(
+    .BITS   (STEP_BITS),
+    .DIGITS (6),
+    .WIDTH  (WIDTH2)
+  ) u_rows2 (
+    .multiplicand (low_negated1),
+    .digits       (digits),
+    .rows         (partials2)
+  );
+
+  assign rows2[0] = high_sum1;
+  assign rows2[1] = high_carry1;
+  assign rows2[7:2] = partials2[5:0];
+  assign rows2[8] = {partials2[6][WIDTH2-1:2], 2'(partials2[6][0] + low_carries1)};
+
+  rns_csa_tree #(
+    .ROWS     (9),
+    .WIDTH    (WIDTH2),
+    .OUT_ROWS (2)
+  ) u_tree2 (
+    .rows   (rows2),
+    .result (sum2)
+  );
+
+  always_ff @(posedge clk) begin
+    reduced_sum   <= sum2[0];
+    reduced_carry <= sum2[1];
+  end
+
+  // ============================================================================
+  // Final subtraction, q = (2^11 - k) 2^17 + 1
+  // ============================================================================
+
+  // Both sums are modulo 2^29. Below q the difference wraps to 2^29 - q or more, so
+  // its bit 28 is set, and from q up it is below q/2 with bit 28 clear.
+  logic [WIDTH2-1:0] total;
+  logic [WIDTH2-1:0] difference;
+  logic [27:0]       modulus;
+
+  assign modulus = {1'b1, modulus_high, 16'd0, 1'b1};
+  assign total = reduced_sum + reduced_carry;
+  assign difference = reduced_sum + reduced_carry - WIDTH2'(modulus);
+  assign result = difference[WIDTH2-1] ? total[27:0] : difference[27:0];
+
+endmodule

@@ -1,0 +1,80 @@
+// ------------------------------------------------------------------------------
+// rns_mul28  Two-stage 28x28 Booth multiplier to carry-save
+// ------------------------------------------------------------------------------
+
+module rns_mul28 (
+  input  logic             clk,
+  input  logic [27:0]      scale_operand,
+  input  logic [27:0]      diagonal_operand,
+  input  logic             use_scale,
+  input  logic [14:0][2:0] digits,
+  output logic [62:0]      product_sum,
+  output logic [62:0]      product_carry,
+  output logic [16:0]      low_negated,
+  output logic [1:0]       low_carries
+);
+
+  import rns_pkg::*;
+
+  // ============================================================================
+  // Stage 1: partial products, reduced to three rows
+  // ============================================================================
+
+  logic [27:0]                    operand;
+  logic [15:0][PRODUCT_BITS-1:0]  partials;
+  logic [2:0][PRODUCT_BITS-1:0]   partial_rows;
+  logic [2:0][PRODUCT_BITS-1:0]   stage1_rows;
+
+  assign operand = use_scale ? scale_operand : diagonal_operand;
+
+  rns_booth_rows #(
+    .BITS   (28),
+    .DIGITS (15),
+    .WIDTH  (PRODUCT_BITS)
+  ) u_rows (
+    .multiplicand (operand),
+    .digits       (digits),
+    .rows         (partials)
+  );
+
+  rns_csa_tree #(
+    .ROWS     (16),
+    .WIDTH    (PRODUCT_BITS),
+    .OUT_ROWS (3)
+  ) u_tree1 (
+    .rows   (partials),
+    .result (partial_rows)
+  );
+
+  always_ff @(posedge clk)
+    stage1_rows <= partial_rows;
+
+  // ============================================================================
+  // Stage 2: two rows, and the low 17 bits resolved for Montgomery reduction
+  // ============================================================================
+
+  logic [1:0][PRODUCT_BITS-1:0] product_rows;
+  logic [STEP_BITS:0]           low_sum;
+  logic [STEP_BITS-1:0]         negated;
+
+  rns_csa_tree #(
+    .ROWS     (3),
+    .WIDTH    (PRODUCT_BITS),
+    .OUT_ROWS (2)
+  ) u_tree2 (
+    .rows   (stage1_rows),
+    .result (product_rows)
+  );
+
+  // -T mod 2^17 is ~sum + ~carry + 2 over the low bits, formed beside their sum
+  assign low_sum = {1'b0, product_rows[0][STEP_BITS-1:0]} + {1'b0, product_rows[1][STEP_BITS-1:0]};
+  assign negated = ~product_rows[0][STEP_BITS-1:0] + ~product_rows[1][STEP_BITS-1:0] + STEP_BITS'(2);
+
+  always_ff @(posedge clk) begin
+    product_sum   <= product_rows[0];
+    product_carry <= product_rows[1];
+    low_negated   <= negated;
+    low_carries   <= {1'b0, low_sum[STEP_BITS]} + {1'b0, |low_sum[STEP_BITS-1:0]};
+  end
+
+endmodule
