@@ -1,0 +1,119 @@
+# ============================================================================
+# corners.tcl  slow and fast libraries and a back-end checkpoint
+# ============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# Setup is repaired at SS and hold at FF in the same session. The macro views
+# are typical only, so the same file serves both corners.
+set corner_tags {slow SS fast FF}
+define_corners {*}[dict keys $corner_tags]
+dict for {corner tag} $corner_tags {
+    foreach vt {LVT SLVT} {
+        foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
+                       SEQ_@_#_nldm_220123.lib SIMPLE_@_#_nldm_211120.lib.gz} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_[string map [list @ $vt # $tag] $group]
+        }
+    }
+    foreach lib $macro_libs {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+# Behind the tree the port budgets count from the registers' mean arrival:
+# stages after it set ::clock_tree_built before they source this file.
+read_db $build_dir/$previous_stage.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock M4-M7
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Threshold voltage share
+# ----------------------------------------------------------------------------
+set slvt_pattern *_ASAP7_75t_SL
+
+proc logic_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        lappend cells $inst
+    }
+    return $cells
+}
+
+proc slvt_share {} {
+    set total 0
+    set slvt 0
+    foreach inst [logic_cells] {
+        incr total
+        if {[string match $::slvt_pattern [[$inst getMaster] getName]]} { incr slvt }
+    }
+    return [list $slvt $total]
+}
+
+# Swaps the SLVT cells with the most setup slack back to LVT until the share
+# is within the specification's limit.
+proc limit_slvt {limit} {
+    lassign [slvt_share] slvt total
+    set excess [expr {$slvt - int(floor($limit * $total))}]
+    puts [format "SLVT cells %d of %d (%.1f%%), limit %.0f%%" $slvt $total [expr {100.0 * $slvt / $total}] [expr {100 * $limit}]]
+    if {$excess <= 0} { return }
+    set ranked {}
+    foreach inst [logic_cells] {
+        set name [[$inst getMaster] getName]
+        if {![string match $::slvt_pattern $name]} continue
+        set slack 1e9
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            set pin_slack [get_property $pin slack_max]
+            if {$pin_slack ne "" && $pin_slack ne "INF"} { set slack [expr {min($slack, $pin_slack)}] }
+        }
+        lappend ranked [list $slack $inst]
+    }
+    set db [ord::get_db]
+    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+        set inst [lindex $entry 1]
+        set lvt [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] {_L}]]
+        if {$lvt ne "NULL"} { $inst swapMaster $lvt }
+    }
+    lassign [slvt_share] slvt total
+    puts [format "SLVT cells after swap-back %d of %d (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+proc report_stage {stage} {
+    puts "========== $stage"
+    foreach corner {slow fast} {
+        puts [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner]]
+    }
+    lassign [slvt_share] slvt total
+    puts [format "cells %d  SLVT %.1f%%" $total [expr {100.0 * $slvt / $total}]]
+    report_design_area
+}
+
+proc report_clock_latency_at {pin_name} {
+    set pin [get_pins $pin_name]
+    set line [format "  %-44s" $pin_name]
+    foreach corner {slow fast} {
+        with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
+        regexp {\(\S+ \^\) r (\S+)} $text -> times
+        append line [format "  %s %s" $corner $times]
+    }
+    puts $line
+}

@@ -1,0 +1,152 @@
+# ============================================================================
+# cts.tcl  clock trees, timing repair and legalization
+# ============================================================================
+
+set previous_stage [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "3_place"}]
+source flow/corners.tcl
+
+# SLVT is kept out of the tree and of every repair that is not slack-driven
+set_dont_use [concat $dont_use $slvt_pattern]
+
+# ----------------------------------------------------------------------------
+# Bank clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would put the banks on a macro tree of their own, clocked
+# well ahead of the registers. Their clock pins are taken off here and joined
+# to the register tree next to each bank once it is built.
+set bank_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    dict set bank_clocks [$inst getName] [$net getName]
+    $pin disconnect
+}
+puts "Bank clock pins taken off: [dict size $bank_clocks]"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+# The slew aim is set at the slow corner, where the typical limit of 60 ps on
+# clock pins leaves most room. The skew bound keeps the builder from spending
+# skew on data paths, because the port registers must stay near the mean.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_slew    60
+set tree_skew    20
+
+repair_clock_inverters
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L \
+    -max_slew $tree_slew -max_skew $tree_skew -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# Bank clock pins on the tree
+# ----------------------------------------------------------------------------
+# A bank clock pin is heavy (25 fF), so each bank gets a buffer of its own
+# beside it. The buffer is fed from the nearest net of the bank's own tree
+# (the nets grown from its clock net through buffers alone), where nets that
+# already feed a bank count as farther away, so that no net of the tree takes
+# more than one long wire.
+proc buffer_tree_nets {net} {
+    set nets [list $net]
+    foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} continue
+        set inst [$sink getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+            lappend nets {*}[buffer_tree_nets [$out getNet]]
+        }
+    }
+    return $nets
+}
+
+set bank_buffer      BUFx6f_ASAP7_75t_L
+set bank_buffer_gap  3.0
+set shared_penalty   [expr {round(40 * $dbu)}]
+set fed_nets {}
+set index 0
+dict for {name net_name} $bank_clocks {
+    set inst [$block findInst $name]
+    set pin  [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_cost 1e12
+    foreach net [buffer_tree_nets [$block findNet $net_name]] {
+        set penalty [expr {[$net getName] in $fed_nets ? $shared_penalty : 0}]
+        foreach term [$net getITerms] {
+            lassign [$term getAvgXY] found tx ty
+            set cost [expr {abs($tx - $x) + abs($ty - $y) + $penalty}]
+            if {$cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+            }
+        }
+    }
+    if {$best eq ""} { error "no tree net found for $name on $net_name" }
+    lappend fed_nets [$best getName]
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_buffer] bank_clock_buffer_$index]
+    set net    [odb::dbNet_create $block bank_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+
+    set macro_box [$inst getBBox]
+    set gap [expr {round($bank_buffer_gap * $dbu)}]
+    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set buffer_x [expr {[$macro_box xMin] - $gap - [[$buffer getMaster] getWidth]}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + $gap}]
+    }
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "  %-40s fed from %-28s %6.1f um" $name [$best getName] [expr {$best_cost / double($dbu)}]]
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+foreach name [dict keys $bank_clocks] {
+    report_clock_latency_at $name/clk
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets behind the tree
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_stage "tree built, before repair"
+set ::clock_tree_built 1
+read_sdc $func_sdc
+report_clock_skew -digits 1
+foreach name [dict keys $bank_clocks] {
+    report_clock_latency_at $name/clk
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# SLVT is offered to setup repair alone, which picks it by slack, and its
+# share is held to the limit afterwards. Hold is repaired at FF with a margin
+# for the routed wires.
+set setup_margin 10
+set hold_margin  15
+
+repair_design
+set_dont_use $dont_use
+repair_timing -setup -setup_margin $setup_margin
+limit_slvt $slvt_limit
+set_dont_use [concat $dont_use $slvt_pattern]
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage "tree built and repaired"
+report_clock_skew -digits 1
+foreach name [dict keys $bank_clocks] {
+    report_clock_latency_at $name/clk
+}
+report_checks -path_delay max -corner slow -group_path_count 5
+report_checks -path_delay min -corner fast -group_path_count 5
+
+write_db $build_dir/4_cts.odb

@@ -1,0 +1,7 @@
+# ============================================================================
+# layer_rc.tcl  resistance of the top power layers
+# ============================================================================
+# The platform gives M8 and M9 no resistance, which stops drop analysis.
+# Values from the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,65 @@
+# ============================================================================
+# route.tcl  global route with repair, then detailed route
+# ============================================================================
+
+set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
+set ::clock_tree_built 1
+set previous_stage [dict get {global 4_cts detailed 5_1_grt} $route_step]
+source flow/corners.tcl
+file mkdir $build_dir/reports
+
+if {$route_step eq "global"} {
+
+    # ------------------------------------------------------------------------
+    # Global route
+    # ------------------------------------------------------------------------
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -allow_congestion -congestion_iterations 100 \
+        -congestion_report_file $build_dir/reports/congestion.rpt
+
+    # ------------------------------------------------------------------------
+    # Repair on global-route parasitics
+    # ------------------------------------------------------------------------
+    estimate_parasitics -global_routing
+    report_stage "global route, before repair"
+
+    set setup_margin 5
+    set hold_margin  10
+    set_dont_use [concat $dont_use $slvt_pattern]
+    repair_design
+    set_dont_use $dont_use
+    repair_timing -setup -setup_margin $setup_margin
+    limit_slvt $slvt_limit
+    set_dont_use [concat $dont_use $slvt_pattern]
+    repair_timing -hold -hold_margin $hold_margin
+
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+
+    estimate_parasitics -global_routing
+    report_stage "global route, repaired"
+    report_clock_skew -digits 1
+    report_checks -path_delay max -corner slow -group_path_count 3
+    write_db $build_dir/5_1_grt.odb
+
+} else {
+
+    # ------------------------------------------------------------------------
+    # Detailed route
+    # ------------------------------------------------------------------------
+    # A route that has not closed after the iteration and time limits is
+    # stopped and kept for diagnosis rather than run on.
+    set route_iterations 64
+    set route_seconds    3600
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt \
+        -droute_end_iter $route_iterations -droute_time_limit $route_seconds \
+        -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+    write_db  $build_dir/5_2_route.odb
+    write_def $build_dir/5_2_route.def
+
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    report_stage "detailed route"
+}

@@ -1,0 +1,88 @@
+# ============================================================================
+# settings.tcl  flow settings by stage
+# ============================================================================
+
+set design        weisshorn_rns
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set build_dir     [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set lanes         [expr {[info exists ::env(LANES)] ? $::env(LANES) : 6}]
+set threads       8
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set lib_dir       $platform_dir/lib/NLDM
+set lef_dir       $platform_dir/lef
+set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs     [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs    [list $lef_dir/fakeram_256x64.lef $lef_dir/fakeram7_64x256.lef]
+set slow_libs     {}
+foreach vt {LVT SLVT} {
+    foreach group {AO_@_SS_nldm_211120.lib.gz INVBUF_@_SS_nldm_220122.lib.gz OA_@_SS_nldm_211120.lib.gz
+                   SEQ_@_SS_nldm_220123.lib SIMPLE_@_SS_nldm_211120.lib.gz} {
+        lappend slow_libs $lib_dir/asap7sc7p5t_[string map [list @ $vt] $group]
+    }
+}
+set macro_libs    [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x256.lib]
+set func_sdc      constraints/func.sdc
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* SDF* DHL* DLL* ICG*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site          asap7sc7p5t
+set row_height    0.270
+set site_width    0.054
+set start_util    0.46
+set max_placed_util 0.60
+set aspect        1.6
+set core_margin   2.16
+set signal_layers M2-M7
+
+# ----------------------------------------------------------------------------
+# Macros and taps
+# ----------------------------------------------------------------------------
+set data_bank     fakeram_256x64
+set const_bank    fakeram7_64x256
+set macro_halo    4.0
+set data_channel  8.0
+set const_channel 16.0
+set hold_room     8.0
+set tap_cell      TAPCELL_ASAP7_75t_L
+set tap_distance  25
+set row_min_width 14.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set south_layer   M5
+set west_layer    M4
+set unused_pitch  0.144
+set west_pitch    0.384
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width    0.018
+set m5_strap      {width 0.120 pitch 2.16  offset 1.50}
+set m6_strap      {width 0.288 pitch 4.32  offset 1.504}
+set m7_strap      {width 0.544 pitch 8.64  offset 3.0}
+set m8_strap      {width 1.600 pitch 8.00  offset 2.0}
+set m9_strap      {width 1.600 pitch 8.00  offset 2.0}
+set m6_m7_cut     0.078
+set m8_m9_cut     0.114
+set bump_pitch    50.0
+set bump_offset   25.0
+set bump_pad      16.0
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+set place_density 0.62
+set scan_chains   8
+set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+                   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set lockup_cell   DLLx1_ASAP7_75t_L
+set sync_first_stage {\.stage1(\\?\[[0-9]+\\?\])?\$}
+set scan_buffer   BUFx2_ASAP7_75t_L
+set slvt_limit    0.28
