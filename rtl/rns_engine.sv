@@ -35,7 +35,7 @@ module rns_engine #(
   localparam int QUEUE_DEPTH = 4;
   localparam int WRITE_AGE   = LANES + 14;
   localparam int REUSE_GAP   = LANES + 7;
-  localparam int P_COPY_AGE  = LANES + 10;
+  localparam int P_COPY_AGE  = LANES + 9;
   localparam int SINCE_BITS  = ceil_log2(REUSE_GAP + 1);
   localparam int DRAIN_BITS  = ceil_log2(WRITE_AGE + 1);
 
@@ -69,7 +69,7 @@ module rns_engine #(
 
   assign slot_open  = (since_read == SINCE_BITS'(LANES + 1)) || (since_read == SINCE_BITS'(REUSE_GAP));
   assign tile_ready = (queue_count != 3'd0) && copy_ready[run_parity] && buf_full[run_parity];
-  assign read_now   = !rst && tile_ready && slot_open && res_credit;
+  assign read_now   = tile_ready && slot_open && res_credit;
   assign last_read  = read_now && (coef_index == 8'd255);
 
   assign res_reserve = read_now;
@@ -98,7 +98,7 @@ module rns_engine #(
   logic       bank_we;
   logic [7:0] bank_addr;
 
-  assign bank_wr_ack = bank_wr_req && !read_now && !rst;
+  assign bank_wr_ack = bank_wr_req && !read_now;
   assign bank_ce     = read_now || bank_wr_ack;
   assign bank_we     = bank_wr_ack;
   assign bank_addr   = read_now ? {run_parity, coef_index[7:1]} : bank_wr_addr;
@@ -126,7 +126,7 @@ module rns_engine #(
   logic [2:0] drain_set;
 
   assign cmd_live = cmd_valid && !cmd_taken;
-  assign push     = cmd_live && cmd_queue && (queue_count != 3'(QUEUE_DEPTH)) && !rst;
+  assign push     = cmd_live && cmd_queue && (queue_count != 3'(QUEUE_DEPTH));
 
   // Busy while a tile queued before this command has not written its last result
   always_comb begin
@@ -408,10 +408,10 @@ module rns_engine #(
     .load_scale      (load_scale),
     .load_correction (load_correction),
     .copy_scale      (copy_age[1]),
-    .copy_q          (copy_age[3]),
-    .copy_p          (copy_age[P_COPY_AGE]),
+    .copy_q_next     (copy_age[2]),
+    .copy_p_next     (copy_age[P_COPY_AGE]),
     .coef_scale      (valid_age[1]),
-    .mul_scale       (valid_age[2]),
+    .mul_scale_next  (valid_age[1]),
     .exchange_load   (valid_age[6]),
     .exchange        (exchange),
     .recip           (recip),
@@ -419,7 +419,7 @@ module rns_engine #(
     .select          (select),
     .operand_next    (operand_next),
     .acc_load        (acc_load),
-    .acc_init        (valid_age[product_age(0) + 2]),
+    .acc_init_next   (valid_age[product_age(0) + 1]),
     .alpha           (alpha),
     .result          (res_data)
   );

@@ -22,11 +22,11 @@ module rns_lane #(
   input  logic [1:0]            load_scale,
   input  logic [1:0]            load_correction,
   input  logic                  copy_scale,
-  input  logic                  copy_q,
-  input  logic                  copy_p,
+  input  logic                  copy_q_next,
+  input  logic                  copy_p_next,
   // scaling
   input  logic                  coef_scale,
-  input  logic                  mul_scale,
+  input  logic                  mul_scale_next,
   input  logic                  exchange_load,
   output logic [27:0]           exchange,
   output logic [11:0]           recip,
@@ -35,7 +35,7 @@ module rns_lane #(
   output logic [LANES-1:0]      select,
   input  logic [27:0]           operand_next,
   input  logic                  acc_load,
-  input  logic                  acc_init,
+  input  logic                  acc_init_next,
   input  logic [ALPHA_BITS-1:0] alpha,
   output logic [27:0]           result
 );
@@ -132,6 +132,26 @@ module rns_lane #(
     assign corrections[copy] = copy_correction;
   end
 
+  // ============================================================================
+  // Local copies of controls with a wide fan-out
+  // ============================================================================
+
+  // Registered here from the engine's taps one cycle ahead, so that each lane
+  // drives its own loads.
+  logic                  copy_q;
+  logic                  copy_p;
+  logic                  mul_scale;
+  logic                  acc_init;
+  logic [ALPHA_BITS-1:0] alpha_local;
+
+  always_ff @(posedge lane_clk) begin
+    copy_q      <= copy_q_next;
+    copy_p      <= copy_p_next;
+    mul_scale   <= mul_scale_next;
+    acc_init    <= acc_init_next;
+    alpha_local <= alpha;
+  end
+
   assign recip = recips[copy_q];
 
   // ============================================================================
@@ -211,6 +231,7 @@ module rns_lane #(
 
   logic [5:0][2:0] q_booth;
   logic [5:0][2:0] q_digits;
+  logic [9:0]      q_final;
   logic [27:0]     scaled;
 
   rns_booth_encode #(
@@ -220,8 +241,10 @@ module rns_lane #(
     .digits (q_booth)
   );
 
-  always_ff @(posedge lane_clk)
+  always_ff @(posedge lane_clk) begin
     q_digits <= q_booth;
+    q_final  <= q_high[copy_q];
+  end
 
   rns_mont_reduce u_scale_reduce (
     .clk          (lane_clk),
@@ -230,7 +253,7 @@ module rns_lane #(
     .low_negated  (low_negated),
     .low_carries  (low_carries),
     .digits       (q_digits),
-    .modulus_high (q_high[copy_q]),
+    .modulus_high (q_final),
     .result       (scaled)
   );
 
@@ -273,7 +296,7 @@ module rns_lane #(
   logic [31:0] alpha_term;
 
   always_ff @(posedge lane_clk)
-    alpha_term <= 32'(alpha) * 32'(corrections[copy_p]);
+    alpha_term <= 32'(alpha_local) * 32'(corrections[copy_p]);
 
   // ============================================================================
   // R1: resolve the accumulator with the alpha term
@@ -284,7 +307,7 @@ module rns_lane #(
   logic [ACC_BITS-1:0]             total;
   logic [ACC_BITS-STEP_BITS-1:0]   total_high;
   logic [STEP_BITS-1:0]            total_negated;
-  logic                            total_low_nonzero;
+  logic [1:0]                      total_low_carries;
 
   assign resolve_rows[0] = acc_sum;
   assign resolve_rows[1] = acc_carry;
@@ -303,8 +326,8 @@ module rns_lane #(
 
   always_ff @(posedge lane_clk) begin
     total_high        <= total[ACC_BITS-1:STEP_BITS];
-    total_negated     <= ~resolve_pair[0][STEP_BITS-1:0] + ~resolve_pair[1][STEP_BITS-1:0] + STEP_BITS'(2);
-    total_low_nonzero <= |total[STEP_BITS-1:0];
+    total_negated     <= step_negated(resolve_pair[0][STEP_BITS-1:0], resolve_pair[1][STEP_BITS-1:0]);
+    total_low_carries <= {1'b0, step_nonzero(resolve_pair[0][STEP_BITS-1:0], resolve_pair[1][STEP_BITS-1:0])};
   end
 
   // ============================================================================
@@ -313,6 +336,7 @@ module rns_lane #(
 
   logic [5:0][2:0] p_booth;
   logic [5:0][2:0] p_digits;
+  logic [9:0]      p_final;
 
   rns_booth_encode #(
     .BITS (11)
@@ -321,17 +345,19 @@ module rns_lane #(
     .digits (p_booth)
   );
 
-  always_ff @(posedge lane_clk)
+  always_ff @(posedge lane_clk) begin
     p_digits <= p_booth;
+    p_final  <= p_high[copy_p];
+  end
 
   rns_mont_reduce u_result_reduce (
     .clk          (lane_clk),
     .high_sum     (46'(total_high)),
     .high_carry   ('0),
     .low_negated  (total_negated),
-    .low_carries  ({1'b0, total_low_nonzero}),
+    .low_carries  (total_low_carries),
     .digits       (p_digits),
-    .modulus_high (p_high[copy_p]),
+    .modulus_high (p_final),
     .result       (result)
   );
 

@@ -31,8 +31,6 @@ module rns_mont_reduce (
   logic [6:0][WIDTH1-1:0] partials1;
   logic [8:0][WIDTH1-1:0] rows1;
   logic [1:0][WIDTH1-1:0] sum1;
-  logic [STEP_BITS:0]     low_sum1;
-  logic [STEP_BITS-1:0]   negated1;
   logic [WIDTH2-1:0]      high_sum1;
   logic [WIDTH2-1:0]      high_carry1;
   logic [STEP_BITS-1:0]   low_negated1;
@@ -63,14 +61,11 @@ module rns_mont_reduce (
     .result (sum1)
   );
 
-  assign low_sum1 = {1'b0, sum1[0][STEP_BITS-1:0]} + {1'b0, sum1[1][STEP_BITS-1:0]};
-  assign negated1 = ~sum1[0][STEP_BITS-1:0] + ~sum1[1][STEP_BITS-1:0] + STEP_BITS'(2);
-
   always_ff @(posedge clk) begin
     high_sum1    <= sum1[0][WIDTH1-1:STEP_BITS];
     high_carry1  <= sum1[1][WIDTH1-1:STEP_BITS];
-    low_negated1 <= negated1;
-    low_carries1 <= {1'b0, low_sum1[STEP_BITS]} + {1'b0, |low_sum1[STEP_BITS-1:0]};
+    low_negated1 <= step_negated(sum1[0][STEP_BITS-1:0], sum1[1][STEP_BITS-1:0]);
+    low_carries1 <= step_carries(sum1[0][STEP_BITS-1:0], sum1[1][STEP_BITS-1:0]);
   end
 
   // ============================================================================

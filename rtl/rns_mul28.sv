@@ -50,12 +50,10 @@ module rns_mul28 (
     stage1_rows <= partial_rows;
 
   // ============================================================================
-  // Stage 2: two rows, and the low 17 bits resolved for Montgomery reduction
+  // Stage 2: two rows, and m and the carries of the low 17 bits for reduction
   // ============================================================================
 
   logic [1:0][PRODUCT_BITS-1:0] product_rows;
-  logic [STEP_BITS:0]           low_sum;
-  logic [STEP_BITS-1:0]         negated;
 
   rns_csa_tree #(
     .ROWS     (3),
@@ -66,15 +64,11 @@ module rns_mul28 (
     .result (product_rows)
   );
 
-  // -T mod 2^17 is ~sum + ~carry + 2 over the low bits, formed beside their sum
-  assign low_sum = {1'b0, product_rows[0][STEP_BITS-1:0]} + {1'b0, product_rows[1][STEP_BITS-1:0]};
-  assign negated = ~product_rows[0][STEP_BITS-1:0] + ~product_rows[1][STEP_BITS-1:0] + STEP_BITS'(2);
-
   always_ff @(posedge clk) begin
     product_sum   <= product_rows[0];
     product_carry <= product_rows[1];
-    low_negated   <= negated;
-    low_carries   <= {1'b0, low_sum[STEP_BITS]} + {1'b0, |low_sum[STEP_BITS-1:0]};
+    low_negated   <= step_negated(product_rows[0][STEP_BITS-1:0], product_rows[1][STEP_BITS-1:0]);
+    low_carries   <= step_carries(product_rows[0][STEP_BITS-1:0], product_rows[1][STEP_BITS-1:0]);
   end
 
 endmodule

@@ -4,7 +4,6 @@
 
 package rns_pkg;
 
-  localparam int RESIDUE_BITS = 28;
   localparam int STEP_BITS    = 17;
   localparam int PRODUCT_BITS = 63;
   localparam int ACC_BITS     = 60;
@@ -29,6 +28,27 @@ package rns_pkg;
     two = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
     neg = triple[2] & ~(triple[1] & triple[0]);
     return {neg, two, one};
+  endfunction
+
+  // T = 0 mod 2^17 exactly when every bit of sum ^ carry equals the carry
+  // (sum | carry) from the bit below, which needs no carry chain
+  function automatic logic step_nonzero(input logic [STEP_BITS-1:0] sum, input logic [STEP_BITS-1:0] carry);
+    logic [STEP_BITS-1:0] mismatch;
+    mismatch = (sum ^ carry) ^ {(sum[STEP_BITS-2:0] | carry[STEP_BITS-2:0]), 1'b0};
+    return mismatch != '0;
+  endfunction
+
+  // Carries that the low 17 bits of a carry-save pair hand to the bits above once
+  // m = -T mod 2^17 is added: the carry of sum + carry, plus one unless T = 0 mod 2^17
+  function automatic logic [1:0] step_carries(input logic [STEP_BITS-1:0] sum, input logic [STEP_BITS-1:0] carry);
+    logic [STEP_BITS:0] total;
+    total = {1'b0, sum} + {1'b0, carry};
+    return {1'b0, total[STEP_BITS]} + {1'b0, step_nonzero(sum, carry)};
+  endfunction
+
+  // m = -T mod 2^17 from the low bits of a carry-save pair
+  function automatic logic [STEP_BITS-1:0] step_negated(input logic [STEP_BITS-1:0] sum, input logic [STEP_BITS-1:0] carry);
+    return ~sum + ~carry + STEP_BITS'(2);
   endfunction
 
 endpackage
