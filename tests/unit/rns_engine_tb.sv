@@ -88,6 +88,7 @@ module rns_engine_tb #(
   // ============================================================================
 
   typedef struct packed {
+    logic         withdraw;
     logic         queue;
     logic [2:0]   set;
     logic [3:0]   word;
@@ -102,13 +103,19 @@ module rns_engine_tb #(
 
   task automatic add_commit(input int bank_set, input int file_set);
     for (int word = 0; word < WORDS; word++) begin
-      cmd_list[cmd_total] = '{queue: 1'b0, set: 3'(bank_set), word: 4'(word), file_set: 8'(file_set)};
+      cmd_list[cmd_total] = '{withdraw: 1'b0, queue: 1'b0, set: 3'(bank_set), word: 4'(word), file_set: 8'(file_set)};
       cmd_total++;
     end
   endtask
 
+  // A commit that the crossing withdraws after a while, as a fabric reset does
+  task automatic add_withdrawn_commit(input int bank_set, input int word, input int file_set);
+    cmd_list[cmd_total] = '{withdraw: 1'b1, queue: 1'b0, set: 3'(bank_set), word: 4'(word), file_set: 8'(file_set)};
+    cmd_total++;
+  endtask
+
   task automatic add_queue(input int bank_set, input int tile);
-    cmd_list[cmd_total] = '{queue: 1'b1, set: 3'(bank_set), word: 4'd0, file_set: 8'd0};
+    cmd_list[cmd_total] = '{withdraw: 1'b0, queue: 1'b1, set: 3'(bank_set), word: 4'd0, file_set: 8'd0};
     cmd_total++;
     run_tile[run_total] = tile;
     run_total++;
@@ -120,6 +127,7 @@ module rns_engine_tb #(
 
   int cmd_index;
   int cmd_gap;
+  int cmd_wait;
   int commit_done_cycle [MAX_CMDS];
 
   always_ff @(posedge clk)
@@ -128,16 +136,23 @@ module rns_engine_tb #(
       cmd_gap   <= 0;
       cmd_index <= 0;
     end else if (cmd_valid) begin
+      cmd_wait <= cmd_wait + 1;
       if (cmd_done) begin
+        assert (!cmd_list[cmd_index].withdraw) else $error("withdrawn command %0d was done", cmd_index);
         commit_done_cycle[cmd_index] <= cycle;
         cmd_valid <= 1'b0;
         cmd_index <= cmd_index + 1;
         cmd_gap   <= 1;
+      end else if (cmd_list[cmd_index].withdraw && cmd_wait == 40) begin
+        cmd_valid <= 1'b0;
+        cmd_index <= cmd_index + 1;
+        cmd_gap   <= 3;
       end
     end else if (cmd_gap != 0) begin
       cmd_gap <= cmd_gap - 1;
     end else if (cmd_index < cmd_total) begin
       cmd_valid <= 1'b1;
+      cmd_wait  <= 0;
       cmd_queue <= cmd_list[cmd_index].queue;
       cmd_set   <= cmd_list[cmd_index].set;
       cmd_word  <= cmd_list[cmd_index].word;
@@ -367,13 +382,27 @@ module rns_engine_tb #(
         for (int tile = 0; tile < tiles_in_file; tile++)
           add_queue(tile_set(tile), tile);
       end
-      // rewrite a running set with another file set, then use it
+      // rewrite a set that a running and a queued tile use, then use it
       "busy_commit": begin
         add_queue(2, 6);
         add_queue(3, 7);
+        add_queue(2, 9);
         add_commit(2, 4);
         add_queue(2, 8);
         add_queue(0, 0);
+      end
+      // a commit to a busy set is withdrawn and must leave the set as it was
+      "withdraw": begin
+        add_queue(2, 6);
+        add_withdrawn_commit(2, 3, 4);
+        add_queue(2, 9);
+        add_queue(1, 1);
+      end
+      // core reset in the middle of the second tile, then two more tiles
+      "reset": begin
+        add_queue(tile_set(0), 0);
+        add_queue(tile_set(1), 1);
+        add_queue(tile_set(2), 2);
       end
       default: begin
         $display("FAIL: unknown test %s", test_name);
@@ -388,7 +417,30 @@ module rns_engine_tb #(
       @(posedge clk);
     load_enable = 1'b1;
 
+    if (test_name == "reset") begin
+      wait_results(300, 20000);
+      rst <= 1'b1;
+      @(posedge clk);
+      load_enable = 1'b0;
+      cmd_total = 0;
+      run_total = 0;
+      add_queue(tile_set(3), 3);
+      add_queue(tile_set(4), 4);
+      repeat (5) @(posedge clk);
+      rst <= 1'b0;
+      @(posedge clk);
+      assert (!res_write) else $error("result write after reset");
+      while (cmd_index == 0)
+        @(posedge clk);
+      load_enable = 1'b1;
+    end
+
     wait_results(run_total * 256, run_total * 256 * (LANES + 1) * (pop_mode == 1 ? 8 : 2) + 5000);
+    repeat (WRITE_AGE + 10) @(posedge clk);
+    if (result_count != run_total * 256) begin
+      $display("FAIL: %0d results, expected %0d", result_count, run_total * 256);
+      errors++;
+    end
 
     // Figures
     $display("FIGURE lanes %0d", LANES);
@@ -409,11 +461,11 @@ module rns_engine_tb #(
 
     if (test_name == "busy_commit") begin
       int first_busy_commit;
-      first_busy_commit = sets_in_file * WORDS + 2;
-      $display("FIGURE busy_commit_done_after_last_result %0d", commit_done_cycle[first_busy_commit] - last_result_cycle[0]);
-      if (commit_done_cycle[first_busy_commit] <= last_result_cycle[0]) begin
-        $display("FAIL: commit to a busy set done in cycle %0d, before the last result in cycle %0d",
-                 commit_done_cycle[first_busy_commit], last_result_cycle[0]);
+      first_busy_commit = sets_in_file * WORDS + 3;
+      $display("FIGURE busy_commit_done_after_last_result %0d", commit_done_cycle[first_busy_commit] - last_result_cycle[2]);
+      if (commit_done_cycle[first_busy_commit] <= last_result_cycle[2]) begin
+        $display("FAIL: commit to a busy set done in cycle %0d, before the last result of its queued tile in cycle %0d",
+                 commit_done_cycle[first_busy_commit], last_result_cycle[2]);
         errors++;
       end
     end
