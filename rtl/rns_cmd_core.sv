@@ -1,0 +1,153 @@
+// ------------------------------------------------------------------------------
+// rns_cmd_core  Core half of the command crossing
+// ------------------------------------------------------------------------------
+
+module rns_cmd_core #(
+  parameter int LANES = 6
+) (
+  input  logic                 clk,
+  input  logic                 rst_core,
+  input  logic                 rst_fabric,
+  input  logic                 scan_en,
+
+  input  logic                 cmd_req,
+  input  logic                 cmd_queue_in,
+  input  logic [2:0]           cmd_set_in,
+  input  logic [3:0]           cmd_word_in,
+  input  logic [LANES*32-1:0]  stage_data,
+  output logic                 cmd_ack,
+  output logic                 drop_fabric,
+
+  output logic                 cmd_valid,
+  output logic                 cmd_queue,
+  output logic [2:0]           cmd_set,
+  output logic [3:0]           cmd_word,
+  output logic [LANES*32-1:0]  cmd_data,
+  input  logic                 cmd_done
+);
+
+  // A request is confirmed high for four cycles before the engine sees it. If a fabric-side reset
+  // cleared it, and with it the command data, at or before the capture edge, the synchronized request
+  // falls within that time, even when the first stage resolves late.
+  localparam int CONFIRM_CYCLES = 4;
+
+  // ============================================================================
+  // Request
+  // ============================================================================
+
+  logic req_seen;
+
+  rns_sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_req (
+    .clk (clk),
+    .d   (cmd_req),
+    .q   (req_seen)
+  );
+
+  logic       clear;
+  logic       low_seen;
+  logic       fresh;
+  logic       idle;
+  logic       confirming;
+  logic       valid_q;
+  logic       ack_q;
+  logic [1:0] confirm_count;
+  logic       take;
+  logic       accept;
+  logic       withdrawn;
+
+  assign clear     = rst_core | rst_fabric;
+  assign fresh     = req_seen & low_seen;
+  assign idle      = !confirming & !valid_q & !ack_q;
+  assign take      = idle & fresh & !clear;
+  assign accept    = confirming & req_seen & (confirm_count == 2'(CONFIRM_CYCLES - 1)) & !clear;
+  assign withdrawn = confirming & !req_seen & !clear;
+
+  // A request is taken only after it was seen low, so one that is still high from before a reset of
+  // either domain is never taken twice. This flop follows the request alone and has no reset.
+  always_ff @(posedge clk)
+    low_seen <= !req_seen | (low_seen & !take);
+
+  // Handshake: confirm, present to the engine, acknowledge until the request falls
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      confirming    <= 1'b0;
+      valid_q       <= 1'b0;
+      ack_q         <= 1'b0;
+      confirm_count <= 2'd0;
+    end else begin
+      confirming    <= take | (confirming & req_seen & !accept);
+      valid_q       <= accept | (valid_q & !cmd_done);
+      ack_q         <= (valid_q & cmd_done) | (ack_q & req_seen);
+      confirm_count <= confirming ? confirm_count + 2'd1 : 2'd0;
+    end
+  end
+
+  assign cmd_valid = valid_q;
+  assign cmd_ack   = ack_q;
+
+  // ============================================================================
+  // Command capture
+  // ============================================================================
+
+  logic capture_enable;
+  logic capture_clk;
+
+  assign capture_enable = take | clear;
+
+  rns_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  // The fabric holds these while its request is high
+  always_ff @(posedge capture_clk) begin
+    cmd_queue <= !clear & cmd_queue_in;
+    cmd_set   <= clear ? 3'd0 : cmd_set_in;
+    cmd_word  <= clear ? 4'd0 : cmd_word_in;
+    cmd_data  <= clear ? '0 : stage_data;
+  end
+
+  // ============================================================================
+  // Drop flag for fabric resets
+  // ============================================================================
+
+  // A request withdrawn during CONFIRM was cleared on the fabric side. When the fabric reset's copy
+  // arrives here shortly after, the withdrawal is counted as its drop.
+  logic [1:0] withdrawn_window;
+  logic       seen_in_core_reset;
+  logic       holding;
+  logic       drop_fabric_q;
+
+  // A request that became visible while the core was in reset was dropped by that reset, even if the
+  // fabric reset's copy here releases a cycle later. This flop follows the request alone.
+  always_ff @(posedge clk)
+    seen_in_core_reset <= req_seen & (seen_in_core_reset | (rst_core & low_seen));
+
+  assign holding = confirming | (valid_q & !cmd_done) | (idle & fresh & !seen_in_core_reset) |
+                   (withdrawn_window != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst_core | rst_fabric)
+      withdrawn_window <= 2'd0;
+    else if (withdrawn)
+      withdrawn_window <= 2'd3;
+    else if (withdrawn_window != 2'd0)
+      withdrawn_window <= withdrawn_window - 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core)
+      drop_fabric_q <= 1'b0;
+    else if (rst_fabric & holding)
+      drop_fabric_q <= 1'b1;
+    else if (accept)
+      drop_fabric_q <= 1'b0;
+  end
+
+  assign drop_fabric = drop_fabric_q;
+
+endmodule
