@@ -24,10 +24,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# Both memory views are typical only, so they take twice the derate.
+# Both memory views are typical only, so they take twice the derate. Their
+# setup and hold checks grow by it on both sides.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
 # ----------------------------------------------------------------------------
