@@ -32,6 +32,7 @@ dict for {corner tag} $corner_tags {
 read_db $build_dir/$previous_stage.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock M4-M7
 set_dont_use $dont_use

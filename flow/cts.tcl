@@ -2,7 +2,7 @@
 # cts.tcl  clock trees, timing repair and legalization
 # ============================================================================
 
-set previous_stage [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "3_place"}]
+set previous_stage [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "3_4_detail_place"}]
 source flow/corners.tcl
 
 # SLVT is kept out of the tree and of every repair that is not slack-driven
@@ -42,16 +42,18 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L \
 # Bank clock pins on the tree
 # ----------------------------------------------------------------------------
 # A bank clock pin is heavy (25 fF), so each bank gets a buffer of its own
-# beside it. The buffer is fed from the nearest net of the bank's own tree
-# (the nets grown from its clock net through buffers alone), where nets that
-# already feed a bank count as farther away, so that no net of the tree takes
-# more than one long wire.
+# beside it. The buffer is fed from one of the nearest nets of the bank's own
+# tree (the nets grown from its clock net through buffers alone), the one that
+# clocks the bank closest to a little ahead of the registers' mean arrival.
+# An early bank clock costs little on the read path, which starts with the
+# bank's long access time, and adds hold margin at the bank inputs.
 proc buffer_tree_nets {net} {
     set nets [list $net]
     foreach sink [$net getITerms] {
         if {[$sink isOutputSignal]} continue
         set inst [$sink getInst]
         if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[string match bank_clock_buffer_* [$inst getName]]} continue
         set out [$inst findITerm Y]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
             lappend nets {*}[buffer_tree_nets [$out getNet]]
@@ -60,38 +62,32 @@ proc buffer_tree_nets {net} {
     return $nets
 }
 
+proc late_arrival {pin_name corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin_name] }
+    if {![regexp {\(\S+ \^\) r \S+:(\S+)} $text -> late]} { return 1e9 }
+    return $late
+}
+
 set bank_buffer      BUFx6f_ASAP7_75t_L
 set bank_buffer_gap  3.0
-set shared_penalty   [expr {round(40 * $dbu)}]
-set fed_nets {}
+set bank_lead        60.0
+set bank_candidates  6
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set register_mean [mean_clock_arrival clk_core slow]
+puts [format "Mean register clock arrival at SS %.1f ps, banks aimed %.0f ps ahead" $register_mean $bank_lead]
+
 set index 0
 dict for {name net_name} $bank_clocks {
     set inst [$block findInst $name]
     set pin  [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
-    set best ""
-    set best_cost 1e12
-    foreach net [buffer_tree_nets [$block findNet $net_name]] {
-        set penalty [expr {[$net getName] in $fed_nets ? $shared_penalty : 0}]
-        foreach term [$net getITerms] {
-            lassign [$term getAvgXY] found tx ty
-            set cost [expr {abs($tx - $x) + abs($ty - $y) + $penalty}]
-            if {$cost < $best_cost} {
-                set best $net
-                set best_cost $cost
-            }
-        }
-    }
-    if {$best eq ""} { error "no tree net found for $name on $net_name" }
-    lappend fed_nets [$best getName]
 
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_buffer] bank_clock_buffer_$index]
     set net    [odb::dbNet_create $block bank_clock_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     $pin connect $net
-
     set macro_box [$inst getBBox]
     set gap [expr {round($bank_buffer_gap * $dbu)}]
     if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
@@ -101,26 +97,45 @@ dict for {name net_name} $bank_clocks {
     }
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
-    puts [format "  %-40s fed from %-28s %6.1f um" $name [$best getName] [expr {$best_cost / double($dbu)}]]
+
+    set ranked {}
+    foreach tree_net [buffer_tree_nets [$block findNet $net_name]] {
+        if {[llength [$tree_net getBTerms]]} continue
+        set nearest 1e12
+        foreach term [$tree_net getITerms] {
+            lassign [$term getAvgXY] found tx ty
+            set nearest [expr {min($nearest, abs($tx - $x) + abs($ty - $y))}]
+        }
+        lappend ranked [list $nearest $tree_net]
+    }
+    set best ""
+    set best_error 1e12
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$bank_candidates - 1}]] {
+        lassign $entry distance tree_net
+        [$buffer findITerm A] connect $tree_net
+        estimate_parasitics -placement
+        set arrival [late_arrival $name/clk slow]
+        set error [expr {abs($arrival - ($register_mean - $bank_lead))}]
+        if {$error < $best_error} {
+            set best $tree_net
+            set best_error $error
+            set best_arrival $arrival
+        }
+        [$buffer findITerm A] disconnect
+    }
+    if {$best eq ""} { error "no tree net found for $name on $net_name" }
+    [$buffer findITerm A] connect $best
+    puts [format "  %-40s fed from %-28s arrival %6.1f ps" $name [$best getName] $best_arrival]
     incr index
 }
 detailed_placement
-estimate_parasitics -placement
-foreach name [dict keys $bank_clocks] {
-    report_clock_latency_at $name/clk
-}
 
 # ----------------------------------------------------------------------------
 # Port budgets behind the tree
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_stage "tree built, before repair"
-set ::clock_tree_built 1
 read_sdc $func_sdc
-report_clock_skew -digits 1
-foreach name [dict keys $bank_clocks] {
-    report_clock_latency_at $name/clk
-}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -132,10 +147,11 @@ set setup_margin 10
 set hold_margin  15
 
 repair_design
-set_dont_use $dont_use
+unset_dont_use $slvt_pattern
 repair_timing -setup -setup_margin $setup_margin
 limit_slvt $slvt_limit
 set_dont_use [concat $dont_use $slvt_pattern]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

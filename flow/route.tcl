@@ -8,12 +8,36 @@ set previous_stage [dict get {global 4_cts detailed 5_1_grt} $route_step]
 source flow/corners.tcl
 file mkdir $build_dir/reports
 
+# ----------------------------------------------------------------------------
+# Overflow
+# ----------------------------------------------------------------------------
+# Global routing keeps its congestion markers in the database. The category
+# is cleared before each route, so what is left belongs to the last one.
+proc clear_route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+}
+
+proc route_overflow {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category eq "NULL"} { return 0 }
+    set overflow 0
+    foreach marker [$category getAllMarkers] {
+        if {![regexp {capacity:(\d+) usage:(\d+)} [$marker getComment] -> capacity usage]} {
+            error "unread congestion marker: [$marker getComment]"
+        }
+        incr overflow [expr {$usage - $capacity}]
+    }
+    return $overflow
+}
+
 if {$route_step eq "global"} {
 
     # ------------------------------------------------------------------------
     # Global route
     # ------------------------------------------------------------------------
-    set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M2-M7 0.20
+    clear_route_markers
     global_route -allow_congestion -congestion_iterations 100 \
         -congestion_report_file $build_dir/reports/congestion.rpt
 
@@ -27,22 +51,40 @@ if {$route_step eq "global"} {
     set hold_margin  10
     set_dont_use [concat $dont_use $slvt_pattern]
     repair_design
-    set_dont_use $dont_use
+    unset_dont_use $slvt_pattern
     repair_timing -setup -setup_margin $setup_margin
     limit_slvt $slvt_limit
     set_dont_use [concat $dont_use $slvt_pattern]
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+    global_route -end_incremental -allow_congestion
 
+    # The final route starts afresh, so that its markers and guides stand
+    # for the repaired placement as a whole.
+    clear_route_markers
+    global_route -allow_congestion -congestion_iterations 100 \
+        -congestion_report_file $build_dir/reports/congestion_final.rpt
     estimate_parasitics -global_routing
     report_stage "global route, repaired"
     report_clock_skew -digits 1
     report_checks -path_delay max -corner slow -group_path_count 3
     write_db $build_dir/5_1_grt.odb
+
+    # ------------------------------------------------------------------------
+    # Gate to detailed routing
+    # ------------------------------------------------------------------------
+    # Detailed routing starts only from a global route without overflow and
+    # with setup nearly met at SS, since the router cannot mend either.
+    set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -20}]
+    set overflow [route_overflow]
+    set setup_wns [worst_slack -max -corner slow]
+    puts [format "Global route overflow %d, setup WNS at SS %.1f ps, floor %.1f ps" $overflow $setup_wns $setup_floor]
+    if {$overflow > 0 || $setup_wns < $setup_floor} {
+        error "global route not fit for detailed routing: overflow $overflow, setup WNS $setup_wns ps"
+    }
 
 } else {
 
@@ -60,6 +102,6 @@ if {$route_step eq "global"} {
     write_db  $build_dir/5_2_route.odb
     write_def $build_dir/5_2_route.def
 
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     report_stage "detailed route"
 }
