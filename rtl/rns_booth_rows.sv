@@ -15,16 +15,7 @@ module rns_booth_rows #(
   // Row i is {~sign, magnitude ^ sign} at 2i, which is the signed product plus
   // 2^(BITS+1+2i). The last row takes back those offsets and adds the +1 of every
   // negated row at 2i. The two never overlap because 2 (DIGITS-1) < BITS + 1.
-  function automatic logic [WIDTH-1:0] offset_sum();
-    logic [WIDTH-1:0] offsets;
-    offsets = '0;
-    for (int digit = 0; digit < DIGITS; digit++)
-      if (BITS + 1 + 2 * digit < WIDTH)
-        offsets = offsets - (WIDTH'(1) << (BITS + 1 + 2 * digit));
-    return offsets;
-  endfunction
-
-  localparam logic [WIDTH-1:0] OFFSET = offset_sum();
+  localparam logic [WIDTH-1:0] OFFSET = WIDTH'(rns_pkg::booth_offset(BITS, DIGITS, WIDTH));
 
   logic [WIDTH-1:0] negations;
 

@@ -18,11 +18,39 @@ module rns_correction #(
 
   import rns_pkg::*;
 
-  // Products and their sum are below 2^24 and 2^28 with the offset, and every row
-  // is nonnegative, so the carry-save pairs are exact and need no wider rows.
+  // Every row is nonnegative and each sum fits its width (the estimate is at most
+  // L), so the carry-save pairs are exact and need no wider rows.
   localparam int PRODUCT_WIDTH = 2 * TOP_BITS;
-  localparam int SUM_WIDTH     = ALPHA_SHIFT + 5;
   localparam int OFFSET        = 1 << (ALPHA_SHIFT - 1);
+  localparam int SUM_WIDTH     = ALPHA_SHIFT + ALPHA_BITS;
+
+  // Fixed bits of a lane's product pair: row i of t * r holds bits i to i + 11
+  function automatic known_t product_pair_known();
+    known_t known;
+    known = '0;
+    for (int row = 0; row < TOP_BITS; row++)
+      for (int bit_index = 0; bit_index < PRODUCT_WIDTH; bit_index++)
+        if (bit_index < row || bit_index >= row + TOP_BITS)
+          known = set_fixed(known, row, bit_index, 1'b0);
+    return tree_known(known, TOP_BITS, PRODUCT_WIDTH, 2);
+  endfunction
+
+  localparam known_t PAIR_KNOWN = product_pair_known();
+
+  // Fixed bits of the sum of all pairs and the offset
+  function automatic known_t sum_known();
+    known_t known;
+    known = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int row = 0; row < 2; row++)
+        for (int bit_index = 0; bit_index < SUM_WIDTH; bit_index++)
+          if (bit_index >= PRODUCT_WIDTH || PAIR_KNOWN.fixed[row][bit_index])
+            known = set_fixed(known, 2 * lane + row, bit_index,
+                              bit_index < PRODUCT_WIDTH && PAIR_KNOWN.value[row][bit_index]);
+    for (int bit_index = 0; bit_index < SUM_WIDTH; bit_index++)
+      known = set_fixed(known, 2 * LANES, bit_index, bit_index == ALPHA_SHIFT - 1);
+    return tree_known(known, 2 * LANES + 1, SUM_WIDTH, 2);
+  endfunction
 
   logic unit_clk;
 
@@ -56,8 +84,15 @@ module rns_correction #(
       .result (pair)
     );
 
-    always_ff @(posedge unit_clk)
-      products[lane] <= pair;
+    rns_row_register #(
+      .ROWS  (2),
+      .WIDTH (PRODUCT_WIDTH),
+      .KNOWN (PAIR_KNOWN)
+    ) u_product (
+      .clk (unit_clk),
+      .d   (pair),
+      .q   (products[lane])
+    );
   end
 
   // ============================================================================
@@ -84,8 +119,15 @@ module rns_correction #(
     .result (sum_pair)
   );
 
-  always_ff @(posedge unit_clk)
-    sum <= sum_pair;
+  rns_row_register #(
+    .ROWS  (2),
+    .WIDTH (SUM_WIDTH),
+    .KNOWN (sum_known())
+  ) u_sum (
+    .clk (unit_clk),
+    .d   (sum_pair),
+    .q   (sum)
+  );
 
   // ============================================================================
   // Stage 3: carry and alpha, held for the lanes' alpha term

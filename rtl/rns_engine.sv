@@ -203,8 +203,7 @@ module rns_engine #(
   logic            prefetch_active;
   logic            prefetch_copy;
   logic [1:0]      prefetch_issued;
-  logic [5:0]      prefetch_row;
-  logic [1:0][5:0] copy_row;
+  logic [1:0][2:0] copy_set;
   logic            prefetch_last_load;
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_target
@@ -220,15 +219,13 @@ module rns_engine #(
     if (rst) begin
       prefetch_active <= 1'b0;
       prefetch_copy   <= 1'b0;
-      prefetch_row    <= '0;
-      copy_row        <= '0;
+      copy_set        <= '0;
       copy_ready      <= 2'b00;
     end else begin
       if (prefetch_start) begin
-        prefetch_active          <= 1'b1;
-        prefetch_copy            <= start_copy;
-        prefetch_row             <= 6'(target_set[start_copy] * WORDS);
-        copy_row[start_copy]     <= 6'(target_set[start_copy] * WORDS);
+        prefetch_active      <= 1'b1;
+        prefetch_copy        <= start_copy;
+        copy_set[start_copy] <= target_set[start_copy];
       end
       if (prefetch_last_load) begin
         prefetch_active             <= 1'b0;
@@ -275,7 +272,7 @@ module rns_engine #(
   end
 
   assign diagonal_any  = diagonal_next != '0;
-  assign diagonal_row  = copy_row[copy_age[5]] + 6'd3 + diagonal_number;
+  assign diagonal_row  = 6'(copy_set[copy_age[5]] * WORDS) + 6'd3 + diagonal_number;
   assign prefetch_next = prefetch_active && (prefetch_issued != 2'd3) && !diagonal_any;
   assign commit_next   = cmd_live && !cmd_queue && !set_busy && !diagonal_any && !prefetch_next && !const_commit;
   assign commit_row    = 6'(cmd_set * WORDS) + 6'(cmd_word);
@@ -303,7 +300,7 @@ module rns_engine #(
       if (diagonal_any)
         const_addr <= diagonal_row;
       else if (prefetch_next)
-        const_addr <= prefetch_row + 6'(prefetch_issued);
+        const_addr <= 6'(copy_set[prefetch_copy] * WORDS) + 6'(prefetch_issued);
       else
         const_addr <= commit_row;
 

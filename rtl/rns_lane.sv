@@ -181,6 +181,9 @@ module rns_lane #(
   logic [14:0][2:0] coef_booth;
   logic [14:0][2:0] coef_digits;
 
+  // The top digit of a 28-bit value is 0 or +1, so its neg and two bits are fixed
+  localparam known_t COEF_KNOWN = set_fixed(set_fixed('0, 0, 44, 1'b0), 0, 43, 1'b0);
+
   assign coef_value = coef_scale ? scales[copy_scale] : const_slot[27:0];
 
   rns_booth_encode #(
@@ -190,8 +193,15 @@ module rns_lane #(
     .digits (coef_booth)
   );
 
-  always_ff @(posedge lane_clk)
-    coef_digits <= coef_booth;
+  rns_row_register #(
+    .ROWS  (1),
+    .WIDTH (45),
+    .KNOWN (COEF_KNOWN)
+  ) u_coef_digits (
+    .clk (lane_clk),
+    .d   (coef_booth),
+    .q   (coef_digits)
+  );
 
   // ============================================================================
   // X: exchange operand, one-hot select registered ahead
@@ -234,6 +244,9 @@ module rns_lane #(
   logic [9:0]      q_final;
   logic [27:0]     scaled;
 
+  // The top digit of 2^11 - k is +1 or +2, never negative
+  localparam known_t MODULUS_KNOWN = set_fixed('0, 0, 17, 1'b0);
+
   rns_booth_encode #(
     .BITS (11)
   ) u_q_encode (
@@ -241,12 +254,22 @@ module rns_lane #(
     .digits (q_booth)
   );
 
-  always_ff @(posedge lane_clk) begin
-    q_digits <= q_booth;
-    q_final  <= q_high[copy_q];
-  end
+  rns_row_register #(
+    .ROWS  (1),
+    .WIDTH (18),
+    .KNOWN (MODULUS_KNOWN)
+  ) u_q_digits (
+    .clk (lane_clk),
+    .d   (q_booth),
+    .q   (q_digits)
+  );
 
-  rns_mont_reduce u_scale_reduce (
+  always_ff @(posedge lane_clk)
+    q_final <= q_high[copy_q];
+
+  rns_mont_reduce #(
+    .HIGH_KNOWN (shift_known(product_known(), STEP_BITS, 46))
+  ) u_scale_reduce (
     .clk          (lane_clk),
     .high_sum     (product_sum[62:17]),
     .high_carry   (product_carry[62:17]),
@@ -269,6 +292,37 @@ module rns_lane #(
   logic [ACC_BITS-1:0]          acc_carry;
   logic [3:0][ACC_BITS-1:0]     acc_rows;
   logic [1:0][ACC_BITS-1:0]     acc_next;
+  logic [1:0][ACC_BITS-1:0]     acc;
+
+  // Fixed bits of the accumulator, found by iterating the adder levels from a
+  // cleared accumulator until they no longer change
+  function automatic known_t acc_known();
+    known_t product;
+    known_t rows;
+    known_t next;
+    known_t held;
+    product = product_known();
+    held = '0;
+    for (int row = 0; row < 2; row++) begin
+      held.fixed[row] = '1;
+      held.value[row] = '0;
+    end
+    for (int round = 0; round < 64; round++) begin
+      rows = '0;
+      for (int row = 0; row < 2; row++) begin
+        rows.fixed[row] = held.fixed[row] & ~held.value[row];
+        rows.value[row] = '0;
+        rows.fixed[row+2] = product.fixed[row];
+        rows.value[row+2] = product.value[row];
+      end
+      next = tree_known(rows, 4, ACC_BITS, 2);
+      for (int row = 0; row < 2; row++) begin
+        held.fixed[row] = held.fixed[row] & next.fixed[row] & ~(held.value[row] ^ next.value[row]);
+        held.value[row] = held.value[row] & held.fixed[row];
+      end
+    end
+    return held;
+  endfunction
 
   assign acc_rows[0] = acc_init ? '0 : acc_sum;
   assign acc_rows[1] = acc_init ? '0 : acc_carry;
@@ -284,19 +338,27 @@ module rns_lane #(
     .result (acc_next)
   );
 
-  always_ff @(posedge acc_clk) begin
-    acc_sum   <= acc_next[0];
-    acc_carry <= acc_next[1];
-  end
+  rns_row_register #(
+    .ROWS  (2),
+    .WIDTH (ACC_BITS),
+    .KNOWN (acc_known())
+  ) u_acc (
+    .clk (acc_clk),
+    .d   (acc_next),
+    .q   (acc)
+  );
+
+  assign acc_sum   = acc[0];
+  assign acc_carry = acc[1];
 
   // ============================================================================
   // Alpha term, formed in the cycle before R1
   // ============================================================================
 
-  logic [31:0] alpha_term;
+  logic [27+ALPHA_BITS:0] alpha_term;
 
   always_ff @(posedge lane_clk)
-    alpha_term <= 32'(alpha_local) * 32'(corrections[copy_p]);
+    alpha_term <= (28 + ALPHA_BITS)'(alpha_local) * (28 + ALPHA_BITS)'(corrections[copy_p]);
 
   // ============================================================================
   // R1: resolve the accumulator with the alpha term
@@ -307,7 +369,7 @@ module rns_lane #(
   logic [ACC_BITS-1:0]             total;
   logic [ACC_BITS-STEP_BITS-1:0]   total_high;
   logic [STEP_BITS-1:0]            total_negated;
-  logic [1:0]                      total_low_carries;
+  logic                            total_low_nonzero;
 
   assign resolve_rows[0] = acc_sum;
   assign resolve_rows[1] = acc_carry;
@@ -327,7 +389,7 @@ module rns_lane #(
   always_ff @(posedge lane_clk) begin
     total_high        <= total[ACC_BITS-1:STEP_BITS];
     total_negated     <= step_negated(resolve_pair[0][STEP_BITS-1:0], resolve_pair[1][STEP_BITS-1:0]);
-    total_low_carries <= {1'b0, step_nonzero(resolve_pair[0][STEP_BITS-1:0], resolve_pair[1][STEP_BITS-1:0])};
+    total_low_nonzero <= step_nonzero(resolve_pair[0][STEP_BITS-1:0], resolve_pair[1][STEP_BITS-1:0]);
   end
 
   // ============================================================================
@@ -345,17 +407,37 @@ module rns_lane #(
     .digits (p_booth)
   );
 
-  always_ff @(posedge lane_clk) begin
-    p_digits <= p_booth;
-    p_final  <= p_high[copy_p];
-  end
+  rns_row_register #(
+    .ROWS  (1),
+    .WIDTH (18),
+    .KNOWN (MODULUS_KNOWN)
+  ) u_p_digits (
+    .clk (lane_clk),
+    .d   (p_booth),
+    .q   (p_digits)
+  );
 
-  rns_mont_reduce u_result_reduce (
+  always_ff @(posedge lane_clk)
+    p_final <= p_high[copy_p];
+
+  // The binary total has no carry row and nothing above bit 59
+  function automatic known_t total_known();
+    known_t known;
+    known = '0;
+    known.fixed[1] = '1;
+    for (int bit_index = ACC_BITS - STEP_BITS; bit_index < MAX_WIDTH; bit_index++)
+      known = set_fixed(known, 0, bit_index, 1'b0);
+    return known;
+  endfunction
+
+  rns_mont_reduce #(
+    .HIGH_KNOWN (total_known())
+  ) u_result_reduce (
     .clk          (lane_clk),
     .high_sum     (46'(total_high)),
     .high_carry   ('0),
     .low_negated  (total_negated),
-    .low_carries  (total_low_carries),
+    .low_carries  ({1'b0, total_low_nonzero}),
     .digits       (p_digits),
     .modulus_high (p_final),
     .result       (result)

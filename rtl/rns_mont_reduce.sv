@@ -2,7 +2,9 @@
 // rns_mont_reduce  Two Montgomery steps of 2^17 and final subtraction
 // ------------------------------------------------------------------------------
 
-module rns_mont_reduce (
+module rns_mont_reduce #(
+  parameter rns_pkg::known_t HIGH_KNOWN = '0
+) (
   input  logic            clk,
   input  logic [45:0]     high_sum,
   input  logic [45:0]     high_carry,
@@ -24,6 +26,29 @@ module rns_mont_reduce (
   localparam int WIDTH1 = 46;
   localparam int WIDTH2 = WIDTH1 - STEP_BITS;
 
+  // Fixed bits of the rows of a step: the two high rows, six Booth rows of m and
+  // the offset row, whose low two bits carry the carries in
+  function automatic known_t step_known(input known_t high, input int width);
+    known_t known;
+    known_t partials;
+    known = '0;
+    partials = booth_known(STEP_BITS, 6, 11, width);
+    for (int row = 0; row < 2; row++) begin
+      known.fixed[row] = high.fixed[row];
+      known.value[row] = high.value[row];
+    end
+    for (int row = 0; row < 7; row++) begin
+      known.fixed[row+2] = partials.fixed[row];
+      known.value[row+2] = partials.value[row];
+    end
+    known.fixed[8][1:0] = 2'b00;
+    return tree_known(known, 9, width, 2);
+  endfunction
+
+  localparam known_t SUM1_KNOWN  = step_known(HIGH_KNOWN, WIDTH1);
+  localparam known_t HIGH1_KNOWN = shift_known(SUM1_KNOWN, STEP_BITS, WIDTH2);
+  localparam known_t SUM2_KNOWN  = step_known(HIGH1_KNOWN, WIDTH2);
+
   // ============================================================================
   // Step 1
   // ============================================================================
@@ -31,6 +56,7 @@ module rns_mont_reduce (
   logic [6:0][WIDTH1-1:0] partials1;
   logic [8:0][WIDTH1-1:0] rows1;
   logic [1:0][WIDTH1-1:0] sum1;
+  logic [1:0][WIDTH2-1:0] high1;
   logic [WIDTH2-1:0]      high_sum1;
   logic [WIDTH2-1:0]      high_carry1;
   logic [STEP_BITS-1:0]   low_negated1;
@@ -61,9 +87,20 @@ module rns_mont_reduce (
     .result (sum1)
   );
 
+  rns_row_register #(
+    .ROWS  (2),
+    .WIDTH (WIDTH2),
+    .KNOWN (HIGH1_KNOWN)
+  ) u_high1 (
+    .clk (clk),
+    .d   ({sum1[1][WIDTH1-1:STEP_BITS], sum1[0][WIDTH1-1:STEP_BITS]}),
+    .q   (high1)
+  );
+
+  assign high_sum1   = high1[0];
+  assign high_carry1 = high1[1];
+
   always_ff @(posedge clk) begin
-    high_sum1    <= sum1[0][WIDTH1-1:STEP_BITS];
-    high_carry1  <= sum1[1][WIDTH1-1:STEP_BITS];
     low_negated1 <= step_negated(sum1[0][STEP_BITS-1:0], sum1[1][STEP_BITS-1:0]);
     low_carries1 <= step_carries(sum1[0][STEP_BITS-1:0], sum1[1][STEP_BITS-1:0]);
   end
@@ -75,6 +112,7 @@ module rns_mont_reduce (
   logic [6:0][WIDTH2-1:0] partials2;
   logic [8:0][WIDTH2-1:0] rows2;
   logic [1:0][WIDTH2-1:0] sum2;
+  logic [1:0][WIDTH2-1:0] reduced;
   logic [WIDTH2-1:0]      reduced_sum;
   logic [WIDTH2-1:0]      reduced_carry;
 
@@ -102,10 +140,18 @@ module rns_mont_reduce (
     .result (sum2)
   );
 
-  always_ff @(posedge clk) begin
-    reduced_sum   <= sum2[0];
-    reduced_carry <= sum2[1];
-  end
+  rns_row_register #(
+    .ROWS  (2),
+    .WIDTH (WIDTH2),
+    .KNOWN (SUM2_KNOWN)
+  ) u_reduced (
+    .clk (clk),
+    .d   (sum2),
+    .q   (reduced)
+  );
+
+  assign reduced_sum   = reduced[0];
+  assign reduced_carry = reduced[1];
 
   // ============================================================================
   // Final subtraction, q = (2^11 - k) 2^17 + 1

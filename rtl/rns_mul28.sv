@@ -46,14 +46,24 @@ module rns_mul28 (
     .result (partial_rows)
   );
 
-  always_ff @(posedge clk)
-    stage1_rows <= partial_rows;
+  localparam known_t STAGE1_KNOWN = tree_known(booth_known(28, 15, 28, PRODUCT_BITS), 16, PRODUCT_BITS, 3);
+
+  rns_row_register #(
+    .ROWS  (3),
+    .WIDTH (PRODUCT_BITS),
+    .KNOWN (STAGE1_KNOWN)
+  ) u_stage1 (
+    .clk (clk),
+    .d   (partial_rows),
+    .q   (stage1_rows)
+  );
 
   // ============================================================================
   // Stage 2: two rows, and m and the carries of the low 17 bits for reduction
   // ============================================================================
 
   logic [1:0][PRODUCT_BITS-1:0] product_rows;
+  logic [1:0][PRODUCT_BITS-1:0] product_registered;
 
   rns_csa_tree #(
     .ROWS     (3),
@@ -64,9 +74,20 @@ module rns_mul28 (
     .result (product_rows)
   );
 
+  rns_row_register #(
+    .ROWS  (2),
+    .WIDTH (PRODUCT_BITS),
+    .KNOWN (product_known())
+  ) u_product (
+    .clk (clk),
+    .d   (product_rows),
+    .q   (product_registered)
+  );
+
+  assign product_sum   = product_registered[0];
+  assign product_carry = product_registered[1];
+
   always_ff @(posedge clk) begin
-    product_sum   <= product_rows[0];
-    product_carry <= product_rows[1];
     low_negated   <= step_negated(product_rows[0][STEP_BITS-1:0], product_rows[1][STEP_BITS-1:0]);
     low_carries   <= step_carries(product_rows[0][STEP_BITS-1:0], product_rows[1][STEP_BITS-1:0]);
   end

@@ -51,4 +51,133 @@ package rns_pkg;
     return ~sum + ~carry + STEP_BITS'(2);
   endfunction
 
+  // ============================================================================
+  // Bits of registered rows that are the same in every cycle
+  // ============================================================================
+
+  // Carry-save trees leave some bits of their rows at a fixed value, such as bit 0
+  // of a carry row or the top of the Booth offsets. These bits are found when the
+  // design is built, so that no register is spent on them.
+
+  localparam int MAX_ROWS  = 20;
+  localparam int MAX_WIDTH = 64;
+
+  typedef logic [MAX_ROWS-1:0][MAX_WIDTH-1:0] rows_t;
+
+  typedef struct packed {
+    rows_t fixed;
+    rows_t value;
+  } known_t;
+
+  function automatic known_t set_fixed(input known_t known, input int row, input int bit_index, input logic value);
+    known.fixed[row][bit_index] = 1'b1;
+    known.value[row][bit_index] = value;
+    return known;
+  endfunction
+
+  // Rows from bit BITS + 1 + 2i upwards take back the offset of each Booth row
+  function automatic logic [MAX_WIDTH-1:0] booth_offset(input int bits, input int digits, input int width);
+    logic [MAX_WIDTH-1:0] offsets;
+    offsets = '0;
+    for (int digit = 0; digit < digits; digit++)
+      if (bits + 1 + 2 * digit < width)
+        offsets = offsets - (MAX_WIDTH'(1) << (bits + 1 + 2 * digit));
+    return offsets;
+  endfunction
+
+  // Booth rows of a BITS-wide multiplicand; digit i of a SOURCE_BITS-wide value can
+  // be negative only if bit 2i + 1 of that value exists.
+  function automatic known_t booth_known(input int bits, input int digits, input int source_bits, input int width);
+    known_t               known;
+    logic [MAX_WIDTH-1:0] offsets;
+    known = '0;
+    offsets = booth_offset(bits, digits, width);
+    for (int digit = 0; digit < digits; digit++)
+      for (int bit_index = 0; bit_index < width; bit_index++)
+        if (bit_index == 2 * digit + bits + 1 && 2 * digit + 1 >= source_bits)
+          known = set_fixed(known, digit, bit_index, 1'b1);
+        else if (bit_index < 2 * digit || bit_index > 2 * digit + bits + 1)
+          known = set_fixed(known, digit, bit_index, 1'b0);
+    for (int bit_index = 0; bit_index < width; bit_index++)
+      if (!(bit_index % 2 == 0 && bit_index / 2 < digits && bit_index + 1 < source_bits))
+        known = set_fixed(known, digits, bit_index, offsets[bit_index]);
+    return known;
+  endfunction
+
+  // The same levels of full adders as rns_csa_tree, on known bits
+  function automatic known_t tree_known(input known_t known_in, input int rows, input int width, input int out_rows);
+    known_t              known;
+    logic [3:0]          zeros;
+    logic [3:0]          ones;
+    logic [MAX_WIDTH:0]  sum_fixed;
+    logic [MAX_WIDTH:0]  sum_value;
+    logic [MAX_WIDTH:0]  carry_fixed;
+    logic [MAX_WIDTH:0]  carry_value;
+    int                  count;
+    int                  groups;
+
+    known = known_in;
+    count = rows;
+    for (int level = 0; level < 64; level++)
+      if (count > out_rows) begin
+        groups = count / 3;
+        for (int group = 0; group < groups; group++) begin
+          carry_fixed = '0;
+          carry_value = '0;
+          carry_fixed[0] = 1'b1;
+          for (int bit_index = 0; bit_index < width; bit_index++) begin
+            zeros = '0;
+            ones  = '0;
+            for (int row = 3 * group; row < 3 * group + 3; row++)
+              if (known.fixed[row][bit_index]) begin
+                if (known.value[row][bit_index])
+                  ones = ones + 4'd1;
+                else
+                  zeros = zeros + 4'd1;
+              end
+            sum_fixed[bit_index] = (zeros + ones) == 4'd3;
+            sum_value[bit_index] = ones[0];
+            carry_fixed[bit_index+1] = zeros >= 4'd2 || ones >= 4'd2;
+            carry_value[bit_index+1] = ones >= 4'd2;
+          end
+          known.fixed[2*group]   = MAX_WIDTH'(sum_fixed);
+          known.value[2*group]   = MAX_WIDTH'(sum_value);
+          known.fixed[2*group+1] = MAX_WIDTH'(carry_fixed);
+          known.value[2*group+1] = MAX_WIDTH'(carry_value);
+        end
+        for (int rest = 0; rest < 2; rest++)
+          if (3 * groups + rest < count) begin
+            known.fixed[2*groups+rest] = known.fixed[3*groups+rest];
+            known.value[2*groups+rest] = known.value[3*groups+rest];
+          end
+        count = count - groups;
+      end
+    for (int row = 0; row < MAX_ROWS; row++)
+      if (row >= count) begin
+        known.fixed[row] = '1;
+        known.value[row] = '0;
+      end
+    return known;
+  endfunction
+
+  // Rows shifted down by a number of bits, as taken above the low bits of a step
+  function automatic known_t shift_known(input known_t known_in, input int shift, input int width);
+    known_t known;
+    known = '0;
+    for (int row = 0; row < MAX_ROWS; row++)
+      for (int bit_index = 0; bit_index < width; bit_index++)
+        if (bit_index + shift < MAX_WIDTH) begin
+          known.fixed[row][bit_index] = known_in.fixed[row][bit_index+shift];
+          known.value[row][bit_index] = known_in.value[row][bit_index+shift];
+        end else begin
+          known = set_fixed(known, row, bit_index, 1'b0);
+        end
+    return known;
+  endfunction
+
+  // The product rows of rns_mul28
+  function automatic known_t product_known();
+    return tree_known(tree_known(booth_known(28, 15, 28, PRODUCT_BITS), 16, PRODUCT_BITS, 3), 3, PRODUCT_BITS, 2);
+  endfunction
+
 endpackage

@@ -19,7 +19,7 @@ if [ ! -x "$build/obj/rns_engine_tb" ] || [ -n "$(find rtl tb/models tests/unit 
     --top-module rns_engine_tb -GLANES="$lanes" \
     --Mdir "$build/obj" -o rns_engine_tb \
     rtl/rns_pkg.sv rtl/rns_csa_tree.sv rtl/rns_booth_encode.sv rtl/rns_booth_rows.sv \
-    rtl/rns_mul28.sv rtl/rns_mont_reduce.sv rtl/rns_lane.sv rtl/rns_crossbar.sv \
+    rtl/rns_row_register.sv rtl/rns_mul28.sv rtl/rns_mont_reduce.sv rtl/rns_lane.sv rtl/rns_crossbar.sv \
     rtl/rns_correction.sv rtl/rns_data_bank.sv rtl/rns_const_bank.sv rtl/rns_engine.sv \
     rtl/rns_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.v \
     tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv \
