@@ -228,7 +228,7 @@ module rns_engine #(
         copy_set[start_copy] <= target_set[start_copy];
       end
       if (prefetch_last_load) begin
-        prefetch_active             <= 1'b0;
+        prefetch_active           <= 1'b0;
         copy_ready[prefetch_copy]   <= 1'b1;
       end
       if (drain_done)
@@ -239,8 +239,8 @@ module rns_engine #(
   // Constant bank port, planned one cycle ahead
   // ============================================================================
 
-  // Diagonal reads take L cycles of each period; the free cycle serves the
-  // prefetch first and then a commit.
+  // Diagonal reads take L cycles of each period. The free cycle serves the
+  // prefetch first, then a commit.
 
   logic [WRITE_AGE:1]      valid_age;
   logic [P_COPY_AGE:1]     copy_age;
