@@ -270,6 +270,8 @@ module rns_engine_tb #(
       read_count   <= 0;
       result_count <= 0;
       interval_bad <= 0;
+      interval_min <= 1 << 30;
+      interval_max <= 0;
     end else begin
       if (res_reserve) begin
         if (read_count % 256 == 0)
@@ -362,9 +364,6 @@ module rns_engine_tb #(
     run_total    = 0;
     pop_mode     = 0;
     load_enable  = 1'b0;
-    interval_min = 1 << 30;
-    interval_max = 0;
-    cmd_valid    = 1'b0;
     rst          = 1'b1;
 
     for (int set = 0; set < sets_in_file && set < SETS; set++)
