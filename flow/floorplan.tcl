@@ -36,9 +36,15 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {($cell_area + $macro_area) / $start_util}]
-set rows      [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
+if {[llength $core_size]} {
+    lassign $core_size width height
+    set rows  [expr {int(round($height / $row_height))}]
+    set sites [expr {int(round($width / $site_width))}]
+} else {
+    set rows  [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
+    set sites [expr {int(ceil($aspect * $rows * $row_height / $site_width))}]
+}
 set height    [expr {$rows * $row_height}]
-set sites     [expr {int(ceil($aspect * $height / $site_width))}]
 set width     [expr {$sites * $site_width}]
 
 puts "Outline derivation"

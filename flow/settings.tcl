@@ -34,6 +34,9 @@ set site          asap7sc7p5t
 set row_height    0.270
 set site_width    0.054
 set start_util    0.46
+# Core width and height in um once the outline is frozen; empty to size it
+# from the synthesized area.
+set core_size     {}
 set max_placed_util 0.60
 set aspect        1.6
 set core_margin   2.16
