@@ -10,27 +10,50 @@ set_thread_count $threads
 # ----------------------------------------------------------------------------
 # Setup is repaired at SS and hold at FF in the same session. The macro views
 # are typical only, so the same file serves both corners.
-set corner_tags {slow SS fast FF}
-define_corners {*}[dict keys $corner_tags]
-dict for {corner tag} $corner_tags {
+set corner_libs {slow {} fast {}}
+dict for {corner tag} {slow SS fast FF} {
     foreach vt {LVT SLVT} {
         foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
                        SEQ_@_#_nldm_220123.lib SIMPLE_@_#_nldm_211120.lib.gz} {
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_[string map [list @ $vt # $tag] $group]
+            set lib $lib_dir/asap7sc7p5t_[string map [list @ $vt # $tag] $group]
+            read_liberty $lib
+            dict lappend corner_libs $corner $lib
         }
     }
-    foreach lib $macro_libs {
-        read_liberty -corner $corner $lib
+}
+foreach lib $macro_libs {
+    read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# Each mode is timed at both corners. The functional scenes keep the corner
+# names, and the shift scenes carry the mode's name in front.
+set shift_sdc constraints/shift.sdc
+
+proc load_mode {mode sdc} {
+    global corner_libs macro_libs
+    set_mode $mode
+    foreach corner {slow fast} {
+        set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+        define_scene $scene -mode $mode -liberty [concat [dict get $corner_libs $corner] $macro_libs]
     }
+    read_sdc -mode $mode $sdc
+    set_mode func
 }
 
 # ----------------------------------------------------------------------------
 # Checkpoint
 # ----------------------------------------------------------------------------
 # Behind the tree the port budgets count from the registers' mean arrival:
-# stages after it set ::clock_tree_built before they source this file.
+# stages after it set ::clock_tree_built before they source this file. The
+# shift mode joins once the tree is built, so that the tree is built once.
 read_db $build_dir/$previous_stage.odb
-read_sdc $func_sdc
+load_mode func $func_sdc
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    load_mode shift $shift_sdc
+}
 source $platform_dir/setRC.tcl
 source flow/layer_rc.tcl
 set_wire_rc -clock -layer M5
@@ -98,10 +121,10 @@ proc limit_slvt {limit} {
 # ----------------------------------------------------------------------------
 proc report_stage {stage} {
     puts "========== $stage"
-    foreach corner {slow fast} {
-        puts [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner]]
+    foreach scene [lsort [lmap scene [get_scenes] {get_name $scene}]] {
+        puts [format "%-10s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene]]
     }
     lassign [slvt_share] slvt total
     puts [format "cells %d  SLVT %.1f%%" $total [expr {100.0 * $slvt / $total}]]

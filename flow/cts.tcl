@@ -9,6 +9,46 @@ source flow/corners.tcl
 set_dont_use [concat $dont_use $slvt_pattern]
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Sign-off wants a buffer between every switching port and its logic. Ports
+# that meet logic directly get one beside their pin; clock ports are left to
+# the tree, whose root buffer stands there.
+set port_buffer BUFx4_ASAP7_75t_L
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set terms [$net getITerms]
+    if {![llength $terms]} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    if {$input && [llength $terms] == 1 && [string match BUF* [[[[lindex $terms 0] getInst] getMaster] getName]]} continue
+    set driver [$net getFirstOutput]
+    if {!$input && $driver ne "NULL" && [llength $terms] == 1
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+
+    set name   [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$name]
+    set inner  [odb::dbNet_create $block port_net_$name]
+    if {$input} {
+        foreach term $terms { $term disconnect; $term connect $inner }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+}
+puts "Port buffers added: $buffered"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Bank clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder would put the banks on a macro tree of their own, clocked
@@ -68,7 +108,7 @@ proc late_arrival {pin_name corner} {
     return $late
 }
 
-set bank_buffer      BUFx6f_ASAP7_75t_L
+set bank_buffer      BUFx12f_ASAP7_75t_L
 set bank_buffer_gap  3.0
 set bank_lead        60.0
 set bank_candidates  6
@@ -134,8 +174,9 @@ detailed_placement
 # Port budgets behind the tree
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+read_sdc -mode func $func_sdc
+load_mode shift $shift_sdc
 report_stage "tree built, before repair"
-read_sdc $func_sdc
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -11,8 +11,8 @@ source flow/corners.tcl
 # ----------------------------------------------------------------------------
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage "routed, before repair"
-set setup_wns [worst_slack -max -corner slow]
-set hold_wns  [worst_slack -min -corner fast]
+set setup_wns [worst_slack -max]
+set hold_wns  [worst_slack -min]
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set limit_misses [regexp -all -line {VIOLATED} $limits]
 puts [format "Routed: setup %.1f ps, hold %.1f ps, %d limit violations" $setup_wns $hold_wns $limit_misses]

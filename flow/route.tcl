@@ -18,16 +18,28 @@ proc clear_route_markers {} {
     if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
 }
 
-proc route_overflow {} {
-    set category [[ord::get_db_block] findMarkerCategory "Global route"]
-    if {$category eq "NULL"} { return 0 }
+# Writes each overflowing gcell edge (box in um, capacity, usage) to a file
+# that the crossbar report reads, and returns the total overflow.
+proc route_overflow {file_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set category [$block findMarkerCategory "Global route"]
+    set markers [expr {$category eq "NULL" ? {} : [$category getAllMarkers]}]
+    set file [open $file_name w]
+    puts $file "# x0 y0 x1 y1 capacity usage"
     set overflow 0
-    foreach marker [$category getAllMarkers] {
+    foreach marker $markers {
         if {![regexp {capacity:(\d+) usage:(\d+)} [$marker getComment] -> capacity usage]} {
             error "unread congestion marker: [$marker getComment]"
         }
+        set box [$marker getBBox]
+        puts $file [format "%.3f %.3f %.3f %.3f %d %d" [expr {[$box xMin] / double($dbu)}] \
+            [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+            [expr {[$box yMax] / double($dbu)}] $capacity $usage]
         incr overflow [expr {$usage - $capacity}]
     }
+    puts $file "# total overflow $overflow"
+    close $file
     return $overflow
 }
 
@@ -79,7 +91,7 @@ if {$route_step eq "global"} {
     # Detailed routing starts only from a global route without overflow and
     # with setup nearly met at SS, since the router cannot mend either.
     set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -20}]
-    set overflow [route_overflow]
+    set overflow [route_overflow $build_dir/reports/global_route_overflow.txt]
     set setup_wns [worst_slack -max -corner slow]
     puts [format "Global route overflow %d, setup WNS at SS %.1f ps, floor %.1f ps" $overflow $setup_wns $setup_floor]
     if {$overflow > 0 || $setup_wns < $setup_floor} {

@@ -10,9 +10,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $build_dir/5_2_route.def
 
-# The power mesh on M8 and M9 would hide the signal wires.
+# The power grid would hide the signal wires.
 set options {}
 foreach layer {M8 M9 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 700 {*}$options $build_dir/reports/routed.png
+foreach kind {Power Ground} {
+    lappend options -display_option [list Nets/$kind false]
+}
+save_image -width 500 {*}$options $build_dir/reports/routed.png
