@@ -14,6 +14,7 @@ text = open(source).read()
 text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1)
 text = re.sub(r"\n\s*output\s+\[7:0\]\s+scan_out\s*;", "", text, count=1)
 text = re.sub(r"\n\s*assign\s+scan_out\[\d+\]\s*=[^;]*;", "", text)
+text = re.sub(r"\.(\w+)\(scan_out\[\d+\]\)", r".\1()", text)
 text = re.sub(r"\n\s*TAPCELL_\w+\s+\S+\s*\([^;]*\);", "", text)
 
 if re.search(r"\bscan_out\b", text):

@@ -57,12 +57,17 @@ $(FLOW_DIR)/stamps/%.sum: FORCE
 # ----------------------------------------------------------------------------
 STAMP_INPUTS_synth := tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 
+# Synthesis reads a copy of the RTL, which the equivalence check reads too,
+# so both see the same text while the sources move on.
+SYNTH_RTL := $(addprefix $(FLOW_DIR)/synth/rtl/,$(notdir $(RTL_FILES)))
+
 $(NETLIST): $(FLOW_DIR)/stamps/synth.sum
 	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL in rtl/"; exit 1; }
-	@mkdir -p $(FLOW_DIR)/synth $(FLOW_DIR)/logs
+	@rm -rf $(FLOW_DIR)/synth && mkdir -p $(FLOW_DIR)/synth/rtl $(FLOW_DIR)/logs
+	@cp $(RTL_FILES) $(FLOW_DIR)/synth/rtl/
 	@echo "== synthesis, LANES=$(LANES)"
 	@start=$$(date +%s); \
-	 if ! $(SYNTH) tools/synth.tcl $(LANES) $(FLOW_DIR)/synth constraints/func.sdc $(RTL_FILES) \
+	 if ! $(SYNTH) tools/synth.tcl $(LANES) $(FLOW_DIR)/synth constraints/func.sdc $(SYNTH_RTL) \
 	     > $(FLOW_DIR)/logs/1_synth.log 2>&1; then tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; fi; \
 	 echo "   $$(( $$(date +%s) - start )) s"
 	@grep -E 'FLOW-040|SDC-002' $(FLOW_DIR)/logs/1_synth.log || true
@@ -146,15 +151,17 @@ picture: $(PLACED).def
 # ----------------------------------------------------------------------------
 # CI: synthesis through placement, early sign-off and own checks
 # ----------------------------------------------------------------------------
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 ci-place: $(PLACED).def
-	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(PLACED).def
 	$(MAKE) --no-print-directory check-floorplan check-slvt check-bad
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ----------------------------------------------------------------------------
 # eqcheck wants a real folder with its inputs one folder below. The scan
-# outputs are taken off both sides and the scan enable is held at 0.
+# outputs are taken off both sides and the scan enable is held at 0. Both
+# resets are held for four clocks, long enough to pass the synchronizers.
 EQ_DIR  := $(FLOW_DIR)/eqcheck
 EQ_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz, \
@@ -163,7 +170,7 @@ EQ_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz 
 eqcheck-place: $(PLACED).def
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(LEVEL) -G LANES=$(LANES) --remove-port scan_out $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
-	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES)
+	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(SYNTH_RTL)
 	python3 tools/eqcheck_prepare.py $(PLACED).v $(EQ_DIR)/in/net.v
 	cp -r $(FLOW_DIR)/synth/stages $(EQ_DIR)/in/stages
 	@{ echo "input_paths:"; \
@@ -178,6 +185,8 @@ eqcheck-place: $(PLACED).def
 	   echo "clock: ['clk_core', 'clk_fabric']"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0}"; \
+	   echo "reset: {rst_core_n: 0, rst_fabric_n: 0}"; \
+	   echo "reset_cycles: 4"; \
 	   echo "hints: ['in/stages']"; \
 	   echo "threads: 8"; \
 	   echo "budget_wall_s: 1800"; \
