@@ -604,7 +604,17 @@ module weisshorn_rns_tb;
   // Ports while a domain is in reset
   // ==========================================================================
 
+  // unused result bits are driven 0 in every cycle
+  function automatic beat_t unused_result_bits();
+    beat_t mask = '1;
+    for (int slot = 0; slot < lanes; slot++)
+      mask[32*slot +: 28] = '0;
+    return mask;
+  endfunction
+
   always @(posedge clk_core) begin
+    if (judging && core_edges > 2 && lanes != 0 && (result_data & unused_result_bits()) !== '0)
+      fail($sformatf("result_data %064h has bits set outside the residues of the %0d lanes", result_data, lanes));
     if (judging && core_edges > 2 && !core_rst_in_core[1]) begin
       if (load_ready !== 1'b0)
         fail("load_ready is not low while the core domain is in reset");
@@ -624,8 +634,9 @@ module weisshorn_rns_tb;
 
   always @(posedge clk_fabric) begin
     if (judging && fabric_edges > 2 && !fabric_rst_in_fabric[1]) begin
-      if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
-        fail("an AXI4-Lite ready or valid output is not low while the fabric domain is in reset");
+      if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, s_axil_bresp, s_axil_rresp,
+           s_axil_rdata} !== '0)
+        fail("an AXI4-Lite output is not low while the fabric domain is in reset");
     end
     else if (judging && fabric_edges > 2 && !core_rst_in_fabric[1]) begin
       if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b0)
