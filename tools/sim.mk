@@ -2,13 +2,15 @@
 # sim.mk  Testbench runs in Verilator and the four-state run in Poppy
 # ============================================================================
 # make sim        builds the testbench as sign-off does and runs every entry of
-#                 bench.plusargs in design.json, with +period_ns appended
+#                 bench.plusargs in design.json (or of the file SIM_RUNS, one
+#                 entry a line), with +period_ns appended
 # make sim-xprop  runs tb/xprop_tb.sv in Poppy, four-state
 
 SIM_DIR       ?= build/sim
 SIM_JOBS      ?= 4
 SIM_PERIOD_NS ?= 0.943
 SIM_SEED      ?= 1
+SIM_RUNS      ?=
 VERILATOR     ?= verilator
 POPPY         ?= poppy
 
@@ -39,8 +41,12 @@ sim-build: $(SIM_BIN)
 
 # Each run's log is kept; a run passes when its last bench line is BENCH PASS.
 sim: $(SIM_BIN)
+ifeq ($(SIM_RUNS),)
 	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
 	  > $(SIM_DIR)/runs.txt
+else
+	@cp $(SIM_RUNS) $(SIM_DIR)/runs.txt
+endif
 	@failed=0; total=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
@@ -49,7 +55,7 @@ sim: $(SIM_BIN)
 	  verdict=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ {exit} !/^(FIGURE |SIGNOFF |- Verilator|[[:space:]]*$$)/ {last = $$0} \
 	                 END {print last}' $$log); \
 	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log | tail -1); \
-	  total=$$(echo "$$total + $${seconds:-0}" | bc); \
+	  total=$$(awk -v a=$$total -v b=$${seconds:-0} 'BEGIN {printf "%.3f", a + b}'); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
 	    echo "pass  $$args  ($${seconds} s)"; \
 	  else \
