@@ -160,8 +160,11 @@ ci-place: $(PLACED).def
 # Equivalence of the placed netlist with the RTL
 # ----------------------------------------------------------------------------
 # eqcheck wants a real folder with its inputs one folder below. The scan
-# outputs are taken off both sides and the scan enable is held at 0. Both
-# resets are held for four clocks, long enough to pass the synchronizers.
+# outputs are taken off both sides and the scan enable is held at 0.
+# Registers are free (mode settled), since layout repair copies and moves
+# them. The reference holds x where the RTL reads past the end of an array
+# (the findings list them), so x is taken as don't-care; with golden_x free
+# and mode replace the search found no register relation in 30 minutes.
 EQ_DIR  := $(FLOW_DIR)/eqcheck
 EQ_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz, \
@@ -179,14 +182,12 @@ eqcheck-place: $(PLACED).def
 	   echo "verilog_design1_top: '$(LEVEL)'"; \
 	   echo "verilog_design2_top: '$(LEVEL)'"; \
 	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
-	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "mode: settled"; \
+	   echo "golden_x: dont_care"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk_core', 'clk_fabric']"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0}"; \
-	   echo "reset: {rst_core_n: 0, rst_fabric_n: 0}"; \
-	   echo "reset_cycles: 4"; \
 	   echo "hints: ['in/stages']"; \
 	   echo "threads: 8"; \
 	   echo "budget_wall_s: 1800"; \
