@@ -16,7 +16,7 @@ set_dont_use [concat $dont_use $slvt_pattern]
 # the tree, whose root buffer stands there.
 set port_buffer BUFx4_ASAP7_75t_L
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-set buffered 0
+set port_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
@@ -43,9 +43,13 @@ foreach bterm [$block getBTerms] {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    incr buffered
+    lappend port_buffers [$buffer getName]
 }
-puts "Port buffers added: $buffered"
+puts "Port buffers added: [llength $port_buffers]"
+# Repairs would take hand-made buffers out again.
+if {[llength $port_buffers]} {
+    set_dont_touch [get_cells $port_buffers]
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -84,7 +88,8 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L \
 # A bank clock pin is heavy (25 fF), so each bank gets a buffer of its own
 # beside it. The buffer is fed from one of the nearest nets of the bank's own
 # tree (the nets grown from its clock net through buffers alone), the one that
-# clocks the bank closest to a little ahead of the registers' mean arrival.
+# clocks the bank closest to a little ahead of the registers' mean arrival
+# while the slew at the buffer stays within the tree's aim.
 # An early bank clock costs little on the read path, which starts with the
 # bank's long access time, and adds hold margin at the bank inputs.
 proc buffer_tree_nets {net} {
@@ -111,7 +116,7 @@ proc late_arrival {pin_name corner} {
 set bank_buffer      BUFx12f_ASAP7_75t_L
 set bank_buffer_gap  3.0
 set bank_lead        60.0
-set bank_candidates  6
+set bank_candidates  12
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set register_mean [mean_clock_arrival clk_core slow]
@@ -149,23 +154,25 @@ dict for {name net_name} $bank_clocks {
         lappend ranked [list $nearest $tree_net]
     }
     set best ""
-    set best_error 1e12
+    set best_cost 1e12
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$bank_candidates - 1}]] {
         lassign $entry distance tree_net
         [$buffer findITerm A] connect $tree_net
         estimate_parasitics -placement
         set arrival [late_arrival $name/clk slow]
-        set error [expr {abs($arrival - ($register_mean - $bank_lead))}]
-        if {$error < $best_error} {
+        set slew [get_property [get_pins [$buffer getName]/A] slew_max_rise]
+        set cost [expr {abs($arrival - ($register_mean - $bank_lead)) + ($slew > $tree_slew ? 1e6 + $slew : 0)}]
+        if {$cost < $best_cost} {
             set best $tree_net
-            set best_error $error
+            set best_cost $cost
             set best_arrival $arrival
+            set best_slew $slew
         }
         [$buffer findITerm A] disconnect
     }
     if {$best eq ""} { error "no tree net found for $name on $net_name" }
     [$buffer findITerm A] connect $best
-    puts [format "  %-40s fed from %-28s arrival %6.1f ps" $name [$best getName] $best_arrival]
+    puts [format "  %-40s fed from %-28s arrival %6.1f ps, slew %5.1f ps" $name [$best getName] $best_arrival $best_slew]
     incr index
 }
 detailed_placement
