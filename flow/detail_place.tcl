@@ -11,9 +11,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
-# The scan enable and test mode are held by case analysis in this mode, but
-# reach every scan flop and reset bypass, so they are buffered too.
-repair_design -case_ports
+# The router's own repair options stand in the tools folder.
+source tools/place_repair.tcl
 detailed_placement
 estimate_parasitics -placement
 

@@ -43,9 +43,7 @@ add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
-foreach net {VDD VSS} {
-    check_power_grid -net $net -floorplanning -dont_require_terminals
-}
+source tools/pdn_check.tcl
 
 # ----------------------------------------------------------------------------
 # Bumps
