@@ -79,11 +79,11 @@ $(NETLIST): $(FLOW_DIR)/stamps/synth.sum
 STAMP_INPUTS_floorplan    := flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST)
 STAMP_INPUTS_macros       := flow/macros.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_1_floorplan.def
 STAMP_INPUTS_pins         := flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_2_macros.def
-STAMP_INPUTS_pdn          := flow/pdn.tcl flow/bumps.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_3_pins.def
+STAMP_INPUTS_pdn          := flow/pdn.tcl flow/bumps.tcl tools/pdn_check.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_3_pins.def
 STAMP_INPUTS_scan_replace := flow/scan_replace.tcl flow/netlist_trace.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_4_pdn.def
 STAMP_INPUTS_global_place := flow/global_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_1_scan_replace.def
 STAMP_INPUTS_scan_stitch  := flow/scan_stitch.tcl flow/netlist_trace.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_2_global_place.def
-STAMP_INPUTS_detail_place := flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_3_scan_stitch.def
+STAMP_INPUTS_detail_place := flow/detail_place.tcl tools/place_repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_3_scan_stitch.def
 
 # A stage waits for the stage before it, but reruns only on its own stamp.
 $(FLOW_DIR)/stamps/floorplan.sum:    $(NETLIST)
