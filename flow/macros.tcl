@@ -85,23 +85,26 @@ if {$packed > $core_w} {
     error "bank row needs $packed um, core is $core_w um wide"
 }
 
+# The constant bank weighs ten times a data bank, so that it stays at the
+# centre of the lanes and the data banks beside it give way.
 set blocks {}
 for {set i 0} {$i < $count} {incr i} {
-    lappend blocks [list [expr {[lindex $row $i 2] - [lindex $offsets $i]}] 1]
+    set weight [expr {[lindex $row $i 0] eq $const_inst ? 10.0 : 1.0}]
+    lappend blocks [list [expr {[lindex $row $i 2] - [lindex $offsets $i]}] $weight 1]
     while {[llength $blocks] > 1} {
-        lassign [lindex $blocks end] last_value last_weight
-        lassign [lindex $blocks end-1] prev_value prev_weight
+        lassign [lindex $blocks end] last_value last_weight last_size
+        lassign [lindex $blocks end-1] prev_value prev_weight prev_size
         if {$prev_value <= $last_value} break
         set weight [expr {$last_weight + $prev_weight}]
         set value  [expr {($prev_value * $prev_weight + $last_value * $last_weight) / $weight}]
-        set blocks [lreplace $blocks end-1 end [list $value $weight]]
+        set blocks [lreplace $blocks end-1 end [list $value $weight [expr {$last_size + $prev_size}]]]
     }
 }
 set shifts {}
 foreach entry $blocks {
-    lassign $entry value weight
+    lassign $entry value weight size
     set value [expr {min(max($value, 0.0), $core_w - $packed)}]
-    lappend shifts {*}[lrepeat $weight $value]
+    lappend shifts {*}[lrepeat $size $value]
 }
 
 # A bank whose back edge lies closer to the core edge than a tapped row
