@@ -114,10 +114,20 @@ def main():
         inside = box[0] >= core[0] - TOLERANCE and box[2] <= core[2] + TOLERANCE and box[1] >= core[1] - TOLERANCE
         check(inside and abs(box[3] - core[3]) < TOLERANCE, f"{label} bank in the north row, flush with the core top")
         check(component["orient"] == orient,
-              f"{label} bank orientation {component['orient']}, needs {orient} (pins facing {'east' if orient == 'FN' else 'west'})")
+              f"{label} bank orientation {component['orient']} (needs {orient}, pins facing {'east' if orient == 'FN' else 'west'})")
     clashes = [f"{row[first][3]} and {row[second][3]}" for first in range(len(boxes))
                for second in range(first + 1, len(boxes)) if overlaps(boxes[first], boxes[second])]
     check(not clashes, "banks apart" + (": " + ", ".join(clashes) + " overlap" if clashes else ""))
+
+    column = width / lanes
+    const_box = boxes[-1]
+    offset = (const_box[0] + const_box[2]) / 2 - (core[0] + core[2]) / 2
+    check(abs(offset) <= 5.0, f"constant bank {offset:+.1f} um from the centre of the lanes")
+    channel = float(settings["data_channel"])
+    for lane, box in enumerate(boxes[:-1]):
+        edge = box[2] if lane < west_count else box[0]
+        left, right = core[0] + lane * column, core[0] + (lane + 1) * column
+        check(left - channel <= edge <= right + channel, f"lane {lane} bank pin edge at {edge:.1f} um, within one channel of its column, {left:.1f} to {right:.1f} um")
 
     order = [entry[3] for entry in sorted(row, key=lambda entry: entry[0])]
     expected = [f"lane {lane}" for lane in range(west_count)] + ["constant"] + [f"lane {lane}" for lane in range(west_count, lanes)]
