@@ -116,7 +116,10 @@ $(PLACED).def: $(FLOW_DIR)/stamps/detail_place.sum
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/2_4_pdn.def
 place: $(PLACED).def
+# The power grid stage writes the bump points into the build; this copies
+# them to the sign-off configuration.
 bumps: $(FLOW_DIR)/2_4_pdn.def
+	cp $(FLOW_DIR)/bumps.toml signoff/bumps.toml
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
