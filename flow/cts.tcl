@@ -89,7 +89,7 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L \
 # beside it. The buffer is fed from one of the nearest nets of the bank's own
 # tree (the nets grown from its clock net through buffers alone), the one that
 # clocks the bank closest to a little ahead of the registers' mean arrival
-# while the slew at the buffer stays within the tree's aim.
+# while the slew at the buffer stays well within the tree's aim.
 # An early bank clock costs little on the read path, which starts with the
 # bank's long access time, and adds hold margin at the bank inputs.
 proc buffer_tree_nets {net} {
@@ -117,6 +117,8 @@ set bank_buffer      BUFx12f_ASAP7_75t_L
 set bank_buffer_gap  3.0
 set bank_lead        60.0
 set bank_candidates  12
+# Routed wires to the bank buffers came out about 40% slower than estimated.
+set bank_slew        [expr {0.7 * $tree_slew}]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set register_mean [mean_clock_arrival clk_core slow]
@@ -161,7 +163,7 @@ dict for {name net_name} $bank_clocks {
         estimate_parasitics -placement
         set arrival [late_arrival $name/clk slow]
         set slew [get_property [get_pins [$buffer getName]/A] slew_max_rise]
-        set cost [expr {abs($arrival - ($register_mean - $bank_lead)) + ($slew > $tree_slew ? 1e6 + $slew : 0)}]
+        set cost [expr {abs($arrival - ($register_mean - $bank_lead)) + ($slew > $bank_slew ? 1e6 + $slew : 0)}]
         if {$cost < $best_cost} {
             set best $tree_net
             set best_cost $cost
