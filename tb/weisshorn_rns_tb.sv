@@ -1590,6 +1590,57 @@ module weisshorn_rns_tb;
     axi_skew = skew;
   endtask
 
+  // A second write offered while the first one's response is held back:
+  // the first response stays OKAY until taken, and the second write, to an
+  // address outside the map, is answered SLVERR after it.
+  task automatic check_write_behind_response();
+    logic [31:0] value = rng.bits32();
+    logic [1:0]  responses[2];
+    int          answered = 0;
+    bit          aw_done = 0;
+    bit          w_done = 0;
+
+    @(posedge clk_fabric);
+    #(DRIVE_NS);
+    s_axil_awaddr = ADDR_STAGE;
+    s_axil_wdata = value;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    for (int cycle = 0; cycle < 400 && answered < 2; cycle++) begin
+      @(posedge clk_fabric);
+      if (s_axil_awvalid && s_axil_awready)
+        aw_done = 1;
+      if (s_axil_wvalid && s_axil_wready)
+        w_done = 1;
+      if (s_axil_bvalid && s_axil_bready)
+        responses[answered++] = s_axil_bresp;
+      #(DRIVE_NS);
+      if (aw_done)
+        s_axil_awvalid = 1'b0;
+      if (w_done)
+        s_axil_wvalid = 1'b0;
+      if (aw_done && w_done && answered == 0 && s_axil_awaddr == ADDR_STAGE) begin
+        aw_done = 0;
+        w_done = 0;
+        s_axil_awaddr = 12'h008;
+        s_axil_wdata = ~value;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+      end
+      s_axil_bready = cycle >= 12;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+
+    if (answered != 2 || responses[0] !== OKAY || responses[1] !== SLVERR)
+      fail($sformatf("two writes, the second offered behind a held response: %0d responses, %0d and %0d, expected OKAY then SLVERR",
+                     answered, responses[0], responses[1]));
+    write_taken(ADDR_STAGE, value, 4'hF);
+    read_expect(ADDR_STAGE, value, OKAY);
+  endtask
+
   // Out-of-range commands answer SLVERR and change nothing. The staged junk
   // would land on set 1 (WORD past the set) or wrap onto set 0 (SET 7).
   task automatic check_out_of_range();
@@ -1653,6 +1704,7 @@ module weisshorn_rns_tb;
     axi_skew = 1;
     check_registers();
     check_same_cycle();
+    check_write_behind_response();
 
     a = 1;
     b = 2;
@@ -1843,9 +1895,11 @@ module weisshorn_rns_tb;
     clear_drop_flags();
   endtask
 
-  // One command crossing cut by a reset, 'offset' core periods after the
-  // write is offered
-  task automatic cut_command(bit is_queue, bit core, int offset, int row, output string outcome);
+  // One command crossing cut by the core reset (which 0), the fabric reset
+  // (1) or both (2), 'offset' core periods after the write is offered
+  task automatic cut_command(bit is_queue, int which, int offset, int row, output string outcome);
+    string       kind = which == 0 ? "core" : which == 1 ? "fabric" : "both";
+    bit          core = which == 0;
     logic [31:0] status;
     logic [1:0]  response;
     bit          aborted;
@@ -1874,7 +1928,7 @@ module weisshorn_rns_tb;
         axi_write(ADDR_COMMIT, {21'd0, 3'(row / words), 4'd0, 4'(row % words)}, 4'hF, response, aborted);
       begin
         #(real'(offset) * core_period_ns + 0.1);
-        pulse_reset(core, !core, RESET_MIN_NS);
+        pulse_reset(which != 1, which != 0, RESET_MIN_NS);
         rise_edge = fabric_edges;
       end
     join
@@ -1882,7 +1936,7 @@ module weisshorn_rns_tb;
     fabric_cycles(30);
     read_status(status);
     $display("  cut %s by %s reset at +%0d: write %s in fabric edge %0d (pin rose after edge %0d), response %0d%s, STATUS %02h",
-             is_queue ? "QUEUE" : "COMMIT", core ? "core" : "fabric", offset, write_accepted ? "taken" : "not taken",
+             is_queue ? "QUEUE" : "COMMIT", kind, offset, write_accepted ? "taken" : "not taken",
              write_accept_edge, rise_edge, response, aborted ? " (lost)" : "", status[7:0]);
 
     if (core) begin
@@ -1897,6 +1951,14 @@ module weisshorn_rns_tb;
       outcome = after_reset ? "taken after the reset" : status[STATUS_DROP_CORE] ? "dropped" : "done";
       if (is_queue && status[STATUS_ENGINE_BUSY] != after_reset)
         fail($sformatf("ENGINE_BUSY %0d after a QUEUE command cut by a core reset (%s)", status[STATUS_ENGINE_BUSY], outcome));
+    end
+    else if (which == 2) begin
+      // both resets clear both flags and the queue; a commit taken before
+      // may already be in the bank
+      if (status !== 32'h0)
+        fail($sformatf("STATUS %08h after both resets cut a command, expected 0", status));
+      executed = 0;
+      outcome = write_accepted ? "dropped" : "not taken";
     end
     else begin
       // a command taken before a fabric reset is executed, or dropped and
@@ -1933,9 +1995,9 @@ module weisshorn_rns_tb;
       // a commit dropped by a core reset may already be in the bank
       bank_options[row] = old_options;
       bank[row] = old_row;
-      if (core && outcome == "dropped")
+      if (which != 1 && outcome == "dropped")
         bank_options[row].push_back(new_row);
-      else if (!core && outcome == "dropped") begin
+      else if (which == 1 && outcome == "dropped") begin
         suspect_rows.push_back(row);
         suspect_values.push_back(new_row);
         suspect_notes.push_back($sformatf("COMMIT flagged DROP_FABRIC was written (fabric reset %0d core cycles after the write)",
@@ -1949,7 +2011,7 @@ module weisshorn_rns_tb;
           suspect_rows.push_back(row);
           suspect_values.push_back(old_row);
           suspect_notes.push_back($sformatf("COMMIT with no drop flag was not written (%s reset %0d core cycles after the write)",
-                                            core ? "core" : "fabric", offset));
+                                            kind, offset));
         end
       end
     end
@@ -2172,11 +2234,11 @@ module weisshorn_rns_tb;
       for (int w = 1; w < words; w++)
         rows.push_back(probe_sets[s] * words + w);
     for (int offset = 0; offset < 24; offset++) begin
-      for (int kind = 0; kind < 4; kind++) begin
-        row = rows[(offset * 4 + kind) % rows.size()];
-        cut_command(kind < 2, kind % 2 == 0, offset, row, outcome);
-        $display("%s crossing cut by a %s reset %0d core cycles after the write: %s", kind < 2 ? "QUEUE" : "COMMIT",
-                 kind % 2 == 0 ? "core" : "fabric", offset, outcome);
+      for (int kind = 0; kind < 6; kind++) begin
+        row = rows[(offset * 6 + kind) % rows.size()];
+        cut_command(kind < 3, kind % 3, offset, row, outcome);
+        $display("%s crossing cut by %s reset %0d core cycles after the write: %s", kind < 3 ? "QUEUE" : "COMMIT",
+                 kind % 3 == 0 ? "the core" : kind % 3 == 1 ? "the fabric" : "each", offset, outcome);
         stop_on_errors();
       end
 
@@ -2202,7 +2264,7 @@ module weisshorn_rns_tb;
       "random":       return 40.0;
       "workload":     return 30.0;
       "backpressure": return 40.0;
-      "resets":       return 80.0;
+      "resets":       return 150.0;
       "commits":      return 60.0;
       default:        return 5.0;
     endcase
