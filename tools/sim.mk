@@ -1,10 +1,6 @@
 # ============================================================================
 # sim.mk  Testbench runs in Verilator and the four-state run in Poppy
 # ============================================================================
-# make sim        builds the testbench as sign-off does and runs every entry of
-#                 bench.plusargs in design.json (or of the file SIM_RUNS, one
-#                 entry a line), with +period_ns appended
-# make sim-xprop  runs tb/xprop_tb.sv in Poppy, four-state
 
 SIM_DIR       ?= build/sim
 SIM_JOBS      ?= 4
@@ -39,7 +35,9 @@ $(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 
 sim-build: $(SIM_BIN)
 
-# Each run's log is kept; a run passes when its last bench line is BENCH PASS.
+# Every entry of the bench's plusargs, with +period_ns appended as sign-off
+# does, or the entries of the file SIM_RUNS, one a line. Each run's log is kept; a run passes when its last bench line is
+# BENCH PASS.
 sim: $(SIM_BIN)
 ifeq ($(SIM_RUNS),)
 	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
