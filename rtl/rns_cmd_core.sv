@@ -84,7 +84,9 @@ module rns_cmd_core #(
     end
   end
 
-  assign cmd_valid = valid_q;
+  // Withdrawn in the first cycle of either reset, so that the engine acts on no command that the
+  // drop flag below counts as dropped, whether it answers cmd_done in its action cycle or one later
+  assign cmd_valid = valid_q & !clear;
   assign cmd_ack   = ack_q;
 
   // ============================================================================
@@ -115,34 +117,52 @@ module rns_cmd_core #(
   // Drop flag for fabric resets
   // ============================================================================
 
-  // A request withdrawn during CONFIRM was cleared on the fabric side. When the fabric reset's copy
-  // arrives here shortly after, the withdrawal is counted as its drop.
-  logic [1:0] withdrawn_window;
-  logic       seen_in_core_reset;
+  // Only a reset on the fabric side withdraws a request during its confirmation. The drop belongs to
+  // the core reset (flagged in the fabric domain) if the core's copy was asserted in the last fifteen
+  // cycles or asserts within the next fifteen, and otherwise to the fabric reset whose copy does.
+  localparam logic [3:0] NEAR_CYCLES = 4'd15;
+
+  logic [3:0] withdrawn_age;
+  logic [3:0] fabric_reset_age;
+  logic [3:0] core_reset_age;
+  logic       fabric_reset_near;
+  logic       core_reset_near;
   logic       holding;
   logic       drop_fabric_q;
 
-  // A request that became visible while the core was in reset was dropped by that reset, even if the
-  // fabric reset's copy here releases a cycle later. This flop follows the request alone.
-  always_ff @(posedge clk)
-    seen_in_core_reset <= req_seen & (seen_in_core_reset | (rst_core & low_seen));
-
-  assign holding = confirming | (valid_q & !cmd_done) | (idle & fresh & !seen_in_core_reset) |
-                   (withdrawn_window != 2'd0);
-
   always_ff @(posedge clk) begin
-    if (rst_core | rst_fabric)
-      withdrawn_window <= 2'd0;
-    else if (withdrawn)
-      withdrawn_window <= 2'd3;
-    else if (withdrawn_window != 2'd0)
-      withdrawn_window <= withdrawn_window - 2'd1;
+    if (rst_core)
+      withdrawn_age <= 4'd0;
+    else if (withdrawn & !core_reset_near)
+      withdrawn_age <= NEAR_CYCLES;
+    else if (withdrawn_age != 4'd0)
+      withdrawn_age <= withdrawn_age - 4'd1;
   end
+
+  // Cycles since each reset's copy was last asserted, loaded by the copies themselves
+  always_ff @(posedge clk) begin
+    if (rst_fabric)
+      fabric_reset_age <= NEAR_CYCLES;
+    else if (fabric_reset_age != 4'd0)
+      fabric_reset_age <= fabric_reset_age - 4'd1;
+    if (rst_core)
+      core_reset_age <= NEAR_CYCLES;
+    else if (core_reset_age != 4'd0)
+      core_reset_age <= core_reset_age - 4'd1;
+  end
+
+  assign fabric_reset_near = rst_fabric | (fabric_reset_age != 4'd0);
+  assign core_reset_near   = rst_core | (core_reset_age != 4'd0);
+
+  // Resets of the two domains less than fifteen core cycles apart count as one reset of both
+  assign holding = !core_reset_near & (confirming | (valid_q & !cmd_done) | (idle & fresh));
 
   always_ff @(posedge clk) begin
     if (rst_core)
       drop_fabric_q <= 1'b0;
     else if (rst_fabric & holding)
+      drop_fabric_q <= 1'b1;
+    else if (fabric_reset_near & !core_reset_near & (withdrawn | (withdrawn_age != 4'd0)))
       drop_fabric_q <= 1'b1;
     else if (accept)
       drop_fabric_q <= 1'b0;

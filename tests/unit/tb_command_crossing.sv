@@ -108,19 +108,30 @@ module tb_command_crossing;
   // Engine model: executes a command after a random number of cycles
   // ============================================================================
 
+  // Style 0 answers cmd_done in the cycle of its action, style 1 one cycle later
   int engine_delay_max = 3;
+  int engine_style     = 0;
   int engine_count     = 0;
   int engine_target    = 0;
+  bit engine_taken     = 0;
+  bit engine_acts;
+  bit done_late        = 0;
 
-  assign cmd_done = cmd_valid & !rst_core & (engine_count >= engine_target);
+  assign engine_acts = cmd_valid & !rst_core & !engine_taken & (engine_count >= engine_target);
+  assign cmd_done    = (engine_style == 0) ? engine_acts : done_late;
 
   always @(posedge clk_core) begin
-    if (rst_core | !cmd_valid | cmd_done)
+    if (rst_core | !cmd_valid | engine_acts)
       engine_count <= 0;
     else
       engine_count <= engine_count + 1;
-    if (!cmd_valid | cmd_done)
+    if (!cmd_valid | engine_acts)
       engine_target <= $urandom_range(engine_delay_max, 0);
+    done_late <= engine_acts & !rst_core;
+    if (rst_core | !cmd_valid)
+      engine_taken <= 0;
+    else if (engine_acts & (engine_style == 1))
+      engine_taken <= 1;
   end
 
   // Command records: what the fabric issued and what the engine executed
@@ -143,7 +154,7 @@ module tb_command_crossing;
                         u_regs.commit_word, stage_data});
 
   always @(posedge clk_core)
-    if (cmd_done)
+    if (engine_acts)
       executed.push_back({cmd_queue, cmd_set, cmd_word, cmd_data});
 
   // Stable command data while presented
@@ -190,6 +201,20 @@ module tb_command_crossing;
   always @(posedge clk_core)
     if (u_core.req_seen)
       core_saw_request <= 1;
+
+  // Width of the last request pulse on the fabric side
+  realtime request_rise = 0;
+  realtime request_width = 0;
+
+  logic request_before = 0;
+
+  always @(negedge clk_fabric) begin
+    if (cmd_req & !request_before)
+      request_rise = $realtime;
+    if (!cmd_req & request_before)
+      request_width = $realtime - request_rise;
+    request_before = cmd_req;
+  end
 
   // ============================================================================
   // Reporting
@@ -823,10 +848,12 @@ module tb_command_crossing;
         end
       end else begin
         expect_equal("fabric reset: DROP_CORE", status[2], 1'b0);
-        if (was_issued & !was_executed & !core_saw_request & (fabric_period < core_period) & !status[3])
+        // A request cut within two core cycles can pass between the core's samples
+        if (was_issued & !was_executed & !core_saw_request & (request_width < 2 * core_period) & !status[3])
           missed_by_core++;
         else
-          expect_equal($sformatf("fabric reset at %0d: DROP_FABRIC", offset), status[3], was_issued & !was_executed);
+          expect_equal($sformatf("fabric reset at %0d (request %0.0f ps, seen %0d): DROP_FABRIC", offset,
+                                 request_width, core_saw_request), status[3], was_issued & !was_executed);
       end
       if (executed.size() > executed_before + 1)
         fail("one command executed more than once");
@@ -900,7 +927,7 @@ module tb_command_crossing;
   // ============================================================================
 
   initial begin
-    int seed_runs;
+    void'($value$plusargs("engine_style=%d", engine_style));
     set_clocks(942, 1886);
     #(10000);
     rst_core_n = 1;
@@ -939,7 +966,7 @@ module tb_command_crossing;
     test_reset_storm(8);
     $display("reset storm done: %0d checks, %0d errors", checks, errors);
 
-    $display("requests missed by the core under a fast fabric: %0d", missed_by_core);
+    $display("requests cut within two core cycles and never seen by the core: %0d", missed_by_core);
     $display("commands executed and flagged DROP_CORE: %0d", flagged_after_execution);
     $display("requests withdrawn during confirmation: %0d", withdrawn_count);
     $display("%0d passed, %0d failed", checks - errors, errors);
