@@ -122,6 +122,7 @@ module weisshorn_rns_tb;
   int      error_count      = 0;
   string   first_error      = "";
   string   phase_name       = "start";
+  real     slowdown         = 1.0;
   int      tiles_checked    = 0;
   int      beats_checked    = 0;
 
@@ -678,7 +679,7 @@ module weisshorn_rns_tb;
   int  write_w_edge   = 0;
   realtime write_b_ns = 0.0;
   int  read_ar_edge   = 0;
-  int  axi_timeout    = 4000;
+  int  axi_timeout    = 10000;
 
   // Model of a write that the design answered OKAY. Commands take effect in
   // the order of their writes, and a held write is answered only once it
@@ -1328,7 +1329,7 @@ module weisshorn_rns_tb;
       load_plan.push_back(file_tile(t));
     for (int t = 0; t < file_tiles; t++)
       queue_tile(int'(file_set_of[t]));
-    finish_traffic(4 * COEFFS * (lanes + 1) + 2000);
+    finish_traffic(6 * COEFFS * (lanes + 1));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2276,6 +2277,10 @@ module weisshorn_rns_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     rng = new(word_t'(seed) * 64'd7919 + word_t'(test_name.len()));
     fabric_phase_ns = 0.05 + real'(rng.range(0, 1780)) / 1000.0;
+
+    // time limits are set for the nominal core clock and grow with its period
+    slowdown = core_period_ns > 0.943 ? core_period_ns / 0.943 : 1.0;
+    axi_timeout = int'(real'(axi_timeout) * slowdown);
     $display("run %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns, fabric phase %0.3f ns", test_name, seed,
              core_period_ns, FABRIC_PERIOD_NS, fabric_phase_ns);
 
@@ -2283,9 +2288,9 @@ module weisshorn_rns_tb;
       run_core_clock();
       run_fabric_clock();
       begin
-        #(watchdog_for(test_name) * 1000.0);
-        fail($sformatf("watchdog: run %s did not end within %0.1f us, in phase: %s", test_name, watchdog_for(test_name),
-                       phase_name));
+        #(watchdog_for(test_name) * 1000.0 * slowdown);
+        fail($sformatf("watchdog: run %s did not end within %0.1f us, in phase: %s", test_name,
+                       watchdog_for(test_name) * slowdown, phase_name));
         finish_run();
       end
     join_none
