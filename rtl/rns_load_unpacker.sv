@@ -33,13 +33,11 @@ module rns_load_unpacker #(
   logic [1:0] pair_pending;
   logic       ready_q;
   logic       beat;
-  logic       pair_complete;
   logic       write_done;
 
   assign load_ready = ready_q & !rst;
 
   assign beat          = load_valid & load_ready;
-  assign pair_complete = beat & fill_pos[0];
   assign write_done    = bank_wr_req & bank_wr_ack;
 
   // ============================================================================
@@ -76,15 +74,21 @@ module rns_load_unpacker #(
   // Bank writes
   // ============================================================================
 
+  // Pending pairs after this edge, without and with a beat, so that load_valid only selects
+  logic [1:0] pending_idle;
+  logic [1:0] pending_beat;
   logic [1:0] pending_next;
 
   always_comb begin
-    pending_next = pair_pending;
+    pending_idle = pair_pending;
     if (write_done)
-      pending_next[write_pos[0]] = 1'b0;
-    if (pair_complete)
-      pending_next[fill_pos[1]] = 1'b1;
+      pending_idle[write_pos[0]] = 1'b0;
+    pending_beat = pending_idle;
+    if (fill_pos[0])
+      pending_beat[fill_pos[1]] = 1'b1;
   end
+
+  assign pending_next = beat ? pending_beat : pending_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -110,7 +114,9 @@ module rns_load_unpacker #(
   // ============================================================================
 
   logic [1:0] full_next;
-  logic [8:0] fill_next;
+  logic [8:0] fill_step;
+  logic       ready_idle;
+  logic       ready_beat;
 
   always_comb begin
     full_next = buf_full;
@@ -120,9 +126,12 @@ module rns_load_unpacker #(
       full_next[write_pos[7]] = 1'b1;
   end
 
-  assign fill_next = fill_pos + {8'd0, beat};
+  assign fill_step = fill_pos + 9'd1;
 
   // Ready for the next beat: its tile buffer is free, and an even beat finds its pair register written
+  assign ready_idle = !full_next[fill_pos[8]] & !(!fill_pos[0] & pending_idle[fill_pos[1]]);
+  assign ready_beat = !full_next[fill_step[8]] & !(!fill_step[0] & pending_beat[fill_step[1]]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       buf_full <= 2'b00;
@@ -130,8 +139,8 @@ module rns_load_unpacker #(
       ready_q  <= 1'b1;
     end else begin
       buf_full <= full_next;
-      fill_pos <= fill_next;
-      ready_q  <= !full_next[fill_next[8]] & !(!fill_next[0] & pending_next[fill_next[1]]);
+      fill_pos <= beat ? fill_step : fill_pos;
+      ready_q  <= beat ? ready_beat : ready_idle;
     end
   end
 

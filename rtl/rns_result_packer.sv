@@ -67,10 +67,45 @@ module rns_result_packer #(
     return (pointer == LAST_ENTRY) ? '0 : pointer + 1'b1;
   endfunction
 
-  // Entries reserved or full, and the credit for the next reservation
+  // Each count moves by one at most, so result_ready and the engine's strobes only select
+  logic [COUNT_BITS-1:0] store_more;
+  logic [COUNT_BITS-1:0] store_less;
+  logic [COUNT_BITS-1:0] store_next;
+  logic [COUNT_BITS-1:0] taken_more;
+  logic [COUNT_BITS-1:0] taken_less;
   logic [COUNT_BITS-1:0] taken_next;
+  logic                  credit_next;
 
-  assign taken_next = taken_count + COUNT_BITS'(res_reserve) - COUNT_BITS'(pop);
+  assign store_more = store_count + 1'b1;
+  assign store_less = store_count - 1'b1;
+  assign taken_more = taken_count + 1'b1;
+  assign taken_less = taken_count - 1'b1;
+
+  always_comb begin
+    case ({store_push, store_pop})
+      2'b10:   store_next = store_more;
+      2'b01:   store_next = store_less;
+      default: store_next = store_count;
+    endcase
+  end
+
+  // Entries reserved or full, and the credit for the next reservation
+  always_comb begin
+    case ({res_reserve, pop})
+      2'b10: begin
+        taken_next  = taken_more;
+        credit_next = taken_more != DEPTH_COUNT;
+      end
+      2'b01: begin
+        taken_next  = taken_less;
+        credit_next = 1'b1;
+      end
+      default: begin
+        taken_next  = taken_count;
+        credit_next = taken_count != DEPTH_COUNT;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -82,9 +117,9 @@ module rns_result_packer #(
       credit_q      <= 1'b1;
     end else begin
       head_valid    <= head_load | (head_valid & !pop);
-      store_count   <= store_count + COUNT_BITS'(store_push) - COUNT_BITS'(store_pop);
+      store_count   <= store_next;
       taken_count   <= taken_next;
-      credit_q      <= taken_next != DEPTH_COUNT;
+      credit_q      <= credit_next;
       if (store_pop)
         read_pointer <= advance(read_pointer);
       if (store_push)
@@ -132,14 +167,24 @@ module rns_result_packer #(
     .gated_clk   (head_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    if (rst)
-      head_value <= '0;
-    else if (!store_empty)
-      head_value <= store_value[read_pointer];
-    else
-      head_value <= res_data;
+  logic [LANES*28-1:0] oldest_value;
+
+  always_comb begin
+    oldest_value = store_value[0];
+    for (int entry = 1; entry < SPARE; entry++)
+      if (read_pointer == POINTER_BITS'(entry))
+        oldest_value = store_value[entry];
   end
+
+  // res_data arrives late from the final subtraction, so it passes one AND-OR level with early selects
+  logic take_new;
+  logic take_oldest;
+
+  assign take_new    = store_empty & !rst;
+  assign take_oldest = !store_empty & !rst;
+
+  always_ff @(posedge head_clk)
+    head_value <= (res_data & {LANES*28{take_new}}) | (oldest_value & {LANES*28{take_oldest}});
 
   always_comb begin
     result_data = '0;
