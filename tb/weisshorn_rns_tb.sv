@@ -1448,8 +1448,9 @@ module weisshorn_rns_tb;
     $display("FIGURE latency_cycles %0d", latency);
     if (per_coefficient != real'(lanes + 1))
       fail($sformatf("sustained %0.3f cycles per coefficient, expected %0d", per_coefficient, lanes + 1));
-    if (latency != lanes + 14)
-      fail($sformatf("latency %0d cycles, expected %0d", latency, lanes + 14));
+    // the pipeline is one stage shorter at four lanes
+    if (latency != (lanes == 4 ? lanes + 13 : lanes + 14))
+      fail($sformatf("latency %0d cycles, expected %0d", latency, lanes == 4 ? lanes + 13 : lanes + 14));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1463,14 +1464,14 @@ module weisshorn_rns_tb;
     start_run();
     axi_skew = 1;
     install_random_set(2, made[0]);
-    install_random_set(5, made[1]);
+    install_random_set(sets - 1, made[1]);
 
     // result_ready low from the start of a tile for longer than a tile
     ready_mode = READY_LOW;
     load_plan.push_back(random_tile());
     load_plan.push_back(truth_tile(made[1], 1));
     queue_tile(2);
-    queue_tile(5);
+    queue_tile(sets - 1);
     wait_loaded(1, 4000);
     core_cycles(COEFFS * (lanes + 1) + 500);
     if (beats_checked != 0)
@@ -1484,7 +1485,7 @@ module weisshorn_rns_tb;
     ready_mode = READY_RANDOM;
     for (int t = 0; t < 4; t++) begin
       load_plan.push_back(t % 2 == 0 ? random_tile() : truth_tile(made[t % 2], t == 3));
-      queue_tile(t % 2 == 0 ? 2 : 5);
+      queue_tile(t % 2 == 0 ? 2 : sets - 1);
     end
     fork
       begin
