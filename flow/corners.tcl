@@ -116,6 +116,21 @@ proc limit_slvt {limit} {
     puts [format "SLVT cells after swap-back %d of %d (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
 }
 
+# Setup is repaired in LVT first. SLVT then comes in by threshold swaps alone,
+# on the paths that still miss, and its share is held to the limit.
+proc repair_setup {margin} {
+    global slvt_pattern slvt_limit
+    set_dont_use $slvt_pattern
+    repair_timing -setup -setup_margin $margin
+    unset_dont_use $slvt_pattern
+    repair_timing -setup -setup_margin $margin -sequence vt_swap
+    set_dont_use $slvt_pattern
+    limit_slvt $slvt_limit
+    if {[worst_slack -max] < 0} {
+        repair_timing -setup -setup_margin $margin
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------

@@ -190,18 +190,12 @@ report_stage "tree built, before repair"
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# SLVT is offered to setup repair alone, which picks it by slack, and its
-# share is held to the limit afterwards. Hold is repaired at FF with a margin
-# for the routed wires.
+# Hold is repaired at FF with a margin for the routed wires.
 set setup_margin 10
 set hold_margin  15
 
 repair_design
-unset_dont_use $slvt_pattern
-repair_timing -setup -setup_margin $setup_margin
-limit_slvt $slvt_limit
-set_dont_use [concat $dont_use $slvt_pattern]
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

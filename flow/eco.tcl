@@ -37,10 +37,7 @@ if {$repair} {
     set_dont_use [concat $dont_use $slvt_pattern]
     repair_design
     if {$setup_wns < 0} {
-        unset_dont_use $slvt_pattern
-        repair_timing -setup -setup_margin 0
-        limit_slvt $slvt_limit
-        set_dont_use [concat $dont_use $slvt_pattern]
+        repair_setup 0
     }
     repair_timing -hold -hold_margin $hold_margin
 

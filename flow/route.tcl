@@ -63,11 +63,7 @@ if {$route_step eq "global"} {
     set hold_margin  10
     set_dont_use [concat $dont_use $slvt_pattern]
     repair_design
-    unset_dont_use $slvt_pattern
-    repair_timing -setup -setup_margin $setup_margin
-    limit_slvt $slvt_limit
-    set_dont_use [concat $dont_use $slvt_pattern]
-    repair_timing -setup -setup_margin $setup_margin
+    repair_setup $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 
     global_route -start_incremental
