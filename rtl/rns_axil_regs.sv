@@ -234,12 +234,14 @@ module rns_axil_regs #(
       cmd_req_q <= 1'b1;
   end
 
+  // Fields follow the write bus while no command is busy and freeze with the request, which keeps
+  // the late transfer strobes out of their enable
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_queue_q <= 1'b0;
       cmd_set_q   <= 3'd0;
       cmd_word_q  <= 4'd0;
-    end else if (command_start) begin
+    end else if (!cmd_busy) begin
       cmd_queue_q <= write_reg == REG_QUEUE;
       cmd_set_q   <= (write_reg == REG_QUEUE) ? queue_set : commit_set;
       cmd_word_q  <= commit_word;
