@@ -50,3 +50,119 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Ports outside the specification's stream and register budgets
+# ----------------------------------------------------------------------------
+
+# Scan ports are static in func; half a core period either way is budgeted
+# for the tester's fixture.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.471]
+output_ns = [0.0, 0.471]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 8
+
+# Shift mode: every port at 10 ns, with 40% of the period outside
+[[timing.port]]
+name      = "load_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "result_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 8
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 8
+
+[[timing.port]]
+name      = "rst_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+
+# Clocks, resets and the test pin: drivers only
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "BUFx4_ASAP7_75t_L"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_7"]
+reason = "lockup latch where scan chain 7 passes from the fabric clock to the core clock"
+
+[[allow]]
+what   = "constant_output"
+names  = ["result_data[28]", "result_data[29]", "result_data[30]", "result_data[31]", "result_data[60]", "result_data[61]", "result_data[62]", "result_data[63]", "result_data[92]", "result_data[93]", "result_data[94]", "result_data[95]", "result_data[124]", "result_data[125]", "result_data[126]", "result_data[127]", "result_data[156]", "result_data[157]", "result_data[158]", "result_data[159]", "result_data[188]", "result_data[189]", "result_data[190]", "result_data[191]", "result_data[192]", "result_data[193]", "result_data[194]", "result_data[195]", "result_data[196]", "result_data[197]", "result_data[198]", "result_data[199]", "result_data[200]", "result_data[201]", "result_data[202]", "result_data[203]", "result_data[204]", "result_data[205]", "result_data[206]", "result_data[207]", "result_data[208]", "result_data[209]", "result_data[210]", "result_data[211]", "result_data[212]", "result_data[213]", "result_data[214]", "result_data[215]", "result_data[216]", "result_data[217]", "result_data[218]", "result_data[219]", "result_data[220]", "result_data[221]", "result_data[222]", "result_data[223]", "result_data[224]", "result_data[225]", "result_data[226]", "result_data[227]", "result_data[228]", "result_data[229]", "result_data[230]", "result_data[231]", "result_data[232]", "result_data[233]", "result_data[234]", "result_data[235]", "result_data[236]", "result_data[237]", "result_data[238]", "result_data[239]", "result_data[240]", "result_data[241]", "result_data[242]", "result_data[243]", "result_data[244]", "result_data[245]", "result_data[246]", "result_data[247]", "result_data[248]", "result_data[249]", "result_data[250]", "result_data[251]", "result_data[252]", "result_data[253]", "result_data[254]", "result_data[255]"]
+reason = "bits 31:28 of each lane's result slot and the slots of absent lanes are driven 0 by the specification"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fabric_n"]
+modes  = ["func"]
+reason = "each reset pin reaches only the two-flop copies in both clock domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_fabric_n"]
+modes  = ["shift"]
+reason = "test_mode passes the reset pins past their copies, so the tester controls reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cmd_req_q"]
+reason = "command request of the four-phase handshake, fabric to core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_core.ack_q"]
+reason = "command acknowledge of the four-phase handshake, core to fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_core.u_sync.q", "u_cmd_core.drop_fabric_q", "u_engine.engine_busy"]
+reason = "STATUS levels kept in the core domain: CORE_RESET, DROP_FABRIC and ENGINE_BUSY"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cmd_queue_q", "u_regs.cmd_set_q", "u_regs.cmd_word_q", "u_regs.g_slot*"]
+reason = "command fields and staging slots, held by the hold rule while the request is up and captured once the synchronized request is confirmed"
