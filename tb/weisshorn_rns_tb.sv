@@ -101,7 +101,6 @@ module weisshorn_rns_tb;
   localparam int STATUS_ENGINE_BUSY = 4;
 
   localparam real FABRIC_PERIOD_NS = 1.887;
-  localparam real RESET_MIN_NS     = 5.7;
   localparam int  QUEUE_DEPTH      = 4;
   localparam int  MAX_ERRORS_SHOWN = 12;
 
@@ -123,6 +122,7 @@ module weisshorn_rns_tb;
   string   first_error      = "";
   string   phase_name       = "start";
   real     slowdown         = 1.0;
+  real     reset_min_ns     = 5.7;
   int      tiles_checked    = 0;
   int      beats_checked    = 0;
 
@@ -1153,6 +1153,12 @@ module weisshorn_rns_tb;
     end
   endtask
 
+  // Long enough for a command and the flags to cross both ways
+  task automatic settle();
+    fabric_cycles(30);
+    core_cycles(40);
+  endtask
+
   task automatic wait_loaded(int count, int limit_cycles);
     int start = core_edges;
     while (loaded_tiles.size() < count) begin
@@ -1215,7 +1221,7 @@ module weisshorn_rns_tb;
       rst_fabric_n = 1'b1;
     if (core)
       core_pin_rise_fabric = fabric_edges;
-    if ($realtime - start < RESET_MIN_NS - 0.001)
+    if ($realtime - start < reset_min_ns - 0.001)
       fail("bench fault: reset pulse shorter than the minimum");
   endtask
 
@@ -1865,7 +1871,7 @@ module weisshorn_rns_tb;
         if (stage[slot] !== bank[(sets - 1) * words][32*slot +: 32])
           stage_write(slot, bank[(sets - 1) * words][32*slot +: 32]);
       commit(sets - 1, 0);
-      fabric_cycles(20);
+      settle();
       read_status(status);
       if (status[STATUS_DROP_FABRIC])
         fail("DROP_FABRIC still set after the core took a command");
@@ -1879,7 +1885,7 @@ module weisshorn_rns_tb;
     room = 0;
     forever begin
       command_write(ADDR_QUEUE, 32'(sets - 1));
-      fabric_cycles(40);
+      settle();
       read_status(status);
       $display("  queue room probe: %0d QUEUE commands done, STATUS %02h", room, status[7:0]);
       if (status[STATUS_CMD_BUSY])
@@ -1890,9 +1896,9 @@ module weisshorn_rns_tb;
         break;
       end
     end
-    pulse_reset(1, 0, RESET_MIN_NS);
+    pulse_reset(1, 0, reset_min_ns);
     wait_out_of_reset();
-    fabric_cycles(10);
+    settle();
     expect_status(5'b00100, "after a core reset dropped a QUEUE command waiting on a full queue");
     clear_drop_flags();
   endtask
@@ -1930,12 +1936,12 @@ module weisshorn_rns_tb;
         axi_write(ADDR_COMMIT, {21'd0, 3'(row / words), 4'd0, 4'(row % words)}, 4'hF, response, aborted);
       begin
         #(real'(offset) * core_period_ns + 0.1);
-        pulse_reset(which != 1, which != 0, RESET_MIN_NS);
+        pulse_reset(which != 1, which != 0, reset_min_ns);
         rise_edge = fabric_edges;
       end
     join
     wait_out_of_reset();
-    fabric_cycles(30);
+    settle();
     read_status(status);
     $display("  cut %s by %s reset at +%0d: write %s in fabric edge %0d (pin rose after edge %0d), response %0d%s, STATUS %02h",
              is_queue ? "QUEUE" : "COMMIT", kind, offset, write_accepted ? "taken" : "not taken",
@@ -2021,7 +2027,7 @@ module weisshorn_rns_tb;
     // leave no tile queued and no flag set
     read_status(status);
     if (status[STATUS_ENGINE_BUSY]) begin
-      pulse_reset(1, 0, RESET_MIN_NS);
+      pulse_reset(1, 0, reset_min_ns);
       wait_out_of_reset();
     end
     jobs.delete();
@@ -2050,7 +2056,7 @@ module weisshorn_rns_tb;
     clear_bank_model();
     clear_stage_model();
     #(30.0);
-    pulse_reset(1, 1, RESET_MIN_NS);
+    pulse_reset(1, 1, reset_min_ns);
     judging = 1;
     wait_out_of_reset();
     read_lanes();
@@ -2071,7 +2077,7 @@ module weisshorn_rns_tb;
     queue_tile(int'(file_set_of[0]));
     queue_tile(int'(file_set_of[1]));
     wait_loading(tiles[2], 20, 3 * COEFFS * (lanes + 1));
-    reset_with_access(1, 0, RESET_MIN_NS + real'(rng.range(0, 8000)) / 1000.0);
+    reset_with_access(1, 0, reset_min_ns + real'(rng.range(0, 8000)) / 1000.0);
     expect_status(5'b0, "after a core reset in mid-traffic");
     if (jobs.size() != 0)
       fail("bench fault: tiles left in the model after a core reset");
@@ -2090,7 +2096,7 @@ module weisshorn_rns_tb;
     queue_tile(1);
     wait_loading(tiles[5], 30, 4 * COEFFS * (lanes + 1));
     load_pause = 1;
-    reset_with_access(0, 1, RESET_MIN_NS + real'(rng.range(0, 8000)) / 1000.0);
+    reset_with_access(0, 1, reset_min_ns + real'(rng.range(0, 8000)) / 1000.0);
     load_pause = 0;
     for (int slot = 0; slot < 8; slot++)
       read_expect(ADDR_STAGE + 12'(4 * slot), slot < lanes ? stage[slot] : 32'h0, OKAY);
@@ -2106,12 +2112,12 @@ module weisshorn_rns_tb;
       queue_tile(round % 3);
       core_cycles(rng.range(50, 1200));
       case (round)
-        0: reset_with_access(1, 1, RESET_MIN_NS + real'(rng.range(0, 8000)) / 1000.0);
-        1: reset_with_access(1, 0, RESET_MIN_NS);
-        2: reset_with_access(0, 1, RESET_MIN_NS);
-        default: reset_with_access(1, 1, RESET_MIN_NS);
+        0: reset_with_access(1, 1, reset_min_ns + real'(rng.range(0, 8000)) / 1000.0);
+        1: reset_with_access(1, 0, reset_min_ns);
+        2: reset_with_access(0, 1, reset_min_ns);
+        default: reset_with_access(1, 1, reset_min_ns);
       endcase
-      fabric_cycles(10);
+      settle();
       read_status(status);
       if (status[3:0] !== 4'b0 || (round != 2 && status[STATUS_ENGINE_BUSY]))
         fail($sformatf("STATUS %08h after reset round %0d", status, round));
@@ -2125,14 +2131,14 @@ module weisshorn_rns_tb;
     end
     wait_load_plan_empty(4000);
     if (loaded_tiles.size() != 0) begin
-      pulse_reset(1, 0, RESET_MIN_NS);
+      pulse_reset(1, 0, reset_min_ns);
       wait_out_of_reset();
     end
 
     phase("waiting QUEUE and held STAGE write cut by a core reset; DROP_CORE kept");
     for (int n = 0; n < QUEUE_DEPTH + 1; n++)
       queue_tile(0);
-    fabric_cycles(50);
+    settle();
     expect_status(5'b10001, "with a QUEUE command waiting on a full queue");
     old_value = stage[1];
     answered = 0;
@@ -2142,17 +2148,17 @@ module weisshorn_rns_tb;
         answered = 1;
       end
     join_none
-    fabric_cycles(50);
+    settle();
     if (answered)
       fail("a STAGE write behind a waiting command was answered");
-    pulse_reset(1, 0, RESET_MIN_NS);
+    pulse_reset(1, 0, reset_min_ns);
     wait (answered);
     wait_out_of_reset();
     if (aborted || response !== SLVERR)
       fail($sformatf("a held STAGE write answered %0d across a core reset, expected SLVERR", response));
     read_expect(ADDR_STAGE + 12'h4, old_value, OKAY);
     expect_status(5'b00100, "after a core reset dropped a waiting command");
-    pulse_reset(1, 0, RESET_MIN_NS);
+    pulse_reset(1, 0, reset_min_ns);
     wait_out_of_reset();
     expect_status(5'b00100, "after a second core reset");
     clear_drop_flags();
@@ -2160,15 +2166,15 @@ module weisshorn_rns_tb;
     phase("waiting QUEUE cut by a fabric reset; DROP_FABRIC kept; queued tiles run");
     for (int n = 0; n < QUEUE_DEPTH + 1; n++)
       queue_tile(n % 3);
-    fabric_cycles(50);
-    pulse_reset(0, 1, RESET_MIN_NS);
+    settle();
+    pulse_reset(0, 1, reset_min_ns);
     wait_out_of_reset();
-    fabric_cycles(10);
+    settle();
     void'(jobs.pop_back());
     expect_status(5'b11000, "after a fabric reset dropped a waiting command");
-    pulse_reset(0, 1, RESET_MIN_NS);
+    pulse_reset(0, 1, reset_min_ns);
     wait_out_of_reset();
-    fabric_cycles(10);
+    settle();
     expect_status(5'b11000, "after a second fabric reset");
     for (int n = 0; n < QUEUE_DEPTH; n++)
       load_plan.push_back(random_tile());
@@ -2184,7 +2190,7 @@ module weisshorn_rns_tb;
         write_expect(ADDR_STAGE + 12'h8, value, OKAY);
         begin
           fabric_cycles(4);
-          pulse_reset(1, 0, RESET_MIN_NS);
+          pulse_reset(1, 0, reset_min_ns);
         end
       join
       aw_delay = -1;
@@ -2193,6 +2199,7 @@ module weisshorn_rns_tb;
       if ((half == 0 ? write_aw_edge : write_w_edge) >= core_pin_rise_fabric)
         fail("bench fault: the first half of the write was not taken before the core reset");
     end
+    settle();
     expect_status(5'b0, "after writes split by a core reset");
 
     phase("test mode: each reset acts on the ports straight from its pin");
@@ -2276,11 +2283,18 @@ module weisshorn_rns_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    // a run may set another core period, to try the crossings with the
+    // core clock slower than the fabric clock
+    void'($value$plusargs("core_ns=%f", core_period_ns));
     rng = new(word_t'(seed) * 64'd7919 + word_t'(test_name.len()));
     fabric_phase_ns = 0.05 + real'(rng.range(0, 1780)) / 1000.0;
 
     // time limits are set for the nominal core clock and grow with its period
     slowdown = core_period_ns > 0.943 ? core_period_ns / 0.943 : 1.0;
+
+    // the minimum reset is three cycles of the slower clock, 5.7 ns at the
+    // nominal clocks
+    reset_min_ns = core_period_ns > FABRIC_PERIOD_NS ? 3.0 * core_period_ns : 5.7;
     axi_timeout = int'(real'(axi_timeout) * slowdown);
     $display("run %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns, fabric phase %0.3f ns", test_name, seed,
              core_period_ns, FABRIC_PERIOD_NS, fabric_phase_ns);
