@@ -714,8 +714,8 @@ module weisshorn_rns_tb;
   endfunction
 
   // The master drives its outputs a little after each rising edge of
-  // clk_fabric and samples at the edge. Verilator lets a process woken by
-  // an edge update signals before the design samples them, so a drive at
+  // clk_fabric and samples at the edge. A simulator may let a process woken
+  // by an edge update signals before the design samples them, so a drive at
   // the edge itself would race.
   localparam real DRIVE_NS = 0.2;
 
