@@ -48,7 +48,10 @@ if {$route_step eq "global"} {
     # ------------------------------------------------------------------------
     # Global route
     # ------------------------------------------------------------------------
-    set_global_routing_layer_adjustment M2-M7 0.20
+    # M2 keeps most of its tracks: a fifth held back there left a gcell edge
+    # among the lane cells one track over, where the router found room.
+    set_global_routing_layer_adjustment M2    0.10
+    set_global_routing_layer_adjustment M3-M7 0.20
     clear_route_markers
     global_route -allow_congestion -congestion_iterations 100 \
         -congestion_report_file $build_dir/reports/congestion.rpt
