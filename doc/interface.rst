@@ -56,7 +56,7 @@ s_axil_rready      in    1      clk_fabric  read data ready
 s_axil_rdata       out   32     clk_fabric  read data
 s_axil_rresp       out   2      clk_fabric  OKAY (0) or SLVERR (2)
 scan_en            in    1      static      scan shift enable, also the test enable of the clock gates
-test_mode          in    1      static      reset copies taken from the pins
+test_mode          in    1      static      holds every reset copy deasserted
 scan_in            in    8                  scan chain inputs 0 to 7
 scan_out           out   8                  scan chain outputs 0 to 7
 =================  ====  =====  ==========  ============================================================

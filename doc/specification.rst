@@ -346,7 +346,8 @@ shift    1        1          both clocks at 10 ns, driven in phase by the tester
 rst_core_n and rst_fabric_n are asserted low and asynchronous to both clocks. Each pin is synchronized into both
 domains by a plain two-flop synchronizer of the pin level, so assertion and release are both synchronous. This gives
 four copies. Logic resets synchronously from the copy of its own domain, and datapath flops have no reset. When
-test_mode is 1, each copy is replaced by its pin so that the tester controls reset directly.
+test_mode is 1, every copy is held deasserted, so that scan alone sets the state. A reset pin reaches nothing but its
+two synchronizers in any mode.
 
 An asynchronously asserted copy is avoided on purpose. It could drop an AXI4-Lite ready or valid in the middle of a
 cycle, or clear one half of a handshake at a time the other half cannot see.
@@ -427,7 +428,7 @@ placement. There are 8 chains, balanced so that their lengths differ by at most 
 domain flops. Chain 7 holds the fabric domain flops first and then core domain flops, with a lockup latch between the
 two domains to absorb the skew between the clock trees.
 
-The synchronizer stages are scanned like any other flop, because test_mode bypasses the reset copies. A first stage
+The synchronizer stages are scanned like any other flop, because test_mode holds the reset copies off. A first stage
 is left off the chains only where scan insertion cannot convert it. Each flop left off is named with its reason in the
 run record of the scan step.
 

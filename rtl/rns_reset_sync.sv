@@ -20,7 +20,8 @@ module rns_reset_sync (
     .q   (rst_n_sync)
   );
 
-  // Tester drives reset directly
-  assign rst = test_mode ? !rst_n_async : !rst_n_sync;
+  // Held off in test mode, so that scan alone sets the state. The pin
+  // reaches nothing but the synchronizer, in every mode.
+  assign rst = !rst_n_sync && !test_mode;
 
 endmodule
