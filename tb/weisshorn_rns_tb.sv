@@ -2040,6 +2040,7 @@ module weisshorn_rns_tb;
     Tile        tiles[12];
     logic [31:0] status;
     logic [31:0] old_value;
+    logic [31:0] value_before;
     logic [1:0] response;
     bit         aborted;
     bit         answered;
@@ -2202,8 +2203,10 @@ module weisshorn_rns_tb;
     settle();
     expect_status(5'b0, "after writes split by a core reset");
 
-    phase("test mode: each reset acts on the ports straight from its pin");
-    // the synchronizer model does not apply while the pins act directly
+    phase("test mode: the reset pins reach no logic");
+    value_before = rng.bits32();
+    stage_write(2, value_before);
+    // the synchronizer model does not apply while test_mode holds the copies
     judging = 0;
     to_quiet_time();
     test_mode = 1'b1;
@@ -2214,25 +2217,25 @@ module weisshorn_rns_tb;
         rst_core_n = 1'b0;
       else
         rst_fabric_n = 1'b0;
-      #0.05;
-      if (which == 0 && (load_ready !== 1'b0 || result_valid !== 1'b0 || s_axil_awready !== 1'b0 || s_axil_arready !== 1'b0))
-        fail("in test mode the stream and AXI4-Lite readies do not fall with rst_core_n");
-      if (which == 1 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
-        fail("in test mode the AXI4-Lite readies do not fall with rst_fabric_n");
-      fabric_cycles(4);
+      for (int edge_count = 0; edge_count < 8; edge_count++) begin
+        @(posedge clk_fabric);
+        if (load_ready !== 1'b1 || s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1 || s_axil_arready !== 1'b1)
+          fail($sformatf("with test_mode 1, %s low changed a ready (load %b aw %b w %b ar %b)",
+                         which == 0 ? "rst_core_n" : "rst_fabric_n", load_ready, s_axil_awready, s_axil_wready,
+                         s_axil_arready));
+      end
       to_quiet_time();
       rst_core_n = 1'b1;
       rst_fabric_n = 1'b1;
-      fabric_cycles(2);
+      fabric_cycles(4);
     end
     to_quiet_time();
     test_mode = 1'b0;
     wait_out_of_reset();
     judging = 1;
-    fabric_cycles(4);
-    clear_drop_flags();
-    read_expect(ADDR_ID, {16'h5752, 8'(sets), 8'(lanes)}, OKAY);
-    expect_status(5'b0, "after the test-mode resets");
+    settle();
+    read_expect(ADDR_STAGE + 12'h8, value_before, OKAY);
+    expect_status(5'b0, "after reset pulses in test mode");
 
     phase("each reset in each cycle of a QUEUE and a COMMIT crossing");
     probe_sets[0] = sets - 2;
