@@ -249,8 +249,7 @@ The residue constants must be fully reduced, with bits 31:28 of their slots zero
 ==================
 
 Inside the block a coefficient is written into the result FIFO L + 14 cycles after its data bank read (20 at L = 6),
-one cycle inside the limit of L + 15. At L = 4 the pipeline is one cycle shorter, L + 13. At the ports this appears as
-follows.
+one cycle inside the limit of L + 15, at every L. At the ports this appears as follows.
 
 Let cycle c be the clk_core cycle that ends with the edge at which the last beat of a tile is taken. If the engine is
 idle, result_ready is high and the tile's QUEUE command was done (CMD_BUSY back at 0) before its first beat, its first

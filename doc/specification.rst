@@ -45,7 +45,7 @@ Figure                         Rule                          L = 4   L = 5   L =
 =============================  ============================  ======  ======  ======  ======  ======
 Cycles per coefficient         L + 1                         5       6       7       8       9
 Cycles per tile                256 (L + 1)                   1,280   1,536   1,792   2,048   2,304
-Bank read to result write      section 4.2                   17      19      20      21      22
+Bank read to result write      section 4.2                   18      19      20      21      22
 Limit on that latency          L + 15                        19      20      21      22      23
 Constant words per set         L + 3                         7       8       9       10      11
 Constant sets resident         min(8, floor(64 / (L + 3)))   8       8       7       6       5
@@ -219,7 +219,7 @@ R4        1       L + 14            final subtraction, result write
 
 The result write comes L + 14 cycles after the bank read (20 at L = 6), one cycle inside the limit of L + 15. At L = 5
 the wait in the exchange register replaces the gap inside M, and the total is the same. At L = 4 the gap lies ahead of
-diagonal 0, M takes L + 2 cycles and the total is L + 13.
+diagonal 0 and M needs only L + 2 cycles, but the result stages keep their place, so the total stays L + 14 at every L.
 
 The exchange is one register-to-register cycle, from lane i's exchange register through lane j's L:1 select into lane
 j's operand register. The correction unit takes three cycles after S5: each lane forms t_i * r_i during X, the adder

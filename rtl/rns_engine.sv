@@ -479,13 +479,22 @@ module rns_engine #(
       if (res_write)
         check_head <= check_head + 2'd1;
       check_count <= check_count + 3'(res_reserve) - 3'(res_write);
-
-      if (res_write)
-        assert (check_count != 3'd0 && check_age == 16'(WRITE_AGE))
-          else $error("result write %0d cycles after its bank read, expected %0d", check_age, WRITE_AGE);
-      if (check_count != 3'd0)
-        assert (check_age <= 16'(WRITE_AGE))
-          else $error("coefficient older than %0d cycles without a result write", WRITE_AGE);
     end
+
+`ifndef SYNTHESIS
+  // Armed by the first reset, so that a random start state is not judged
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+    if (checks_armed && !rst && res_write)
+      assert (check_count != 3'd0 && check_age == 16'(WRITE_AGE))
+        else $error("result write %0d cycles after its bank read, expected %0d", check_age, WRITE_AGE);
+    if (checks_armed && !rst && check_count != 3'd0)
+      assert (check_age <= 16'(WRITE_AGE))
+        else $error("coefficient older than %0d cycles without a result write", WRITE_AGE);
+  end
+`endif
 
 endmodule

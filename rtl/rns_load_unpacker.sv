@@ -149,12 +149,17 @@ module rns_load_unpacker #(
   // ============================================================================
 
 `ifndef SYNTHESIS
+  // Armed by the first reset, so that a random start state is not judged
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
     if (rst)
+      checks_armed <= 1'b1;
+    if (rst)
       assert (!(load_valid & load_ready)) else $error("load transfer while in reset");
-    if (beat & !fill_pos[0])
+    if (checks_armed && !rst && beat && !fill_pos[0])
       assert (!pair_pending[fill_pos[1]]) else $error("pair register overwritten before its write");
-    if (buf_release)
+    if (checks_armed && !rst && buf_release)
       assert (buf_full[buf_release_idx]) else $error("release of a buffer that is not full");
   end
 `endif

@@ -197,10 +197,15 @@ module rns_result_packer #(
   // ============================================================================
 
 `ifndef SYNTHESIS
+  // Armed by the first reset, so that a random start state is not judged
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
     if (rst)
+      checks_armed <= 1'b1;
+    if (rst)
       assert (!(result_valid & result_ready)) else $error("result transfer while in reset");
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(res_reserve & !res_credit)) else $error("reservation without credit");
       assert (!(store_push & (store_count == COUNT_BITS'(SPARE)) & !store_pop)) else $error("result FIFO overflow");
       assert (!(res_write & (taken_count == COUNT_BITS'(head_valid) + store_count))) else $error("result write without reservation");

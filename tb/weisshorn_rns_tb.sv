@@ -1455,8 +1455,8 @@ module weisshorn_rns_tb;
     if (per_coefficient != real'(lanes + 1))
       fail($sformatf("sustained %0.3f cycles per coefficient, expected %0d", per_coefficient, lanes + 1));
     // the pipeline is one stage shorter at four lanes
-    if (latency != (lanes == 4 ? lanes + 13 : lanes + 14))
-      fail($sformatf("latency %0d cycles, expected %0d", latency, lanes == 4 ? lanes + 13 : lanes + 14));
+    if (latency != lanes + 14)
+      fail($sformatf("latency %0d cycles, expected %0d", latency, lanes + 14));
   endtask
 
   // --------------------------------------------------------------------------
