@@ -192,7 +192,7 @@ report_stage "tree built, before repair"
 # ----------------------------------------------------------------------------
 # Hold is repaired at FF with a margin for the routed wires.
 set setup_margin 10
-set hold_margin  15
+set hold_margin  5
 
 repair_design
 repair_setup $setup_margin

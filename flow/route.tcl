@@ -63,7 +63,7 @@ if {$route_step eq "global"} {
     report_stage "global route, before repair"
 
     set setup_margin 5
-    set hold_margin  10
+    set hold_margin  5
     set_dont_use [concat $dont_use $slvt_pattern]
     repair_design
     repair_setup $setup_margin
