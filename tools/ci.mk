@@ -1,0 +1,38 @@
+# ============================================================================
+# ci.mk  landing checks and the whole sign-off
+# ============================================================================
+
+CI_OUT        ?= build/signoff/ci
+SIGNOFF_JOBS  ?= 8
+CI_FUNCTION   ?= lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-function model-check signoff signoff-own
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+
+model-check:
+	python3 model/check_model.py
+	@rm -rf build/cases && python3 model/gen_cases.py --lanes $(LANES) --out build/cases
+	diff -r build/cases/lanes$(LANES) tests/cases/lanes$(LANES)
+
+# ----------------------------------------------------------------------------
+# Landing: function checks, the flow through placement, equivalence
+# ----------------------------------------------------------------------------
+
+ci-function:
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+
+ci: model-check ci-function ci-place eqcheck-place
+	@echo "landing checks: 4 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Whole sign-off from a clean build, then the project's own checks
+# ----------------------------------------------------------------------------
+
+signoff: layout
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory signoff-own
+
+signoff-own: check-backend sim-xprop check-slvt
