@@ -127,6 +127,10 @@ if {$pins eq "west" && $core_w - [lindex $positions end] - $width < $edge_room} 
 # Placement
 # ----------------------------------------------------------------------------
 puts "Bank row"
+
+# The bank pins sit on M4, so each bank's origin goes on an M4 track (a
+# few nm below the core top); off the tracks the router reaches no pin.
+set pin_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
 for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $row $i] inst orient target width pins
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
@@ -134,7 +138,7 @@ for {set i 0} {$i < $count} {incr i} {
     if {$i == $count - 1 && [lindex $positions $i] == $core_w - $width} {
         set x [expr {$core_x + $core_w - $width}]
     }
-    set y [expr {$core_y + $core_h - $height}]
+    set y [expr {floor(($core_y + $core_h - $height) / $pin_pitch + 1e-6) * $pin_pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "  %-40s %-3s x %8.3f y %8.3f  pins %s" [$inst getName] $orient $x $y $pins]

@@ -36,7 +36,7 @@ set site_width    0.054
 set start_util    0.46
 # Core width and height in um once the outline is frozen; empty to size it
 # from the synthesized area.
-set core_size     {}
+set core_size     {216.486 135.270}
 set max_placed_util 0.60
 set aspect        1.6
 set core_margin   2.16
