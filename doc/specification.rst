@@ -459,19 +459,23 @@ set low to leave room for the crossbar's wiring through the middle band. The are
 
     A = A_macros + A_cells / 0.46,     W = sqrt(1.6 A),     H = W / 1.6
 
-where A_macros includes the 4 um halos. At L = 6 the six data banks take 6 x 24.72 x 50.00 = 7,416 um2 and the constant
-bank 41.25 x 54.80 = 2,261 um2, in all 9,677 um2. For the planned outline of 225 x 140 um (31,500 um2), about 21,800 um2
-remains, which at 46% holds about 10,000 um2 of cells, or 0.22 um2 per cell at the 46,000 cells expected from synthesis.
-The outline is fixed at RTL freeze from the synthesized area.
+where A_macros is the macros' own area and A_cells the synthesized cell area. The planned outline of 225 x 140 um
+assumed 46,000 cells from synthesis.
+
+The outline was fixed at RTL freeze (commit fc34657) from the synthesized area of that RTL at L = 6: 7,571 um2 of cells
+(50,239 cells) and 5,770 um2 of macros, 13,341 um2 in all. That gives A = 29,002 um2, rounded up to whole rows and
+sites as a core of 216.486 x 135.270 um (501 rows of 0.27 um, 4,009 sites of 0.054 um), 29,284 um2, with a 2.16 um
+margin to the die. The flow now takes these two figures as given.
 
 8.2 Pins
 --------
 
-The load and result streams share the south edge in the order of the scratchpad port. The four handshake pins
-(load_valid, load_ready, result_valid, result_ready) come first at the west end. Then each slot follows in turn from
+The load and result streams share the south edge in the order of the scratchpad port. Each slot follows in turn from
 slot 0 at the west, and within a slot the 32 load bits come first and the 32 result bits of the same lane after them,
 each in ascending bit order. Slots 0 to L-1 take equal shares of the edge. Slots L to 7 carry no data and are packed at a
-fine pitch at the east end, so that the lanes spread over the whole width.
+fine pitch at the east end, so that the lanes spread over the whole width. The four handshake pins (load_valid,
+load_ready, result_valid, result_ready) sit in a small gap at the middle of the edge, because load_valid and
+result_ready fan out to every lane and the middle halves their longest wire.
 
 The west edge holds the AXI4-Lite pins, both clocks, both resets, scan_en, test_mode and the scan chains. The fabric
 domain logic and the synchronizers are placed in the north-west corner, close to these pins.
@@ -492,8 +496,11 @@ West edge      AXI4-Lite, clock, reset and scan pins, fabric domain logic and sy
 =============  ===============================================================================================
 
 The data banks have all their pins on one vertical M4 edge (west in R0). Each data bank is placed as close above its
-own lane column as the row allows, in R0 if it lies east of the centre line of that column and in MY if it lies west,
-so that its pin edge faces its lane's logic. The constant bank sits at the centre of the row in R0. Keeping the macros
+own lane column as the row allows. The row of seven macros is about 91% full, so the banks of the western half
+(lanes 0 to 2) are placed in MY with their pins facing east and those of the eastern half (lanes 3 to 5) in R0 with
+their pins facing west, each pin edge within one channel of its own lane's column. The constant bank sits at the centre
+of the row in R0. Each bank's origin lies on an M4 track just below the core top, since the router reaches its pins
+only on tracks. Keeping the macros
 in one row at the north edge leaves the middle band free for the exchange and the alpha broadcast. Soft blockages keep
 the channels beside the pin edges free for pin escape and for the hold buffers that every fakeram input needs.
 
