@@ -243,7 +243,9 @@ WORD    Name            Slot j
 ======  ==============  ====================================================================
 
 Every modulus must be a prime of the form 2^28 - k * 2^17 + 1 with 0 < k < 1024, and the 2L moduli of a set distinct.
-The residue constants must be fully reduced, with bits 31:28 of their slots zero.
+The residue constants must be fully reduced, with bits 31:28 of their slots zero. The overflow estimate takes r_j from
+the moduli word as written, without checking it against q_j, so any r_j below 2^11 gives the alpha_est of the
+specification (section 3.4) computed with that value.
 
 7 Latency and Rate
 ==================
