@@ -1107,6 +1107,105 @@ module weisshorn_rns_tb;
     return tile;
   endfunction
 
+  // A valid set has bit 11 of every r_j set. These sets carry r_j below 2^11
+  // instead, in two alternating patterns, so that over both sets every bit of
+  // every lane's r_j is seen at 0 and at 1.
+  function automatic void set_edge_reciprocals(ConstantSet made, int pattern);
+    for (int i = 0; i < lanes; i++)
+      made.rows[0][32*i +: 12] = (i + pattern) % 2 == 0 ? 12'h555 : 12'h2AA;
+  endfunction
+
+  // A beat whose estimate sum plus offset lies one below a step of alpha
+  // (on_step 0) or exactly on it (on_step 1). Any single r_j bit then moves
+  // alpha: a 0 forced to 1 in the first case, a 1 forced to 0 in the second.
+  // Lanes 0 and 1 are solved for the exact sum, the other lanes are random.
+  function automatic beat_t edge_beat(ConstantSet made, bit on_step, output int alpha_expected);
+    word_t recip[MAX_LANES];
+    word_t top[MAX_LANES];
+    word_t limit[MAX_LANES];
+    word_t unit = word_t'(1) << 23;
+    word_t offset = word_t'(1) << 22;
+    word_t others;
+    word_t steps;
+    word_t target;
+    word_t rest;
+    word_t scaled;
+    int    first;
+    bit    solved = 0;
+    beat_t value = '0;
+
+    for (int i = 0; i < lanes; i++) begin
+      recip[i] = word_t'(made.rows[0][32*i +: 12]);
+      limit[i] = ((made.q[i] - 1) >> 16) - 1;
+    end
+
+    for (int tries = 0; tries < 20000 && !solved; tries++) begin
+      others = 0;
+      for (int i = 2; i < lanes; i++) begin
+        top[i] = word_t'(rng.range(1, int'(limit[i] >> rng.range(0, 3))));
+        others += top[i] * recip[i];
+      end
+      steps = (others + recip[0] + recip[1] + offset + 1 - word_t'(on_step) + unit - 1) / unit;
+      if (steps == 0)
+        steps = 1;
+      target = steps * unit - offset - 1 + word_t'(on_step);
+      rest = target - others;
+
+      // r_0 and r_1 are coprime, so r_1 consecutive t_0 hold one solution
+      first = rng.range(1, int'(limit[0] - recip[1]));
+      for (int t0 = first; t0 < first + int'(recip[1]) && !solved; t0++)
+        if (rest > word_t'(t0) * recip[0] && (rest - word_t'(t0) * recip[0]) % recip[1] == 0 &&
+            (rest - word_t'(t0) * recip[0]) / recip[1] <= limit[1]) begin
+          top[0] = word_t'(t0);
+          top[1] = (rest - word_t'(t0) * recip[0]) / recip[1];
+          solved = 1;
+        end
+      alpha_expected = int'(steps) - 1 + int'(on_step);
+    end
+    if (!solved)
+      fail("bench fault: no beat found on an alpha step");
+
+    for (int i = 0; i < lanes; i++) begin
+      scaled = (top[i] << 16) | word_t'(rng.range(0, 65535));
+      value[32*i +: 32] = 32'(mulmod(scaled, made.product_mod(i, made.q[i]), made.q[i]));
+    end
+    return value;
+  endfunction
+
+  // Beats on the steps of alpha, with random beats among them. Each edge
+  // beat is checked here to change its result for every r_j bit it covers.
+  function automatic Tile edge_tile(ConstantSet made);
+    Tile   tile = new();
+    beat_t expected;
+    beat_t changed[MAX_WORDS];
+    int    alpha;
+    int    alpha_expected;
+    int    missed = 0;
+
+    tile.name = $sformatf("alpha steps %0d", tiles_made++);
+    for (int n = 0; n < COEFFS; n++) begin
+      if (n % 8 == 7) begin
+        tile.beats[n] = rng.beat();
+        continue;
+      end
+      tile.beats[n] = edge_beat(made, n % 2, alpha_expected);
+      expected = extend(lanes, made.rows, tile.beats[n], alpha);
+      if (alpha != alpha_expected)
+        fail($sformatf("bench fault: edge beat %0d has alpha %0d, meant %0d", n, alpha, alpha_expected));
+      for (int i = 0; i < lanes; i++)
+        for (int b = 0; b < 12; b++)
+          if (made.rows[0][32*i + b] == (n % 2)) begin
+            changed = made.rows;
+            changed[0][32*i + b] = !made.rows[0][32*i + b];
+            if (extend(lanes, changed, tile.beats[n], alpha) === expected)
+              missed++;
+          end
+    end
+    if (missed != 0)
+      fail($sformatf("bench fault: %0d changes of one r bit leave an edge beat's result unchanged", missed));
+    return tile;
+  endfunction
+
   // ==========================================================================
   // Waiting
   // ==========================================================================
@@ -1324,10 +1423,13 @@ module weisshorn_rns_tb;
   // ==========================================================================
 
   // --------------------------------------------------------------------------
-  // directed: every tile of the reference vectors on its own set
+  // directed: every tile of the reference vectors on its own set, then
+  // tiles on the steps of alpha
   // --------------------------------------------------------------------------
 
   task automatic run_directed();
+    ConstantSet made;
+
     start_run();
     for (int f = 0; f < file_sets; f++)
       install_file_set(f, f);
@@ -1335,7 +1437,16 @@ module weisshorn_rns_tb;
       load_plan.push_back(file_tile(t));
     for (int t = 0; t < file_tiles; t++)
       queue_tile(int'(file_set_of[t]));
-    finish_traffic(6 * COEFFS * (lanes + 1));
+
+    // the overflow estimate on each step of alpha, from r_j fields below 2^11
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      made = random_set(lanes, prime_k, rng);
+      set_edge_reciprocals(made, pattern);
+      install_rows(sets - 1 - pattern, made.rows);
+      load_plan.push_back(edge_tile(made));
+      queue_tile(sets - 1 - pattern);
+    end
+    finish_traffic(8 * COEFFS * (lanes + 1));
   endtask
 
   // --------------------------------------------------------------------------
