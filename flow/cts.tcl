@@ -36,9 +36,13 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
     } else {
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        # The port keeps its net, which carries the port's name; the driver
+        # and any inner loads move to the new net. Moving the port instead
+        # leaves the old net named after it, and the netlist then shows the
+        # port driven twice through the buffer.
+        foreach term $terms { $term disconnect; $term connect $inner }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     $buffer setLocation [$box xMin] [$box yMin]
