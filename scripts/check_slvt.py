@@ -16,8 +16,10 @@ def main():
     args = parser.parse_args()
 
     design = read_def(args.def_path)
+    # Fill, decap and tap cells carry no logic and are left out of the count
     cells = [component["master"] for component in design["components"].values()
-             if component["master"].endswith(("_L", "_R", "_SL", "_SRAM"))]
+             if component["master"].endswith(("_L", "_R", "_SL", "_SRAM"))
+             and not component["master"].startswith(("FILLER", "DECAP", "TAPCELL"))]
     if not cells:
         print("FAIL  no standard cells found")
         return 1
