@@ -6,7 +6,7 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function model-check signoff signoff-own
+.PHONY: ci ci-function model-check signoff signoff-own check-slvt-final
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -35,4 +35,7 @@ signoff: layout
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory signoff-own
 
-signoff-own: check-backend sim-xprop check-slvt
+signoff-own: check-backend sim-xprop check-slvt-final
+
+check-slvt-final: $(FINAL).def
+	python3 scripts/check_slvt.py $(FINAL).def
