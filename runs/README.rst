@@ -1,0 +1,34 @@
+.. ===========================================================================
+.. README.rst  table of the layout and sign-off runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each run that decided something is listed in the table below, with a record of its own where the table is not enough.
+WNS is the setup slack at SS in func, hold the slack at FF, area the standard-cell area without fill, and cells the
+standard cells without fill, taps aside. Figures marked (flow) come from the layout's own report, the others from the
+sign-off run. Timing through the fakerams rests on their typical-only Liberty, derated by 10%, and is an estimate.
+
+=========================  ========  ==============  ========  =====  =======  ========  =====  ========  ======
+Run                        Commit    Stage reached   WNS ps    TNS    Hold ps  Overflow  DRC    Area um2  Cells
+=========================  ========  ==============  ========  =====  =======  ========  =====  ========  ======
+trial L = 5                (1)       placement       met (1)   0      n/a      n/a       n/a    n/a       43,627
+trial L = 6                (1)       placement       +55.2     0      n/a      n/a       n/a    8,575     51,839
+trial L = 7                (1)       placement       met (1)   0      n/a      n/a       n/a    n/a       60,864
+first full pass            c434748   sign-off FAIL   +70.4     0      +10.2    0         0      9,369     61,108
+full pass after port fix   28742a2   SIGNOFF PASS    +70.4     0      +10.2    0         0      9,370     61,260
+=========================  ========  ==============  ========  =====  =======  ========  =====  ========  ======
+
+(1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
+seven lanes they met the clock with ideal clocks; that slack was not kept either.
+
+The records are:
+
+* trial_lanes.rst: the choice of L from the placed cell counts.
+* first_full_pass.rst: the first whole sign-off run, its six failures from one netlist fault, and the fix.
+* signoff_pass.rst: the whole sign-off run that passed, with the project's own checks.
+
+The first route of the real design stopped in detailed routing with DRT-0073 on every bank pin; its cause and fix are in
+first_full_pass.rst. runs/signoff.csv holds the figures of the passing run, written by ``--record``.
