@@ -27,14 +27,14 @@ test or run that covers it.
        at the end of its last read, M spans L + 3 cycles and R4 writes the result FIFO. Bank read to result write is
        L + 14 cycles.
      - RTL assertion on every coefficient's latency, testbench figure latency_cycles and its sign-off goal
-     - open
+     - passed: assertion held in all 12 runs, 20 cycles measured, goal met in the sign-off pass
    * - DR-2
      - One bank read serving coefficients 2n and 2n + 1 makes the odd one wait a period for its scaling slot, and it is
        written 27 cycles after its read against 21.
      - high
      - The pair word is read once for each coefficient, one read in L + 1 cycles, and load writes take the other cycles.
      - the latency assertion on both halves of every word, and a testbench run with loading during computation
-     - open
+     - passed: assertion held in all runs, with loading during computation in the workload and random runs
    * - DR-3
      - With result_ready low from the start of a tile, four reads reserve four FIFO entries but launch eight
        coefficients, so results five to eight are written into a full FIFO and lost.
@@ -42,7 +42,7 @@ test or run that covers it.
      - One bank read and one reserved entry per coefficient. The FIFO holds ceil((L + 15)/(L + 1)) + 1 entries.
      - testbench runs with result_ready low for longer than a tile and with random backpressure, every coefficient
        accounted for by the scoreboard
-     - open
+     - passed: backpressure runs, seeds 1 and 2
    * - DR-4
      - A core reset clears the commit acknowledge before the fabric side has seen it, so the commit runs twice. A fabric
        reset during a waiting commit writes the next commit's data under the old request. AXI4-Lite accepts a commit
@@ -53,7 +53,7 @@ test or run that covers it.
        three cycles of the slower clock.
      - testbench runs with each reset alone in mid-traffic and in each cycle of a command handshake, both resets
        together, at the minimum length, from a random start state, and an access in the first cycle after each reset
-     - open
+     - passed: resets runs, seeds 1 to 3
    * - DR-5
      - With back-to-back tiles on different sets, the last coefficients of tile A still need A's correction word and
        k_p while tile B's first coefficient needs B's scaling word, so a single shadow copy corrupts A's last results.
@@ -62,7 +62,7 @@ test or run that covers it.
      - Two shadow copies, selected by a bit in each coefficient's tag. A set is busy from queueing until its tile's last
        coefficient leaves R4, and a commit to a busy set waits.
      - testbench run alternating sets on back-to-back tiles, with commits aimed at the running and the queued set
-     - open
+     - passed: commits runs and the workload run
    * - DR-6
      - A configuration register behind a clock gate enabled by its write strobe is never cleared by a synchronous reset.
        load_ready is still high at the first edge of reset, so the scratchpad counts a beat that the unpacker drops.
@@ -71,14 +71,14 @@ test or run that covers it.
        ready and valid outputs directly.
      - four-state simulation with no control output unknown after reset, and a testbench assertion that no transfer
        completes while its domain is in reset
-     - open
+     - passed: four-state run and the in-reset assertions
    * - DR-7
      - At L = 8 with k from 947 to 1023 and every scaled residue at q_i - 1, the true count is 7 and the estimate 8,
        which wraps in a 3-bit field.
      - medium
      - alpha is ceil(log2(L + 1)) bits wide. The specification gives the exact range x < Q/2 and the result above it.
      - model and testbench cases with every scaled residue at q_i - 1 and at both edges of the exact range
-     - open
+     - passed: directed run and the model's self-check
    * - DR-8
      - Six 12 x 12 bit products summed with the offset take about 1,290 ps at the slow corner in LVT, and about
        1,040 ps in SLVT, against 943 ps.
@@ -86,7 +86,7 @@ test or run that covers it.
      - The correction unit takes three stages: the products in each lane during X, the adder tree, and the final
        carry with the broadcast. alpha is needed at R1, at least L + 2 cycles after X.
      - slow-corner timing of the placed trial netlist, in its run record
-     - open
+     - passed: +55.2 ps placed (trial record), +70.4 ps routed
    * - DR-9
      - About 90 mW over 225 x 140 um is 2.9 W/mm2. With one source point per bump at a 50 um pitch, the static drop
        comes to about 5% against 3%.
@@ -94,21 +94,21 @@ test or run that covers it.
      - M9 straps under each 16 um pad, each pad given to sign-off as several source points, the grid sized from an
        early power estimate and idle lanes clock gated.
      - the IR check of sign-off, with the power and drop figures in the record of the first full run
-     - open
+     - passed: 1.92% drop in the sign-off pass (estimate)
    * - DR-10
      - At L = 6, slots at fixed eighths of the south edge put all lane logic into the west three quarters, which
        starts at 62% cell density instead of 46% and exceeds 70% after repair.
      - medium
      - Slots 0 to L - 1 share the south edge equally, and unused slots are packed at the east end.
      - the floorplan check in CI (pin sides and order) and the density map of the trial placement
-     - open
+     - passed: floorplan check in CI, density map runs/placed.png
    * - DR-11
      - The plan's own figures give 50,800 synthesized cells at L = 8, which matches 51,000 but comes to about 60,000
        placed cells and nine macros.
      - medium
      - L is chosen by the placed cell count of a trial placement.
      - the trial run record, with synthesized and placed counts for each L tried
-     - open
+     - passed: runs/trial_lanes.rst
    * - DR-12
      - A tile queued after a commit that waits on a busy set ran with the old constants, and a STAGE write could change
        the staging register under the waiting commit.
@@ -116,21 +116,29 @@ test or run that covers it.
      - Commands execute in the order of their AXI4-Lite writes, and STAGE, COMMIT and QUEUE writes are held while a
        command is busy.
      - testbench run with a commit to a busy set followed at once by STAGE writes and a QUEUE on that set
-     - open
+     - passed: commits runs
    * - DR-13
      - A reset copy asserted asynchronously could drop an AXI4-Lite ready or valid in mid-cycle and hang the port, or
        clear one half of a handshake at an edge the other half never sees.
      - high
      - Every reset copy is a two-flop synchronizer of the pin, so assertion is synchronized as well as release.
      - testbench runs with each reset asserted in each cycle of an AXI4-Lite transfer and of a command handshake
-     - open
+     - passed: resets runs and the sign-off crossings check
    * - DR-14
      - rst_fabric_n alone left queued and loaded tiles undefined, so the tile data and the queued sets could lose step.
      - medium
      - A fabric reset leaves the core domain untouched. Queued tiles and full or partly loaded buffers survive and pair
        in order with later QUEUE writes.
      - testbench run with a fabric reset between QUEUE writes while tiles are loaded and partly loaded
-     - open
+     - passed: resets runs
+   * - DR-15
+     - With test_mode passing each reset pin around its synchronizers, synthesis merged the bypass into the logic, and
+       in func mode the raw rst_core_n still reached 555 clock-gate enables and memory pins past the copies (sign-off
+       crossings check on the placed netlist).
+     - medium
+     - test_mode now holds every reset copy deasserted, so a reset pin reaches only its two synchronizers in any mode.
+     - sign-off crossings check, and the test-mode case of the resets runs
+     - passed: crossings 7 of 7 in the sign-off pass
 
 One further point was not a fault. The plan first called for a final subtraction of 0, q or 2q after the Montgomery
 steps, but the result of the two steps is below 1.5 q (specification, section 3.2), so 0 or q is enough.
