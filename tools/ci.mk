@@ -6,7 +6,17 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function model-check signoff signoff-own check-slvt-final
+.PHONY: ci ci-tools ci-function model-check signoff signoff-own check-slvt-final
+
+# ----------------------------------------------------------------------------
+# Installed tools that the checks need
+# ----------------------------------------------------------------------------
+
+CI_TOOLS := signoff gatesyn laypnr eqcheck poppy verilator openroad klayout
+
+ci-tools:
+	@missing=""; for tool in $(CI_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	  if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -24,7 +34,7 @@ model-check:
 ci-function:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
-ci: model-check ci-function ci-place eqcheck-place
+ci: ci-tools model-check ci-function ci-place eqcheck-place
 	@echo "landing checks: 4 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
