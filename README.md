@@ -53,11 +53,12 @@ tools/README.rst lists with their versions and the steps they run.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement with the early sign-off and the floorplan and scan check, and equivalence of the placed netlist (about 9 minutes) |
+| `make` | every result from the committed files: synthesis to GDS, the hand-off views and the crossbar report |
 | `make layout` | synthesis to GDS and the hand-off views in build/flow/ |
 | `make signoff` | `make layout`, the whole sign-off run and the project's own checks |
 | `make sim`, `make sim-xprop` | the testbench runs, and the four-state reset run |
 
-The hand-off views for the cluster owner are built by `make layout` into build/flow/: the GDS
+The hand-off views for the cluster owner are built by `make` into build/flow/: the GDS
 (final/weisshorn_rns.gds), the LEF, SS and FF Liberty, netlist, SPEF per corner and SDC (views/), the pin order
 (views/weisshorn_rns.pin_order) and the crossbar report (views/weisshorn_rns_crossbar.rpt, from `make check-crossbar`).
 
