@@ -6,7 +6,7 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tools ci-function model-check signoff signoff-own check-slvt-final
+.PHONY: ci ci-tools ci-function check-model signoff signoff-own check-slvt-final
 
 # ----------------------------------------------------------------------------
 # Installed tools that the checks need
@@ -22,7 +22,7 @@ ci-tools:
 # Reference model
 # ----------------------------------------------------------------------------
 
-model-check:
+check-model:
 	python3 model/check_model.py
 	@rm -rf build/cases && python3 model/gen_cases.py --lanes $(LANES) --out build/cases
 	diff -r build/cases/lanes$(LANES) tests/cases/lanes$(LANES)
@@ -34,7 +34,7 @@ model-check:
 ci-function:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
-ci: ci-tools model-check ci-function ci-place eqcheck-place
+ci: ci-tools check-model ci-function ci-place eqcheck-place
 	@echo "landing checks: 4 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
