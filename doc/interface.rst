@@ -168,7 +168,7 @@ DROP_FABRIC and ENGINE_BUSY pass through a two-flop synchronizer, so they follow
 fabric cycles.
 
 Because ARREADY is low while the core is in reset (section 9.1), a read of STATUS waits for the reset to end. CORE_RESET
-is the core domain's own reset copy passed through a two-flop synchronizer, so it falls two to three fabric cycles after
+is the core domain's own reset copy passed through a two-flop synchronizer, so it can fall up to two fabric cycles after
 ARREADY rises again, and the first STATUS read after a core reset usually still shows it as 1.
 
 4.4 COMMIT
