@@ -169,7 +169,7 @@ fabric cycles.
 
 Because ARREADY is low while the core is in reset (section 9.1), a read of STATUS waits for the reset to end. CORE_RESET
 is the core domain's own reset copy passed through a two-flop synchronizer, so it can fall up to two fabric cycles after
-ARREADY rises again, and the first STATUS read after a core reset usually still shows it as 1.
+ARREADY rises again, and the first STATUS read after a core reset may still show it as 1.
 
 4.4 COMMIT
 ----------
