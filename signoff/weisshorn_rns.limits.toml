@@ -67,3 +67,10 @@ max    = 1.0
 figure = "latency_cycles_minus_lanes"
 value  = "bench_latency_cycles - bench_lanes"
 max    = 15.0
+
+# Outline fixed at RTL freeze: 1.6:1 core of 216.486 x 135.270 um from 46%
+# starting utilization of the frozen synthesized area (13,341 um2 of cells
+# and macros), with its margin to the die
+[[goal]]
+figure = "die_area_um2"
+max    = 30823
