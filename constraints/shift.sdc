@@ -35,7 +35,7 @@ set_timing_derate -late  1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fak
 # Mode
 # ----------------------------------------------------------------------------
 # Shift mode: every scan flop loads its scan input, clock gates are open, and
-# the reset pins reach the logic straight past their synchronizers.
+# test_mode holds every reset copy deasserted.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -322,8 +322,9 @@ s_axil_*           clk_fabric  943 ps          0 ps       8 fF   916 ps
 =================  ==========  ==============  =========  =====  ===============
 
 The stream budget is tight because the scratchpad abuts the south edge, so the registers of each slot are placed in the
-south band directly above its pins (section 8.2). Scan inputs have the same driver, and scan outputs drive 8 fF. They
-are timed in the shift mode only. scan_en and test_mode are held constant within each mode.
+south band directly above its pins (section 8.2). Scan inputs have the same driver, and scan outputs drive 8 fF. In
+the func mode the scan ports are idle and carry a budget of half the core period each way, and in the shift mode every
+port has 4 ns of the 10 ns period outside the block. scan_en and test_mode are held constant within each mode.
 
 5.3 Modes
 ---------
@@ -428,9 +429,10 @@ placement. There are 8 chains, balanced so that their lengths differ by at most 
 domain flops. Chain 7 holds the fabric domain flops first and then core domain flops, with a lockup latch between the
 two domains to absorb the skew between the clock trees.
 
-The synchronizer stages are scanned like any other flop, because test_mode holds the reset copies off. A first stage
-is left off the chains only where scan insertion cannot convert it. Each flop left off is named with its reason in the
-run record of the scan step.
+The two stages of each of the four reset copies (eight flops) stay plain flops and are left off the chains. test_mode
+holds every copy deasserted, so in test their outputs reach no logic and a scanned stage would add no coverage. The
+other synchronizer stages are scanned like any other flop, and no chain ends on a first stage. The scan step's log
+lists the eight flops left off, and the step stops if it finds any other number.
 
 Scan ports are scan_in[7:0] and scan_out[7:0]. The RTL ties scan_out to zero and leaves scan_in unread, and the chains
 connect them after placement.
@@ -457,9 +459,10 @@ set low to leave room for the crossbar's wiring through the middle band. The are
 
 ::
 
-    A = A_macros + A_cells / 0.46,     W = sqrt(1.6 A),     H = W / 1.6
+    A = (A_cells + A_macros) / 0.46,     W = sqrt(1.6 A),     H = W / 1.6
 
-where A_macros is the macros' own area and A_cells the synthesized cell area. The planned outline of 225 x 140 um
+where A_cells is the synthesized cell area and A_macros the macros' own area. The macros count into the 46% as the cells
+do, so the core is a little over twice the sum of both. The planned outline of 225 x 140 um
 assumed 46,000 cells from synthesis.
 
 The outline was fixed at RTL freeze (commit fc34657) from the synthesized area of that RTL at L = 6: 7,571 um2 of cells

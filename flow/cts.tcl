@@ -184,6 +184,193 @@ dict for {name net_name} $bank_clocks {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Fabric tree delay
+# ----------------------------------------------------------------------------
+# In shift mode the tester drives both clocks with one waveform, so every path
+# from the fabric domain into the core domain is timed as synchronous. The
+# fabric tree is much shallower than the core tree, and without this step its
+# registers are clocked about 100 ps ahead at SS, which hold repair then has to
+# pay back with a chain of buffers on each crossing. Buffers ahead of the
+# fabric root bring its mean register arrival up to the core's.
+set delay_buffer BUFx4_ASAP7_75t_L
+set fabric_port  [$block findBTerm clk_fabric]
+set fabric_root  [lindex [lmap term [[$fabric_port getNet] getITerms] {
+    expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+estimate_parasitics -placement
+set core_mean   [mean_clock_arrival clk_core slow]
+set fabric_mean [mean_clock_arrival clk_fabric slow]
+set index 0
+while {$core_mean - $fabric_mean > 0} {
+    set root_net [$fabric_root getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] fabric_clock_delay_$index]
+    set net    [odb::dbNet_create $block fabric_clock_delay_$index]
+    $net setSigType CLOCK
+    $fabric_root disconnect
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    $fabric_root connect $net
+    lassign [$fabric_root getAvgXY] found x y
+    $buffer setLocation [expr {$x - ($index + 1) * 2 * [[$buffer getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    set fabric_root [$buffer findITerm A]
+    estimate_parasitics -placement
+    set step [expr {[mean_clock_arrival clk_fabric slow] - $fabric_mean}]
+    set fabric_mean [expr {$fabric_mean + $step}]
+    incr index
+    # Stop at the buffer that brings the fabric closest to the core.
+    if {$core_mean - $fabric_mean < $step / 2} break
+}
+if {$core_mean - $fabric_mean < -$step / 2} {
+    error "fabric tree delay overshot the core tree"
+}
+puts [format "Fabric tree delay: %d buffers, mean arrival at SS core %.1f ps, fabric %.1f ps" \
+    $index $core_mean $fabric_mean]
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# The chains were stitched by location before the tree existed. A hop between
+# flops on different leaves of the tree sees their skew and the derate of both
+# branches at FF, and such hops were nearly all of the shift paths that needed
+# hold buffers, while hops within one leaf met hold with room. Each chain
+# segment is therefore reordered after the tree: its flops are visited leaf by
+# leaf, nearest leaf next, nearest flop first within a leaf. The first and last
+# flop of each segment stay, so the ports, the lockup latch of chain 7 and the
+# chain ends keep their places.
+proc chain_next {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        set pin  [[$term getMTerm] getName]
+        if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])
+            || [string match scan_out_buffer_* [$inst getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+proc output_of {inst} {
+    foreach pin {QN Q Y} {
+        set term [$inst findITerm $pin]
+        if {$term ne "NULL"} { return [$term getNet] }
+    }
+    error "no output on [$inst getName]"
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc leaf_order {members} {
+    set first [lindex $members 0]
+    set last  [lindex $members end]
+    set leaves {}
+    set place {}
+    foreach inst [lrange $members 1 end-1] {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        dict set place $inst [lrange [[$inst findITerm CLK] getAvgXY] 1 2]
+    }
+    set last_leaf  [[[$last findITerm CLK] getNet] getName]
+    set here_leaf  [[[$first findITerm CLK] getNet] getName]
+    set here       [lrange [[$first findITerm CLK] getAvgXY] 1 2]
+    set order [list $first]
+    while {[dict size $leaves]} {
+        if {![dict exists $leaves $here_leaf]} {
+            set here_leaf ""
+            set best inf
+            dict for {leaf insts} $leaves {
+                if {$leaf eq $last_leaf && [dict size $leaves] > 1} continue
+                foreach inst $insts {
+                    set gap [distance $here [dict get $place $inst]]
+                    if {$gap < $best} {
+                        set best $gap
+                        set here_leaf $leaf
+                    }
+                }
+            }
+        }
+        set left [dict get $leaves $here_leaf]
+        dict unset leaves $here_leaf
+        while {[llength $left]} {
+            set best inf
+            set pick 0
+            set index 0
+            foreach inst $left {
+                set gap [distance $here [dict get $place $inst]]
+                if {$gap < $best} {
+                    set best $gap
+                    set pick $index
+                }
+                incr index
+            }
+            set inst [lindex $left $pick]
+            set left [lreplace $left $pick $pick]
+            lappend order $inst
+            set here [dict get $place $inst]
+        }
+    }
+    lappend order $last
+    return $order
+}
+
+set hops_before 0
+set hops_after  0
+set shared_before 0
+set shared_after  0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set head_net $port_net
+    foreach term [$port_net getITerms] {
+        if {[string match port_buffer_* [[$term getInst] getName]]} {
+            set head_net [[[$term getInst] findITerm Y] getNet]
+        }
+    }
+
+    # Segments between the scan input, the lockup latch and the scan output
+    set segments {}
+    set segment {}
+    set segment_nets [list $head_net]
+    set inst [chain_next $head_net]
+    while {$inst ne "" && ![string match scan_out_buffer_* [$inst getName]]} {
+        if {[string match scan_lockup_* [$inst getName]]} {
+            lappend segments $segment
+            set segment {}
+            lappend segment_nets [output_of $inst]
+        } else {
+            lappend segment $inst
+        }
+        set inst [chain_next [output_of $inst]]
+    }
+    if {$inst eq ""} { error "chain $chain does not reach its scan output" }
+    lappend segments $segment
+
+    foreach segment $segments start_net $segment_nets {
+        set ordered [leaf_order $segment]
+        if {[llength $ordered] != [llength $segment]} { error "chain $chain lost flops in reordering" }
+        foreach old [lrange $segment 0 end-1] new [lrange $ordered 0 end-1] \
+                old_next [lrange $segment 1 end] new_next [lrange $ordered 1 end] {
+            incr hops_before
+            incr hops_after
+            if {[[$old findITerm CLK] getNet] eq [[$old_next findITerm CLK] getNet]} { incr shared_before }
+            if {[[$new findITerm CLK] getNet] eq [[$new_next findITerm CLK] getNet]} { incr shared_after }
+        }
+        set driver_net $start_net
+        foreach inst $ordered {
+            set scan_pin [$inst findITerm SI]
+            if {[$scan_pin getNet] ne $driver_net} {
+                $scan_pin disconnect
+                $scan_pin connect $driver_net
+            }
+            set driver_net [output_of $inst]
+        }
+    }
+}
+puts [format "Scan hops within one leaf: %d of %d before reordering, %d of %d after" \
+    $shared_before $hops_before $shared_after $hops_after]
+
+# ----------------------------------------------------------------------------
 # Port budgets behind the tree
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -194,9 +381,11 @@ report_stage "tree built, before repair"
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Hold is repaired at FF with a margin for the routed wires.
+# Hold is repaired at FF to the same margin that the routed repair keeps, so
+# that the buffers go in while cells can still move and the routed round only
+# mends what the wires changed.
 set setup_margin 10
-set hold_margin  5
+set hold_margin  10
 
 repair_design
 repair_setup $setup_margin

@@ -9,8 +9,10 @@ source flow/netlist_trace.tcl
 # ----------------------------------------------------------------------------
 # Reset synchronizers
 # ----------------------------------------------------------------------------
-# The two stages behind each raw reset input stay plain flops, so that the
-# reset pins reach the logic through the synchronizers in every mode.
+# The two stages of each reset copy stay plain flops. test_mode holds every
+# copy deasserted, so their outputs reach no logic in test and scanning them
+# would add nothing, while a plain flop keeps the reset pins' fan-out to the
+# two synchronizer stages alone.
 set reset_ports {rst_core_n rst_fabric_n}
 set kept {}
 foreach inst [$block getInsts] {
