@@ -5,6 +5,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
+set mode   [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 set tag    [dict get {slow SS fast FF} $corner]
 set views  $build_dir/views
 file mkdir $views
@@ -25,79 +26,214 @@ foreach lib $macro_libs {
 }
 read_db $build_dir/6_final.odb
 
-# ----------------------------------------------------------------------------
-# Constraints without input drivers
-# ----------------------------------------------------------------------------
-# The timing model would count the driving cell of the clock ports into every
-# arc, so the model is written from a copy of the constraints without it. The
-# parent level applies its own drivers.
-set source [open $func_sdc]
-set text [read $source]
-close $source
-set model_sdc $views/${design}_model.sdc
-set copy [open $model_sdc w]
-foreach line [split $text "\n"] {
-    if {[string match "set_driving_cell*" [string trim $line]]} continue
-    puts $copy $line
+# The writer's own comment lines at the top of a file name the tool and its
+# build. They give way to one line naming this script, so that committed
+# copies stay equal to a rebuild.
+proc name_generator {file_name comment} {
+    set file [open $file_name]
+    set text [read $file]
+    close $file
+    while {[regexp {^(#|/\*)[^\n]*\n} $text line]} {
+        set text [string range $text [string length $line] end]
+    }
+    set file [open $file_name w]
+    puts -nonewline $file "$comment\n$text"
+    close $file
 }
-close $copy
 
-set ::clock_tree_built 1
-read_sdc $model_sdc
-source $platform_dir/setRC.tcl
-source flow/layer_rc.tcl
+if {$mode ne ""} {
+    # ------------------------------------------------------------------------
+    # Hand-off constraints of one mode
+    # ------------------------------------------------------------------------
+    # The mode's constraints are read before extraction, as in the flow's own
+    # timing of the final layout, so that the port budgets count from the
+    # same reference registers. The register differs between corners, hence
+    # one file a corner.
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set sdc_name ${design}_${mode}_$corner.sdc
+    write_sdc -digits 3 $views/$sdc_name.written
+    set file [open $views/$sdc_name.written]
+    set written [split [read $file] "\n"]
+    close $file
+    file delete $views/$sdc_name.written
 
-# ----------------------------------------------------------------------------
-# Parasitics and timing model
-# ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/${design}_$corner.spef
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+    # Merge the commands that differ only by their port
+    set entries {}
+    set ports {}
+    set section ""
+    foreach line $written {
+        if {[regexp {^# (\w[\w ]*)$} $line -> title] && $title ne "Created by write_sdc"} {
+            set section $title
+        } elseif {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        } elseif {[regexp {^(set_\w+ .*) \[get_ports \{([^\s{}]+)\}\]$} $line -> command port]} {
+            set key [list $section $command]
+            if {![dict exists $ports $key]} { lappend entries $key }
+            dict lappend ports $key $port
+        } else {
+            lappend entries [list $section $line]
+        }
+    }
 
-# The abstract, netlist, constraints and pin order come with the slow corner.
-if {$corner eq "slow"} {
-    # ----------------------------------------------------------------------------
-    # Abstract, netlist and constraints
-    # ----------------------------------------------------------------------------
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_verilog $views/$design.v
-    file copy -force $func_sdc $views/$design.sdc
+    # Reference registers and their arrival with extracted parasitics
+    source $platform_dir/setRC.tcl
+    source flow/layer_rc.tcl
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    set references {}
+    foreach line $written {
+        if {[regexp {\-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} {
+            dict set references $clock $pin
+        }
+    }
 
-    # ----------------------------------------------------------------------------
-    # Pin order
-    # ----------------------------------------------------------------------------
-    # Read from the final database: pins by edge, in order along it.
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set die   [$block getDieArea]
-    set pins {}
-    foreach bterm [$block getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                set gaps [list \
-                    west  [expr {$x - [$die xMin]}] east  [expr {[$die xMax] - $x}] \
-                    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
-                set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
-                set along [expr {$edge in {south north} ? $x : $y}]
-                lappend pins [list $edge $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
-                break
+    set file [open $views/$sdc_name w]
+    puts $file "# [string repeat = 76]"
+    puts $file "# $sdc_name  hand-off constraints, $mode mode, $corner corner"
+    puts $file "# [string repeat = 76]"
+    puts $file "# Generated by flow/views.tcl from constraints/$mode.sdc on the final layout."
+    puts $file "# The reasons for its exceptions are given there."
+    puts $file "#"
+    puts $file "# Each port budget counts from the clock arrival at the register named by"
+    puts $file "# -reference_pin, the one nearest the mean arrival of its clock. With the"
+    puts $file "# extracted parasitics of this corner, they are clocked at:"
+    dict for {clock pin} $references {
+        with_output_to_variable text { report_arrival -digits 1 [get_pins $pin] }
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+            error "no arrival of $clock at $pin"
+        }
+        puts $file [format "#   %-11s %7.1f ps  %s" $clock [expr {($early + $late) / 2}] $pin]
+    }
+    puts $file "\nset_units -time ps -capacitance fF"
+    puts $file "current_design $design"
+    set heading ""
+    foreach key $entries {
+        lassign $key section command
+        if {$command eq "current_design $design"} continue
+        if {$section ne $heading} {
+            puts $file "\n# [string repeat - 76]\n# $section\n# [string repeat - 76]"
+            set heading $section
+        }
+        if {![dict exists $ports $key]} {
+            puts $file $command
+            continue
+        }
+
+        # Whole buses by their pattern
+        set names {}
+        set buses {}
+        foreach port [dict get $ports $key] {
+            if {[regexp {^(.*)\[\d+\]$} $port -> bus]} {
+                if {$bus ni $names} { lappend names $bus }
+                dict incr buses $bus
+            } else {
+                lappend names $port
             }
         }
-    }
-    set file [open $views/$design.pin_order w]
-    puts $file "# edge index port layer x_um y_um"
-    foreach edge {south west north east} {
-        set index 0
-        foreach entry [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
-            lassign $entry edge along name layer x y
-            puts $file [format "%-6s %4d %-24s %-4s %9.3f %9.3f" $edge $index $name $layer \
-                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-            incr index
+        set patterns {}
+        foreach name $names {
+            if {![dict exists $buses $name]} {
+                lappend patterns $name
+            } elseif {[dict get $buses $name] == [llength [get_ports $name\[*\]]]} {
+                lappend patterns $name\[*\]
+            } else {
+                lappend patterns {*}[lsearch -all -inline -glob [dict get $ports $key] $name\\\[*]
+            }
         }
+        set lines {}
+        set current ""
+        foreach pattern $patterns {
+            if {[string length "$current $pattern"] > 64 && $current ne ""} {
+                lappend lines $current
+                set current $pattern
+            } else {
+                set current [string trim "$current $pattern"]
+            }
+        }
+        lappend lines $current
+        puts $file "$command \\\n    \[get_ports {[join $lines " \\\n                "]}\]"
     }
     close $file
+} else {
+    # ------------------------------------------------------------------------
+    # Constraints without input drivers
+    # ------------------------------------------------------------------------
+    # The timing model would count the driving cell of the clock ports into
+    # every arc, so the model is written from a copy of the functional
+    # hand-off constraints without it. The parent level applies its own
+    # drivers.
+    set source [open $views/${design}_func_$corner.sdc]
+    set text [read $source]
+    close $source
+    set model_sdc $views/${design}_${corner}_model.sdc
+    set copy [open $model_sdc w]
+    puts $copy "# ${design}_func_$corner.sdc without input drivers, for the timing model"
+    set dropping 0
+    foreach line [split [string trimright $text] "\n"] {
+        if {[string match "set_driving_cell*" $line]} { set dropping 1 }
+        if {!$dropping && ![string match "#*" $line]} { puts $copy $line }
+        if {![string match {*\\} $line]} { set dropping 0 }
+    }
+    close $copy
+    read_sdc $model_sdc
+
+    # ------------------------------------------------------------------------
+    # Parasitics and timing model
+    # ------------------------------------------------------------------------
+    source $platform_dir/setRC.tcl
+    source flow/layer_rc.tcl
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $views/${design}_$corner.spef
+    write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+    name_generator $views/${design}_$corner.lib \
+        "/* Generated by flow/views.tcl from the final layout, functional mode, $corner corner */"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+
+    # The abstract, netlist and pin order come with the slow corner.
+    if {$corner eq "slow"} {
+        # --------------------------------------------------------------------
+        # Abstract and netlist
+        # --------------------------------------------------------------------
+        write_abstract_lef -bloat_occupied_layers $views/$design.lef
+        name_generator $views/$design.lef "# Generated by flow/views.tcl from the final layout"
+        write_verilog $views/$design.v
+
+        # --------------------------------------------------------------------
+        # Pin order
+        # --------------------------------------------------------------------
+        # Read from the final database: pins by edge, in order along it.
+        set block [ord::get_db_block]
+        set dbu   [$block getDbUnitsPerMicron]
+        set die   [$block getDieArea]
+        set pins {}
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    set gaps [list \
+                        west  [expr {$x - [$die xMin]}] east  [expr {[$die xMax] - $x}] \
+                        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+                    set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+                    set along [expr {$edge in {south north} ? $x : $y}]
+                    lappend pins [list $edge $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
+                    break
+                }
+            }
+        }
+        set file [open $views/$design.pin_order w]
+        puts $file "# Generated by flow/views.tcl from the final layout"
+        puts $file "# edge index port layer x_um y_um"
+        foreach edge {south west north east} {
+            set index 0
+            foreach entry [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+                lassign $entry edge along name layer x y
+                puts $file [format "%-6s %4d %-24s %-4s %9.3f %9.3f" $edge $index $name $layer \
+                    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                incr index
+            }
+        }
+        close $file
+    }
 }

@@ -16,6 +16,26 @@ def   = "build/flow/final/weisshorn_rns.def"
 gds   = "build/flow/final/weisshorn_rns.gds"
 
 # ----------------------------------------------------------------------------
+# Committed hand-off views, equal to the ones just built
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/weisshorn_rns.pin_order"
+built     = "build/flow/views/weisshorn_rns.pin_order"
+
+[[rebuilt]]
+committed = "views/weisshorn_rns.lef"
+built     = "build/flow/views/weisshorn_rns.lef"
+
+[[rebuilt]]
+committed = "views/weisshorn_rns_slow.lib"
+built     = "build/flow/views/weisshorn_rns_slow.lib"
+
+[[rebuilt]]
+committed = "views/weisshorn_rns_fast.lib"
+built     = "build/flow/views/weisshorn_rns_fast.lib"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
