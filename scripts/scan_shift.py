@@ -8,6 +8,7 @@ import gzip
 import os
 import random
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -19,7 +20,7 @@ parser.add_argument("--chains", type=int, default=8)
 parser.add_argument("--liberty", action="append", required=True)
 parser.add_argument("--model", action="append", default=[])
 parser.add_argument("--out", required=True)
-parser.add_argument("--verilator", default="verilator")
+parser.add_argument("--simulator", default="verilator")
 parser.add_argument("--jobs", type=int, default=8)
 parser.add_argument("--break-chain", type=int, default=-1,
                     help="chain whose middle flop gets its scan enable tied low, to see the check fail")
@@ -270,11 +271,12 @@ with open(f"{args.out}/scan_shift_tb.v", "w") as file:
 # Build and run
 # ----------------------------------------------------------------------------
 build = f"{args.out}/obj"
-command = [args.verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-           "--x-initial", "unique", "--x-assign", "unique", "--top-module", "scan_shift_tb",
-           "-j", str(args.jobs), "--build-jobs", str(args.jobs), "-Mdir", build, "-o", "scan_shift",
-           f"{args.out}/scan_shift_tb.v", f"{args.out}/netlist.v", f"{args.out}/cells.v",
-           f"{args.out}/own_cells.v"] + args.model
+command = shlex.split(args.simulator)
+command += ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+            "--x-initial", "unique", "--x-assign", "unique", "--top-module", "scan_shift_tb",
+            "-j", str(args.jobs), "--build-jobs", str(args.jobs), "-Mdir", build, "-o", "scan_shift",
+            f"{args.out}/scan_shift_tb.v", f"{args.out}/netlist.v", f"{args.out}/cells.v",
+            f"{args.out}/own_cells.v"] + args.model
 result = subprocess.run(command, capture_output=True, text=True)
 if result.returncode != 0:
     fail("simulator build: " + (result.stderr or result.stdout).strip()[-800:])
