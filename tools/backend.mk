@@ -8,7 +8,6 @@ PNR         ?= laypnr
 SIGNOFF     ?= signoff
 OPENROAD    ?= openroad
 KLAYOUT_PY  ?= $(PYTHON_EXE)
-VERILATOR   ?= verilator
 PLACED      ?= $(FLOW_DIR)/3_4_detail_place
 
 BACKEND_COMMON := flow/corners.tcl flow/settings.tcl flow/layer_rc.tcl constraints/func.sdc
@@ -41,7 +40,7 @@ STAMP_INPUTS_drt     := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/5_1_grt.odb
 STAMP_INPUTS_eco     := flow/eco.tcl $(BACKEND_COMMON) $(FLOW_DIR)/5_2_route.odb
 STAMP_INPUTS_finish  := flow/finish.tcl $(BACKEND_COMMON) $(FLOW_DIR)/5_3_eco.odb
 STAMP_INPUTS_gds     := flow/gds.py $(FINAL).def
-STAMP_INPUTS_views   := flow/views.tcl $(BACKEND_COMMON) $(FLOW_DIR)/6_final.odb
+STAMP_INPUTS_views   := flow/views.tcl $(BACKEND_COMMON) constraints/shift.sdc $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/stamps/cts.sum:    $(PLACED).def
 $(FLOW_DIR)/stamps/grt.sum:    $(FLOW_DIR)/4_cts.odb
@@ -74,21 +73,36 @@ $(FINAL).gds: $(FLOW_DIR)/stamps/gds.sum
 	    --black-box fakeram --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/gds.log
 
-# Each corner's timing model comes from a session of its own.
-$(VIEWS)_slow.lib: $(FLOW_DIR)/stamps/views.sum
+$(FLOW_DIR)/reports/units.png: flow/unit_picture.py $(FINAL).def
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(KLAYOUT_PY) flow/unit_picture.py --def $(FINAL).def $(CHECK_LEFS) --out $@ \
+	    > $(FLOW_DIR)/logs/unit_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/unit_picture.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/unit_picture.log
+
+# Hand-off constraints, one session for each mode and corner
+VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)_$(mode)_$(corner).sdc))
+$(VIEWS)_func_%.sdc: $(FLOW_DIR)/stamps/views.sum
+	$(call backend_stage,views_func_$*,views,VIEW_MODE=func VIEW_CORNER=$*)
+$(VIEWS)_shift_%.sdc: $(FLOW_DIR)/stamps/views.sum
+	$(call backend_stage,views_shift_$*,views,VIEW_MODE=shift VIEW_CORNER=$*)
+
+# Each corner's timing model comes from a session of its own, with the
+# functional hand-off constraints of that corner.
+$(VIEWS)_slow.lib: $(VIEWS)_func_slow.sdc
 	$(call backend_stage,views_slow,views,VIEW_CORNER=slow)
-$(VIEWS)_fast.lib: $(FLOW_DIR)/stamps/views.sum
+$(VIEWS)_fast.lib: $(VIEWS)_func_fast.sdc
 	$(call backend_stage,views_fast,views,VIEW_CORNER=fast)
 
-.PHONY: cts groute route eco final gds views layout
+.PHONY: cts groute route eco final gds views unit-picture layout
 cts:    $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_1_grt.odb
 route:  $(FLOW_DIR)/5_2_route.odb
 eco:    $(FLOW_DIR)/5_3_eco.odb
 final:  $(FINAL).def
 gds:    $(FINAL).gds
-views:  $(VIEWS)_slow.lib $(VIEWS)_fast.lib
-layout: gds views
+views:  $(VIEWS)_slow.lib $(VIEWS)_fast.lib $(VIEW_SDCS)
+unit-picture: $(FLOW_DIR)/reports/units.png
+layout: gds views unit-picture
 
 # ----------------------------------------------------------------------------
 # Own post-layout checks
@@ -121,7 +135,7 @@ endef
 check-scan: $(FINAL).def
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/scan_shift.py --netlist $(FINAL).v $(SCAN_LIBS) $(SCAN_MODELS) --jobs 8 \
-	    --out $(CHECK_DIR)/scan > $(CHECK_DIR)/scan.log 2>&1; status=$$?; grep -E '^(chain|scan|PASS|FAIL)' $(CHECK_DIR)/scan.log; exit $$status
+	    --simulator '$(POPPY) verilate' --out $(CHECK_DIR)/scan > $(CHECK_DIR)/scan.log 2>&1; status=$$?; grep -E '^(chain|scan|PASS|FAIL)' $(CHECK_DIR)/scan.log; exit $$status
 
 check-clock-slew: $(FLOW_DIR)/6_final.odb
 	$(call timing_check,check_clock_slew,clock_slew,)
@@ -141,15 +155,24 @@ check-crossbar: $(FLOW_DIR)/6_final.odb
 check-utilization: $(FINAL).def
 	python3 scripts/check_utilization.py --def $(FINAL).def $(CHECK_LEFS)
 
-check-backend: check-scan check-clock-slew check-port-skew check-crossbar check-utilization
+# Each hand-off SDC, read on the netlist and SPEF alone, must time like the
+# mode's own constraints on the final database. The hand-off views exist at
+# the slow and fast corners only.
+.PHONY: check-sdc
+check-sdc: CHECK_CORNERS := slow fast
+check-sdc: views
+	$(call timing_check,check_sdc_readback,sdc_readback_flow,READBACK_SIDE=flow)
+	$(call timing_check,check_sdc_readback,sdc_readback,READBACK_SIDE=handoff)
+
+check-backend: check-scan check-clock-slew check-port-skew check-crossbar check-utilization check-sdc
 
 # ----------------------------------------------------------------------------
 # Own checks on bad inputs
 # ----------------------------------------------------------------------------
 # Each check must fail once on a bad input: a chain with one scan enable tied
 # low, a clock-path slew limit of 20 ps, one port register clocked four
-# buffers late, an uncertainty that no exchange meets, and the lower half of
-# the rows alone.
+# buffers late, an uncertainty that no exchange meets, the lower half of the
+# rows alone, and a hand-off SDC whose stream output budget grew by 10 ps.
 BAD_BACKEND := $(FLOW_DIR)/bad
 
 # expect_failure NAME, COMMAND: the command must fail
@@ -161,9 +184,9 @@ define expect_failure
 endef
 
 .PHONY: check-backend-bad
-check-backend-bad: $(FLOW_DIR)/6_final.odb $(FINAL).def
+check-backend-bad: $(FLOW_DIR)/6_final.odb $(FINAL).def views
 	$(call expect_failure,scan,python3 scripts/scan_shift.py --netlist $(FINAL).v $(SCAN_LIBS) $(SCAN_MODELS) \
-	    --jobs 8 --break-chain 3 --out $(BAD_BACKEND)/scan)
+	    --jobs 8 --simulator '$(POPPY) verilate' --break-chain 3 --out $(BAD_BACKEND)/scan)
 	$(call expect_failure,clock_slew,env CHECK_MODE=func CHECK_CORNER=slow \
 	    CHECK_SDC=tests/cases/backend/clock_path_slew.sdc $(PNR) -exit scripts/check_clock_slew.tcl)
 	@$(PNR) -exit tests/cases/backend/skewed_port_register.tcl > $(BAD_BACKEND)/skewed_port_register.log 2>&1
@@ -174,6 +197,12 @@ check-backend-bad: $(FLOW_DIR)/6_final.odb $(FINAL).def
 	@awk -v total=$$(grep -c '^ROW ' $(FINAL).def) '/^ROW / { rows++; if (rows > total / 2) next } { print }' \
 	    $(FINAL).def > $(BAD_BACKEND)/half_rows.def
 	$(call expect_failure,utilization,python3 scripts/check_utilization.py --def $(BAD_BACKEND)/half_rows.def $(CHECK_LEFS))
+	@$(PNR) -exit tests/cases/backend/moved_port_budget.tcl > $(BAD_BACKEND)/moved_port_budget.log 2>&1 \
+	    || { tail -5 $(BAD_BACKEND)/moved_port_budget.log; exit 1; }
+	@env CHECK_MODE=func CHECK_CORNER=slow READBACK_SIDE=flow $(PNR) -exit scripts/check_sdc_readback.tcl \
+	    > $(BAD_BACKEND)/sdc_readback_flow.log 2>&1 || { tail -5 $(BAD_BACKEND)/sdc_readback_flow.log; exit 1; }
+	$(call expect_failure,sdc_readback,env CHECK_MODE=func CHECK_CORNER=slow READBACK_SIDE=handoff \
+	    HANDOFF_SDC=$(BAD_BACKEND)/moved_port_budget.sdc $(PNR) -exit scripts/check_sdc_readback.tcl)
 
 # ----------------------------------------------------------------------------
 # Sign-off between layouts

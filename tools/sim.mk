@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk  Testbench runs in Verilator and the four-state run in Poppy
+# sim.mk  testbench runs and the four-state reset run in Poppy
 # ============================================================================
 
 SIM_DIR       ?= build/sim
@@ -7,60 +7,47 @@ SIM_JOBS      ?= 4
 SIM_PERIOD_NS ?= 0.943
 SIM_SEED      ?= 1
 SIM_RUNS      ?=
-VERILATOR     ?= verilator
 POPPY         ?= poppy
 
 SIM_RTL    := $(filter rtl/rns_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out rtl/rns_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := $(sort $(wildcard tb/models/*.v tb/models/*.sv))
 SIM_BENCH  := tb/rns_bench_pkg.sv tb/weisshorn_rns_tb.sv
-SIM_BIN    := $(SIM_DIR)/obj/bench
 
-# Options as sign-off builds the bench, so that a run here behaves as there
-SIM_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-             -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --top-module weisshorn_rns_tb -o bench \
-             --x-initial unique --x-assign unique --output-groups $(SIM_JOBS) --output-split-cfuncs 1000
-
-.PHONY: sim sim-build sim-xprop
+.PHONY: sim sim-xprop
 
 # ----------------------------------------------------------------------------
-# Verilator build and runs
+# Testbench runs
 # ----------------------------------------------------------------------------
-
-$(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
-	@mkdir -p $(SIM_DIR)
-	$(VERILATOR) $(SIM_FLAGS) --Mdir $(SIM_DIR)/obj $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
-	  || { grep -m5 '%Error' $(SIM_DIR)/build.log; exit 1; }
-	$(MAKE) -s -C $(SIM_DIR)/obj -f Vweisshorn_rns_tb.mk -j $(SIM_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
-	  >> $(SIM_DIR)/build.log 2>&1 || { tail -20 $(SIM_DIR)/build.log; exit 1; }
-
-sim-build: $(SIM_BIN)
-
 # Every entry of the bench's plusargs, with +period_ns appended as sign-off
-# does, or the entries of the file SIM_RUNS, one a line. Each run's log is kept; a run passes when its last bench line is
-# BENCH PASS.
-sim: $(SIM_BIN)
+# does, or the entries of the file SIM_RUNS, one a line. Each run compiles
+# and runs in four states and keeps its log. A run passes when it exits 0
+# and its last bench line is BENCH PASS.
+sim:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/bench.f
 ifeq ($(SIM_RUNS),)
 	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
 	  > $(SIM_DIR)/runs.txt
 else
 	@cp $(SIM_RUNS) $(SIM_DIR)/runs.txt
 endif
-	@failed=0; total=0; \
+	@failed=0; begin=$$(date +%s.%N); \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  log=$(SIM_DIR)/run.$$name.log; \
-	  $(SIM_BIN) +verilator+seed+1 $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 < /dev/null; \
-	  verdict=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ {exit} !/^(FIGURE |SIGNOFF |- Verilator|[[:space:]]*$$)/ {last = $$0} \
-	                 END {print last}' $$log); \
-	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log | tail -1); \
-	  total=$$(awk -v a=$$total -v b=$${seconds:-0} 'BEGIN {printf "%.3f", a + b}'); \
-	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
-	    echo "pass  $$args  ($${seconds} s)"; \
+	  start=$$(date +%s.%N); \
+	  $(POPPY) sim -f $(SIM_DIR)/bench.f --top weisshorn_rns_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
+	    --threads $(SIM_JOBS) --build-threads $(SIM_JOBS) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN {printf "%.1f", end - start}'); \
+	  verdict=$$(grep -v -E '^(FIGURE |SIGNOFF |[[:space:]]*$$)' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "pass  $$args  ($$seconds s)"; \
 	  else \
-	    echo "FAIL  $$args  ($${seconds} s): $$(grep -m1 'BENCH FAIL\|%Error' $$log)"; failed=$$((failed + 1)); \
+	    echo "FAIL  $$args  ($$seconds s): $$(grep -m1 -i -E 'bench fail|error' $$log)"; failed=$$((failed + 1)); \
 	  fi; \
 	done < $(SIM_DIR)/runs.txt; \
-	echo "cpu time of all runs: $$total s"; \
+	echo "wall time of all runs: $$(awk -v start=$$begin -v end=$$(date +%s.%N) 'BEGIN {printf "%.1f", end - start}') s"; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
