@@ -203,7 +203,7 @@ set index 0
 while {$core_mean - $fabric_mean > 0} {
     set root_net [$fabric_root getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] fabric_clock_delay_$index]
-    set net    [odb::dbNet_create $block fabric_clock_delay_$index]
+    set net    [odb::dbNet_create $block fabric_clock_delayed_$index]
     $net setSigType CLOCK
     $fabric_root disconnect
     [$buffer findITerm A] connect $root_net
