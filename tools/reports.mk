@@ -8,7 +8,7 @@ REPORT_DIR     := $(FLOW_DIR)/reports
 REPORT_THREADS ?= 4
 PARASITICS_DIR ?= build/signoff/$(LEVEL)/parasitics
 
-.PHONY: report-paths report-clock-gating report-cells
+.PHONY: report-paths report-clock-gating report-cells report-model-arcs
 
 # Setup at the slow corner and hold at the fast one, one session each
 report-paths:
@@ -37,3 +37,19 @@ report-cells:
 	    > $(REPORT_DIR)/cell_origin.log 2>&1 \
 	    || { grep -E '^Error' $(REPORT_DIR)/cell_origin.log; echo "FAIL cell origin report"; exit 1; }
 	@sed -n '/^Cells by origin/,$$p' $(REPORT_DIR)/cell_origin.log | tee $(REPORT_DIR)/cell_origin.rpt
+
+# Worst port arcs of both timing models beside the flat design's port slack,
+# func mode. The models are read as they stand in the views.
+report-model-arcs:
+	@mkdir -p $(REPORT_DIR)
+	@for corner in slow fast; do \
+	     part=$(REPORT_DIR)/port_slack_func_$${corner}; \
+	     env FLOW_BUILD=$(FLOW_DIR) CHECK_MODE=func CHECK_CORNER=$$corner CHECK_REPORT=$$part.txt \
+	         $(PNR) -threads $(REPORT_THREADS) -exit scripts/port_slack.tcl > $$part.log 2>&1 \
+	         || { grep -E '^Error' $$part.log; echo "FAIL port slack, corner $$corner"; exit 1; }; \
+	 done
+	@python3 scripts/model_arcs.py --sdc constraints/func.sdc \
+	    --corner SS $(VIEWS)_slow.lib $(REPORT_DIR)/port_slack_func_slow.txt \
+	    --corner FF $(VIEWS)_fast.lib $(REPORT_DIR)/port_slack_func_fast.txt \
+	    --out $(REPORT_DIR)/model_arcs.rpt
+	@cat $(REPORT_DIR)/model_arcs.rpt
