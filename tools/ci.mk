@@ -41,11 +41,12 @@ ci: ci-tools check-model ci-function ci-place eqcheck-place
 # Whole sign-off from a clean build, then the project's own checks
 # ----------------------------------------------------------------------------
 
+# The release bars: nothing may be open, and the figures must match runs/signoff.csv.
 signoff: layout
-	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --release
 	$(MAKE) --no-print-directory signoff-own
 
-signoff-own: check-backend sim-xprop check-slvt-final
+signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final
 
 check-slvt-final: $(FINAL).def
 	python3 scripts/check_slvt.py $(FINAL).def
