@@ -70,7 +70,7 @@
       "+test=backpressure +seed=2",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3",
+      "+test=resets +seed=3 +core_ns=1.887",
       "+test=commits +seed=1",
       "+test=commits +seed=2"
     ]

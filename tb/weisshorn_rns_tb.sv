@@ -100,9 +100,10 @@ module weisshorn_rns_tb;
   localparam int STATUS_DROP_FABRIC = 3;
   localparam int STATUS_ENGINE_BUSY = 4;
 
-  localparam real FABRIC_PERIOD_NS = 1.887;
-  localparam int  QUEUE_DEPTH      = 4;
-  localparam int  MAX_ERRORS_SHOWN = 12;
+  localparam real FABRIC_PERIOD_NS    = 1.887;
+  localparam int  QUEUE_DEPTH         = 4;
+  localparam int  RESET_WINDOW_CYCLES = 15;
+  localparam int  MAX_ERRORS_SHOWN    = 12;
 
   // ==========================================================================
   // Run options and bookkeeping
@@ -135,6 +136,11 @@ module weisshorn_rns_tb;
   realtime core_rise_ns     = 0.0;
   realtime fabric_rise_ns   = 0.0;
 
+  // Times of the last core edges. The simulator rounds each half period to
+  // its time step, so an edge's time is kept rather than computed.
+  localparam int CORE_EDGES_KEPT = 1024;
+  realtime core_edge_ns[CORE_EDGES_KEPT];
+
   task automatic run_core_clock();
     int  total_ps = int'(core_period_ns * 1000.0 + 0.5);
     real high_ns  = real'(total_ps / 2) / 1000.0;
@@ -143,6 +149,7 @@ module weisshorn_rns_tb;
     forever begin
       core_edges   = core_edges + 1;
       core_rise_ns = $realtime;
+      core_edge_ns[core_edges % CORE_EDGES_KEPT] = $realtime;
       clk_core     = 1'b1;
       #(high_ns);
       clk_core     = 1'b0;
@@ -675,6 +682,7 @@ module weisshorn_rns_tb;
   bit  axi_hold_in_reset = 0;
   bit  write_accepted = 0;
   int  write_accept_edge = 0;
+  realtime write_accept_ns = 0.0;
   int  write_aw_edge  = 0;
   int  write_w_edge   = 0;
   realtime write_b_ns = 0.0;
@@ -720,7 +728,8 @@ module weisshorn_rns_tb;
   localparam real DRIVE_NS = 0.2;
 
   // The master belongs to the fabric domain, so a fabric reset pulse ends
-  // its transfer, unless a test holds it to see the port wake up.
+  // its transfer, and it starts none while the pin is low, unless a test
+  // holds it to see the port wake up.
   int fabric_resets = 0;
 
   always @(negedge rst_fabric_n)
@@ -752,6 +761,10 @@ module weisshorn_rns_tb;
     response = 2'bxx;
     aborted = 0;
     write_accepted = 0;
+    if (!rst_fabric_n && !axi_hold_in_reset) begin
+      aborted = 1;
+      return;
+    end
     resets_at_start = fabric_resets;
     @(posedge clk_fabric);
     #(DRIVE_NS);
@@ -778,6 +791,7 @@ module weisshorn_rns_tb;
       end
       if (aw_done && w_done) begin
         write_accept_edge = fabric_edges;
+        write_accept_ns = $realtime;
         write_accepted = 1;
       end
       #(DRIVE_NS);
@@ -840,6 +854,10 @@ module weisshorn_rns_tb;
     data = 'x;
     response = 2'bxx;
     aborted = 0;
+    if (!rst_fabric_n && !axi_hold_in_reset) begin
+      aborted = 1;
+      return;
+    end
     @(posedge clk_fabric);
     #(DRIVE_NS);
 
@@ -1302,6 +1320,27 @@ module weisshorn_rns_tb;
   endtask
 
   int core_pin_rise_fabric = 0;
+
+  // Last changes of the modelled copies: the first core cycle without the
+  // core copy, the first core cycle with the fabric copy, and the first
+  // fabric edge at which the fabric copy acts in its own domain
+  int      core_copy_release_edge  = 0;
+  int      fabric_copy_core_edge   = 0;
+  int      fabric_copy_fabric_edge = 0;
+  realtime fabric_copy_clear_ns    = 0.0;
+
+  always @(posedge core_rst_in_core[1])
+    core_copy_release_edge = core_edges;
+
+  always @(negedge fabric_rst_in_core[1])
+    fabric_copy_core_edge = core_edges;
+
+  always @(negedge fabric_rst_in_fabric[1])
+    fabric_copy_fabric_edge = fabric_edges;
+
+  always @(posedge clk_fabric)
+    if (fabric_edges == fabric_copy_fabric_edge + 1)
+      fabric_copy_clear_ns = $realtime;
 
   // Pulse one or both resets low for length_ns, each edge at a quiet time
   task automatic pulse_reset(bit core, bit fabric, real length_ns);
@@ -2015,8 +2054,9 @@ module weisshorn_rns_tb;
   endtask
 
   // One command crossing cut by the core reset (which 0), the fabric reset
-  // (1) or both (2), 'offset' core periods after the write is offered
-  task automatic cut_command(bit is_queue, int which, int offset, int row, output string outcome);
+  // (1) or both (2). The write is handed to the master write_lead_ns after
+  // a fabric edge, and the pin falls delay_ns after the same edge.
+  task automatic cut_command(bit is_queue, int which, real write_lead_ns, real delay_ns, int row, output string outcome);
     string       kind = which == 0 ? "core" : which == 1 ? "fabric" : "both";
     bit          core = which == 0;
     logic [31:0] status;
@@ -2041,12 +2081,15 @@ module weisshorn_rns_tb;
 
     @(posedge clk_fabric);
     fork
-      if (is_queue)
-        axi_write(ADDR_QUEUE, 32'(sets - 1), 4'hF, response, aborted);
-      else
-        axi_write(ADDR_COMMIT, {21'd0, 3'(row / words), 4'd0, 4'(row % words)}, 4'hF, response, aborted);
       begin
-        #(real'(offset) * core_period_ns + 0.1);
+        #(write_lead_ns);
+        if (is_queue)
+          axi_write(ADDR_QUEUE, 32'(sets - 1), 4'hF, response, aborted);
+        else
+          axi_write(ADDR_COMMIT, {21'd0, 3'(row / words), 4'd0, 4'(row % words)}, 4'hF, response, aborted);
+      end
+      begin
+        #(delay_ns);
         pulse_reset(which != 1, which != 0, reset_min_ns);
         rise_edge = fabric_edges;
       end
@@ -2054,8 +2097,8 @@ module weisshorn_rns_tb;
     wait_out_of_reset();
     settle();
     read_status(status);
-    $display("  cut %s by %s reset at +%0d: write %s in fabric edge %0d (pin rose after edge %0d), response %0d%s, STATUS %02h",
-             is_queue ? "QUEUE" : "COMMIT", kind, offset, write_accepted ? "taken" : "not taken",
+    $display("  cut %s by %s reset at +%0.3f ns: write %s in fabric edge %0d (pin rose after edge %0d), response %0d%s, STATUS %02h",
+             is_queue ? "QUEUE" : "COMMIT", kind, delay_ns, write_accepted ? "taken" : "not taken",
              write_accept_edge, rise_edge, response, aborted ? " (lost)" : "", status[7:0]);
 
     if (core) begin
@@ -2097,8 +2140,8 @@ module weisshorn_rns_tb;
         outcome = executed ? "executed" : "dropped";
       end
       if (is_queue && status[STATUS_ENGINE_BUSY] != executed)
-        fail($sformatf("QUEUE command cut by a fabric reset %0d core cycles after the write (write %s): ENGINE_BUSY %0d but DROP_FABRIC %0d",
-                       offset, write_accepted ? "taken" : "not taken", status[STATUS_ENGINE_BUSY], status[STATUS_DROP_FABRIC]));
+        fail($sformatf("QUEUE command cut by a fabric reset %0.3f ns after the write was handed over (write %s): ENGINE_BUSY %0d but DROP_FABRIC %0d",
+                       delay_ns - write_lead_ns, write_accepted ? "taken" : "not taken", status[STATUS_ENGINE_BUSY], status[STATUS_DROP_FABRIC]));
     end
 
     if (is_queue) begin
@@ -2119,8 +2162,8 @@ module weisshorn_rns_tb;
       else if (which == 1 && outcome == "dropped") begin
         suspect_rows.push_back(row);
         suspect_values.push_back(new_row);
-        suspect_notes.push_back($sformatf("COMMIT flagged DROP_FABRIC was written (fabric reset %0d core cycles after the write)",
-                                          offset));
+        suspect_notes.push_back($sformatf("COMMIT flagged DROP_FABRIC was written (fabric reset %0.3f ns after the write was handed over)",
+                                          delay_ns - write_lead_ns));
       end
       else if (executed) begin
         bank[row] = new_row;
@@ -2129,8 +2172,8 @@ module weisshorn_rns_tb;
         if (outcome != "taken after the reset") begin
           suspect_rows.push_back(row);
           suspect_values.push_back(old_row);
-          suspect_notes.push_back($sformatf("COMMIT with no drop flag was not written (%s reset %0d core cycles after the write)",
-                                            kind, offset));
+          suspect_notes.push_back($sformatf("COMMIT with no drop flag was not written (%s reset %0.3f ns after the write was handed over)",
+                                            kind, delay_ns - write_lead_ns));
         end
       end
     end
@@ -2144,6 +2187,59 @@ module weisshorn_rns_tb;
     jobs.delete();
     clear_drop_flags();
     expect_status(5'b0, "after a cut command and its clean-up");
+  endtask
+
+  // The fabric reset alone, at the minimum length, in each quarter core
+  // cycle of a QUEUE and a COMMIT crossing. The write is handed over just
+  // ahead of a fabric edge, so the first pins fall before the write starts
+  // and the last ones after its command has run.
+  task automatic cut_in_quarters(int probe_sets[2], int rows[$]);
+    real   lead_ns = FABRIC_PERIOD_NS - 0.1;
+    real   delay_ns;
+    int    row;
+    int    commits_cut = 0;
+    string outcome;
+    string kind_name;
+    int    outcomes[string];
+    bit    skew = axi_skew;
+
+    axi_skew = 0;
+    for (int step = 0; step < 48; step++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        kind_name = kind == 0 ? "QUEUE" : "COMMIT";
+        row = rows[commits_cut % rows.size()];
+        delay_ns = real'(step) * core_period_ns / 4.0;
+        cut_command(kind == 0, 1, lead_ns, delay_ns, row, outcome);
+        $display("%s crossing cut by the fabric reset %0.3f ns after the write was handed over: %s", kind_name,
+                 delay_ns - lead_ns, outcome);
+        if (outcome == "executed, executed once")
+          outcome = "executed";
+        outcomes[{kind_name, " ", outcome}]++;
+        if (kind == 1)
+          commits_cut++;
+        stop_on_errors();
+      end
+
+      if (commits_cut % rows.size() == 0) begin
+        load_plan.push_back(random_tile());
+        load_plan.push_back(random_tile());
+        queue_tile(probe_sets[0]);
+        queue_tile(probe_sets[1]);
+        wait_jobs_done(4 * COEFFS * (lanes + 1));
+      end
+    end
+    axi_skew = skew;
+
+    // a sweep that misses part of the crossing says nothing about the drops there
+    foreach (outcomes[name])
+      $display("%-20s %0d cuts", name, outcomes[name]);
+    for (int kind = 0; kind < 2; kind++) begin
+      kind_name = kind == 0 ? "QUEUE" : "COMMIT";
+      if (!outcomes.exists({kind_name, " not taken"}) || !outcomes.exists({kind_name, " dropped"}) ||
+          !outcomes.exists({kind_name, " executed"}))
+        fail($sformatf("bench fault: the %s cuts do not span the crossing (not taken, dropped and executed each needed)",
+                       kind_name));
+    end
   endtask
 
   task automatic run_resets();
@@ -2359,7 +2455,7 @@ module weisshorn_rns_tb;
     for (int offset = 0; offset < 24; offset++) begin
       for (int kind = 0; kind < 6; kind++) begin
         row = rows[(offset * 6 + kind) % rows.size()];
-        cut_command(kind < 3, kind % 3, offset, row, outcome);
+        cut_command(kind < 3, kind % 3, 0.0, real'(offset) * core_period_ns + 0.1, row, outcome);
         $display("%s crossing cut by %s reset %0d core cycles after the write: %s", kind < 3 ? "QUEUE" : "COMMIT",
                  kind % 3 == 0 ? "the core" : kind % 3 == 1 ? "the fabric" : "each", offset, outcome);
         stop_on_errors();
@@ -2374,7 +2470,160 @@ module weisshorn_rns_tb;
         wait_jobs_done(4 * COEFFS * (lanes + 1));
       end
     end
+
+    phase("fabric reset in each quarter core cycle of a QUEUE and a COMMIT crossing");
+    cut_in_quarters(probe_sets, rows);
+
+    phase("fabric reset after a core reset, across the end of the fifteen-cycle window");
+    cut_after_core_resets();
     finish_traffic(4 * COEFFS * (lanes + 1));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fabric reset soon after a core reset
+  // --------------------------------------------------------------------------
+
+  // Index of the first core edge after the past time t
+  function automatic int core_edge_after(realtime t);
+    int edge_index = core_edges;
+    while (edge_index > core_edges - CORE_EDGES_KEPT + 1 && edge_index > 1 &&
+           core_edge_ns[(edge_index - 1) % CORE_EDGES_KEPT] > t + 0.0005)
+      edge_index--;
+    if (edge_index == core_edges - CORE_EDGES_KEPT + 1)
+      fail("bench fault: core edge history too short");
+    return edge_index;
+  endfunction
+
+  // A QUEUE write and a fabric reset after a core reset, both pins at the
+  // minimum length and never low together. The write is handed to the
+  // master while the core reset is on (write_cycles < 0) or write_cycles
+  // core periods after its pin rises, and the fabric pin falls delay_cycles
+  // core periods after the hand-over, or after the core pin rise for a
+  // write offered in the reset.
+  task automatic cut_after_core_reset(real write_cycles, real delay_cycles, output string outcome);
+    logic [31:0] status;
+    logic [1:0]  response;
+    bit          aborted;
+    bit          handed_over = 0;
+    int          request_first;
+    int          request_last;
+    int          held_first;
+    int          held_last;
+    int          room;
+    bit          flag_needed;
+    bit          flag_banned;
+    string       place;
+
+    wait_status_clear(STATUS_CMD_BUSY, 50);
+    fork
+      begin
+        pulse_reset(1, 0, reset_min_ns);
+        if (write_cycles >= 0.0) begin
+          #(write_cycles * core_period_ns);
+          handed_over = 1;
+        end
+        #(delay_cycles * core_period_ns);
+        pulse_reset(0, 1, reset_min_ns);
+      end
+      begin
+        if (write_cycles < 0.0)
+          wait (!core_rst_in_fabric[1]);
+        else
+          wait (handed_over);
+        axi_write(ADDR_QUEUE, 32'(sets - 1), 4'hF, response, aborted);
+      end
+    join
+    wait_out_of_reset();
+    settle();
+    read_status(status);
+
+    // Core cycles, counted from the first one after the core copy ends, in
+    // which the core holds the command while the fabric copy is asserted.
+    // The request rises at the edge that takes the write and falls at the
+    // third fabric edge after the fabric pin falls, and each crosses in two
+    // core edges. A request that is taken before the fabric copy asserts is
+    // held in that cycle alone, one that is seen under the copy is held
+    // until it falls.
+    request_first = write_accepted ? core_edge_after(write_accept_ns) + 1 : fabric_copy_core_edge;
+    request_last = core_edge_after(fabric_copy_clear_ns);
+    held_first = request_first >= fabric_copy_core_edge ? request_first : fabric_copy_core_edge;
+    held_last = request_first >= fabric_copy_core_edge ? request_last : fabric_copy_core_edge;
+    if (held_last < held_first)
+      held_last = held_first;
+    held_first -= core_copy_release_edge;
+    held_last -= core_copy_release_edge;
+
+    // One core cycle on each side of the window's end may go either way
+    flag_needed = held_first >= RESET_WINDOW_CYCLES + 1;
+    flag_banned = held_last <= RESET_WINDOW_CYCLES - 2;
+    place = flag_banned ? "within the window" : flag_needed ? "after the window" : "at the window's end";
+
+    if (!write_accepted)
+      outcome = "not taken";
+    else if (status[STATUS_ENGINE_BUSY])
+      outcome = "executed";
+    else if (status[STATUS_DROP_FABRIC])
+      outcome = {"dropped, DROP_FABRIC, ", place};
+    else
+      outcome = {"dropped, no flag, ", place};
+    $display("  fabric reset %0.2f core periods after %s: write %s, held in cycles %0d to %0d after the core copy, STATUS %02h, %s",
+             delay_cycles, write_cycles < 0.0 ? "the core reset" : "the write", write_accepted ? "taken" : "not taken",
+             held_first, held_last, status[7:0], outcome);
+
+    if (write_accepted && write_accept_edge <= core_pin_rise_fabric)
+      fail("bench fault: the QUEUE write was taken before the core reset ended");
+    if (!aborted && response !== OKAY)
+      fail($sformatf("a QUEUE write after a core reset answered %0d", response));
+    if (status[STATUS_CMD_BUSY] || status[STATUS_CORE_RESET] || status[STATUS_DROP_CORE])
+      fail($sformatf("STATUS %02h after a fabric reset that followed a core reset", status[7:0]));
+    if (!write_accepted && status[4:0] != 5'b0)
+      fail($sformatf("STATUS %02h after a fabric reset cut a QUEUE write that was never taken", status[7:0]));
+    if (status[STATUS_ENGINE_BUSY] && status[STATUS_DROP_FABRIC])
+      fail("a QUEUE command was executed and flagged DROP_FABRIC");
+    if (!status[STATUS_ENGINE_BUSY] && !status[STATUS_DROP_FABRIC] && write_accepted && flag_needed)
+      fail($sformatf("QUEUE command held %0d cycles after the core copy ended, past the window, dropped with no flag",
+                     held_first));
+    if (!status[STATUS_ENGINE_BUSY] && status[STATUS_DROP_FABRIC] && flag_banned)
+      fail($sformatf("QUEUE command held only up to %0d cycles after the core copy ended, within the window, flagged DROP_FABRIC",
+                     held_last));
+
+    if (status[STATUS_ENGINE_BUSY]) begin
+      count_queue_room(room);
+      if (room != QUEUE_DEPTH - 1)
+        fail($sformatf("after a QUEUE command cut by a fabric reset soon after a core reset, the queue had room for %0d, expected %0d",
+                       room, QUEUE_DEPTH - 1));
+    end
+    jobs.delete();
+    clear_drop_flags();
+    expect_status(5'b0, "after a cut command and its clean-up");
+  endtask
+
+  // The write is taken as the core reset ends or about 6, 10 and 14 core
+  // periods later, and for each the fabric pin falls in each half core
+  // period from the hand-over until the command has run.
+  task automatic cut_after_core_resets();
+    real   write_cycles;
+    real   delay_cycles;
+    string outcome;
+    int    counts[string];
+    bit    skew = axi_skew;
+
+    axi_skew = 0;
+    for (int start = 0; start < 4; start++) begin
+      write_cycles = start == 0 ? -1.0 : real'(4 * start + 2) + real'(rng.range(0, 3)) / 4.0;
+      for (int step = 0; step < 24; step++) begin
+        delay_cycles = real'(step) / 2.0;
+        cut_after_core_reset(write_cycles, delay_cycles, outcome);
+        counts[outcome]++;
+        stop_on_errors();
+      end
+    end
+    axi_skew = skew;
+
+    foreach (counts[name])
+      $display("%-45s %0d cuts", name, counts[name]);
+    if (!counts.exists("dropped, no flag, within the window") || !counts.exists("dropped, DROP_FABRIC, after the window"))
+      fail("bench fault: the cuts after a core reset do not reach both sides of the window");
   endtask
 
   // ==========================================================================
@@ -2387,7 +2636,7 @@ module weisshorn_rns_tb;
       "random":       return 40.0;
       "workload":     return 30.0;
       "backpressure": return 40.0;
-      "resets":       return 150.0;
+      "resets":       return 250.0;
       "commits":      return 60.0;
       default:        return 5.0;
     endcase
