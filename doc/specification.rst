@@ -385,7 +385,9 @@ The effect of each reset is given in the table below. A reset of one domain alon
      - Both halves cleared. Both drop flags cleared.
 
 A drop flag is kept in the domain that was not reset, so the reset that drops a command does not clear its own flag,
-and a command is never executed twice. The constant bank is cleared by no reset, and its contents after power-up are
+and a command is never executed twice. A fabric reset whose core-domain copy asserts while the core copy of rst_core_n
+is asserted, or within fifteen core cycles after it ends, counts for the command crossing as a reset of both: a command
+that the core holds then is dropped and neither flag is set. Only a later fabric reset sets DROP_FABRIC. The constant bank is cleared by no reset, and its contents after power-up are
 undefined until committed.
 
 6.3 Minimum Reset Length
@@ -407,16 +409,51 @@ this window must contain a full cycle of the slower clock, and with it at least 
 
 Three cycles of the slower clock meet this with T_f to spare (943 ps in func, 10 ns in shift), which covers the setup
 and hold windows of the first stages. Within the window, each domain sees at least one edge with its copy asserted, so
-every synchronous control flop, every pipeline valid bit and every gated register is cleared. In the shift mode the
-copies follow the pins directly, and the same three cycles apply.
+every synchronous control flop, every pipeline valid bit and every gated register is cleared. In the shift mode
+test_mode holds every copy deasserted, so the pins have no effect there, and the three cycles apply to a reset between
+shifts with test_mode at 0.
 
 Both halves of the command crossing, its request and acknowledge synchronizer stages included, are cleared by the
 copies of their own domain. A request that was in flight therefore cannot reach the other half once both have been
 cleared.
 
+The command request sets a second bound. The fabric copy of either pin clears the request at the third fabric edge
+after the pin falls, and the core domain samples the request and that pin through two-flop stages of the same depth. If
+the pin is still low at that edge, which W >= 3 T_f ensures, the request has fallen in the core domain by the cycle in
+which the core copy ends. The core therefore never takes a request after a reset only to see it withdrawn during its
+confirmation. Three cycles of the slower clock meet this bound too, with 39 ps to spare in the func mode (5.7 ns
+against 3 x 1,887 ps) and none in the shift mode.
+
 After the pin rises, a domain takes transfers from the third rising edge of its clock on. The first edge loads the
 first stage, the second releases the copy, and the ready outputs are high in the cycle that ends with the third edge.
 If the pin rises inside the setup window of the first edge, this moves one edge later.
+
+6.4 Fabric Reset Below the Minimum
+----------------------------------
+
+A pulse on rst_fabric_n shorter than the minimum is outside this specification. Depending on where its edges fall
+against the two clocks, it may assert only one of the pin's two copies, or assert both but end the core copy before the
+cleared request has reached the core domain (W < 3 T_f). Where both copies assert and the request has fallen in the
+core domain before the core copy ends, section 6.2 holds. The other cases leave a command in flight as given in the
+table below. A command already executed stays in effect in each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Copies asserted
+     - Command in flight
+     - Drop flag and CMD_BUSY
+   * - core copy only
+     - dropped, or executed
+     - DROP_FABRIC is set if the command was dropped. The fabric half keeps its request, so CMD_BUSY stays 1 until the
+       next reset of either domain.
+   * - fabric copy only
+     - lost if the core had not yet taken it, otherwise executed
+     - No drop flag is set, although the write of a lost command may have been answered OKAY.
+   * - both, with the core copy ending first
+     - taken by the core after its copy ends and withdrawn during the confirmation, so dropped
+     - DROP_FABRIC is set, and a command that the core accepts within the next fifteen core cycles does not clear it.
 
 7 Test
 ======
