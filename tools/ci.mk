@@ -46,7 +46,7 @@ signoff: layout
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --release
 	$(MAKE) --no-print-directory signoff-own
 
-signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final
+signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final proof-crossing
 
 check-slvt-final: $(FINAL).def
 	python3 scripts/check_slvt.py $(FINAL).def
