@@ -139,6 +139,15 @@ test or run that covers it.
      - test_mode now holds every reset copy deasserted, so a reset pin reaches only its two synchronizers in any mode.
      - sign-off crossings check, and the test-mode case of the resets runs
      - passed: crossings 7 of 7 in the sign-off pass
+   * - DR-16
+     - A QUEUE written while the core was in reset is taken as the core copy ends, and a fabric reset 10 to 15 core
+       periods after the core pin fell drops it with both drop flags 0, although the pins never overlap. The RTL
+       counts such a pair as one reset of both, and the specification did not say so.
+     - low
+     - The specification (section 6.2) and the interface description (section 9.3) state the fifteen-cycle rule. The
+       RTL is unchanged.
+     - the near-reset sweep at the end of each resets run, at 2:1 and at 1:1
+     - passed: resets runs, 96 cuts each
 
 One further point was not a fault. The plan first called for a final subtraction of 0, q or 2q after the Montgomery
 steps, but the result of the two steps is below 1.5 q (specification, section 3.2), so 0 or q is enough.

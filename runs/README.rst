@@ -11,24 +11,36 @@ WNS is the setup slack at SS in func, hold the slack at FF, area the standard-ce
 standard cells without fill, taps aside. Figures marked (flow) come from the layout's own report, the others from the
 sign-off run. Timing through the fakerams rests on their typical-only Liberty, derated by 10%, and is an estimate.
 
-=========================  ========  ==============  ========  =====  =======  ========  =====  ========  ======
-Run                        Commit    Stage reached   WNS ps    TNS    Hold ps  Overflow  DRC    Area um2  Cells
-=========================  ========  ==============  ========  =====  =======  ========  =====  ========  ======
-trial L = 5                (1)       placement       met (1)   0      n/a      n/a       n/a    n/a       43,627
-trial L = 6                (1)       placement       +55.2     0      n/a      n/a       n/a    8,575     51,839
-trial L = 7                (1)       placement       met (1)   0      n/a      n/a       n/a    n/a       60,864
-first full pass            c434748   sign-off FAIL   +70.4     0      +10.2    0         0      9,369     61,108
-full pass after port fix   28742a2   SIGNOFF PASS    +70.4     0      +10.2    0         0      9,370     61,260
-=========================  ========  ==============  ========  =====  =======  ========  =====  ========  ======
+========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
+Run                       Commit   Stage reached  WNS ps     TNS  Hold ps    Overflow  DRC  Area um2  Cells
+========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
+trial L = 5               (1)      placement      met (1)    0    n/a        n/a       n/a  n/a       43,627
+trial L = 6               (1)      placement      +55.2      0    n/a        n/a       n/a  8,575     51,839
+trial L = 7               (1)      placement      met (1)    0    n/a        n/a       n/a  n/a       60,864
+first full pass           c434748  sign-off FAIL  +70.4      0    +10.2      0         0    9,369     61,108
+full pass after port fix  28742a2  SIGNOFF PASS   +70.4      0    +10.2      0         0    9,370     61,260
+leaf order, fabric delay  (2)      slack only     +51.1      0    +12.0      0         n/a  n/a       57,232 (flow)
+bank clocks legal first   (2)      layout         +41.0 (f)  0    +10.1 (f)  0         n/a  n/a       56,961 (flow)
+tree margin 10 ps         db4d846  sign-off FAIL  +55.0      0    +9.9       0         0    8,988     56,813
+closure pass              7466c79  SIGNOFF PASS   +55.0      0    +9.9       0         0    8,988     56,813
+========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
 seven lanes they met the clock with ideal clocks; that slack was not kept either.
+
+(2) Experiments on the tree step that were judged on the layout and not committed as such: the first two changes of
+runs/hold_buffers.rst with the old 5 ps tree margin, and bank clock buffers legalized before they were timed, which
+was dropped. Figures marked (f) are the flow's own.
 
 The records are:
 
 * trial_lanes.rst: the choice of L from the placed cell counts.
 * first_full_pass.rst: the first whole sign-off run, its six failures from one netlist fault, and the fix.
 * signoff_pass.rst: the whole sign-off run that passed, with the project's own checks.
+* hold_buffers.rst: the cells added after placement by origin, the cause of the hold buffers, and the fix in the tree
+  step.
+* closure_pass.rst: the whole sign-off run under the renewed limits, with the worst paths, the crossbar table, the clock
+  gating and the failed run before it.
 
 The first route of the real design stopped in detailed routing with DRT-0073 on every bank pin; its cause and fix are in
-first_full_pass.rst. runs/signoff.csv holds the figures of the passing run, written by ``--record``.
+first_full_pass.rst. runs/signoff.csv holds the figures of the closure pass, written by ``--record``.

@@ -207,13 +207,13 @@ On the RTL as frozen all twelve runs pass in the simulator and in Verilator, and
 the window's end: a command held last in cycle 14 was dropped without a flag, and one held in cycle 15 was flagged.
 Both simulators gave the outcomes in the table below.
 
-=====================  =========  ========  ================  ==============  ===============  ================
-Run                    Not taken  Executed  No flag, within   No flag, at end  Flagged, at end  Flagged, after
-=====================  =========  ========  ================  ==============  ===============  ================
-resets, seed 1         8          20        28                2               12               26
-resets, seed 2         8          16        28                2               16               26
-resets, seed 3, 1:1    4          35        34                3               2                18
-=====================  =========  ========  ================  ==============  ===============  ================
+=====================  =========  ========  ===============  ===============  ===============  ==============
+Run                    Not taken  Executed  No flag, within  No flag, at end  Flagged, at end  Flagged, after
+=====================  =========  ========  ===============  ===============  ===============  ==============
+resets, seed 1         8          20        28               2                12               26
+resets, seed 2         8          16        28               2                16               26
+resets, seed 3, 1:1    4          35        34               3                2                18
+=====================  =========  ========  ===============  ===============  ===============  ==============
 
 The phase adds about 30 us of simulated time to each resets run at 2:1 and 48 us at 1:1. In Verilator the three
 resets runs now take 164, 164 and 268 us simulated and 1.2 to 2.3 s of CPU time each over two repeats, and the time
