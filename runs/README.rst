@@ -23,6 +23,7 @@ leaf order, fabric delay  (2)      slack only     +51.1      0    +12.0      0  
 bank clocks legal first   (2)      layout         +41.0 (f)  0    +10.1 (f)  0         n/a  n/a       56,961 (flow)
 tree margin 10 ps         db4d846  sign-off FAIL  +55.0      0    +9.9       0         0    8,988     56,813
 closure pass              7466c79  SIGNOFF PASS   +55.0      0    +9.9       0         0    8,988     56,813
+release 1.0               c40283c  SIGNOFF PASS   +55.0      0    +9.9       0         0    8,988     56,813
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -41,6 +42,9 @@ The records are:
   step.
 * closure_pass.rst: the whole sign-off run under the renewed limits, with the worst paths, the crossbar table, the clock
   gating and the failed run before it.
+* surviving_mutant.rst: why the surviving mutant of the command crossing cannot be reached, the bounded proof, and the
+  reset sweeps of the testbench.
+* release_1_0.rst: the release run of 1.0 from a clean checkout.
 
 The first route of the real design stopped in detailed routing with DRT-0073 on every bank pin; its cause and fix are in
 first_full_pass.rst. runs/signoff.csv holds the figures of the closure pass, written by ``--record``.

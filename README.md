@@ -13,8 +13,9 @@ and result streams and an AXI4-Lite port on a 530 MHz fabric clock.
 The layout is 220.8 x 139.6 um (core 216.486 x 135.270 um). The picture is drawn from the final DEF by
 flow/unit_picture.py (`make unit-picture`); cells with generated names take the unit of the registers that they feed.
 
-This is release 1.0. The figures below come from the layout of commit 7466c79, judged by the whole sign-off run
-recorded in runs/closure_pass.rst; the release builds the same layout.
+Release 1.0 is commit c40283c. The figures below come from the layout of commit 7466c79, judged by the whole sign-off
+run recorded in runs/closure_pass.rst, and the release run of c40283c from a clean checkout (`make signoff`,
+runs/release_1_0.rst) rebuilt the same layout and gave SIGNOFF PASS with the same figures.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Specification | Measured |
 |---|---|---|
