@@ -157,10 +157,12 @@ the flow's formula. The outline is unchanged.
 6 Simulator
 ===========
 
-``make sim`` runs each of the 12 testbench runs in Poppy's four-state simulation: about 9 s for all 12, against 155 s
-of Verilator build and 6 s of runs. The scan shift simulation builds the final netlist with ``poppy verilate``: about
-10 s for the 8 chains, against 250 s in Verilator. Both pass, and the scan shift still fails on its bad input (chain 3
-with one scan enable tied low). Sign-off's own bench runs stay in Verilator. tools/README.rst gives the steps.
+``make sim`` and the scan shift simulation now run on the team's simulator, which neither step was seen to fail on.
+The 12 testbench runs take about 9 s in its four-state simulation, against 155 s of Verilator build and 6 s of runs.
+The scan shift builds the final netlist with the simulator's Verilator-compatible front end in about 10 s for the 8
+chains, against 250 s in Verilator. Both pass, and the scan shift still fails on its bad input (chain 3 with one scan
+enable tied low). Sign-off's own bench runs stay in Verilator. tools/README.rst names the tool and its commands for
+each step.
 
 7 Surviving Mutant
 ==================
