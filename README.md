@@ -63,8 +63,9 @@ tools/README.rst lists with their versions and the steps they run.
 | `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement with the early sign-off and the floorplan and scan check, and equivalence of the placed netlist (about 9 minutes) |
 | `make` | every result from the committed files: synthesis to GDS, the hand-off views and the crossbar report |
 | `make layout` | synthesis to GDS and the hand-off views in build/flow/ |
-| `make signoff` | `make layout`, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks (about 35 minutes from a clean checkout on 8 threads) |
+| `make signoff` | `make layout`, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks (28 minutes from a clean checkout on 8 threads) |
 | `make sim`, `make sim-xprop` | the testbench runs, and the four-state reset run |
+| `make proof-crossing` | the bounded proof of the command crossing under resets (under 2 minutes) |
 | `make report-paths`, `report-cells`, `report-clock-gating`, `report-model-arcs` | worst paths with sign-off's parasitics, cells added after synthesis by origin, clock gating, and the timing models' port arcs, in build/flow/reports/ |
 
 The hand-off views for the cluster owner are built by `make` into build/flow/, and doc/integration.rst describes
