@@ -52,7 +52,7 @@ The main figures of the sign-off pass of commit 28742a2 and of this run are give
 ==================================  ===================  ===================  ======================================
 Figure                              28742a2              this run             Cause of the change
 ==================================  ===================  ===================  ======================================
-setup slack, SS, func               +70.4 ps             +55.0 ps             repair outcome in lane 5 (section 3)
+setup slack, SS, func               +70.4 ps             +55.0 ps             setup repair in lane 5 (section 3)
 hold slack, FF                      +10.2 ps             +9.9 ps              repaired to the same 10 ps margin
 placed cells                        61,260               56,813               hold buffers 8,398 to 3,942
 cell area                           9,370 um2            8,988 um2
@@ -103,6 +103,10 @@ clk_fabric  clk_fabric  307.8 ps  467.4 ps  452.9 ps  s_axil_awaddr[2] to the sl
 In the shift mode the worst setup slack is +4,851 ps, from the lockup latch of chain 7 into the first core flop, and
 the clk_core ports to the packer's and unpacker's gate enables follow at +5,507 ps and more. The worst hold path at
 FF is the same in both modes: +9.9 ps, the shift hop from u_correction.g_product[5].u_product.q[3] to q[2] (SI).
+
+The worst path moved from lane 0 (+70.4 ps in 28742a2) to lane 5. There the setup repair left the launching digit
+register u_q_digits.q[0] driving three gates beside the inverter that was its only load in 28742a2, and its worst
+path lost at least 21 ps (it was not among the five worst there, the fifth of which had +76.5 ps). The scan reorder added a 1.4 um hop to a neighbour's SI on the same net.
 
 Every core path above is the lanes' Montgomery reduction: about 19 cells with six full-adder stages, nearly all LVT,
 and cell delay is 99% of each. The launching digit register drives five loads (4.9 fF) and takes 95 ps from clock to
