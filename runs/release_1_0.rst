@@ -46,6 +46,22 @@ SDC equal to the mode's own timing within 0.001 ps, each own check failing on it
 795 SLVT cells (1.4%), and the bounded proof of the command crossing (both minimum-length tasks to 80 steps, both short
 tasks failing as expected, both cover tasks reached).
 
+The hand-off constraints were read back by ``make check-sdc``: each file alone, on the netlist and SPEF of its corner,
+against the flow's own timing of the mode's constraints on the final database (flow extraction). The figures are
+given in the table below.
+
+=======================  ==============  ==============  ==============  ==============  ================
+Hand-off SDC             Setup, flow     Setup, SDC      Hold, flow      Hold, SDC       Port checks
+=======================  ==============  ==============  ==============  ==============  ================
+func, slow               +47.892 ps      +47.892 ps      +31.112 ps      +31.112 ps      1,300, 0.000 ps
+func, fast               +238.723 ps     +238.723 ps     +10.083 ps      +10.083 ps      1,300, 0.000 ps
+shift, slow              +4,850.736 ps   +4,850.736 ps   +31.112 ps      +31.112 ps      1,300, 0.001 ps
+shift, fast              +4,920.034 ps   +4,920.034 ps   +10.083 ps      +10.083 ps      1,300, 0.001 ps
+=======================  ==============  ==============  ==============  ==============  ================
+
+The last column gives the number of port slacks compared and the largest difference among them. These are the flow's
+extraction figures, so they differ from sign-off's by a few ps (+55.0 ps setup and +9.9 ps hold there).
+
 1 What Was Not Checked
 ======================
 
