@@ -3,8 +3,17 @@
 # ============================================================================
 # Times in ps, loads in fF.
 
-set core_period   943
+# The 1.25 GHz grade gives its core period in CORE_PERIOD_PS. The stream
+# budgets are 40% of the core period and the idle scan ports get half of
+# their clock's period.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 943
+}
 set fabric_period 1887
+set stream_budget [expr {int(0.4 * $core_period)}]
+set axil_budget   943
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -14,6 +23,9 @@ create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
+
+# Tree transition target at every corner
+set_max_transition 70 -clock_path [all_clocks]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -47,7 +59,8 @@ set axil_inputs    [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_awprot[*] 
 set axil_outputs   [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
                                s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 set reset_inputs   [get_ports {rst_core_n rst_fabric_n}]
-set scan_inputs    [get_ports {scan_in[*]}]
+set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set fabric_scan_in [get_ports {scan_in[7]}]
 set scan_outputs   [get_ports {scan_out[*]}]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -64,22 +77,25 @@ set core_outside   [at_mean_arrival clk_core]
 set fabric_outside [at_mean_arrival clk_fabric]
 
 # Stream ports, scratchpad abutted
-set_input_delay  {*}$core_outside -max 377 $stream_inputs
-set_input_delay  {*}$core_outside -min 0   $stream_inputs
-set_output_delay {*}$core_outside -max 377 $stream_outputs
-set_output_delay {*}$core_outside -min 0   $stream_outputs
+set_input_delay  {*}$core_outside -max $stream_budget $stream_inputs
+set_input_delay  {*}$core_outside -min 0              $stream_inputs
+set_output_delay {*}$core_outside -max $stream_budget $stream_outputs
+set_output_delay {*}$core_outside -min 0              $stream_outputs
 
 # AXI4-Lite
-set_input_delay  {*}$fabric_outside -max 943 $axil_inputs
-set_input_delay  {*}$fabric_outside -min 0   $axil_inputs
-set_output_delay {*}$fabric_outside -max 943 $axil_outputs
-set_output_delay {*}$fabric_outside -min 0   $axil_outputs
+set_input_delay  {*}$fabric_outside -max $axil_budget $axil_inputs
+set_input_delay  {*}$fabric_outside -min 0            $axil_inputs
+set_output_delay {*}$fabric_outside -max $axil_budget $axil_outputs
+set_output_delay {*}$fabric_outside -min 0            $axil_outputs
 
-# Scan ports, idle in this mode, at half the core period
-set_input_delay  {*}$core_outside -max 471 $scan_inputs
-set_input_delay  {*}$core_outside -min 0   $scan_inputs
-set_output_delay {*}$core_outside -max 471 $scan_outputs
-set_output_delay {*}$core_outside -min 0   $scan_outputs
+# Scan ports, idle in this mode. Chain 7 starts in the fabric domain and
+# every chain ends in the core domain.
+set_input_delay  {*}$core_outside   -max [expr {int(0.5 * $core_period)}]   $core_scan_in
+set_input_delay  {*}$core_outside   -min 0                                  $core_scan_in
+set_input_delay  {*}$fabric_outside -max [expr {int(0.5 * $fabric_period)}] $fabric_scan_in
+set_input_delay  {*}$fabric_outside -min 0                                  $fabric_scan_in
+set_output_delay {*}$core_outside   -max [expr {int(0.5 * $core_period)}]   $scan_outputs
+set_output_delay {*}$core_outside   -min 0                                  $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

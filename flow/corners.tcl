@@ -29,8 +29,8 @@ foreach lib $macro_libs {
 # Modes
 # ----------------------------------------------------------------------------
 # Each mode is timed at both corners. The functional scenes keep the corner
-# names, and the shift scenes carry the mode's name in front.
-set shift_sdc constraints/shift.sdc
+# names, and the test-mode scenes carry the mode's name in front.
+set test_sdcs {shift constraints/shift.sdc capture constraints/capture.sdc}
 
 proc load_mode {mode sdc} {
     global corner_libs macro_libs
@@ -48,11 +48,13 @@ proc load_mode {mode sdc} {
 # ----------------------------------------------------------------------------
 # Behind the tree the port budgets count from the registers' mean arrival:
 # stages after it set ::clock_tree_built before they source this file. The
-# shift mode joins once the tree is built, so that the tree is built once.
+# test modes join once the tree is built, so that the tree is built once.
 read_db $build_dir/$previous_stage.odb
 load_mode func $func_sdc
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    load_mode shift $shift_sdc
+    dict for {mode sdc} $test_sdcs {
+        load_mode $mode $sdc
+    }
 }
 source $platform_dir/setRC.tcl
 source flow/layer_rc.tcl

@@ -375,7 +375,9 @@ puts [format "Scan hops within one leaf: %d of %d before reordering, %d of %d af
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 read_sdc -mode func $func_sdc
-load_mode shift $shift_sdc
+dict for {mode sdc} $test_sdcs {
+    load_mode $mode $sdc
+}
 report_stage "tree built, before repair"
 
 # ----------------------------------------------------------------------------
