@@ -4,6 +4,21 @@
 
 LEVEL := weisshorn_rns
 
+# Speed grade: 1060 is the block at 943 ps, 1250 the grade at 800 ps. Each
+# grade builds in a folder and signs off under a configuration of its own.
+GRADE ?= 1060
+ifeq ($(GRADE),1060)
+SIGNOFF_NAME := $(LEVEL)
+FLOW_DIR     := build/flow
+else ifeq ($(GRADE),1250)
+SIGNOFF_NAME := $(LEVEL)_1250
+FLOW_DIR     := build/flow_1250
+export CORE_PERIOD_PS := 800
+else
+$(error GRADE must be 1060 or 1250)
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+
 # Every result from the committed files: layout, hand-off views, crossbar report
 .DEFAULT_GOAL := all
 
