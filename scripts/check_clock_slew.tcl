@@ -4,8 +4,13 @@
 
 source scripts/final_session.tcl
 
-# Sign-off holds register clock pins to 60 ps at the typical corner.
-set typical_pin_limit 60.0
+# The constraints give each clock a transition target for its whole tree, at
+# every corner. A mode without one cannot be checked.
+foreach clock [all_clocks] {
+    if {![dict exists $clock_path_limits [get_name $clock]]} {
+        error "the constraints of mode $mode set no clock-path transition for [get_name $clock]"
+    }
+}
 
 # Every pin from each clock's source down to the register and bank clock
 # pins, through buffers, inverters, clock gates and muxes
@@ -26,13 +31,7 @@ foreach pin $pins {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     set name [get_full_name $pin]
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-    set limits {}
-    foreach clock $clocks {
-        if {[dict exists $clock_path_limits $clock]} { lappend limits [dict get $clock_path_limits $clock] }
-    }
-    if {$corner eq "typical" && [get_property $pin is_register_clock]} {
-        lappend limits $typical_pin_limit
-    }
+    set limits [lmap clock $clocks {dict get $clock_path_limits $clock}]
     foreach clock $clocks {
         if {![dict exists $worst $clock] || $slew > [lindex [dict get $worst $clock] 0]} {
             dict set worst $clock [list $slew $name]
@@ -46,11 +45,7 @@ foreach pin $pins {
 
 puts [format "Clock tree slew, mode %s, corner %s: %d pins" $mode $corner [llength $pins]]
 dict for {clock entry} $worst {
-    set limit [expr {[dict exists $clock_path_limits $clock] ? "[dict get $clock_path_limits $clock] ps" : "none"}]
-    puts [format "  %-12s worst %6.1f ps at %s, clock-path limit %s" $clock {*}$entry $limit]
-}
-if {![dict size $clock_path_limits] && $corner ne "typical"} {
-    puts "  note: the constraints set no clock-path slew limit in this mode"
+    puts [format "  %-12s worst %6.1f ps at %s, clock-path limit %s ps" $clock {*}$entry [dict get $clock_path_limits $clock]]
 }
 if {$failures} {
     error "$failures clock pins over their slew limit"

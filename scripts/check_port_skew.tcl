@@ -4,10 +4,9 @@
 
 source scripts/final_session.tcl
 
-# Sign-off's bound for ASAP7: each port register within 5% of the period or
-# 30 ps of the mean arrival. The check takes the tighter of the two.
-set share     0.05
-set least_ps  30.0
+# Each port register must lie within the clock tree's skew bound of the mean
+# arrival, at every corner, because the port budgets count from that mean.
+set bound_ps  20.0
 
 # Registers on the paths of each port, by the port's clock
 set registers {}
@@ -44,8 +43,7 @@ proc rise_arrival {pin clock} {
 set failures 0
 puts [format "Port registers, mode %s, corner %s" $mode $corner]
 dict for {clock pins} $registers {
-    set period [get_property [get_clocks $clock] period]
-    set bound  [expr {min($share * $period, $least_ps)}]
+    set bound  $bound_ps
     set times {}
     dict for {name pin} $pins {
         dict set times $name [rise_arrival $pin $clock]
