@@ -10,7 +10,8 @@ OPENROAD    ?= openroad
 KLAYOUT_PY  ?= $(PYTHON_EXE)
 PLACED      ?= $(FLOW_DIR)/3_4_detail_place
 
-BACKEND_COMMON := flow/corners.tcl flow/settings.tcl flow/layer_rc.tcl constraints/func.sdc
+BACKEND_COMMON := flow/corners.tcl flow/settings.tcl flow/layer_rc.tcl constraints/func.sdc \
+                  constraints/tester.sdc constraints/shift.sdc constraints/capture.sdc
 FINAL          := $(FLOW_DIR)/final/$(LEVEL)
 VIEWS          := $(FLOW_DIR)/views/$(LEVEL)
 PLATFORM       := $(FLOW_HOME)/platforms/asap7
@@ -40,7 +41,7 @@ STAMP_INPUTS_drt     := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/5_1_grt.odb
 STAMP_INPUTS_eco     := flow/eco.tcl $(BACKEND_COMMON) $(FLOW_DIR)/5_2_route.odb
 STAMP_INPUTS_finish  := flow/finish.tcl $(BACKEND_COMMON) $(FLOW_DIR)/5_3_eco.odb
 STAMP_INPUTS_gds     := flow/gds.py $(FINAL).def
-STAMP_INPUTS_views   := flow/views.tcl $(BACKEND_COMMON) constraints/shift.sdc $(FLOW_DIR)/6_final.odb
+STAMP_INPUTS_views   := flow/views.tcl $(BACKEND_COMMON) $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/stamps/cts.sum:    $(PLACED).def
 $(FLOW_DIR)/stamps/grt.sum:    $(FLOW_DIR)/4_cts.odb
@@ -80,11 +81,13 @@ $(FLOW_DIR)/reports/units.png: flow/unit_picture.py $(FINAL).def
 	@tail -1 $(FLOW_DIR)/logs/unit_picture.log
 
 # Hand-off constraints, one session for each mode and corner
-VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)_$(mode)_$(corner).sdc))
+VIEW_SDCS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(VIEWS)_$(mode)_$(corner).sdc))
 $(VIEWS)_func_%.sdc: $(FLOW_DIR)/stamps/views.sum
 	$(call backend_stage,views_func_$*,views,VIEW_MODE=func VIEW_CORNER=$*)
 $(VIEWS)_shift_%.sdc: $(FLOW_DIR)/stamps/views.sum
 	$(call backend_stage,views_shift_$*,views,VIEW_MODE=shift VIEW_CORNER=$*)
+$(VIEWS)_capture_%.sdc: $(FLOW_DIR)/stamps/views.sum
+	$(call backend_stage,views_capture_$*,views,VIEW_MODE=capture VIEW_CORNER=$*)
 
 # Each corner's timing model comes from a session of its own, with the
 # functional hand-off constraints of that corner.
@@ -109,7 +112,7 @@ layout: gds views unit-picture
 # ----------------------------------------------------------------------------
 # Each check runs on the final layout and fails where it cannot run.
 CHECK_DIR     := $(FLOW_DIR)/checks
-CHECK_MODES   ?= func shift
+CHECK_MODES   ?= func shift capture
 CHECK_CORNERS ?= slow typical fast
 CHECK_LEFS    := $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
                      fakeram_256x64 fakeram7_64x256,--lef $(PLATFORM)/lef/$(lef).lef)
@@ -209,4 +212,4 @@ check-backend-bad: $(FLOW_DIR)/6_final.odb $(FINAL).def views
 # ----------------------------------------------------------------------------
 .PHONY: signoff-slack
 signoff-slack: $(FINAL).def
-	$(SIGNOFF) run signoff/$(LEVEL).toml --only slack,electrical --out build/signoff/slack
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/$(SIGNOFF_NAME)_slack

@@ -6,7 +6,7 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tools ci-function check-model signoff signoff-own check-slvt-final
+.PHONY: ci ci-tools ci-function ci-grade check-model signoff signoff-own check-slvt-final
 
 # ----------------------------------------------------------------------------
 # Installed tools that the checks need
@@ -32,10 +32,14 @@ check-model:
 # ----------------------------------------------------------------------------
 
 ci-function:
-	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
-ci: ci-tools check-model ci-function ci-place eqcheck-place
-	@echo "landing checks: 4 passed, 0 failed"
+# The 1.25 GHz grade through placement, with its own checks and early sign-off
+ci-grade:
+	$(MAKE) --no-print-directory ci-place GRADE=1250
+
+ci: ci-tools check-model ci-function ci-place eqcheck-place ci-grade
+	@echo "landing checks: 5 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off from a clean build, then the project's own checks
@@ -43,7 +47,7 @@ ci: ci-tools check-model ci-function ci-place eqcheck-place
 
 # The release bars: nothing may be open, and the figures must match runs/signoff.csv.
 signoff: layout
-	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --release
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
 	$(MAKE) --no-print-directory signoff-own
 
 signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final proof-crossing

@@ -25,10 +25,10 @@ DATA_BANK   := fakeram_256x64
 # ----------------------------------------------------------------------------
 # Stamps
 # ----------------------------------------------------------------------------
-# stamp NAME, INPUT FILES: the hash of the files and of LANES
+# stamp NAME, INPUT FILES: the hash of the files, of LANES and of the period
 define stamp
 	@mkdir -p $(FLOW_DIR)/stamps
-	@{ echo "LANES=$(LANES)"; sha256sum $(2); } | sha256sum > $(FLOW_DIR)/stamps/$(1).new
+	@{ echo "LANES=$(LANES) CORE_PERIOD_PS=$(CORE_PERIOD_PS)"; sha256sum $(2); } | sha256sum > $(FLOW_DIR)/stamps/$(1).new
 	@if cmp -s $(FLOW_DIR)/stamps/$(1).new $(FLOW_DIR)/stamps/$(1).sum; then rm $(FLOW_DIR)/stamps/$(1).new; \
 	 else mv $(FLOW_DIR)/stamps/$(1).new $(FLOW_DIR)/stamps/$(1).sum; fi
 endef
@@ -154,7 +154,6 @@ picture: $(PLACED).def
 # ----------------------------------------------------------------------------
 # CI: synthesis through placement, early sign-off and own checks
 # ----------------------------------------------------------------------------
-SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 ci-place: $(PLACED).def
 	$(MAKE) --no-print-directory check-floorplan check-slvt check-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED).def

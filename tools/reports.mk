@@ -1,14 +1,15 @@
 # ============================================================================
-# reports.mk  worst paths, clock gating and cell origins of the final layout
+# reports.mk  worst paths, path classes, clock gating and cell origins
 # ============================================================================
-# The reports read the final layout as it stands and start no layout run.
-# The path report takes sign-off's parasitics, which must belong to it.
+# The reports read a layout as it stands and start no layout run. All but
+# the path classes read the final layout. The path report takes sign-off's
+# parasitics, which must belong to it.
 
 REPORT_DIR     := $(FLOW_DIR)/reports
 REPORT_THREADS ?= 4
-PARASITICS_DIR ?= build/signoff/$(LEVEL)/parasitics
+PARASITICS_DIR ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 
-.PHONY: report-paths report-clock-gating report-cells report-model-arcs
+.PHONY: report-paths report-classes report-scan-enable report-clock-gating report-cells report-model-arcs
 
 # Setup at the slow corner and hold at the fast one, one session each
 report-paths:
@@ -22,6 +23,25 @@ report-paths:
 	@cat $(foreach corner,slow fast,$(foreach mode,$(CHECK_MODES),$(REPORT_DIR)/paths_$(mode)_$(corner).rpt)) \
 	    > $(REPORT_DIR)/paths.rpt
 	@cat $(REPORT_DIR)/paths.rpt
+
+# Slack by path class of one stage's database, as the flow left it
+STAGE ?= 6_final
+report-classes:
+	@mkdir -p $(REPORT_DIR)
+	@env FLOW_BUILD=$(FLOW_DIR) CHECK_STAGE=$(STAGE) CHECK_REPORT=$(REPORT_DIR)/classes_$(STAGE).rpt \
+	    $(PNR) -threads $(REPORT_THREADS) -exit scripts/path_classes.tcl > $(REPORT_DIR)/classes_$(STAGE).log 2>&1 \
+	    || { grep -E '^Error' $(REPORT_DIR)/classes_$(STAGE).log; echo "FAIL path classes of $(STAGE)"; exit 1; }
+	@cat $(REPORT_DIR)/classes_$(STAGE).rpt
+
+# Arrival of scan_en at the scan and test enables, at the slow and fast corners
+report-scan-enable:
+	@mkdir -p $(REPORT_DIR)
+	@for corner in slow fast; do \
+	     env FLOW_BUILD=$(FLOW_DIR) CHECK_MODE=capture CHECK_CORNER=$$corner \
+	         $(PNR) -threads $(REPORT_THREADS) -exit scripts/scan_enable_arrival.tcl > $(REPORT_DIR)/scan_enable_$$corner.log 2>&1 \
+	         || { grep -E '^Error' $(REPORT_DIR)/scan_enable_$$corner.log; echo "FAIL scan enable arrival, corner $$corner"; exit 1; }; \
+	     grep '^scan_en' $(REPORT_DIR)/scan_enable_$$corner.log; \
+	 done
 
 report-clock-gating:
 	@mkdir -p $(REPORT_DIR)
