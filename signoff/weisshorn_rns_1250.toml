@@ -6,7 +6,7 @@
 # of its own and its tighter clock and port entries stand below.
 
 include = ["signoff/weisshorn_rns.limits.toml", "signoff/bumps.toml", "signoff/weisshorn_rns.common.toml"]
-design  = "design.json"
+design  = "design_1250.json"
 patience = 3
 
 # ----------------------------------------------------------------------------
