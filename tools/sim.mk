@@ -2,9 +2,10 @@
 # sim.mk  testbench runs and the four-state reset run in Poppy
 # ============================================================================
 
-SIM_DIR       ?= build/sim
+SIM_DIR       ?= build/sim_$(GRADE)
 SIM_JOBS      ?= 4
 SIM_PERIOD_NS ?= 0.943
+DESIGN_JSON   ?= design.json
 SIM_SEED      ?= 1
 SIM_RUNS      ?=
 POPPY         ?= poppy
@@ -26,7 +27,7 @@ sim:
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/bench.f
 ifeq ($(SIM_RUNS),)
-	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	@python3 -c 'import json; [print(run) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' \
 	  > $(SIM_DIR)/runs.txt
 else
 	@cp $(SIM_RUNS) $(SIM_DIR)/runs.txt
