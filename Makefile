@@ -17,6 +17,7 @@ SIGNOFF_NAME  := $(LEVEL)_1250
 FLOW_DIR      := build/flow_1250
 DESIGN_JSON   := design_1250.json
 SIM_PERIOD_NS := 0.800
+OUTLINE_CHECK := --block-outline
 export CORE_PERIOD_PS := 800
 else
 $(error GRADE must be 1060 or 1250)

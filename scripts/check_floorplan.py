@@ -60,6 +60,8 @@ def main():
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--block-outline", action="store_true",
+                        help="the outline is the frozen block's, not sized from this netlist")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -81,7 +83,15 @@ def main():
     start_cells, start_macros = cell_area(read_def(args.floorplan_def), masters)
     start = (start_cells + start_macros) / core_area
     target = float(settings["start_util"])
-    check(abs(start - target) < 0.005, f"starting utilization {100 * start:.1f}% (target {100 * target:.0f}%)")
+    if args.block_outline:
+        # Another grade of the block keeps its frozen outline, whatever its
+        # own netlist starts at.
+        frozen = [float(value) for value in settings["core_size"].split()]
+        check(abs(width - frozen[0]) < 0.001 and abs(height - frozen[1]) < 0.001,
+              f"core {width:.3f} x {height:.3f} um, the block's frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+        print(f"note  this netlist starts at {100 * start:.1f}% of the block's outline")
+    else:
+        check(abs(start - target) < 0.005, f"starting utilization {100 * start:.1f}% (target {100 * target:.0f}%)")
 
     cells, macros = cell_area(design, masters)
     placed = (cells + macros) / core_area
