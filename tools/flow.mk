@@ -128,7 +128,7 @@ bumps: $(FLOW_DIR)/2_4_pdn.def
 
 check-floorplan: $(PLACED).def
 	python3 scripts/check_floorplan.py --def $(PLACED).def --floorplan-def $(FLOW_DIR)/2_1_floorplan.def \
-	    --settings flow/settings.tcl --lanes $(LANES)
+	    --settings flow/settings.tcl --lanes $(LANES) $(OUTLINE_CHECK)
 
 check-slvt: $(PLACED).def
 	python3 scripts/check_slvt.py $(PLACED).def
@@ -143,7 +143,7 @@ check-bad: $(PLACED).def
 	@grep FAIL $(BAD_DIR)/slvt.log
 	@awk '/ $(DATA_BANK) / && /lane[^0-9.]*0[^0-9]/ { sub(/\) FN ;/, ") N ;") } { print }' $(PLACED).def > $(BAD_DIR)/turned_bank.def
 	@if python3 scripts/check_floorplan.py --def $(BAD_DIR)/turned_bank.def --floorplan-def $(FLOW_DIR)/2_1_floorplan.def \
-	     --settings flow/settings.tcl --lanes $(LANES) > $(BAD_DIR)/floorplan.log; then \
+	     --settings flow/settings.tcl --lanes $(LANES) $(OUTLINE_CHECK) > $(BAD_DIR)/floorplan.log; then \
 	     echo "check_floorplan passed a bad input"; exit 1; fi
 	@grep FAIL $(BAD_DIR)/floorplan.log
 	@echo "both checks fail on their bad inputs"
