@@ -5,7 +5,9 @@
 source scripts/final_session.tcl
 
 # Each port register must lie within the clock tree's skew bound of the mean
-# arrival, at every corner, because the port budgets count from that mean.
+# arrival at every corner. The port budgets count from the mean over all the
+# clock's registers, which the constraints' own helper gives, so the offsets
+# are taken from that mean and not from the port registers' own.
 set bound_ps  20.0
 
 # Registers on the paths of each port, by the port's clock
@@ -49,7 +51,7 @@ dict for {clock pins} $registers {
         dict set times $name [rise_arrival $pin $clock]
     }
     set values [dict values $times]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set mean [mean_clock_arrival $clock]
     set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
     set worst_name ""
     set worst_gap 0.0
@@ -60,7 +62,7 @@ dict for {clock pins} $registers {
             set worst_name $name
         }
     }
-    puts [format "  %-11s %5d registers  insertion %6.1f ps  skew %5.1f ps  farthest %5.1f ps from the mean (bound %4.1f) at %s" \
+    puts [format "  %-11s %5d port registers  mean of all registers %6.1f ps  port skew %5.1f ps  farthest %5.1f ps from the mean (bound %4.1f) at %s" \
         $clock [llength $values] $mean $spread $worst_gap $bound $worst_name]
     dict for {name time} $times {
         if {abs($time - $mean) > $bound} {
