@@ -3,7 +3,8 @@
 # ============================================================================
 # Same function, outline, pins and abstract as the 1.06 GHz block. The locked
 # limits bind the mode named func, so the grade's functional mode has a name
-# of its own and its tighter clock and port entries stand below.
+# of its own and its tighter clock and port entries stand below. The grade is
+# also timed in func, at the block's 943 ps, which the locked limits bind.
 
 include = ["signoff/weisshorn_rns.limits.toml", "signoff/bumps.toml", "signoff/weisshorn_rns.common.toml"]
 design  = "design_1250.json"
@@ -43,10 +44,15 @@ built     = "build/flow_1250/views/weisshorn_rns_fast.lib"
 # Modes
 # ----------------------------------------------------------------------------
 
+# The first mode is the main one, whose clock the power is taken at.
 [[mode]]
 name = "func_1250"
 sdc  = ["constraints/func.sdc"]
 vars = { CORE_PERIOD_PS = "800" }
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -100,13 +106,21 @@ output_ns = [0.0, 0.943]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 8
 
-# Scan ports are static in the functional mode; half a period of their clock
-# either way is budgeted for the tester's fixture.
+# Scan ports are static in the functional modes; half a period of their
+# clock either way is budgeted for the tester's fixture.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func_1250"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 8
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.471]
+output_ns = [0.0, 0.471]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 8
 
@@ -117,5 +131,5 @@ load_ff   = 8
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_fabric_n"]
-modes  = ["func_1250"]
+modes  = ["func_1250", "func"]
 reason = "each reset pin reaches only the two-flop copies in both clock domains"
