@@ -8,16 +8,18 @@ LEVEL := weisshorn_rns
 # grade builds in a folder and signs off under a configuration of its own.
 GRADE ?= 1060
 ifeq ($(GRADE),1060)
-SIGNOFF_NAME  := $(LEVEL)
-FLOW_DIR      := build/flow
-DESIGN_JSON   := design.json
-SIM_PERIOD_NS := 0.943
+SIGNOFF_NAME   := $(LEVEL)
+FLOW_DIR       := build/flow
+DESIGN_JSON    := design.json
+SIM_PERIOD_NS  := 0.943
+CORE_PERIOD_PS :=
+unexport CORE_PERIOD_PS
 else ifeq ($(GRADE),1250)
-SIGNOFF_NAME  := $(LEVEL)_1250
-FLOW_DIR      := build/flow_1250
-DESIGN_JSON   := design_1250.json
-SIM_PERIOD_NS := 0.800
-OUTLINE_CHECK := --block-outline
+SIGNOFF_NAME   := $(LEVEL)_1250
+FLOW_DIR       := build/flow_1250
+DESIGN_JSON    := design_1250.json
+SIM_PERIOD_NS  := 0.800
+OUTLINE_CHECK  := --block-outline
 export CORE_PERIOD_PS := 800
 else
 $(error GRADE must be 1060 or 1250)

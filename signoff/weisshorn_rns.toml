@@ -42,6 +42,7 @@ built     = "build/flow/views/weisshorn_rns_fast.lib"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "943" }
 
 [[mode]]
 name = "shift"

@@ -50,9 +50,11 @@ name = "func_1250"
 sdc  = ["constraints/func.sdc"]
 vars = { CORE_PERIOD_PS = "800" }
 
+# make exports the grade's period, so the block's is set here in full.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "943" }
 
 [[mode]]
 name = "shift"
