@@ -151,3 +151,87 @@ test or run that covers it.
 
 One further point was not a fault. The plan first called for a final subtraction of 0, q or 2q after the Montgomery
 steps, but the result of the two steps is below 1.5 q (specification, section 3.2), so 0 or q is enough.
+
+2 Speed Grade and Capture Mode
+==============================
+
+The 1.25 GHz grade, the capture mode, the clock-path transition target, the port-register bound and the scan port
+clocks changed the clock plan, and the plan was reviewed again against its own cases. The findings are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-17
+     - Capture times the paths between the domains as synchronous, but the plan bounded only the skew within each tree.
+       A crossing with 30 ps of data delay and a core tree 80 ps later than the fabric tree would miss hold by about
+       65 ps at FF.
+     - medium
+     - Section 7.1 states that these paths are timed and hold-repaired in the capture mode at both corners. The fabric
+       tree's delay buffers bring its mean arrival to the core's, and the func mode's one-period bound on the same
+       paths is timed with the hold buffers in place.
+     - sign-off hold in the capture mode at SS, TT and FF, and the maximum delays of the func mode, in both grades
+     - passed in both grades: capture hold +12.1 ps at FF
+   * - DR-18
+     - scan_en is held constant in every mode, so no mode times it, although it changes between the last shift pulse
+       and the capture pulse.
+     - medium
+     - The tester changes scan_en only in a period without a clock pulse (section 7.1). Its arrival at every scan and
+       test enable is measured.
+     - ``make report-scan-enable`` on the final layout of each grade
+     - latest 1.40 ns at SS, earliest 78 ps at FF (1.25 GHz grade), inside the 10 ns period
+   * - DR-19
+     - The plan gave the tester only the period and the budgets: no pulse position, input window, shift count, reset
+       levels, or rule for leaving test.
+     - medium
+     - Section 7.1 has a table of the tester's protocol, including the reset of both domains after test_mode falls.
+     - the scan shift simulation of each grade's final netlist (1,126-cycle chain 7)
+     - passed in both grades
+   * - DR-20
+     - Section 6.3 defined T_f as the faster period but used 3 T_f for three fabric periods. Read as defined, the bound
+       is 2.4 ns in the 1.25 GHz grade against the true 5.661 ns, and a testbench built from section 6.4 would expect
+       the wrong outcome for a 4 ns pulse.
+     - medium
+     - The second bound is written with T_fab and the first stage's setup time t_su, in sections 6.3 and 6.4.
+     - resets runs at the minimum length, at 2:1 and 1:1, in both grades' bench runs
+     - passed in both grades
+   * - DR-21
+     - The 30 ns minimum at the tester's clock left no margin for the first stage's setup window, and was stated for
+       the shift mode, in which test_mode holds every reset copy deasserted.
+     - medium
+     - The minimum at the tester's clock is 31 ns with test_mode at 0. Both test modes are stated as leaving the reset
+       pins without effect.
+     - resets run at 1:1 with both clocks at 1,887 ps, which has the same ratio. No run applies 10 ns clocks.
+     - passed at 1:1; the 10 ns case is not simulated
+   * - DR-22
+     - The grid was sized from a power estimate at 1.06 GHz. The logic's power grows with the core clock, and so does
+       the drop.
+     - medium
+     - Each grade's drop is judged at its own workload power with the bench at its own core period.
+     - sign-off power and IR drop of each grade
+     - passed: 2.13% at 84.4 mW in the grade, 1.93% at 75.0 mW in the block (estimates)
+   * - DR-23
+     - The interface description listed only the 943 ps clock and the func and shift modes.
+     - low
+     - Its port table and mode paragraph give both grades and the capture mode.
+     - reading
+     - fixed
+   * - DR-24
+     - Section 6.3 gave the spare of the first reset bound only at 943 ps.
+     - low
+     - It gives 800 ps for the 1.25 GHz grade too.
+     - reading
+     - fixed
+   * - DR-25
+     - The plan gave no utilization figure for the 1.25 GHz grade on the common outline.
+     - low
+     - The floorplan check holds the placed utilization of both grades to the same ceiling of 60%.
+     - the floorplan check of each grade in CI
+     - passed in both grades

@@ -10,15 +10,21 @@ ASAP7 block, ``weisshorn_rns``, of 220.806 x 139.590 um. It holds seven memories
 64 x 256 constant bank) and has two asynchronous clocks, the 256-bit load and result streams on its south edge and an
 AXI4-Lite port on its west edge. Its function, ports and registers are given in the specification and the interface
 description. The block is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and for hold also at the fast
-corner. The figures in these notes are those of the signed-off layout of commit 7466c79, which release 1.0 builds
-unchanged.
+corner.
+
+The block comes in two speed grades of the same RTL, outline, pins and abstract: the 1.06 GHz block (core clock
+943 ps) and the 1.25 GHz grade (800 ps). Either grade can be placed in the cluster with the same footprint, pins and
+bumps; they differ in their netlist, their timing models and their power. The figures in these notes are those of the
+layouts of commit 715d2bf, which sign-off judged with the record runs and which release 1.1 builds unchanged. Where a
+figure differs between the grades, both are given.
 
 1.1 Hand-off Views
 ------------------
 
-``make`` builds the views from a clean checkout into build/flow/, the GDS into final/ and the others into views/. The
-pin order, the abstract and both timing models are also committed under views/, and sign-off compares each rebuild with
-them. The abstract and the pin order must be equal, and the Liberty figures must agree within 1%. The views and the
+``make`` builds the views of the 1.06 GHz block from a clean checkout into build/flow/, the GDS into final/ and the
+others into views/, and ``make GRADE=1250`` builds the grade's into build/flow_1250/. The pin order, the abstract and
+the timing models of both grades are also committed under views/, and sign-off compares each rebuild with them. The
+grade's rebuilt abstract and pin order are compared with the same committed files as the block's. The abstract and the pin order must be equal, and the Liberty figures must agree within 1%. The views and the
 checks they have passed are given in the table below.
 
 .. list-table::
@@ -39,11 +45,11 @@ checks they have passed are given in the table below.
      - Sign-off's rebuild comparison: equal to the committed file.
    * - Timing model, SS
      - views/weisshorn_rns_slow.lib
-     - yes
+     - yes, the grade's as views/weisshorn_rns_1250_slow.lib
      - Sign-off's rebuild comparison: no entry differs from the committed file.
    * - Timing model, FF
      - views/weisshorn_rns_fast.lib
-     - yes
+     - yes, the grade's as views/weisshorn_rns_1250_fast.lib
      - Sign-off's rebuild comparison: no entry differs from the committed file.
    * - Netlist
      - views/weisshorn_rns.v
@@ -55,7 +61,7 @@ checks they have passed are given in the table below.
      - no
      - Extracted by the flow. They are not compared with the extraction that sign-off makes for itself.
    * - Constraints
-     - views/weisshorn_rns_MODE_CORNER.sdc, for func and shift at slow and fast
+     - views/weisshorn_rns_MODE_CORNER.sdc, for func, shift and capture at slow and fast
      - no
      - ``make check-sdc``: each file, read alone on the netlist and SPEF, gives the worst setup and hold slack and the
        slack of all 1,300 port checks within 0.001 ps of the mode's own constraints on the final database.
@@ -74,26 +80,44 @@ has no layout for them. The chip's GDS merge must supply them. final/ also holds
 (weisshorn_rns_power.v).
 
 The timing models are written in the func mode, one corner at a time, from the func constraints without their input
-drivers, so the parent applies its own. scan_en and test_mode carry no arcs. The area in the models (14,633 um2) is
-not the area of the outline, which the abstract gives. Both SPEF files come from the kit's single set of RC rules, and
+drivers, so the parent applies its own. The grade's models are written at 800 ps and are named weisshorn_rns_1250_slow
+and weisshorn_rns_1250_fast; their cell is weisshorn_rns, as in the block's, so a parent loads the pair of the grade it
+places. scan_en and test_mode carry no arcs. The area in the models (14,704 um2 for the block, 14,898 um2 for the grade)
+is not the area of the outline, which the abstract gives. Both SPEF files come from the kit's single set of RC rules, and
 their parasitics differ only in rounding.
 
-The worst arcs of each model are given in the table below beside the flat design's worst slack for the same ports,
-both in the func mode (``make report-model-arcs``). Arcs are read at 0 ps slew, with the outputs at the loads of
-section 3.2. Input rows give the largest setup or hold constraint to the clock pin, and output rows the latest (setup
-row) or earliest (hold row) delay from it. All of them rest on the typical-only memory views and are estimates.
+The worst arcs of each model are given in the tables below beside the flat design's worst slack for the same ports,
+both in the func mode at the grade's own core period (``make report-model-arcs``). Arcs are read at 0 ps slew, with
+the outputs at the loads of section 3.2. Input rows give the largest setup or hold constraint to the clock pin, and
+output rows the latest (setup row) or earliest (hold row) delay from it. All of them rest on the typical-only memory
+views and are estimates. The first table gives the 1.06 GHz block.
 
 =============  =====  ==========  ========  =========  ========  =========
 Ports          Check  Clock       SS arc    SS slack   FF arc    FF slack
 =============  =====  ==========  ========  =========  ========  =========
-stream in      setup  clk_core    201.3 ps  +72.4 ps   93.6 ps   +282.0 ps
-stream in      hold   clk_core    165.4 ps  +47.6 ps   109.4 ps  +18.0 ps
-stream out     setup  clk_core    481.5 ps  +259.9 ps  285.9 ps  +379.3 ps
-stream out     hold   clk_core    325.3 ps  +50.7 ps   191.8 ps  +19.1 ps
-AXI4-Lite in   setup  clk_fabric  373.8 ps  +297.3 ps  179.7 ps  +588.2 ps
-AXI4-Lite in   hold   clk_fabric  152.1 ps  +46.8 ps   102.7 ps  +16.0 ps
-AXI4-Lite out  setup  clk_fabric  544.1 ps  +568.2 ps  308.4 ps  +732.8 ps
-AXI4-Lite out  hold   clk_fabric  339.7 ps  +91.4 ps   197.3 ps  +45.7 ps
+stream in      setup  clk_core    167.6 ps  +74.1 ps   69.8 ps   +289.6 ps
+stream in      hold   clk_core    173.3 ps  +67.7 ps   119.9 ps  +24.9 ps
+stream out     setup  clk_core    510.6 ps  +257.7 ps  303.0 ps  +376.4 ps
+stream out     hold   clk_core    355.5 ps  +47.5 ps   214.7 ps  +24.7 ps
+AXI4-Lite in   setup  clk_fabric  294.1 ps  +347.2 ps  142.5 ps  +609.6 ps
+AXI4-Lite in   hold   clk_fabric  169.2 ps  +52.4 ps   109.1 ps  +21.1 ps
+AXI4-Lite out  setup  clk_fabric  531.1 ps  +607.3 ps  301.5 ps  +749.6 ps
+AXI4-Lite out  hold   clk_fabric  368.6 ps  +91.5 ps   212.7 ps  +42.3 ps
+=============  =====  ==========  ========  =========  ========  =========
+
+The second table gives the 1.25 GHz grade.
+
+=============  =====  ==========  ========  =========  ========  =========
+Ports          Check  Clock       SS arc    SS slack   FF arc    FF slack
+=============  =====  ==========  ========  =========  ========  =========
+stream in      setup  clk_core    124.3 ps  +46.4 ps   62.3 ps   +219.0 ps
+stream in      hold   clk_core    171.9 ps  +62.2 ps   112.5 ps  +28.1 ps
+stream out     setup  clk_core    471.8 ps  +198.7 ps  271.9 ps  +316.2 ps
+stream out     hold   clk_core    342.1 ps  +50.1 ps   202.0 ps  +20.6 ps
+AXI4-Lite in   setup  clk_fabric  312.1 ps  +339.7 ps  157.1 ps  +601.5 ps
+AXI4-Lite in   hold   clk_fabric  152.2 ps  +59.9 ps   102.5 ps  +22.6 ps
+AXI4-Lite out  setup  clk_fabric  576.0 ps  +548.2 ps  320.2 ps  +723.2 ps
+AXI4-Lite out  hold   clk_fabric  362.4 ps  +93.4 ps   209.9 ps  +44.6 ps
 =============  =====  ==========  ========  =========  ========  =========
 
 An input arc is a constraint at the block's clock pin, so the flat slack is roughly the period less the uncertainty,
@@ -109,8 +133,9 @@ register nearest that mean with -reference_pin. That register differs between th
 of its own. The header of each file gives the arrival of the reference registers at that corner.
 
 The crossbar report gives the worst setup slack and the routed length of the exchange for each of the 36 lane pairs.
-The worst pair is lane 1 to lane 5 at +506.4 ps, the routed lengths lie between 33.8 and 178.1 um, and the global
-route has no overflow in the exchange region.
+In the block the worst pair is lane 1 to lane 5 at +475.5 ps, with routed lengths from 41.1 to 219.5 um. In the grade
+it is lane 4 to lane 0 at +297.8 ps, with lengths from 49.1 to 199.4 um. Global routing has no overflow in the
+exchange region of either.
 
 2 Outline and Pins
 ==================
@@ -120,8 +145,8 @@ route has no overflow in the exchange region.
 
 The outline is 220.806 x 139.590 um (30,822 um2), with its origin at the south-west corner. The core is a 1.6:1
 rectangle of 216.486 x 135.270 um (501 rows of 0.27 um, 4,009 sites of 0.054 um), 2.16 um inside the outline on each
-side. The specification (section 8.1) derives it from the synthesized area at a starting utilization of 46%. The
-routed block holds 56,813 cells at 50.6% utilization.
+side. The specification (section 8.1) derives it from the block's synthesized area at a starting utilization of 46%.
+The routed block holds 57,484 cells at 50.9% utilization, and the grade 59,501 cells at 51.5%.
 
 The memories form one row along the north edge of the core, with the constant bank at the centre. The block must be
 placed in orientation N, so that its south edge faces the scratchpad and lane 0 lies at the west end. A mirrored block
@@ -175,57 +200,67 @@ the scratchpad abuts the south edge.
 ----------
 
 clk_core and clk_fabric are asynchronous in the func mode. Each crossing between them passes a two-flop synchronizer
-or a handshake whose data are held stable, so the parent needs no phase relation between the two. In the shift mode
-the tester drives both at 10 ns in phase. The uncertainty is 28 ps for setup and 10 ps for hold.
+or a handshake whose data are held stable, so the parent needs no phase relation between the two. In the shift and
+capture modes the tester drives both at 10 ns from one waveform. The uncertainty is 28 ps for setup and 10 ps for hold.
 
-The insertion delay of each clock at the port registers is given in the table below. The mean is the average arrival
-at the registers behind the ports, from the clock pin. The offset is the largest distance of one of those registers
-from the mean. Pin capacitance is taken from the SS model.
+The insertion delay of each clock is given in the table below. The mean is the average arrival at all registers of the
+clock, from the clock pin, which is the reference that the port budgets count from. The offset is the largest distance
+of a register behind a port from that mean. Pin capacitance is taken from the SS model.
 
-==========  ============  ======  ========  =========  ========================  ======================
-Clock       Period func   Shift   Pin cap   Port regs  Mean SS / TT / FF         Offset SS / TT / FF
-==========  ============  ======  ========  =========  ========================  ======================
-clk_core    943 ps        10 ns   2.98 fF   878        247.6 / 186.6 / 152.3 ps  16.2 / 11.8 / 9.6 ps
-clk_fabric  1,887 ps      10 ns   8.09 fF   293        242.7 / 179.7 / 143.3 ps  3.6 / 3.5 / 3.5 ps
-==========  ============  ======  ========  =========  ========================  ======================
+=====  ==========  ========  =========  ========================  ======================
+Grade  Clock       Pin cap   Port regs  Mean SS / TT / FF         Offset SS / TT / FF
+=====  ==========  ========  =========  ========================  ======================
+1.06   clk_core    2.44 fF   878        273.6 / 207.0 / 169.2 ps  15.2 / 10.5 / 8.1 ps
+1.06   clk_fabric  7.18 fF   294        266.8 / 197.5 / 157.1 ps  3.2 / 3.4 / 3.5 ps
+1.25   clk_core    2.63 fF   880        259.7 / 195.6 / 159.2 ps  16.4 / 12.4 / 9.7 ps
+1.25   clk_fabric  8.81 fF   294        262.4 / 193.7 / 154.2 ps  6.0 / 4.1 / 3.3 ps
+=====  ==========  ========  =========  ========================  ======================
 
 The port budgets of section 3.2 count from this mean. The parent's tree must therefore clock the register at the far
 end of each port (the scratchpad for the streams, the fabric for AXI4-Lite) at the arrival on the block's clock pin plus
 the mean of the table, which it does by giving each block's clock pin that insertion delay when the tree is balanced.
-A parent clock that arrives late takes the difference from the setup margin at the block's inputs and the hold margin
-at its outputs, and an early one the reverse.
+The two grades differ by up to 14 ps here, so a parent balanced for one grade must be rebalanced for the other. A
+parent clock that arrives late takes the difference from the setup margin at the block's inputs and the hold margin at
+its outputs, and an early one the reverse.
 
-The fabric tree starts with four delay buffers, so that its mean arrival matches the core's and the shift mode, which
-clocks both trees from one waveform, needs little hold repair between them. Over the whole tree of clk_core the skew
-is 30 ps at SS, and the clock slew is at most 43.1 ps at TT against a limit of 60 ps. The timing models give the shortest and longest paths of each tree as clock-tree-path arcs.
+The fabric tree starts with delay buffers (five in the block, four in the grade), so that its mean arrival matches the
+core's and the test modes, which clock both trees from one waveform, need little hold repair between them. The
+constraints of every mode set a clock-path transition of 70 ps, and the largest clock slew at any pin of either tree is
+62.0 ps at SS, 56.2 ps at TT and 53.9 ps at FF in the block, and 58.2, 53.7 and 52.7 ps in the grade, each at the input
+of a bank's clock buffer. The timing models give the shortest and longest paths of each tree as clock-tree-path arcs.
 
 3.2 Port Budgets
 ----------------
 
-The block was closed in the func mode against the budgets, drivers and loads given in the table below. Each input is
+Each grade was closed in the func mode against the budgets, drivers and loads given in the table below. Each input is
 driven by a BUFx4_ASAP7_75t_L, and each port meets a buffer beside its pin inside the block. A parent that drives an
 input more weakly, or loads an output more heavily, must time that port with the views of section 1.1.
 
-=====================================  ==========  =========  =========  =====  ===============
-Ports                                  Clock       Min delay  Max delay  Load   Left in block
-=====================================  ==========  =========  =========  =====  ===============
-load_valid, load_data, result_ready    clk_core    0 ps       377 ps            538 ps
-load_ready, result_valid, result_data  clk_core    0 ps       377 ps     4 fF   538 ps
-s_axil_* inputs                        clk_fabric  0 ps       943 ps            916 ps
-s_axil_* outputs                       clk_fabric  0 ps       943 ps     8 fF   916 ps
-scan_in                                clk_core    0 ps       471 ps            held static
-scan_out                               clk_core    0 ps       471 ps     8 fF   held static
-=====================================  ==========  =========  =========  =====  ===============
+=====================================  ==========  =========  ===============  ===============  =====
+Ports                                  Clock       Min delay  Max delay 1.06   Max delay 1.25   Load
+=====================================  ==========  =========  ===============  ===============  =====
+load_valid, load_data, result_ready    clk_core    0 ps       377 ps           320 ps
+load_ready, result_valid, result_data  clk_core    0 ps       377 ps           320 ps           4 fF
+s_axil_* inputs                        clk_fabric  0 ps       943 ps           943 ps
+s_axil_* outputs                       clk_fabric  0 ps       943 ps           943 ps           8 fF
+scan_in[6:0]                           clk_core    0 ps       471 ps           400 ps
+scan_in[7]                             clk_fabric  0 ps       943 ps           943 ps
+scan_out                               clk_core    0 ps       471 ps           400 ps           8 fF
+=====================================  ==========  =========  ===============  ===============  =====
 
-The reset pins are given an input delay of 0 on the clock of their domain, and their paths to the synchronizers are
-bounded by a maximum delay of 943 ps, with no hold check. scan_en and test_mode are held at 0 by case analysis. The
-clock pins have the same driver and no budget.
+The time left in the block after the uncertainty is 538 ps for the streams in the block and 452 ps in the grade, and
+916 ps for AXI4-Lite in both. The scan ports are idle in the func mode and carry half a period of their own clock; chain
+7 starts in the fabric domain, so scan_in[7] is timed against clk_fabric. The reset pins are given an input delay of 0
+on the clock of their domain, and their paths to the synchronizers are bounded by a maximum delay of one core period,
+with no hold check. scan_en and test_mode are held at 0 by case analysis. The clock pins have the same driver and no
+budget.
 
-In the shift mode each port is budgeted 0 to 4,000 ps of the 10 ns period against its own clock, with the same drivers
-and loads. scan_in[7] belongs to clk_fabric, and the other scan inputs and all scan outputs to clk_core.
+In the shift and capture modes each port is budgeted 0 to 4,000 ps of the 10 ns period against its own clock, with the
+same drivers and loads. scan_in[7] belongs to clk_fabric, and the other scan inputs and all scan outputs to clk_core.
 
-The block meets these budgets at SS, TT and FF in both modes. Its worst setup slack is +55.0 ps (SS, func), and its
-worst hold slack +9.9 ps (FF).
+Both grades meet these budgets at SS, TT and FF in every mode. The block's worst setup slack is +40.5 ps and the
+grade's +32.6 ps (SS, func), and the worst hold slack of each is +12.1 ps (FF). The grade also meets the block's
+943 ps clock and 377 ps budgets, with +135.0 ps, so it can stand in for the block at its clock.
 
 3.3 Resets
 ----------
@@ -253,11 +288,12 @@ is given in the table below.
      - The block returns to its power-up state, except that the constant bank keeps its contents. Both drop flags
        read 0.
 
-Each pin must stay low for at least three cycles of the slower clock, alone or together with the other. This is 5.7 ns
-in the func mode and 30 ns with both clocks at 10 ns. After a pin rises, each domain takes its first transfer at the
+Each pin must stay low for at least three cycles of the slower clock, alone or together with the other, with a margin
+for the setup window of the synchronizers' first stages. This is 5.7 ns in the func mode of both grades and 31 ns with
+both clocks at 10 ns and test_mode at 0. After a pin rises, each domain takes its first transfer at the
 third rising edge of its clock, and a transfer offered earlier waits. The specification (section 6) and the interface
-description (section 9) give the detail. In the shift mode test_mode holds each reset copy deasserted, so the reset
-pins have no effect there.
+description (section 9) give the detail. In the shift and capture modes test_mode holds each reset copy deasserted, so
+the reset pins have no effect there.
 
 4 Power
 =======
@@ -285,35 +321,37 @@ block's origin, and a block placed off this lattice must have its drop analysed 
 4.2 Drop and Power
 ------------------
 
-The static drop of each rail is given in the table below. The limit of 3% per rail is the block's own share, and the
-drop in the cluster's grid adds to it. Both figures are estimates, because they rest on the memory power below.
+The static drop of each rail is given in the table below, for each grade at its own workload power. The limit of 3%
+per rail is the block's own share, and the drop in the cluster's grid adds to it. All figures are estimates, because
+they rest on the memory power below.
 
-=====  ================  ============================================  =====
-Rail   Static drop       Worst point                                   Limit
-=====  ================  ============================================  =====
-VDD    1.43% (10.0 mV)   data bank of lane 5, at (210.3, 116.6) um     3%
-VSS    1.92% (13.5 mV)   data bank of lane 0, at (10.5, 116.2) um      3%
-=====  ================  ============================================  =====
+=====  ================  ================  ============================================  =====
+Rail   1.06 GHz block    1.25 GHz grade    Worst point, both grades                      Limit
+=====  ================  ================  ============================================  =====
+VDD    1.44% (10.1 mV)   1.56% (10.9 mV)   data bank of lane 5, at (210.3, 116.6) um     3%
+VSS    1.93% (13.5 mV)   2.13% (14.9 mV)   data bank of lane 0, at (10.5, 116.2) um      3%
+=====  ================  ================  ============================================  =====
 
-The percentages are of the typical 0.7 V at which the power is computed. Against the slow corner's 0.63 V the two
-drops are 1.6% and 2.1%.
+The percentages are of the typical 0.7 V at which the power is computed. Against the slow corner's 0.63 V the worst
+drops are 2.1% (block) and 2.4% (grade).
 
 The power of the testbench's workload run is given in the table below. The run streams four back-to-back tiles on
-alternating constant sets for 11.9 us in the func mode, and the power is computed at TT. Its activity comes from a
-simulation without cell delays, so glitch power is left out.
+alternating constant sets in the func mode, with the core clock at each grade's period, and the power is computed at
+TT. Its activity comes from a simulation without cell delays, so glitch power is left out.
 
-=============================  =======
-Group                          Power
-=============================  =======
-Sequential                     11.5 mW
-Combinational                  14.9 mW
-Clock tree                     3.8 mW
-Memories (estimate)            44.2 mW
-Total (estimate)               74.3 mW
-=============================  =======
+=============================  ===============  ===============
+Group                          1.06 GHz block   1.25 GHz grade
+=============================  ===============  ===============
+Sequential                     11.5 mW          13.6 mW
+Combinational                  15.1 mW          18.4 mW
+Clock tree                     4.3 mW           4.7 mW
+Memories (estimate)            44.2 mW          47.8 mW
+Total (estimate)               75.0 mW          84.4 mW
+=============================  ===============  ===============
 
-Leakage accounts for 1.0 mW of the total. The memory figure is 21.2 mW from their typical-only Liberty views plus the
-23 mW of the specification's estimates (3 mW per data bank and 5 mW for the constant bank), which sign-off adds to it.
+Leakage accounts for 1.0 mW of each total. The memory figures hold the 23 mW of the specification's estimates (3 mW per
+data bank and 5 mW for the constant bank), which sign-off adds to the memories' own Liberty power, and which do not
+grow with the clock.
 
 5 Test
 ======
@@ -321,18 +359,29 @@ Leakage accounts for 1.0 mW of the total. The memory figure is 21.2 mW from thei
 5.1 Modes
 ---------
 
-The block is signed off in two modes, with scan_en and test_mode as given in the table below. The parent must hold
-both pins constant within each mode, because neither is timed.
+Each grade is signed off in three modes, with scan_en and test_mode as given in the table below. The parent must
+hold both pins constant within each mode, because neither is timed. The 1.25 GHz grade is also timed in func at the
+block's 943 ps.
 
-=====  =======  =========  ===================================================
-Mode   scan_en  test_mode  Clocks
-=====  =======  =========  ===================================================
-func   0        0          clk_core 943 ps, clk_fabric 1,887 ps, asynchronous
-shift  1        1          both at 10 ns, in phase
-=====  =======  =========  ===================================================
+=======  =======  =========  ==========================================================================
+Mode     scan_en  test_mode  Clocks
+=======  =======  =========  ==========================================================================
+func     0        0          clk_core 943 ps (800 ps in the 1.25 GHz grade), clk_fabric 1,887 ps, asynchronous
+shift    1        1          both at 10 ns, from one waveform
+capture  0        1          both at 10 ns, one pulse on both pins together
+=======  =======  =========  ==========================================================================
 
 scan_en is also the test enable of the clock gates, so each gated register shifts. test_mode holds each reset copy
-deasserted, so that scan alone sets the state. No capture mode (scan_en at 0 with test_mode at 1) is timed.
+deasserted, so that scan alone sets the state. A pattern is loaded in shift, captured with one pulse of the tester
+clock on both clock pins in capture, and unloaded in shift. In capture every flop loads its functional input and the
+clock gates follow their enables, and the paths between the two domains are timed as synchronous and meet setup and
+hold at SS and FF in both grades. The tester's side of the protocol (pulse position, input and output windows, shift
+count, the reset levels and the reset that must follow test) is given in the specification, section 7.1.
+
+scan_en is timed by no mode. The tester changes it only in a 10 ns period without a clock pulse, before and after each
+capture. It reaches its last pin 1.33 ns (block) and 1.40 ns (grade) after the block's pin at SS, and its first pin
+75 ps and 78 ps after it at FF (``make report-scan-enable``). The timer does not separate a scan flop's functional and
+scan inputs by scan_en, so the shift and capture modes time the same paths and gave the same slack in every corner.
 
 5.2 Scan Chains
 ---------------
@@ -352,8 +401,9 @@ It is clocked by clk_fabric and open while that clock is low, so it holds the la
 absorbs the skew between the two trees. scan_in[7] is timed against clk_fabric, and each scan output against clk_core.
 A full load takes 1,126 shift cycles, set by chain 7.
 
-Of the 9,009 flops, 9,001 are on the chains. The eight flops of the four reset copies stay plain flops and lie on no
-chain. A simulation of the final netlist shifted 1,144 bits through each chain and matched them at scan_out. The
+Of the 9,009 flops, 9,001 are on the chains in both grades. The eight flops of the four reset copies stay plain flops
+and lie on no chain. A simulation of each grade's final netlist shifted 1,144 bits through each chain and matched them
+at scan_out. The
 equivalence check compares the netlist with scan_en and test_mode at 0 only, so the chains rest on that simulation.
 
 6 Open Points and Estimates
@@ -383,8 +433,12 @@ The points that remain open or estimated are given in the table below.
        both, and a command held then is dropped without a flag (interface description, section 9.3).
    * - Clock ratio
      - With clk_core slower than about 1.5 fabric periods (about 2.8 ns at 1,887 ps), a QUEUE command cut by a fabric
-       reset can be lost without DROP_FABRIC. Both modes lie inside that limit, and the testbench runs only at the func
-       ratio. A cluster that runs clk_core slower must not assert rst_fabric_n while commands are in flight.
+       reset can be lost without DROP_FABRIC. Every mode lies inside that limit, and the testbench runs at each grade's
+       func ratio and at 1:1. A cluster that runs clk_core slower must not assert rst_fabric_n while commands are in
+       flight. The bounded proof of the command crossing models 2:1 and 1:1 only, so the grade's 2.36:1 rests on its
+       testbench runs.
+   * - scan_en
+     - No mode times scan_en, and the tester must change it only in a period without a clock pulse (section 5.1).
    * - Sign-off
-     - Nothing is open: signoff/pending is empty, and the release run gave SIGNOFF PASS with the release bars. The
-       timing models' clock-to-output arcs carry no OCV derate (section 1.1).
+     - Nothing is open: signoff/pending is empty, and the release runs of both grades gave SIGNOFF PASS with the
+       release bars. The timing models' clock-to-output arcs carry no OCV derate (section 1.1).

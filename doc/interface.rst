@@ -26,8 +26,8 @@ within a mode.
 =================  ====  =====  ==========  ============================================================
 Port               Dir   Width  Clock       Description
 =================  ====  =====  ==========  ============================================================
-clk_core           in    1                  core clock, 943 ps (func), 10 ns (shift)
-clk_fabric         in    1                  AXI4-Lite clock, 1,887 ps (func), 10 ns (shift)
+clk_core           in    1                  core clock, 943 ps or 800 ps (func), 10 ns (test)
+clk_fabric         in    1                  AXI4-Lite clock, 1,887 ps (func), 10 ns (test)
 rst_core_n         in    1      async       core domain reset, asserted low
 rst_fabric_n       in    1      async       fabric domain reset, asserted low
 load_valid         in    1      clk_core    load beat valid
@@ -61,8 +61,10 @@ scan_in            in    8                  scan chain inputs 0 to 7
 scan_out           out   8                  scan chain outputs 0 to 7
 =================  ====  =====  ==========  ============================================================
 
-The func mode has scan_en = 0 and test_mode = 0. The shift mode has scan_en = 1 and test_mode = 1 with both clocks at
-10 ns. Everything below describes the func mode.
+The func mode has scan_en = 0 and test_mode = 0, with clk_core at 943 ps in the 1.06 GHz block and at 800 ps in the
+1.25 GHz grade. The shift mode has scan_en = 1 and test_mode = 1, and the capture mode scan_en = 0 and test_mode = 1,
+both with the two clocks at 10 ns from one tester waveform (specification, section 7.1). Everything below describes the
+func mode.
 
 3 Load and Result Streams
 =========================

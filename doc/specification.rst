@@ -290,53 +290,68 @@ the chosen depth meets at every L.
 5.1 Clocks
 ----------
 
-The block has two clocks, asynchronous to each other. Their targets are given in the table below.
+The block has two clocks, asynchronous to each other in the functional mode. It is built in two speed grades of the
+same RTL, outline, pins and abstract: the 1.06 GHz block, which is the default build, and a 1.25 GHz grade. Their
+targets are given in the table below.
 
-==========  ===========  ============  ============  ===========  ===================================
-Clock       Period func  Period shift  Setup uncert  Hold uncert  Domain
-==========  ===========  ============  ============  ===========  ===================================
-clk_core    943 ps       10 ns         28 ps         10 ps        lanes, sequencer core half, streams
-clk_fabric  1,887 ps     10 ns         28 ps         10 ps        AXI4-Lite, registers, staging
-==========  ===========  ============  ============  ===========  ===================================
+==========  ==============  ==============  ============  ============  ===========  ================================
+Clock       Period 1.06     Period 1.25     Period test   Setup uncert  Hold uncert  Domain
+==========  ==============  ==============  ============  ============  ===========  ================================
+clk_core    943 ps          800 ps          10 ns         28 ps         10 ps        lanes, sequencer core half, streams
+clk_fabric  1,887 ps        1,887 ps        10 ns         28 ps         10 ps        AXI4-Lite, registers, staging
+==========  ==============  ==============  ============  ============  ===========  ================================
 
 Sign-off is at the slow corner (SS, 0.63 V, 100 C, 5% OCV), and hold is also checked at the fast corner. Every crossing
 between the domains goes through a two-flop synchronizer wrapper or through a handshake whose data is held stable while
 its request is synchronized. The data paths of such a handshake are bounded by a maximum delay of one core period
-(943 ps) instead of being cut, so that the data settle before the request arrives.
+(943 ps, or 800 ps in the 1.25 GHz grade) instead of being cut, so that the data settle before the request arrives.
 
-Both clock trees enter from the west edge. Clock gates (section 7.2) sit at the root of each gated group.
+Both clock trees enter from the west edge. Clock gates (section 7.2) sit at the root of each gated group. The
+constraints of every mode set a transition target of 70 ps on the clock paths, which holds at every corner and at every
+pin of both trees. The tree builder is given an aim of 60 ps at the slow corner and keeps a margin under the
+constraints' target for what routing adds, so the register clock pins see about 46 ps after the tree is built. The
+tree is built with a skew bound of 20 ps.
 
 5.2 Port Budgets
 ----------------
 
-Port delays count from the mean clock arrival at the port's registers. Every input is driven by a BUFx4_ASAP7_75t_L
-and every output drives a fixed load. The budgets are given in the table below, with the time left inside the block
-after the uncertainty.
+Port delays count from the mean clock arrival over all registers of the port's clock. Every input is driven by a
+BUFx4_ASAP7_75t_L and every output drives a fixed load. The budgets are given in the table below, with the time left
+inside the block after the uncertainty.
 
-=================  ==========  ==============  =========  =====  ===============
-Ports              Clock       External delay  Min delay  Load   Left in block
-=================  ==========  ==============  =========  =====  ===============
-load_*             clk_core    377 ps          0 ps       4 fF   538 ps
-result_*           clk_core    377 ps          0 ps       4 fF   538 ps
-s_axil_*           clk_fabric  943 ps          0 ps       8 fF   916 ps
-=================  ==========  ==============  =========  =====  ===============
+=================  ==========  ===============  ===============  =========  =====  =============  =============
+Ports              Clock       External 1.06    External 1.25    Min delay  Load   Left 1.06      Left 1.25
+=================  ==========  ===============  ===============  =========  =====  =============  =============
+load_*             clk_core    377 ps           320 ps           0 ps       4 fF   538 ps         452 ps
+result_*           clk_core    377 ps           320 ps           0 ps       4 fF   538 ps         452 ps
+s_axil_*           clk_fabric  943 ps           943 ps           0 ps       8 fF   916 ps         916 ps
+=================  ==========  ===============  ===============  =========  =====  =============  =============
 
-The stream budget is tight because the scratchpad abuts the south edge, so the registers of each slot are placed in the
-south band directly above its pins (section 8.2). Scan inputs have the same driver, and scan outputs drive 8 fF. In
-the func mode the scan ports are idle and carry a budget of half the core period each way, and in the shift mode every
-port has 4 ns of the 10 ns period outside the block. scan_en and test_mode are held constant within each mode.
+The stream budget is 40% of the core period in both grades. It is tight because the scratchpad abuts the south edge, so
+the registers of each slot are placed in the south band directly above its pins (section 8.2). Because the budgets count
+from the mean arrival, each port register must lie within 20 ps of that mean at every corner, which is the skew bound of
+the tree. A register further off takes the difference out of the time left in the block.
+
+Scan inputs have the same driver, and scan outputs drive 8 fF. In the functional mode the scan ports are idle and each
+carries half a period of its own clock each way. scan_in[7] is timed against clk_fabric, because chain 7 starts in the
+fabric domain (section 7.1), and every other scan port against clk_core, because every chain ends in the core domain.
+In the shift and capture modes every port has 4 ns of the 10 ns period outside the block. scan_en and test_mode are held
+constant within each mode.
 
 5.3 Modes
 ---------
 
-The block is signed off in two modes, as given in the table below.
+The block is signed off in three modes, as given in the table below. The functional mode of the 1.25 GHz grade is named
+func_1250 in its sign-off configuration, because the locked limits of the 1.06 GHz block bind the name func. The grade
+is also signed off in func at the block's 943 ps and 377 ps budgets.
 
-=======  =======  =========  ====================================================
+=======  =======  =========  ==========================================================================
 Mode     scan_en  test_mode  Clocks
-=======  =======  =========  ====================================================
-func     0        0          clk_core 943 ps, clk_fabric 1,887 ps, asynchronous
+=======  =======  =========  ==========================================================================
+func     0        0          clk_core 943 ps (800 ps in the 1.25 GHz grade), clk_fabric 1,887 ps, asynchronous
 shift    1        1          both clocks at 10 ns, driven in phase by the tester
-=======  =======  =========  ====================================================
+capture  0        1          both clocks at 10 ns, one pulse on both pins together (section 7.1)
+=======  =======  =========  ==========================================================================
 
 6 Resets
 ========
@@ -393,8 +408,9 @@ undefined until committed.
 6.3 Minimum Reset Length
 ------------------------
 
-The minimum length of a reset pulse is three cycles of the slower clock: 3 x 1,887 ps = 5.7 ns in the func mode and
-3 x 10 ns = 30 ns in the shift mode. This holds for each pin, alone or with the other.
+The minimum length of a reset pulse is three cycles of the slower clock with a margin for the setup window of the first
+stages: 5.7 ns in the func mode of both grades (3 x 1,887 ps = 5.661 ns), and 31 ns with both clocks at the tester's
+10 ns and test_mode at 0. This holds for each pin, alone or with the other.
 
 The length follows from the two-flop copies and from the rule that both halves of every handshake are cleared at
 once. Let the pin be low for W, and let T_s and T_f be the slower and the faster period. A copy asserts after at most
@@ -407,22 +423,23 @@ this window must contain a full cycle of the slower clock, and with it at least 
 
     W + T_f - 2 T_s  >=  T_s      so      W  >=  3 T_s - T_f
 
-Three cycles of the slower clock meet this with T_f to spare (943 ps in func, 10 ns in shift), which covers the setup
-and hold windows of the first stages. Within the window, each domain sees at least one edge with its copy asserted, so
-every synchronous control flop, every pipeline valid bit and every gated register is cleared. In the shift mode
-test_mode holds every copy deasserted, so the pins have no effect there, and the three cycles apply to a reset between
-shifts with test_mode at 0.
+Three cycles of the slower clock meet this with T_f to spare (943 ps in func, 800 ps in the func mode of the 1.25 GHz
+grade, 10 ns at the tester's clock), which covers the setup and hold windows of the first stages. Within the window,
+each domain sees at least one edge with its copy asserted, so every synchronous control flop, every pipeline valid bit
+and every gated register is cleared. In the shift and capture modes test_mode holds every copy deasserted, so the pins
+have no effect there.
 
 Both halves of the command crossing, its request and acknowledge synchronizer stages included, are cleared by the
 copies of their own domain. A request that was in flight therefore cannot reach the other half once both have been
 cleared.
 
-The command request sets a second bound. The fabric copy of either pin clears the request at the third fabric edge
-after the pin falls, and the core domain samples the request and that pin through two-flop stages of the same depth. If
-the pin is still low at that edge, which W >= 3 T_f ensures, the request has fallen in the core domain by the cycle in
-which the core copy ends. The core therefore never takes a request after a reset only to see it withdrawn during its
-confirmation. Three cycles of the slower clock meet this bound too, with 39 ps to spare in the func mode (5.7 ns
-against 3 x 1,887 ps) and none in the shift mode.
+The command request sets a second bound, in which T_fab is the fabric period and t_su the setup time of a first
+stage. The fabric copy of either pin clears the request at the third fabric edge after the pin falls, and the core
+domain samples the request and that pin through two-flop stages of the same depth. If the pin is still low at that
+edge, which W >= 3 T_fab + t_su ensures, the request has fallen in the core domain by the cycle in which the core copy
+ends. The core therefore never takes a request after a reset only to see it withdrawn during its confirmation. The
+minimum meets this bound with 39 ps for t_su in the func mode of both grades (5.7 ns against 3 x 1,887 ps), and with
+1 ns at the tester's clock (31 ns against 3 x 10 ns).
 
 After the pin rises, a domain takes transfers from the third rising edge of its clock on. The first edge loads the
 first stage, the second releases the copy, and the ready outputs are high in the cycle that ends with the third edge.
@@ -433,9 +450,9 @@ If the pin rises inside the setup window of the first edge, this moves one edge 
 
 A pulse on rst_fabric_n shorter than the minimum is outside this specification. Depending on where its edges fall
 against the two clocks, it may assert only one of the pin's two copies, or assert both but end the core copy before the
-cleared request has reached the core domain (W < 3 T_f). Where both copies assert and the request has fallen in the
-core domain before the core copy ends, section 6.2 holds. The other cases leave a command in flight as given in the
-table below. A command already executed stays in effect in each of them.
+cleared request has reached the core domain (W < 3 T_fab + t_su, section 6.3). Where both copies assert and the
+request has fallen in the core domain before the core copy ends, section 6.2 holds. The other cases leave a command in
+flight as given in the table below. A command already executed stays in effect in each of them.
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +490,35 @@ lists the eight flops left off, and the step stops if it finds any other number.
 
 Scan ports are scan_in[7:0] and scan_out[7:0]. The RTL ties scan_out to zero and leaves scan_in unread, and the chains
 connect them after placement.
+
+A test pattern is loaded in the shift mode, captured in the capture mode and unloaded in the shift mode. The tester
+drives clk_core and clk_fabric from one waveform in both modes, so a capture is one pulse on both clock pins together.
+Every flop then loads its functional input, the clock gates follow their functional enables, which the loaded state
+sets, and test_mode keeps every reset copy deasserted. Because both domains capture on the same edge, the paths between
+them are timed as synchronous in the capture mode, and their setup and hold are met at both corners like any other
+path. A capture with one clock alone would need the other domain's captures masked, which the block does not provide.
+
+The tester's side of the protocol is given in the table below. The figures for scan_en are those of the 1.25 GHz grade's
+final layout, which has the later arrival of the two (``make report-scan-enable``).
+
+=====================  ==========================================================================================
+Item                   Rule
+=====================  ==========================================================================================
+Clocks                 clk_core and clk_fabric from one waveform, 10 ns period, low when idle, rising at 0 and
+                       falling at 5 ns
+Inputs                 change between 0 and 4 ns after a rising edge and are stable from then to the next one
+Outputs                valid from 6 ns after a rising edge until the next rising edge
+Load and unload        1,126 shift pulses, set by chain 7, with the unload of one pattern overlapping the load of
+                       the next
+Capture                one pulse in the capture mode after each load
+scan_en                changed only in a 10 ns period without a clock pulse, before and after each capture. It
+                       reaches its last pin 1.4 ns after the block's pin at the slow corner and its first after
+                       78 ps at the fast corner.
+test_mode              1 throughout the test. rst_core_n and rst_fabric_n are held high.
+Leaving test           test_mode falls with both clocks idle, and a reset of both domains of at least the minimum
+                       length of section 6.3 must follow before the functional mode, because the state left by the
+                       last pattern, the reset copies included, is arbitrary.
+=====================  ==========================================================================================
 
 7.2 Clock Gating
 ----------------
@@ -558,7 +604,8 @@ the VDD array has its centres at (25 + 50 i, 25 + 50 j) um and the VSS array at 
 The static IR drop is held to 3% per rail, about 19 mV at 0.63 V. This is the block's own share, and the drop of the
 cluster above it adds to it. For the analysis each data bank draws 3 mW and the constant bank 5 mW, as estimates. The
 whole block is expected near 90 mW over 0.0315 mm2, about 2.9 W/mm2, so the grid is sized from an early power estimate
-and idle lanes are clock gated.
+and idle lanes are clock gated. The 1.25 GHz grade shares the grid and the bumps. Its logic and memory power grow with
+the core clock, by up to 943/800 = 1.18, so its drop is judged at its own workload power with the core clock at 800 ps.
 
 10 Timing Paths
 ===============

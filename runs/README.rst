@@ -7,9 +7,10 @@ Runs
 ====
 
 Each run that decided something is listed in the table below, with a record of its own where the table is not enough.
-WNS is the setup slack at SS in func, hold the slack at FF, area the standard-cell area without fill, and cells the
-standard cells without fill, taps aside. Figures marked (flow) come from the layout's own report, the others from the
-sign-off run. Timing through the fakerams rests on their typical-only Liberty, derated by 10%, and is an estimate.
+WNS is the setup slack at SS in func (in func_1250, at 800 ps, for the 1.25 GHz grade), hold the slack at FF, area the
+standard-cell area without fill, and cells the standard cells without fill, taps aside. Figures marked (flow) come
+from the layout's own report, the others from the sign-off run. Timing through the fakerams rests on their
+typical-only Liberty, derated by 10%, and is an estimate.
 
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 Run                       Commit   Stage reached  WNS ps     TNS  Hold ps    Overflow  DRC  Area um2  Cells
@@ -24,6 +25,10 @@ bank clocks legal first   (2)      layout         +41.0 (f)  0    +10.1 (f)  0  
 tree margin 10 ps         db4d846  sign-off FAIL  +55.0      0    +9.9       0         0    8,988     56,813
 closure pass              7466c79  SIGNOFF PASS   +55.0      0    +9.9       0         0    8,988     56,813
 release 1.0               c40283c  SIGNOFF PASS   +55.0      0    +9.9       0         0    8,988     56,813
+capture, first run        60a2b34  sign-off FAIL  +40.5      0    +12.1      0         0    9,058     57,484
+1.25 GHz, first run       af2de5b  sign-off FAIL  +32.6      0    +12.1      0         0    9,253     59,501
+1.25 GHz, record          715d2bf  SIGNOFF PASS   +32.6      0    +12.1      0         0    9,253     59,501
+1.06 GHz, record          715d2bf  SIGNOFF PASS   +40.5      0    +12.1      0         0    9,058     57,484
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -45,6 +50,10 @@ The records are:
 * surviving_mutant.rst: why the surviving mutant of the command crossing cannot be reached, the bounded proof, and the
   reset sweeps of the testbench.
 * release_1_0.rst: the release run of 1.0 from a clean checkout.
+* grade_1250.rst: the closure of the 1.25 GHz grade, with the slack by path class at each step of both grades, the SLVT
+  share, the hold buffers, power and drop.
+* release_1_1.rst: the clock-path limit, the capture mode, the scan port clocks and the port-register check of release
+  1.1, the first runs that failed on them, and the record and release runs of both grades.
 
 The first route of the real design stopped in detailed routing with DRT-0073 on every bank pin; its cause and fix are in
-first_full_pass.rst. runs/signoff.csv holds the figures of the closure pass, written by ``--record``.
+first_full_pass.rst. runs/signoff.csv holds the figures of the record runs of both grades, written by ``--record``.
