@@ -122,4 +122,4 @@ block's build clears the variable (commit b7b4a44); the grade's early run then p
 7 Release runs
 ==============
 
-RELEASE_PENDING
+Not yet run at this commit.

@@ -72,10 +72,10 @@ tools/README.rst lists with their versions and the steps they run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement of both grades with the early sign-off and the floorplan and scan check, and equivalence of the block's placed netlist (about CI_MINUTES minutes) |
+| `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement of both grades with the early sign-off and the floorplan and scan check, and equivalence of the block's placed netlist (about 14 minutes) |
 | `make` | every result of the 1.06 GHz block from the committed files: synthesis to GDS, the hand-off views and the crossbar report |
 | `make layout` | synthesis to GDS and the hand-off views in build/flow/ |
-| `make signoff` | `make layout`, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks (RUN_RANGE minutes from a clean checkout on 8 threads) |
+| `make signoff` | `make layout`, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks (times from a clean checkout on 8 threads in runs/release_1_1.rst) |
 | `make sim`, `make sim-xprop` | the testbench runs, and the four-state reset run |
 | `make proof-crossing` | the bounded proof of the command crossing under resets (under 2 minutes) |
 | `make report-paths`, `report-classes`, `report-cells`, `report-clock-gating`, `report-model-arcs`, `report-scan-enable` | worst paths with sign-off's parasitics, slack by path class of any stage (`STAGE=4_cts`), cells added after synthesis by origin, clock gating, the timing models' port arcs and the scan enable's arrival, in build/flow/reports/ |
