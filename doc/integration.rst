@@ -24,8 +24,9 @@ figure differs between the grades, both are given.
 ``make`` builds the views of the 1.06 GHz block from a clean checkout into build/flow/, the GDS into final/ and the
 others into views/, and ``make GRADE=1250`` builds the grade's into build/flow_1250/. The pin order, the abstract and
 the timing models of both grades are also committed under views/, and sign-off compares each rebuild with them. The
-grade's rebuilt abstract and pin order are compared with the same committed files as the block's. The abstract and the pin order must be equal, and the Liberty figures must agree within 1%. The views and the
-checks they have passed are given in the table below.
+grade's rebuilt abstract and pin order are compared with the same committed files as the block's. The abstract and the
+pin order must be equal, and the Liberty figures must agree within 1%. The views and the checks they have passed are
+given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +84,8 @@ The timing models are written in the func mode, one corner at a time, from the f
 drivers, so the parent applies its own. The grade's models are written at 800 ps and are named weisshorn_rns_1250_slow
 and weisshorn_rns_1250_fast; their cell is weisshorn_rns, as in the block's, so a parent loads the pair of the grade it
 places. scan_en and test_mode carry no arcs. The area in the models (14,704 um2 for the block, 14,898 um2 for the grade)
-is not the area of the outline, which the abstract gives. Both SPEF files come from the kit's single set of RC rules, and
-their parasitics differ only in rounding.
+is not the area of the outline, which the abstract gives. Both SPEF files come from the kit's single set of RC rules,
+and their parasitics differ only in rounding.
 
 The worst arcs of each model are given in the tables below beside the flat design's worst slack for the same ports,
 both in the func mode at the grade's own core period (``make report-model-arcs``). Arcs are read at 0 ps slew, with

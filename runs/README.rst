@@ -29,6 +29,8 @@ capture, first run        60a2b34  sign-off FAIL  +40.5      0    +12.1      0  
 1.25 GHz, first run       af2de5b  sign-off FAIL  +32.6      0    +12.1      0         0    9,253     59,501
 1.25 GHz, record          715d2bf  SIGNOFF PASS   +32.6      0    +12.1      0         0    9,253     59,501
 1.06 GHz, record          715d2bf  SIGNOFF PASS   +40.5      0    +12.1      0         0    9,058     57,484
+release 1.1, 1.06 GHz     b3067ad  SIGNOFF PASS   +40.5      0    +12.1      0         0    9,058     57,484
+release 1.1, 1.25 GHz     b3067ad  SIGNOFF PASS   +32.6      0    +12.1      0         0    9,253     59,501
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and

@@ -103,7 +103,9 @@ grade).
 ===========
 
 The times of ``make signoff`` from a clean checkout on 8 threads (``NUM_THREADS=8``, ``-j 8`` in sign-off) are given in
-section 7 with the release runs. Earlier runs of release 1.0 took 28 and 31.6 minutes on the same settings.
+section 7 with the release runs: 37 minutes for the block and 45 minutes for the grade, which sign-off times in four
+modes. Two runs of release 1.0 on the same settings took 28 and 31.6 minutes, before the capture mode was added. The
+README gives the range.
 
 6 Record runs
 =============
@@ -122,4 +124,60 @@ block's build clears the variable (commit b7b4a44); the grade's early run then p
 7 Release runs
 ==============
 
-Not yet run at this commit.
+Commit b3067ad was cloned into an empty folder, with build/ linked to an empty folder, and ``make signoff
+NUM_THREADS=8`` was run there, then ``make signoff NUM_THREADS=8 GRADE=1250`` in the same clone. Each target rebuilt its
+grade's layout from synthesis to GDS and the hand-off views, ran ``signoff run signoff/NAME.toml -j 8 --release`` and
+then the project's own checks. The times are given in the table below.
+
+=============================================  ==============  ==============
+Step                                           1.06 GHz block  1.25 GHz grade
+=============================================  ==============  ==============
+synthesis to GDS, hand-off views               4.5 min         4.5 min
+sign-off with the release bars                 28 min          35.5 min
+own checks, bad inputs, proof of the crossing  4 min           4.5 min
+in all                                         36.7 min        44.6 min
+=============================================  ==============  ==============
+
+The report's last lines are excerpted below, block first.
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        54 of 54 items passed, 359 s
+    PASS  mutants      2 of 2 items passed, 1692 s
+            note: survivor 10 (all): rtl/rns_cmd_core.sv:165: '!core_reset_near' stuck at 0 in
+            'fabric_reset_near & !core_reset_near', in the logic of u_cmd_core.drop_fabric_q
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS weisshorn_rns: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS weisshorn_rns_1250: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Both layouts were rebuilt exactly: every figure equals the record run's (block +40.5 ps setup, +12.1 ps hold, 57,484
+placed cells, 75.0 mW, 1.93% drop; grade +32.6 ps, +12.1 ps, 59,501 cells, 84.4 mW, 2.13%), and the record check
+passed all 20 items of each against runs/signoff.csv. The committed LEF and pin order equal both rebuilds, and each
+grade's timing models equal its own. The bench passed all 12 runs on the RTL and the netlists of each grade, with
+98.7% of lines and 98.6% of branches covered and 29 of 30 mutants caught (20 of 20 in control logic).
+
+The lock check is not applicable in the clone, because its folder has no locked copy beside it. A clean clone of
+b3067ad placed beside the locked copy passed ``--only lock`` for both configurations (3 of 3 and 2 of 2 items).
+
+The own checks of both grades passed: 1,125 flops through each of chains 0 to 6 and 1,126 through chain 7 with the
+shift simulation, clock slew and port-register offsets in all three modes at three corners, the crossbar (+475.5 ps
+and +297.8 ps, no overflow), utilization (50.9% and 51.5%), the hand-off SDC readback of every mode and corner, each
+own check failing on its bad input, the four-state reset run, the SLVT share (0.3% and 2.9%) and the bounded proof of
+the command crossing (both minimum-length tasks to 80 steps, both short tasks failing as expected, both cover tasks
+reached).
+
+8 What Was Not Checked
+======================
+
+* DRC ran the flow's deck on the windows that sign-off draws; the kit has no sign-off deck and no antenna rules.
+* LVS traced metal and vias to the cells' pins, with the memories as their LEF pins; the kit has no device extraction.
+* Timing, power and drop through the memories rest on their typical-only Liberty and are estimates.
+* Equivalence and the RTL check compared the netlists with scan_en and test_mode at 0 only; the chains rest on the scan
+  shift simulation.
+* scan_en is timed by no mode; its arrival is reported, and the protocol keeps clock pulses away from its changes.
+* The bounded proof models the clocks at 2:1 and 1:1 only; the grade's 2.36:1 rests on its bench runs.
+* The reset minimum of 31 ns at the tester's clock with test_mode at 0 is derived and not simulated.

@@ -15,9 +15,11 @@ DEF by flow/unit_picture.py (`make unit-picture`); cells with generated names ta
 feed.
 
 The block comes in two speed grades of the same RTL, outline, pins and abstract: the 1.06 GHz block, which is the
-default build, and a 1.25 GHz grade with the core clock at 800 ps (`GRADE=1250`). Release 1.0, the 1.06 GHz block
-alone, is commit c40283c and still builds from it. The figures below come from the record runs of both grades
-(`signoff run ... --record`, runs/grade_1250.rst) on the layouts of commit 715d2bf.
+default build, and a 1.25 GHz grade with the core clock at 800 ps (`GRADE=1250`). Release 1.1 is commit b3067ad.
+Release 1.0, the 1.06 GHz block alone, is commit c40283c and still builds from it. The figures below come from the
+record runs of both grades (`signoff run ... --record`, runs/grade_1250.rst) on the layouts of commit 715d2bf, and the
+release runs of both grades from a clean checkout of b3067ad (`make signoff`, runs/release_1_1.rst) rebuilt the same
+layouts and gave SIGNOFF PASS with the same figures.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | 1.06 GHz block | Measured | 1.25 GHz grade | Measured |
 |---|---|---|---|---|
@@ -75,7 +77,7 @@ tools/README.rst lists with their versions and the steps they run.
 | `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement of both grades with the early sign-off and the floorplan and scan check, and equivalence of the block's placed netlist (about 14 minutes) |
 | `make` | every result of the 1.06 GHz block from the committed files: synthesis to GDS, the hand-off views and the crossbar report |
 | `make layout` | synthesis to GDS and the hand-off views in build/flow/ |
-| `make signoff` | `make layout`, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks (times from a clean checkout on 8 threads in runs/release_1_1.rst) |
+| `make signoff` | `make layout`, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks: 28 to 37 minutes for the block and 45 for the grade from a clean checkout on 8 threads (runs/release_1_1.rst) |
 | `make sim`, `make sim-xprop` | the testbench runs, and the four-state reset run |
 | `make proof-crossing` | the bounded proof of the command crossing under resets (under 2 minutes) |
 | `make report-paths`, `report-classes`, `report-cells`, `report-clock-gating`, `report-model-arcs`, `report-scan-enable` | worst paths with sign-off's parasitics, slack by path class of any stage (`STAGE=4_cts`), cells added after synthesis by origin, clock gating, the timing models' port arcs and the scan enable's arrival, in build/flow/reports/ |
