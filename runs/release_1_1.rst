@@ -181,3 +181,10 @@ reached).
 * scan_en is timed by no mode; its arrival is reported, and the protocol keeps clock pulses away from its changes.
 * The bounded proof models the clocks at 2:1 and 1:1 only; the grade's 2.36:1 rests on its bench runs.
 * The reset minimum of 31 ns at the tester's clock with test_mode at 0 is derived and not simulated.
+
+9 CI
+====
+
+``.ci/run`` passed from a clean clone of commit 73b4918 with an empty HOME in 785 s: the function checks, the block's
+flow through placement with its early sign-off, floorplan and scan check and equivalence, and the grade's flow through
+placement with its own early sign-off and checks.

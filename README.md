@@ -74,7 +74,7 @@ tools/README.rst lists with their versions and the steps they run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement of both grades with the early sign-off and the floorplan and scan check, and equivalence of the block's placed netlist (about 14 minutes) |
+| `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement of both grades with the early sign-off and the floorplan and scan check, and equivalence of the block's placed netlist (about 13 minutes) |
 | `make` | every result of the 1.06 GHz block from the committed files: synthesis to GDS, the hand-off views and the crossbar report |
 | `make layout` | synthesis to GDS and the hand-off views in build/flow/ |
 | `make signoff` | `make layout`, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks: 28 to 37 minutes for the block and 45 for the grade from a clean checkout on 8 threads (runs/release_1_1.rst) |
