@@ -6,8 +6,8 @@ source scripts/final_session.tcl
 
 # Each port register must lie within the clock tree's skew bound of the mean
 # arrival at every corner. The port budgets count from the mean over all the
-# clock's registers, which the constraints' own helper gives, so the offsets
-# are taken from that mean and not from the port registers' own.
+# clock's registers, which the constraints' mean_clock_arrival gives, so the
+# offsets are taken from that mean and not from the port registers' own.
 set bound_ps  20.0
 
 # Registers on the paths of each port, by the port's clock
