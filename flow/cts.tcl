@@ -2,7 +2,7 @@
 # cts.tcl  clock trees, timing repair and legalization
 # ============================================================================
 
-set previous_stage [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "3_4_detail_place"}]
+set previous_stage [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "3_5_detail_place"}]
 source flow/corners.tcl
 
 # SLVT is kept out of the tree and of every repair that is not slack-driven

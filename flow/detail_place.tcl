@@ -2,7 +2,7 @@
 # detail_place.tcl  design repair, legal placement and placed timing
 # ============================================================================
 
-set previous_stage 3_3_scan_stitch
+set previous_stage 3_4_spares
 source flow/open.tcl
 
 set_routing_layers -signal $signal_layers
@@ -58,6 +58,6 @@ foreach group {clk_core clk_fabric} {
         [get_full_name [get_property $path endpoint]]]
 }
 
-write_db      $build_dir/3_4_detail_place.odb
-write_def     $build_dir/3_4_detail_place.def
-write_verilog $build_dir/3_4_detail_place.v
+write_db      $build_dir/3_5_detail_place.odb
+write_def     $build_dir/3_5_detail_place.def
+write_verilog $build_dir/3_5_detail_place.v

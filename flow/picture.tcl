@@ -8,7 +8,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def $build_dir/3_4_detail_place.def
+read_def $build_dir/3_5_detail_place.def
 
 # Supply rails and straps would hide the cells.
 set options {}

@@ -16,13 +16,19 @@ set lef_dir       $platform_dir/lef
 set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs     [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs    [list $lef_dir/fakeram_256x64.lef $lef_dir/fakeram7_64x256.lef]
-set slow_libs     {}
-foreach vt {LVT SLVT} {
-    foreach group {AO_@_SS_nldm_211120.lib.gz INVBUF_@_SS_nldm_220122.lib.gz OA_@_SS_nldm_211120.lib.gz
-                   SEQ_@_SS_nldm_220123.lib SIMPLE_@_SS_nldm_211120.lib.gz} {
-        lappend slow_libs $lib_dir/asap7sc7p5t_[string map [list @ $vt] $group]
+# Cell views of one corner (SS, TT or FF), LVT and SLVT
+proc corner_libraries {tag} {
+    global lib_dir
+    set libs {}
+    foreach vt {LVT SLVT} {
+        foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
+                       SEQ_@_#_nldm_220123.lib SIMPLE_@_#_nldm_211120.lib.gz} {
+            lappend libs $lib_dir/asap7sc7p5t_[string map [list @ $vt # $tag] $group]
+        }
     }
+    return $libs
 }
+set slow_libs     [corner_libraries SS]
 set macro_libs    [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x256.lib]
 set func_sdc      constraints/func.sdc
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* SDF* DHL* DLL* ICG*}
@@ -89,3 +95,19 @@ set lockup_cell   DLLx1_ASAP7_75t_L
 set sync_first_stage {\.stage1(\\?\[[0-9]+\\?\])?\$}
 set scan_buffer   BUFx2_ASAP7_75t_L
 set slvt_limit    0.28
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A cluster at the centre of every grid cell of spare_pitch um, so that no
+# register is more than about 14 um from one. ASAP7 has no two-input mux
+# cell: AOI22 with an inverter forms one.
+set spare_pitch   20.0
+set spare_reach   15.0
+set spare_minority 8
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_mix     {flop_0  SDFHx1_ASAP7_75t_L  flop_1 SDFHx1_ASAP7_75t_L
+                   inv_0   INVx2_ASAP7_75t_L   inv_1  INVx2_ASAP7_75t_L   inv_2 INVx2_ASAP7_75t_L
+                   nand2   NAND2x1_ASAP7_75t_L nor2_0 NOR2x1_ASAP7_75t_L  nor2_1 NOR2x1_ASAP7_75t_L
+                   aoi21   AOI21x1_ASAP7_75t_L oai21  OAI21x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L
+                   xor2    XOR2x2_ASAP7_75t_L  buffer BUFx2_ASAP7_75t_L   tie_high TIEHIx1_ASAP7_75t_L}

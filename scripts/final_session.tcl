@@ -10,11 +10,8 @@ set tag    [dict get {slow SS typical TT fast FF} $corner]
 set sdc    [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc"}]
 set db     [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/6_final.odb"}]
 
-foreach vt {LVT SLVT} {
-    foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
-                   SEQ_@_#_nldm_220123.lib SIMPLE_@_#_nldm_211120.lib.gz} {
-        read_liberty $lib_dir/asap7sc7p5t_[string map [list @ $vt # $tag] $group]
-    }
+foreach lib [corner_libraries $tag] {
+    read_liberty $lib
 }
 foreach lib $macro_libs {
     read_liberty $lib

@@ -16,13 +16,9 @@ if {![file exists $db]} { error "no database $db" }
 # take no part in the slacks.
 set corner_libs {slow {} fast {}}
 dict for {corner tag} {slow SS fast FF} {
-    foreach vt {LVT SLVT} {
-        foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
-                       SEQ_@_#_nldm_220123.lib SIMPLE_@_#_nldm_211120.lib.gz} {
-            set lib $lib_dir/asap7sc7p5t_[string map [list @ $vt # $tag] $group]
-            read_liberty $lib
-            dict lappend corner_libs $corner $lib
-        }
+    foreach lib [corner_libraries $tag] {
+        read_liberty $lib
+        dict lappend corner_libs $corner $lib
     }
 }
 foreach lib $macro_libs {

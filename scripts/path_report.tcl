@@ -19,11 +19,8 @@ if {![file exists $spef]} { error "no parasitics $spef" }
 # Session as sign-off times it
 # ----------------------------------------------------------------------------
 # Sign-off also reads the RVT views, which match no cell of the layout.
-foreach vt {LVT SLVT} {
-    foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
-                   SEQ_@_#_nldm_220123.lib SIMPLE_@_#_nldm_211120.lib.gz} {
-        read_liberty $lib_dir/asap7sc7p5t_[string map [list @ $vt # $tag] $group]
-    }
+foreach lib [corner_libraries $tag] {
+    read_liberty $lib
 }
 foreach lib $macro_libs {
     read_liberty $lib
