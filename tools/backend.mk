@@ -8,7 +8,7 @@ PNR         ?= laypnr
 SIGNOFF     ?= signoff
 OPENROAD    ?= openroad
 KLAYOUT_PY  ?= $(PYTHON_EXE)
-PLACED      ?= $(FLOW_DIR)/3_4_detail_place
+PLACED      ?= $(FLOW_DIR)/3_5_detail_place
 
 BACKEND_COMMON := flow/corners.tcl flow/settings.tcl flow/layer_rc.tcl constraints/func.sdc \
                   constraints/tester.sdc constraints/shift.sdc constraints/capture.sdc
@@ -35,21 +35,19 @@ endef
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
+# The change in metal alone takes its final layout from tools/eco.mk.
+ifeq ($(LAYOUT),base)
 STAMP_INPUTS_cts     := flow/cts.tcl $(BACKEND_COMMON) $(PLACED).odb
 STAMP_INPUTS_grt     := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/4_cts.odb
 STAMP_INPUTS_drt     := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/5_1_grt.odb
 STAMP_INPUTS_eco     := flow/eco.tcl $(BACKEND_COMMON) $(FLOW_DIR)/5_2_route.odb
 STAMP_INPUTS_finish  := flow/finish.tcl $(BACKEND_COMMON) $(FLOW_DIR)/5_3_eco.odb
-STAMP_INPUTS_gds     := flow/gds.py $(FINAL).def
-STAMP_INPUTS_views   := flow/views.tcl $(BACKEND_COMMON) $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/stamps/cts.sum:    $(PLACED).def
 $(FLOW_DIR)/stamps/grt.sum:    $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/stamps/drt.sum:    $(FLOW_DIR)/5_1_grt.odb
 $(FLOW_DIR)/stamps/eco.sum:    $(FLOW_DIR)/5_2_route.odb
 $(FLOW_DIR)/stamps/finish.sum: $(FLOW_DIR)/5_3_eco.odb
-$(FLOW_DIR)/stamps/gds.sum:    $(FINAL).def
-$(FLOW_DIR)/stamps/views.sum:  $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts.sum
 	$(call backend_stage,4_cts,cts,)
@@ -63,6 +61,12 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco.sum
 	$(call backend_stage,5_3_eco,eco,)
 $(FLOW_DIR)/6_final.odb $(FINAL).def: $(FLOW_DIR)/stamps/finish.sum
 	$(call backend_stage,6_final,finish,ROUTED_STAGE=5_3_eco)
+endif
+
+STAMP_INPUTS_gds     := flow/gds.py $(FINAL).def
+STAMP_INPUTS_views   := flow/views.tcl $(BACKEND_COMMON) $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/stamps/gds.sum:    $(FINAL).def
+$(FLOW_DIR)/stamps/views.sum:  $(FLOW_DIR)/6_final.odb
 
 $(FINAL).gds: $(FLOW_DIR)/stamps/gds.sum
 	@echo "== GDS"

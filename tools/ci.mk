@@ -6,7 +6,7 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tools ci-function ci-grade check-model signoff signoff-own check-slvt-final
+.PHONY: ci ci-tools ci-function ci-grade check-model signoff signoff-own check-slvt-final check-spares-final
 
 # ----------------------------------------------------------------------------
 # Installed tools that the checks need
@@ -46,11 +46,18 @@ ci: ci-tools check-model ci-function ci-place eqcheck-place ci-grade
 # ----------------------------------------------------------------------------
 
 # The release bars: nothing may be open, and the figures must match runs/signoff.csv.
+# The base is judged first, then the change in metal on it.
 signoff: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
 	$(MAKE) --no-print-directory signoff-own
+ifeq ($(LAYOUT),base)
+	$(MAKE) --no-print-directory signoff LAYOUT=stall
+endif
 
-signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final proof-crossing
+signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final check-spares-final proof-crossing
 
 check-slvt-final: $(FINAL).def
 	python3 scripts/check_slvt.py $(FINAL).def
+
+check-spares-final: $(FINAL).def
+	python3 scripts/check_spares.py --def $(FINAL).def

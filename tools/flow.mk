@@ -6,7 +6,8 @@
 
 FLOW_DIR   ?= build/flow
 LANES      ?= 6
-RTL_FILES  ?= $(filter rtl/rns_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out rtl/rns_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES  ?= $(addprefix $(SOURCE_DIR),$(filter rtl/rns_pkg.sv,$(wildcard rtl/*.sv)) \
+                  $(filter-out rtl/rns_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SYNTH      ?= gatesyn
 PNR        ?= laypnr
 SIGNOFF    ?= signoff
@@ -19,7 +20,7 @@ export FLOW_BUILD := $(FLOW_DIR)
 comma := ,
 FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/layer_rc.tcl constraints/func.sdc
 NETLIST     := $(FLOW_DIR)/synth/$(LEVEL).v
-PLACED      := $(FLOW_DIR)/3_4_detail_place
+PLACED      := $(FLOW_DIR)/3_5_detail_place
 DATA_BANK   := fakeram_256x64
 
 # ----------------------------------------------------------------------------
@@ -83,7 +84,8 @@ STAMP_INPUTS_pdn          := flow/pdn.tcl flow/bumps.tcl tools/pdn_check.tcl $(F
 STAMP_INPUTS_scan_replace := flow/scan_replace.tcl flow/netlist_trace.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_4_pdn.def
 STAMP_INPUTS_global_place := flow/global_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_1_scan_replace.def
 STAMP_INPUTS_scan_stitch  := flow/scan_stitch.tcl flow/netlist_trace.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_2_global_place.def
-STAMP_INPUTS_detail_place := flow/detail_place.tcl tools/place_repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_3_scan_stitch.def
+STAMP_INPUTS_spares       := flow/spares.tcl flow/netlist_trace.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_3_scan_stitch.def
+STAMP_INPUTS_detail_place := flow/detail_place.tcl tools/place_repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_4_spares.def
 
 # A stage waits for the stage before it, but reruns only on its own stamp.
 $(FLOW_DIR)/stamps/floorplan.sum:    $(NETLIST)
@@ -93,7 +95,8 @@ $(FLOW_DIR)/stamps/pdn.sum:          $(FLOW_DIR)/2_3_pins.def
 $(FLOW_DIR)/stamps/scan_replace.sum: $(FLOW_DIR)/2_4_pdn.def
 $(FLOW_DIR)/stamps/global_place.sum: $(FLOW_DIR)/3_1_scan_replace.def
 $(FLOW_DIR)/stamps/scan_stitch.sum:  $(FLOW_DIR)/3_2_global_place.def
-$(FLOW_DIR)/stamps/detail_place.sum: $(FLOW_DIR)/3_3_scan_stitch.def
+$(FLOW_DIR)/stamps/spares.sum:       $(FLOW_DIR)/3_3_scan_stitch.def
+$(FLOW_DIR)/stamps/detail_place.sum: $(FLOW_DIR)/3_4_spares.def
 
 $(FLOW_DIR)/2_1_floorplan.def: $(FLOW_DIR)/stamps/floorplan.sum
 	$(call run_stage,floorplan)
@@ -109,6 +112,8 @@ $(FLOW_DIR)/3_2_global_place.def: $(FLOW_DIR)/stamps/global_place.sum
 	$(call run_stage,global_place)
 $(FLOW_DIR)/3_3_scan_stitch.def: $(FLOW_DIR)/stamps/scan_stitch.sum
 	$(call run_stage,scan_stitch)
+$(FLOW_DIR)/3_4_spares.def: $(FLOW_DIR)/stamps/spares.sum
+	$(call run_stage,spares)
 $(PLACED).def: $(FLOW_DIR)/stamps/detail_place.sum
 	$(call run_stage,detail_place)
 
@@ -124,7 +129,7 @@ bumps: $(FLOW_DIR)/2_4_pdn.def
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan check-slvt check-bad picture ci-place eqcheck-place
+.PHONY: check-floorplan check-slvt check-spares check-bad picture ci-place eqcheck-place
 
 check-floorplan: $(PLACED).def
 	python3 scripts/check_floorplan.py --def $(PLACED).def --floorplan-def $(FLOW_DIR)/2_1_floorplan.def \
@@ -133,8 +138,13 @@ check-floorplan: $(PLACED).def
 check-slvt: $(PLACED).def
 	python3 scripts/check_slvt.py $(PLACED).def
 
+# Spare clusters within reach of every register, at 1 to 2% of the cell area
+check-spares: $(PLACED).def
+	python3 scripts/check_spares.py --def $(PLACED).def
+
 # Each own check must fail on a bad input: a DEF with half its cells in
-# SLVT, and the placed DEF with the lane 0 bank turned to face west.
+# SLVT, the placed DEF with the lane 0 bank turned to face west, and the
+# placed DEF without the spare clusters of its western half.
 BAD_DIR := $(FLOW_DIR)/bad
 check-bad: $(PLACED).def
 	@mkdir -p $(BAD_DIR)
@@ -146,7 +156,11 @@ check-bad: $(PLACED).def
 	     --settings flow/settings.tcl --lanes $(LANES) $(OUTLINE_CHECK) > $(BAD_DIR)/floorplan.log; then \
 	     echo "check_floorplan passed a bad input"; exit 1; fi
 	@grep FAIL $(BAD_DIR)/floorplan.log
-	@echo "both checks fail on their bad inputs"
+	@grep -v -E '^ *- spare_c0[0-4]_' $(PLACED).def > $(BAD_DIR)/west_spares_removed.def
+	@if python3 scripts/check_spares.py --def $(BAD_DIR)/west_spares_removed.def > $(BAD_DIR)/spares.log; then \
+	     echo "check_spares passed a bad input"; exit 1; fi
+	@grep FAIL $(BAD_DIR)/spares.log | head -3
+	@echo "all three checks fail on their bad inputs"
 
 picture: $(PLACED).def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
@@ -155,7 +169,7 @@ picture: $(PLACED).def
 # CI: synthesis through placement, early sign-off and own checks
 # ----------------------------------------------------------------------------
 ci-place: $(PLACED).def
-	$(MAKE) --no-print-directory check-floorplan check-slvt check-bad
+	$(MAKE) --no-print-directory check-floorplan check-slvt check-spares check-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED).def
 
 # ----------------------------------------------------------------------------
