@@ -29,10 +29,11 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 # ----------------------------------------------------------------------------
 # Test-mode clocks
 # ----------------------------------------------------------------------------
-# Capture pulses both clocks from the tester's one waveform, as shift does.
+# Capture and scan_enable pulse both clocks from the tester's one waveform, as
+# shift does.
 [[timing.clock]]
 name           = "*"
-modes          = ["capture"]
+modes          = ["capture", "scan_enable"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.028]
 
@@ -40,11 +41,10 @@ uncertainty_ns = [0.010, 0.028]
 # Ports outside the specification's stream and register budgets
 # ----------------------------------------------------------------------------
 
-# Shift and capture: every port at the tester's 10 ns, with 40% of the period
-# outside
+# Test modes: every port at the tester's 10 ns, with 40% of the period outside
 [[timing.port]]
 name      = "load_*"
-modes     = ["shift", "capture"]
+modes     = ["shift", "capture", "scan_enable"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_L"
@@ -52,7 +52,7 @@ load_ff   = 4
 
 [[timing.port]]
 name      = "result_*"
-modes     = ["shift", "capture"]
+modes     = ["shift", "capture", "scan_enable"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_L"
@@ -60,7 +60,7 @@ load_ff   = 4
 
 [[timing.port]]
 name      = "s_axil_*"
-modes     = ["shift", "capture"]
+modes     = ["shift", "capture", "scan_enable"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_L"
@@ -68,7 +68,7 @@ load_ff   = 8
 
 [[timing.port]]
 name      = "scan_*"
-modes     = ["shift", "capture"]
+modes     = ["shift", "capture", "scan_enable"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_L"
@@ -76,7 +76,7 @@ load_ff   = 8
 
 [[timing.port]]
 name      = "rst_*"
-modes     = ["shift", "capture"]
+modes     = ["shift", "capture", "scan_enable"]
 input_ns  = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_L"
 
@@ -116,12 +116,13 @@ reason = "the specification ignores bits 31:28 of each load slot, the slots of a
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
-# In capture, test_mode holds every reset copy deasserted behind its second
-# stage, and each reset pin still reaches only the first stages.
+# In capture and scan_enable, test_mode holds every reset copy deasserted
+# behind its second stage, and each reset pin still reaches only the first
+# stages.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_fabric_n"]
-modes  = ["capture"]
+modes  = ["capture", "scan_enable"]
 reason = "each reset pin reaches only the two-flop copies in both clock domains, whose outputs test_mode holds deasserted"
 
 [[crossing]]
