@@ -24,6 +24,20 @@ export CORE_PERIOD_PS := 800
 else
 $(error GRADE must be 1060 or 1250)
 endif
+
+# Layout: base is the released block with its spare cells, stall the change of
+# STATUS bit 5 made in metal alone on the routed base. The change builds in a
+# folder inside the base's, from a patched copy of rtl/ and tb/.
+LAYOUT ?= base
+ifeq ($(LAYOUT),stall)
+BASE_DIR       := $(FLOW_DIR)
+FLOW_DIR       := $(FLOW_DIR)/stall
+SIGNOFF_NAME   := $(SIGNOFF_NAME)_stall
+DESIGN_JSON    := $(basename $(DESIGN_JSON))_stall.json
+SOURCE_DIR     := $(FLOW_DIR)/src/
+else ifneq ($(LAYOUT),base)
+$(error LAYOUT must be base or stall)
+endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 # Every result from the committed files: layout, hand-off views, crossbar report
@@ -34,13 +48,22 @@ include $(sort $(wildcard tools/*.mk))
 all: layout check-crossbar
 
 # ----------------------------------------------------------------------------
-# Bounded proof of the command crossing under resets
+# Bounded proofs of the clock crossings under resets
 # ----------------------------------------------------------------------------
-# The tasks with pulses shorter than the minimum are expected to fail, and the
-# run passes only when each task ends as expected.
-.PHONY: proof-crossing
+# The tasks with pulses shorter than the claim needs are expected to fail, and
+# each run passes only when every task ends as expected. The RESULT_STALL
+# proof reads a patched copy of the sources.
+.PHONY: proof-crossing proof-stall
 proof-crossing:
 	@mkdir -p build/formal
-	sby -j 2 -f --prefix build/formal/cmd_core_resets tests/formal/cmd_core_resets.sby > build/formal/cmd_core_resets.log 2>&1 \
+	sby -j 4 -f --prefix build/formal/cmd_core_resets tests/formal/cmd_core_resets.sby > build/formal/cmd_core_resets.log 2>&1 \
 	    || { grep -E 'DONE|ERROR' build/formal/cmd_core_resets.log; exit 1; }
 	@grep -E 'DONE' build/formal/cmd_core_resets.log
+
+proof-stall:
+	@rm -rf build/formal/stall_src && mkdir -p build/formal/stall_src
+	@cp -r rtl tb build/formal/stall_src/
+	patch -p1 -s -d build/formal/stall_src < eco/result_stall.patch
+	sby -j 4 -f --prefix build/formal/stall_crossing tests/formal/stall_crossing.sby > build/formal/stall_crossing.log 2>&1 \
+	    || { grep -E 'DONE|ERROR' build/formal/stall_crossing.log; exit 1; }
+	@grep -E 'DONE' build/formal/stall_crossing.log
