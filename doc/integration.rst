@@ -360,17 +360,18 @@ grow with the clock.
 5.1 Modes
 ---------
 
-Each grade is signed off in three modes, with scan_en and test_mode as given in the table below. The parent must
-hold both pins constant within each mode, because neither is timed. The 1.25 GHz grade is also timed in func at the
-block's 943 ps.
+Each grade is signed off in four modes, with scan_en and test_mode as given in the table below. The parent must
+hold test_mode constant within each mode, and may change scan_en only in a tester period without a clock pulse. The
+1.25 GHz grade is also timed in func at the block's 943 ps.
 
-=======  =======  =========  ==========================================================================
-Mode     scan_en  test_mode  Clocks
-=======  =======  =========  ==========================================================================
-func     0        0          clk_core 943 ps (800 ps in the 1.25 GHz grade), clk_fabric 1,887 ps, asynchronous
-shift    1        1          both at 10 ns, from one waveform
-capture  0        1          both at 10 ns, one pulse on both pins together
-=======  =======  =========  ==========================================================================
+===========  =======  =========  ==========================================================================
+Mode         scan_en  test_mode  Clocks
+===========  =======  =========  ==========================================================================
+func         0        0          clk_core 943 ps (800 ps in the 1.25 GHz grade), clk_fabric 1,887 ps, asynchronous
+shift        1        1          both at 10 ns, from one waveform
+capture      0        1          both at 10 ns, one pulse on both pins together
+scan_enable  free     1          both at 10 ns, from one waveform, scan_en timed from its pin
+===========  =======  =========  ==========================================================================
 
 scan_en is also the test enable of the clock gates, so each gated register shifts. test_mode holds each reset copy
 deasserted, so that scan alone sets the state. A pattern is loaded in shift, captured with one pulse of the tester
@@ -379,10 +380,12 @@ clock gates follow their enables, and the paths between the two domains are time
 hold at SS and FF in both grades. The tester's side of the protocol (pulse position, input and output windows, shift
 count, the reset levels and the reset that must follow test) is given in the specification, section 7.1.
 
-scan_en is timed by no mode. The tester changes it only in a 10 ns period without a clock pulse, before and after each
-capture. It reaches its last pin 1.33 ns (block) and 1.40 ns (grade) after the block's pin at SS, and its first pin
-75 ps and 78 ps after it at FF (``make report-scan-enable``). The timer does not separate a scan flop's functional and
-scan inputs by scan_en, so the shift and capture modes time the same paths and gave the same slack in every corner.
+The scan_enable mode times scan_en to every scan and test enable with the tester's 4 ns input budget, and it meets
+setup and hold at SS and FF in both grades. The tester changes it only in a 10 ns period without a clock pulse, before
+and after each capture. It reaches its last pin 1.33 ns (block) and 1.40 ns (grade) after the block's pin at SS, and
+its first pin 75 ps and 78 ps after it at FF (``make report-scan-enable``). The timer does not separate a scan flop's
+functional and scan inputs by scan_en, so the shift and capture modes time the same paths and gave the same slack in
+every corner.
 
 5.2 Scan Chains
 ---------------

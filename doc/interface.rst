@@ -152,22 +152,48 @@ Bits     Field         Value
 4.3 STATUS
 ----------
 
-The fields of STATUS are given in the table below. Bits 31:5 read 0.
+The fields of STATUS are given in the table below. Bits 31:6 read 0.
 
-=====  ===========  ======  =============================================================================
-Bit    Field        Access  Meaning
-=====  ===========  ======  =============================================================================
-0      CMD_BUSY     RO      a COMMIT or QUEUE write has taken effect and its command is not done
-1      CORE_RESET   RO      the core domain is in reset, as seen in the fabric domain
-2      DROP_CORE    W1C     a command was dropped by a core reset. Kept in the fabric domain
-3      DROP_FABRIC  RO      a command was dropped by a fabric reset. Kept in the core domain, cleared when
-                            the core accepts the next command
-4      ENGINE_BUSY  RO      a tile is queued or has not yet written its last result, synchronized from the
-                            core domain
-=====  ===========  ======  =============================================================================
+=====  ============  ======  =============================================================================
+Bit    Field         Access  Meaning
+=====  ============  ======  =============================================================================
+0      CMD_BUSY      RO      a COMMIT or QUEUE write has taken effect and its command is not done
+1      CORE_RESET    RO      the core domain is in reset, as seen in the fabric domain
+2      DROP_CORE     W1C     a command was dropped by a core reset. Kept in the fabric domain
+3      DROP_FABRIC   RO      a command was dropped by a fabric reset. Kept in the core domain, cleared when
+                             the core accepts the next command
+4      ENGINE_BUSY   RO      a tile is queued or has not yet written its last result, synchronized from the
+                             core domain
+5      RESULT_STALL  W1C     a result beat was offered and not taken (result_valid high, result_ready low).
+                             Kept in the core domain
+=====  ============  ======  =============================================================================
 
-DROP_FABRIC and ENGINE_BUSY pass through a two-flop synchronizer, so they follow the core domain after two or three
-fabric cycles.
+DROP_FABRIC, ENGINE_BUSY and RESULT_STALL pass through a two-flop synchronizer, so they follow the core domain after
+two or three fabric cycles.
+
+RESULT_STALL exists in the layout of release 1.2, which adds it as a change in metal alone, and reads 0 in the base
+layout. It is set at the end of every clk_core cycle in which result_valid is high and result_ready is low. A write to
+STATUS with bit 5 at 1 clears it, and a write with bit 5 at 0 leaves it. The clear crosses to the core domain as a
+toggle through a two-flop synchronizer and takes effect at the third clk_core edge after the clk_fabric edge that takes
+the write. If a beat is stalled in the cycle that ends with that edge, the flag stays set. A core reset clears the flag,
+and a fabric reset of at least the minimum length (section 9) leaves it.
+
+The lag of a read follows from these crossings. A read whose AR transfer is taken three fabric cycles or more after the
+end of a stalled core cycle returns 1, and one taken within two fabric cycles of it returns the earlier value. A clear
+acts no later than 3 T_core plus the setup time t_su after the write's edge. The next clk_fabric edge, at the latest
+edge floor((3 T_core + t_su) / T_fab) + 1 after the write's edge, loads the first synchronizer stage, and a read whose
+AR transfer is taken two edges after that or later returns 0, unless a later stall has set the flag again. With T_fab of
+1,887 ps and T_core of 943 ps or 800 ps this is the fourth clk_fabric edge after the write's edge. A read taken at the
+second edge, the first that can follow the write response, still returns the flag from before the clear.
+
+A fabric reset returns the clear toggle to 0 at the third clk_fabric edge after its pin falls. While the core copy of
+the fabric reset is asserted, it masks the clear and holds the edge detector at the toggle's reset value, so the
+return to 0 is never taken as a clear. For a reset of at least the minimum length this holds whatever number of writes
+of 1 came before it and wherever its edges fall against the two clocks.
+
+A write of 1 to bit 5 can still be lost, even when it is answered OKAY, if rst_fabric_n falls before the first clk_core
+edge after the clk_fabric edge that takes the write. The flag then keeps its value. If the pin falls after that
+clk_core edge, the clear takes effect.
 
 Because ARREADY is low while the core is in reset (section 9.1), a read of STATUS waits for the reset to end. CORE_RESET
 is the core domain's own reset copy passed through a two-flop synchronizer, so it can fall up to two fabric cycles after
@@ -318,6 +344,7 @@ While rst_core_n is low, and until its copies release, the following holds:
 * A command in flight is dropped, CMD_BUSY falls and DROP_CORE is set. A commit may already be in the constant bank,
   so software repeats the command, which is safe because a commit writes the same row again and the queue is empty.
 * A write that was held behind that command is answered SLVERR and takes no effect.
+* RESULT_STALL is cleared.
 * The registers, the staging register and the constant bank keep their contents.
 
 9.2 Fabric Reset Alone
@@ -327,8 +354,8 @@ While rst_fabric_n is low, and until its copies release, the following holds:
 
 * All AXI4-Lite outputs are low. A transfer in progress is abandoned without a response, so the master must be reset
   with the port.
-* The registers and the staging register are cleared, so STATUS reads 0 apart from DROP_FABRIC and ENGINE_BUSY, and
-  constants must be staged again.
+* The registers and the staging register are cleared, so STATUS reads 0 apart from DROP_FABRIC, ENGINE_BUSY and
+  RESULT_STALL (section 4.3), and constants must be staged again.
 * The streams and the core domain carry on. Queued and running tiles, full buffers and a partly loaded buffer are kept,
   loading continues, and results keep coming.
 * A command that the core had not yet executed is dropped and DROP_FABRIC is set. A command already executed stays in
@@ -337,8 +364,9 @@ While rst_fabric_n is low, and until its copies release, the following holds:
 9.3 Both Resets
 ---------------
 
-When both pins are low together, each domain is cleared as in sections 9.1 and 9.2, and both drop flags read 0 after
-the reset. The engine is then in its power-up state, except that the constant bank keeps its contents.
+When both pins are low together, each domain is cleared as in sections 9.1 and 9.2, and both drop flags and
+RESULT_STALL read 0 after the reset. The engine is then in its power-up state, except that the constant bank keeps its
+contents.
 
 Two resets that do not overlap can still count as one reset of both for the command crossing. A fabric reset whose
 copy in the core domain asserts while the core copy of rst_core_n is asserted, or within fifteen clk_core cycles after
@@ -405,6 +433,13 @@ Where two requests can meet on one address or resource, the outcome is given in 
    * - DROP_CORE
      - write 1 to clear at the edge at which a core reset sets it
      - The set wins, and the bit reads 1.
+   * - RESULT_STALL
+     - stalled result beat in the core cycle in which a clear acts
+     - The set wins, and the bit reads 1 (section 4.3).
+   * - RESULT_STALL
+     - write 1 to clear and a fall of rst_fabric_n
+     - The clear can be lost, even when the write is answered OKAY, if the pin falls before the first clk_core edge
+       after the clk_fabric edge that takes the write. A pin that falls later leaves the clear in effect.
    * - Write channels
      - AW and W transfers
      - Either may come first, or both together. One write is taken at a time.

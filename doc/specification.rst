@@ -306,6 +306,13 @@ between the domains goes through a two-flop synchronizer wrapper or through a ha
 its request is synchronized. The data paths of such a handshake are bounded by a maximum delay of one core period
 (943 ps, or 800 ps in the 1.25 GHz grade) instead of being cut, so that the data settle before the request arrives.
 
+The metal change of release 1.2 adds the STATUS field RESULT_STALL (interface, section 4.3) and two crossings with it,
+both through two-flop synchronizers. The flag is kept in the core domain (``u_packer.result_stall_q``) and joins
+CORE_RESET, DROP_FABRIC and ENGINE_BUSY in the fabric domain's STATUS synchronizer. Its clear is a toggle in the fabric
+domain (``u_regs.stall_clear_q``), which changes once for each write of 1 and is taken into the core domain by a
+synchronizer and an edge detector. A write is answered before the next one is taken, so the toggle holds each value
+for at least two fabric cycles, and the core domain sees every change while T_core is below 2 T_fab.
+
 Both clock trees enter from the west edge. Clock gates (section 7.2) sit at the root of each gated group. The
 constraints of every mode set a transition target of 70 ps on the clock paths, which holds at every corner and at every
 pin of both trees. The tree builder is given an aim of 60 ps at the slow corner and keeps a margin under the
@@ -441,6 +448,14 @@ ends. The core therefore never takes a request after a reset only to see it with
 minimum meets this bound with 39 ps for t_su in the func mode of both grades (5.7 ns against 3 x 1,887 ps), and with
 1 ns at the tester's clock (31 ns against 3 x 10 ns).
 
+The clear toggle of RESULT_STALL falls at the same fabric edge as the request, and its fall reaches the core domain as
+the request's does, by the cycle in which the core copy ends. The core copy masks the edge detector's output and holds
+its previous value (``u_packer.clear_last``) at 0, the toggle's reset value, so when the copy ends both inputs of the
+detector are 0 and the fall is never taken as a clear. A fabric reset of the minimum length or longer therefore leaves
+the flag as it is. In a shorter pulse that follows an odd number of writes of 1, the fall can arrive after the core
+copy has ended and then clears the flag. A write of 1 that is taken shortly before the pin falls can be lost, as the
+interface description states in section 4.3.
+
 After the pin rises, a domain takes transfers from the third rising edge of its clock on. The first edge loads the
 first stage, the second releases the copy, and the ready outputs are high in the cycle that ends with the third edge.
 If the pin rises inside the setup window of the first edge, this moves one edge later.
@@ -519,6 +534,15 @@ Leaving test           test_mode falls with both clocks idle, and a reset of bot
                        length of section 6.3 must follow before the functional mode, because the state left by the
                        last pattern, the reset copies included, is arbitrary.
 =====================  ==========================================================================================
+
+scan_en is timed in a mode of its own, scan_enable, which holds test_mode at 1 and leaves scan_en free, with both
+clocks at the tester's 10 ns. Its paths to the scan enable of every scan flop and the test enable of every clock gate
+(9,089 pins) are timed against both trees, and its other paths are those of the shift and capture modes together.
+scan_en has the budget of any other tester input, 0 to 4 ns after an edge from the mean clock arrival of either clock.
+Setup at the next edge is exact, because that edge gives the first pulse after the change. Hold is checked at the edge
+without a pulse, so the protocol adds a full period to the hold margin. On the release 1.1 layouts the setup slack of
+scan_en is +4,576 ps (block) and +4,481 ps (grade) at the slow corner, and its hold slack +16.9 ps and +31.0 ps at the
+fast corner.
 
 7.2 Clock Gating
 ----------------

@@ -173,6 +173,30 @@ def transform(beats, rows, offset=OFFSET):
 
 
 # ------------------------------------------------------------------------------
+# STATUS.RESULT_STALL in the core domain
+# ------------------------------------------------------------------------------
+
+# One sample per core cycle: (result_valid, result_ready, toggle, reset,
+# fabric_reset), where toggle is the clear toggle after its synchronizer and
+# the resets are the core domain's copies. Returns the flag after each cycle's
+# edge. A stall in the cycle of a clear wins. The fabric reset masks the edge
+# detector and holds its previous value at 0, the toggle's reset value.
+def stall_flag(samples, flag=0, last=0):
+    flags = []
+    for valid, ready, toggle, reset, fabric_reset in samples:
+        clear = toggle != last and not fabric_reset
+        if reset:
+            flag = 0
+        elif valid and not ready:
+            flag = 1
+        elif clear:
+            flag = 0
+        last = 0 if fabric_reset else toggle
+        flags.append(flag)
+    return flags
+
+
+# ------------------------------------------------------------------------------
 # Exact arithmetic for checks
 # ------------------------------------------------------------------------------
 
