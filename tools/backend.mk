@@ -64,7 +64,7 @@ $(FLOW_DIR)/6_final.odb $(FINAL).def: $(FLOW_DIR)/stamps/finish.sum
 endif
 
 STAMP_INPUTS_gds     := flow/gds.py $(FINAL).def
-STAMP_INPUTS_views   := flow/views.tcl $(BACKEND_COMMON) $(FLOW_DIR)/6_final.odb
+STAMP_INPUTS_views   := flow/views.tcl $(BACKEND_COMMON) constraints/scan_enable.sdc $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/stamps/gds.sum:    $(FINAL).def
 $(FLOW_DIR)/stamps/views.sum:  $(FLOW_DIR)/6_final.odb
 
@@ -85,13 +85,15 @@ $(FLOW_DIR)/reports/units.png: flow/unit_picture.py $(FINAL).def
 	@tail -1 $(FLOW_DIR)/logs/unit_picture.log
 
 # Hand-off constraints, one session for each mode and corner
-VIEW_SDCS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(VIEWS)_$(mode)_$(corner).sdc))
+VIEW_SDCS := $(foreach mode,func shift capture scan_enable,$(foreach corner,slow fast,$(VIEWS)_$(mode)_$(corner).sdc))
 $(VIEWS)_func_%.sdc: $(FLOW_DIR)/stamps/views.sum
 	$(call backend_stage,views_func_$*,views,VIEW_MODE=func VIEW_CORNER=$*)
 $(VIEWS)_shift_%.sdc: $(FLOW_DIR)/stamps/views.sum
 	$(call backend_stage,views_shift_$*,views,VIEW_MODE=shift VIEW_CORNER=$*)
 $(VIEWS)_capture_%.sdc: $(FLOW_DIR)/stamps/views.sum
 	$(call backend_stage,views_capture_$*,views,VIEW_MODE=capture VIEW_CORNER=$*)
+$(VIEWS)_scan_enable_%.sdc: $(FLOW_DIR)/stamps/views.sum
+	$(call backend_stage,views_scan_enable_$*,views,VIEW_MODE=scan_enable VIEW_CORNER=$*)
 
 # Each corner's timing model comes from a session of its own, with the
 # functional hand-off constraints of that corner.
@@ -142,7 +144,7 @@ endef
 check-scan: $(FINAL).def
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/scan_shift.py --netlist $(FINAL).v $(SCAN_LIBS) $(SCAN_MODELS) --jobs 8 \
-	    --simulator '$(POPPY) verilate' --out $(CHECK_DIR)/scan > $(CHECK_DIR)/scan.log 2>&1; status=$$?; grep -E '^(chain|scan|PASS|FAIL)' $(CHECK_DIR)/scan.log; exit $$status
+	    --simulator '$(POPPY) verilate' --out $(CHECK_DIR)/scan > $(CHECK_DIR)/scan.log 2>&1; status=$$?; grep -E '^(chain|scan|spare|PASS|FAIL)' $(CHECK_DIR)/scan.log; exit $$status
 
 check-clock-slew: $(FLOW_DIR)/6_final.odb
 	$(call timing_check,check_clock_slew,clock_slew,)

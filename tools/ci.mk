@@ -59,5 +59,7 @@ signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final check-sp
 check-slvt-final: $(FINAL).def
 	python3 scripts/check_slvt.py $(FINAL).def
 
+# The spare map goes with the hand-off views.
 check-spares-final: $(FINAL).def
-	python3 scripts/check_spares.py --def $(FINAL).def
+	@mkdir -p $(dir $(VIEWS))
+	python3 scripts/check_spares.py --def $(FINAL).def --map $(VIEWS).spares
