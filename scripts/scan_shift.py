@@ -146,9 +146,17 @@ for index in range(args.chains):
         print(f"chain {index}: scan enable of {broken} tied low")
     print(f"chain {index}: {len(flops):5d} flops, {'inverting' if inversions % 2 else 'non-inverting'}")
 
-scan_flops = sum(1 for cell, _ in instances.values() if is_scan_flop(cell))
+# Spare flops stay off the chains, with scan enable and scan input tied low.
+# A change in metal that takes one leaves it off a chain too, so they are
+# counted apart: taken ones have their output wired.
+spare_pattern = re.compile(r"^\\?spare_c\d+_r\d+_")
+spares = [(name, connections) for name, (cell, connections) in instances.items()
+          if is_scan_flop(cell) and spare_pattern.match(name)]
+taken = [name for name, connections in spares if connections.get("QN")]
+scan_flops = sum(1 for name, (cell, _) in instances.items() if is_scan_flop(cell) and not spare_pattern.match(name))
 on_chains = sum(length for length, _ in chains)
 print(f"scan flops {scan_flops}, on chains {on_chains}")
+print(f"spare flops {len(spares)}, on no chain, {len(taken)} of them taken by a change in metal")
 if on_chains != scan_flops:
     fail(f"{scan_flops - on_chains} scan flops are on no chain")
 
