@@ -6,7 +6,7 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tools ci-function ci-grade check-model signoff signoff-own check-slvt-final check-spares-final
+.PHONY: ci ci-tools ci-function ci-grade ci-stall ci-stall-function check-model signoff signoff-own check-slvt-final check-spares-final
 
 # ----------------------------------------------------------------------------
 # Installed tools that the checks need
@@ -38,8 +38,16 @@ ci-function:
 ci-grade:
 	$(MAKE) --no-print-directory ci-place GRADE=1250
 
-ci: ci-tools check-model ci-function ci-place eqcheck-place ci-grade
-	@echo "landing checks: 5 passed, 0 failed"
+# The change in metal: design and bench on its patched sources. Its layout
+# starts from the routed base, which CI does not build, so it has no early run.
+ci-stall:
+	$(MAKE) --no-print-directory ci-stall-function LAYOUT=stall
+
+ci-stall-function: $(FLOW_DIR)/src/applied
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/stall
+
+ci: ci-tools check-model ci-function ci-place eqcheck-place ci-grade ci-stall
+	@echo "landing checks: 6 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off from a clean build, then the project's own checks
