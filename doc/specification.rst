@@ -342,13 +342,13 @@ the tree. A register further off takes the difference out of the time left in th
 Scan inputs have the same driver, and scan outputs drive 8 fF. In the functional mode the scan ports are idle and each
 carries half a period of its own clock each way. scan_in[7] is timed against clk_fabric, because chain 7 starts in the
 fabric domain (section 7.1), and every other scan port against clk_core, because every chain ends in the core domain.
-In the shift and capture modes every port has 4 ns of the 10 ns period outside the block. scan_en and test_mode are held
-constant within each mode.
+In the test modes every port has 4 ns of the 10 ns period outside the block. test_mode is held constant within each
+mode, and scan_en in every mode but scan_enable, which times it.
 
 5.3 Modes
 ---------
 
-The block is signed off in three modes, as given in the table below. The functional mode of the 1.25 GHz grade is named
+The block is signed off in four modes, as given in the table below. The functional mode of the 1.25 GHz grade is named
 func_1250 in its sign-off configuration, because the locked limits of the 1.06 GHz block bind the name func. The grade
 is also signed off in func at the block's 943 ps and 377 ps budgets.
 
@@ -358,6 +358,7 @@ Mode     scan_en  test_mode  Clocks
 func     0        0          clk_core 943 ps (800 ps in the 1.25 GHz grade), clk_fabric 1,887 ps, asynchronous
 shift    1        1          both clocks at 10 ns, driven in phase by the tester
 capture  0        1          both clocks at 10 ns, one pulse on both pins together (section 7.1)
+scan_en  free     1          both clocks at 10 ns from one waveform, scan_en timed from its pin (mode scan_enable)
 =======  =======  =========  ==========================================================================
 
 6 Resets
@@ -616,6 +617,44 @@ the channels beside the pin edges free for pin escape and for the hold buffers t
 
 Signals route on M2 to M7, with M1 used inside the cells. M8 and M9 carry power only.
 
+8.4 Spare Cells
+---------------
+
+The base layers hold spare cells for later changes made in metal alone. They are placed in clusters at the centre of
+each cell of a 20 um grid over the core, 11 columns by 7 rows. A centre that falls on a macro or its halo moves to the
+nearest free point within 15 um, and is dropped where there is none or where another cluster already stands within
+10 um. The centres then lie no more than about 14 um from any point of the core that holds registers, and every
+register, port registers included, has a cluster within 15 um. Each cluster holds the cells given in the table below.
+ASAP7 has no two-input mux cell, so an AOI22 with an inverter serves as one.
+
+========  ======================  =====  ===================================================================
+Name      Cell                    Count  Use
+========  ======================  =====  ===================================================================
+flop_0/1  SDFHx1_ASAP7_75t_L      2      registers, state machines, synchronizer stages
+inv_0..2  INVx2_ASAP7_75t_L       3      inversion, and the QN-to-D step that the base's own registers use
+nand2     NAND2x1_ASAP7_75t_L     1      decode
+nor2_0/1  NOR2x1_ASAP7_75t_L      2      decode, reset terms
+aoi21     AOI21x1_ASAP7_75t_L     1      and-or terms, read multiplexer inputs
+oai21     OAI21x1_ASAP7_75t_L     1      or-and terms
+aoi22     AOI22x1_ASAP7_75t_L     1      two-input multiplexer with an inverter
+xor2      XOR2x2_ASAP7_75t_L      1      edge and toggle logic
+buffer    BUFx2_ASAP7_75t_L       1      drive, and delay for hold
+tie_high  TIEHIx1_ASAP7_75t_L     1      constant 1 for a change
+tie_low   TIELOx1_ASAP7_75t_L     1      ties the cluster's inputs
+========  ======================  =====  ===================================================================
+
+Every cell is named spare_cCC_rRR_NAME after its grid cell, so that a sign-off exception can name it. All inputs but
+the flops' clocks are tied to the cluster's TIELO, and the outputs are left open. The gates, tie cells and tie nets
+are marked dont_touch, so that repair neither sizes nor removes them. The flops are left free for the tree builder.
+Each flop's clock pin is on a clock in the base: flop_0 on the clock of most registers within 15 um, and flop_1 on the
+other clock where at least 8 of its registers are within 15 um, else on the same one. Eight clusters along the fabric
+registers thus have one flop on each clock, and the rest have both on clk_core. A flop therefore takes its place in
+the tree when the tree is built, and a change that uses it needs no clock wiring. D, SE and SI are tied low, so a spare
+flop is on no scan chain and captures 0 in every mode. A change that takes one leaves it on no chain, and the scan
+check counts such flops apart.
+
+The 65 clusters hold 975 cells and 121 um2, 1.3% of the routed cell area.
+
 9 Power Grid
 ============
 
@@ -654,3 +693,23 @@ not by the synthesis count alone. The run record of the trial gives the synthesi
 Figures that rest on the typical-only fakeram Liberty views are estimates. These are the timing of every path into
 and out of a macro, the macro power of 3 mW and 5 mW, the static IR drop that follows from them, and the share of the
 90 mW block power that the macros take. Sign-off derates the fakeram timing by 10% to cover the missing corners.
+
+13 Changes in Metal Alone
+=========================
+
+A change after the base layers are fixed is built from spare cells, and only wires and vias change. The RTL change
+is kept as a patch beside the change's own layout script, which runs on the routed base: it finds the signals it needs
+from registers and ports by the logic they must contain, takes the nearest unused spares of each kind, connects them,
+removes the wiring of every net whose pins changed, and routes those nets again. Synthesis of the patched RTL is the
+reference against which equivalence proves the changed netlist. Each changed layout is signed off under its own
+configuration, which also compares it with its base: base layers (every cell and filler in its place), pins, pin order
+and outline unchanged, register logic unchanged but for the spare flops taken and any register whose input the change
+rewires, and the grid layers V7, M8, V8 and M9 untouched.
+
+The change may use M1 to M7 and the vias V1 to V6. A base net that gains a pin loses its wiring and is routed again over
+its whole length, and such nets, the reset copies among them, reach M7. The router does not hold an incremental route
+to fewer layers: a layer limit on the global routes is not kept by the detailed router, and a lower top layer for the
+detailed router makes it treat the upper wiring as faults.
+
+Release 1.2 carries one such change, STATUS bit 5 RESULT_STALL (interface section 4.3). Its logic takes 7 spare flops
+and 29 to 31 spare gates in each grade.
