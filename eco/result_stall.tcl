@@ -335,13 +335,15 @@ set clear_n    [place clear_n      oai21  $near_sync [list A1 $fabric_run A2 $te
 
 # result_stall_q: set by a beat offered and not taken, which wins over a
 # clear in the same cycle, and cleared by the core reset. The ready port
-# reaches it through a spare buffer, for hold at FF: the port's input delay
-# has no clock latency to match the flop's.
+# reaches it through two spare buffers, for hold at FF: the port's input
+# delay has no clock latency to match the flop's, and one buffer left 9.5 ps
+# in the 1.25 GHz grade.
 set near_port  port_buffer_result_ready
 set stall_d    [new_net stall_d]
 set stall_n    [place stall_q      flop   $near_port [list D $stall_d] clk_core]
 set ready_late [place ready_late   buffer $near_port [list A $result_ready]]
-set ready_n    [place ready_n      inv    $near_port [list A $ready_late]]
+set ready_held [place ready_held   buffer $near_port [list A $ready_late]]
+set ready_n    [place ready_n      inv    $near_port [list A $ready_held]]
 set stall      [place stall_flag   inv    $near_port [list A $stall_n]]
 set keep_n     [place stall_keep_n aoi22  $near_port [list A1 $result_valid A2 $ready_n B1 $stall B2 $clear_n]]
 set rst_core   [reset_high core_reset $near_port $in_reset(core)]

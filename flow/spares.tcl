@@ -19,8 +19,13 @@ proc centre {inst} {
 # ----------------------------------------------------------------------------
 # Cluster sites
 # ----------------------------------------------------------------------------
-# One cluster at the centre of each cell of a grid over the core. A site
-# that falls on a macro or its halo moves to the nearest point outside it.
+# One cluster at the centre of each cell of a grid over the core. A site on
+# a macro or its halo moves south to just below it, toward the logic, when
+# that is within reach, and is dropped otherwise or where a cluster already
+# stands within half a grid cell. Clusters in the channels of the macro row
+# serve the bank input registers there with gates alone: the banks' clock
+# buffers take their feed from the nearest tree nets, and spare flops in the
+# channels pulled the banks' clock late in the first base of release 1.2.
 set core   [$block getCoreArea]
 set core_x [list [um [$core xMin]] [um [$core xMax]]]
 set core_y [list [um [$core yMin]] [um [$core yMax]]]
@@ -37,6 +42,11 @@ foreach inst [$block getInsts] {
                            [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
 }
 
+set macro_row [lindex $core_y 1]
+foreach box $keepouts {
+    set macro_row [expr {min($macro_row, [lindex $box 1] + $macro_halo)}]
+}
+
 proc blocked {x y} {
     global keepouts
     foreach box $keepouts {
@@ -44,30 +54,6 @@ proc blocked {x y} {
         if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
     }
     return 0
-}
-
-proc free_site {x y} {
-    global keepouts core_x core_y spare_reach
-    if {![blocked $x $y]} { return [list $x $y] }
-    set best {}
-    set best_distance inf
-    foreach box $keepouts {
-        lassign $box x0 y0 x1 y1
-        foreach candidate [list [list [expr {$x0 - 1}] $y] [list [expr {$x1 + 1}] $y] \
-                                [list $x [expr {$y0 - 1}]] [list $x [expr {$y1 + 1}]]] {
-            lassign $candidate cx cy
-            if {$cx < [lindex $core_x 0] + 2 || $cx > [lindex $core_x 1] - 2} continue
-            if {$cy < [lindex $core_y 0] + 2 || $cy > [lindex $core_y 1] - 2} continue
-            if {[blocked $cx $cy]} continue
-            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-            if {$distance < $best_distance} {
-                set best $candidate
-                set best_distance $distance
-            }
-        }
-    }
-    if {$best_distance > $spare_reach} { return {} }
-    return $best
 }
 
 # ----------------------------------------------------------------------------
@@ -101,21 +87,22 @@ for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set x [expr {[lindex $core_x 0] + ($column + 0.5) * $step_x}]
         set y [expr {[lindex $core_y 0] + ($row + 0.5) * $step_y}]
-        set site [free_site $x $y]
-        if {$site eq ""} {
-            puts [format "Spare site c%02d r%02d at %.1f %.1f: no free point within reach, skipped" $column $row $x $y]
-            continue
+        foreach box $keepouts {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 && $y - $y0 + 1 <= $spare_reach} {
+                set y [expr {$y0 - 1}]
+            }
         }
-        lassign $site x y
         set near 0
         foreach placed $sites {
             if {abs([lindex $placed 0] - $x) + abs([lindex $placed 1] - $y) < $spare_pitch / 2} { set near 1 }
         }
-        if {$near} {
-            puts [format "Spare site c%02d r%02d moved to %.1f %.1f, next to another cluster: skipped" $column $row $x $y]
+        if {$near || [blocked $x $y]} {
+            puts [format "Spare site c%02d r%02d at %.1f %.1f, on a macro or next to another cluster: skipped" \
+                $column $row $x $y]
             continue
         }
-        lappend sites $site
+        lappend sites [list $x $y]
         set prefix [format "spare_c%02d_r%02d" $column $row]
 
         set votes {clk_core 0 clk_fabric 0}
@@ -133,6 +120,7 @@ for {set column 0} {$column < $columns} {incr column} {
         [$tie findITerm L] connect $tie_net
         set members [list $tie]
         foreach {kind master} $spare_mix {
+            if {$y > $macro_row && [string match flop_* $kind]} continue
             set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
             lappend members $inst
             foreach iterm [$inst getITerms] {
@@ -172,7 +160,8 @@ for {set column 0} {$column < $columns} {incr column} {
             $inst setDoNotTouch 1
         }
         $tie_net setDoNotTouch 1
-        puts [format "Spare cluster %s at %6.1f %6.1f, flops on %s" $prefix $x $y [join [dict values $flop_clocks] " and "]]
+        puts [format "Spare cluster %s at %6.1f %6.1f, flops on %s" $prefix $x $y \
+            [expr {$y < $macro_row ? [join [dict values $flop_clocks] " and "] : "none in the macro row"}]]
         incr clusters
     }
 }

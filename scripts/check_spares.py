@@ -68,9 +68,17 @@ if not registers:
 # ----------------------------------------------------------------------------
 # Mix
 # ----------------------------------------------------------------------------
+# Clusters in the macro row hold gates alone.
+macro_row = min((component["y"] for component in design["components"].values()
+                 if masters.get(component["master"], {}).get("block")), default=float("inf"))
 sites = {}
 for cluster, members in sorted(clusters.items()):
+    in_row = min(component["y"] for component in members.values()) > macro_row
     for kind, master in kinds.items():
+        if in_row and kind.startswith("flop"):
+            if kind in members:
+                failures.append(f"{cluster} lies in the macro row and has a {kind}")
+            continue
         if kind not in members:
             failures.append(f"{cluster}: no {kind}")
         elif members[kind]["master"] != master:

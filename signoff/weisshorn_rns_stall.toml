@@ -50,7 +50,7 @@ built     = "build/flow/stall/views/weisshorn_rns_fast.lib"
 start  = "build/flow/final/weisshorn_rns.def"
 keep   = ["logic", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_c00_r03_flop_1", "spare_c01_r04_flop_1", "spare_c02_r03_flop_0", "spare_c02_r03_flop_1",
+except = ["spare_c00_r04_flop_1", "spare_c01_r04_flop_1", "spare_c02_r03_flop_0", "spare_c02_r03_flop_1",
           "spare_c02_r04_flop_0", "spare_c02_r04_flop_1", "spare_c05_r00_flop_0", "u_regs.r_data_q[5]"]
 reason = "STATUS bit 5: the seven spare flops listed are its new registers, and r_data_q[5] reads the flag; every cell keeps its master and place"
 
