@@ -6,7 +6,7 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tools ci-function ci-grade ci-stall ci-stall-function check-model signoff signoff-own check-slvt-final check-spares-final
+.PHONY: ci ci-tools ci-function ci-grade ci-stall ci-stall-function check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
 
 # ----------------------------------------------------------------------------
 # Installed tools that the checks need
@@ -54,13 +54,16 @@ ci: ci-tools check-model ci-function ci-place eqcheck-place ci-grade ci-stall
 # ----------------------------------------------------------------------------
 
 # The release bars: nothing may be open, and the figures must match runs/signoff.csv.
-# The base is judged first, then the change in metal on it.
-signoff: layout
+# make signoff judges the base, then the change in metal on it; signoff-layout
+# judges the one layout that LAYOUT names.
+signoff: signoff-layout
+ifeq ($(LAYOUT),base)
+	$(MAKE) --no-print-directory signoff-layout LAYOUT=stall
+endif
+
+signoff-layout: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
 	$(MAKE) --no-print-directory signoff-own
-ifeq ($(LAYOUT),base)
-	$(MAKE) --no-print-directory signoff LAYOUT=stall
-endif
 
 signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final check-spares-final proof-crossing
 
