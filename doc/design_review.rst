@@ -235,3 +235,65 @@ table below.
      - The floorplan check holds the placed utilization of both grades to the same ceiling of 60%.
      - the floorplan check of each grade in CI
      - passed in both grades
+   * - DR-26
+     - RESULT_STALL: a fabric reset returns the clear toggle to 0, and with the edge masked only while the core copy of
+       the reset is asserted, the toggle's fall reached the core in the copy's last cycle and cleared the flag once the
+       mask was gone: 4 of 32 reset phases at 943 ps, 8 of 32 at 800 ps, 20 of 32 at 1,887 ps.
+     - medium
+     - The edge register clear_last is held at 0 while the core copy is asserted.
+     - the resets runs' sweep of 32 phases at each grade's period and at 1,887 ps, and a mutant of the unfixed line
+     - passed: flag kept in every phase; the unfixed line fails three runs
+   * - DR-27
+     - With the routed layouts' path delays (toggle 213 ps, fabric reset pin 137 ps to the fabric copy and 218 ps to
+       the core copy at SS in the block), a fabric reset of 5.7 ns still cleared RESULT_STALL in 109 of 50,000 random
+       trials at SS and 22 of 100,000 at FF in the block, and 154 and 27 in the grade. The bench and the bounded proof
+       have no path delays and cannot show it.
+     - medium
+     - The minimum reset length is three cycles of the slower clock and one of the faster: 6.7 ns in func, 41 ns at
+       the tester's clock (specification, section 6.3). The bench resets at 6.7 ns, and its RESULT_STALL sweep keeps
+       5.7 ns, the bound without delays, to reach the copy's last cycle.
+     - a delay harness of the review, not kept in the project, with the layouts' delays: 0 of 50,000 (SS) and 0 of
+       100,000 (FF) trials cleared the flag at 6.7 ns in both grades; the testbench of both grades
+     - passed
+   * - DR-28
+     - The command request has the same margin: request to the core's first stage 163 ps plus 38 ps setup at SS, a
+       difference of 120 ps (block) and 183 ps (grade) against the 39 ps that the old minimum left, so a fabric reset
+       of 5.7 ns could give the third case of specification section 6.4 (DROP_FABRIC set and not cleared by the next
+       command).
+     - medium
+     - The same minimum of 6.7 ns, which leaves a cycle of the faster clock for these delays.
+     - static timing of both routed layouts; the testbench's reset runs at 6.7 ns
+     - fixed by the minimum; the 5.7 ns case was computed and not simulated
+   * - DR-29
+     - The specification and integration notes said that only the eight reset-copy flops are off the scan chains. The
+       spare flops and the seven that RESULT_STALL takes are off them too, and r_data_q[5] loads one of those in
+       capture, unknown to a pattern.
+     - medium
+     - Specification 7.1 and integration notes 5.2 list them and tell pattern generation to treat the seven as
+       non-scan registers; RESULT_STALL has no scan coverage.
+     - the scan check, which counts the spare flops apart (110, of which 7 taken)
+     - fixed
+   * - DR-30
+     - The interface gave the clear's cycle and lag without the toggle's path delay, up to 238 ps at SS in the block.
+     - low
+     - The interface gives t_path and the edge it can move, and writes the bound as 3 T_core + t_path.
+     - static timing of both layouts: the fourth fabric edge holds with about 470 ps (block) and 980 ps (grade) to spare
+     - fixed
+   * - DR-31
+     - The set lag of a STATUS read lacked the case of a clear or core reset acting between the stall and the read.
+     - low
+     - The interface states it.
+     - reading
+     - fixed
+   * - DR-32
+     - Specification 8.4 gave the first base's spare clusters (65 clusters, blocked sites moved to the nearest point).
+     - low
+     - It gives the final base's rule and figures.
+     - reading
+     - fixed
+   * - DR-33
+     - A comment of the change's script said that its routes stay on M2 to M4.
+     - low
+     - The comment says that the change uses M1 to M7, as the specification does.
+     - reading
+     - fixed

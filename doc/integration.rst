@@ -18,7 +18,25 @@ bumps; they differ in their netlist, their timing models and their power. The fi
 layouts of commit 715d2bf, which sign-off judged with the record runs and which release 1.1 builds unchanged. Where a
 figure differs between the grades, both are given.
 
-1.1 Hand-off Views
+1.1 Layouts of Release 1.2
+--------------------------
+
+Each grade has two layouts in release 1.2. The base is release 1.1's block with spare cells in its base layers
+(specification, section 8.4). The changed layout adds STATUS bit 5, RESULT_STALL (interface description, section 4.3),
+in metal alone on the routed base, and is the product of release 1.2. It has the base's cells, places, fill, pins, pin
+order and outline; its wiring on M1 to M7 and the vias V1 to V6 differs, and the grid layers V7 to M9 are the base's.
+``make`` builds the base and ``make layout LAYOUT=stall`` the changed layout, in build/flow/stall/ (build/flow_1250/stall/
+for the grade), with the same views as the base. The changed layout's timing models are committed as
+views/weisshorn_rns_stall_slow.lib and views/weisshorn_rns_stall_fast.lib (weisshorn_rns_1250_stall_* for the grade).
+Its abstract and pin order equal the base's and are the committed views/weisshorn_rns.lef and
+views/weisshorn_rns.pin_order, in both grades.
+
+The spare map of each changed layout is committed as views/weisshorn_rns_stall.spares (views/weisshorn_rns_1250_stall.spares),
+written by scripts/check_spares.py: each cluster's name and centre, the clock of each of its flops, and the cells that
+the change took. A later change in metal takes its cells from the clusters that the map shows free, by the names of
+specification section 8.4. Its flops are clocked already and need no clock wiring, and they are on no scan chain.
+
+1.2 Hand-off Views
 ------------------
 
 ``make`` builds the views of the 1.06 GHz block from a clean checkout into build/flow/, the GDS into final/ and the
@@ -235,7 +253,7 @@ of a bank's clock buffer. The timing models give the shortest and longest paths 
 
 Each grade was closed in the func mode against the budgets, drivers and loads given in the table below. Each input is
 driven by a BUFx4_ASAP7_75t_L, and each port meets a buffer beside its pin inside the block. A parent that drives an
-input more weakly, or loads an output more heavily, must time that port with the views of section 1.1.
+input more weakly, or loads an output more heavily, must time that port with the views of section 1.2.
 
 =====================================  ==========  =========  ===============  ===============  =====
 Ports                                  Clock       Min delay  Max delay 1.06   Max delay 1.25   Load
@@ -289,9 +307,10 @@ is given in the table below.
      - The block returns to its power-up state, except that the constant bank keeps its contents. Both drop flags
        read 0.
 
-Each pin must stay low for at least three cycles of the slower clock, alone or together with the other, with a margin
-for the setup window of the synchronizers' first stages. This is 5.7 ns in the func mode of both grades and 31 ns with
-both clocks at 10 ns and test_mode at 0. After a pin rises, each domain takes its first transfer at the
+Each pin must stay low for at least three cycles of the slower clock and one of the faster, alone or together with the
+other; the extra cycle covers the path delays of the crossings. This is 6.7 ns in the func mode of both grades and 41 ns
+with both clocks at 10 ns and test_mode at 0. Release 1.1 gave 5.7 ns and 31 ns, which leave too little for those
+delays (specification, section 6.3). After a pin rises, each domain takes its first transfer at the
 third rising edge of its clock, and a transfer offered earlier waits. The specification (section 6) and the interface
 description (section 9) give the detail. In the shift and capture modes test_mode holds each reset copy deasserted, so
 the reset pins have no effect there.
@@ -405,10 +424,12 @@ It is clocked by clk_fabric and open while that clock is low, so it holds the la
 absorbs the skew between the two trees. scan_in[7] is timed against clk_fabric, and each scan output against clk_core.
 A full load takes 1,126 shift cycles, set by chain 7.
 
-Of the 9,009 flops, 9,001 are on the chains in both grades. The eight flops of the four reset copies stay plain flops
-and lie on no chain. A simulation of each grade's final netlist shifted 1,144 bits through each chain and matched them
-at scan_out. The
-equivalence check compares the netlist with scan_en and test_mode at 0 only, so the chains rest on that simulation.
+Of the 9,009 flops of the RTL of release 1.1, 9,001 are on the chains in both grades. The eight flops of the four
+reset copies stay plain flops and lie on no chain, and so do the 110 spare flops (specification, section 8.4). The
+seven of them that the change of release 1.2 takes for RESULT_STALL stay off the chains too: pattern generation
+must treat them as non-scan registers, and r_data_q[5] loads one of them on a STATUS read in capture. A simulation of
+each grade's final netlist shifted 1,144 bits through each chain and matched them at scan_out. The equivalence check
+compares the netlist with scan_en and test_mode at 0 only, so the chains rest on that simulation.
 
 6 Open Points and Estimates
 ===========================
@@ -445,4 +466,4 @@ The points that remain open or estimated are given in the table below.
      - No mode times scan_en, and the tester must change it only in a period without a clock pulse (section 5.1).
    * - Sign-off
      - Nothing is open: signoff/pending is empty, and the release runs of both grades gave SIGNOFF PASS with the
-       release bars. The timing models' clock-to-output arcs carry no OCV derate (section 1.1).
+       release bars. The timing models' clock-to-output arcs carry no OCV derate (section 1.2).

@@ -175,13 +175,15 @@ RESULT_STALL exists in the layout of release 1.2, which adds it as a change in m
 layout. It is set at the end of every clk_core cycle in which result_valid is high and result_ready is low. A write to
 STATUS with bit 5 at 1 clears it, and a write with bit 5 at 0 leaves it. The clear crosses to the core domain as a
 toggle through a two-flop synchronizer and takes effect at the third clk_core edge after the clk_fabric edge that takes
-the write. If a beat is stalled in the cycle that ends with that edge, the flag stays set. A core reset clears the flag,
+the write. The toggle reaches the first stage with a path delay t_path (the flop's clock-to-output, the wire and the
+stage's setup: at most 238 ps at SS in the block and 179 ps in the grade), so a clk_core edge within t_path after the
+write's edge moves the clear one edge later. If a beat is stalled in the cycle that ends with that edge, the flag stays set. A core reset clears the flag,
 and a fabric reset of at least the minimum length (section 9) leaves it.
 
 The lag of a read follows from these crossings. A read whose AR transfer is taken three fabric cycles or more after the
-end of a stalled core cycle returns 1, and one taken within two fabric cycles of it returns the earlier value. A clear
-acts no later than 3 T_core plus the setup time t_su after the write's edge. The next clk_fabric edge, at the latest
-edge floor((3 T_core + t_su) / T_fab) + 1 after the write's edge, loads the first synchronizer stage, and a read whose
+end of a stalled core cycle returns 1, unless a clear or a core reset has acted since, and one taken within two fabric
+cycles of it returns the earlier value. A clear acts no later than 3 T_core + t_path after the write's edge. The next
+clk_fabric edge, at the latest edge floor((3 T_core + t_path) / T_fab) + 1 after the write's edge, loads the first synchronizer stage, and a read whose
 AR transfer is taken two edges after that or later returns 0, unless a later stall has set the flag again. With T_fab of
 1,887 ps and T_core of 943 ps or 800 ps this is the fourth clk_fabric edge after the write's edge. A read taken at the
 second edge, the first that can follow the write response, still returns the flag from before the clear.
@@ -193,7 +195,8 @@ of 1 came before it and wherever its edges fall against the two clocks.
 
 A write of 1 to bit 5 can still be lost, even when it is answered OKAY, if rst_fabric_n falls before the first clk_core
 edge after the clk_fabric edge that takes the write. The flag then keeps its value. If the pin falls after that
-clk_core edge, the clear takes effect.
+clk_core edge, the clear takes effect. In the layout this boundary moves by the difference between the pin's delay to
+the core copy and t_path, a few tens of ps.
 
 Because ARREADY is low while the core is in reset (section 9.1), a read of STATUS waits for the reset to end. CORE_RESET
 is the core domain's own reset copy passed through a two-flop synchronizer, so it can fall up to two fabric cycles after
@@ -326,9 +329,9 @@ Sets may be rewritten while other sets are in use, as section 5.2 describes.
 9 Resets at the Ports
 =====================
 
-The reset pins, their minimum length of three cycles of the slower clock (5.7 ns in func) and the effect inside each
-domain are given in the specification, section 6. This section states what is seen at the ports. No port completes a
-transfer while the logic behind it is in reset.
+The reset pins, their minimum length of three cycles of the slower clock and one of the faster (6.7 ns in func) and the
+effect inside each domain are given in the specification, section 6. This section states what is seen at the ports. No
+port completes a transfer while the logic behind it is in reset.
 
 9.1 Core Reset Alone
 --------------------

@@ -416,9 +416,10 @@ undefined until committed.
 6.3 Minimum Reset Length
 ------------------------
 
-The minimum length of a reset pulse is three cycles of the slower clock with a margin for the setup window of the first
-stages: 5.7 ns in the func mode of both grades (3 x 1,887 ps = 5.661 ns), and 31 ns with both clocks at the tester's
-10 ns and test_mode at 0. This holds for each pin, alone or with the other.
+The minimum length of a reset pulse is three cycles of the slower clock and one cycle of the faster: 6.7 ns in the func
+mode of both grades (3 x 1,887 + 943 = 6,604 ps, and 6,461 ps at 800 ps), and 41 ns with both clocks at the tester's
+10 ns and test_mode at 0. This holds for each pin, alone or with the other. The bounds below are first derived without
+path delays, which give three cycles of the slower clock, and the extra cycle covers the delays of the crossings.
 
 The length follows from the two-flop copies and from the rule that both halves of every handshake are cleared at
 once. Let the pin be low for W, and let T_s and T_f be the slower and the faster period. A copy asserts after at most
@@ -444,13 +445,19 @@ cleared.
 The command request sets a second bound, in which T_fab is the fabric period and t_su the setup time of a first
 stage. The fabric copy of either pin clears the request at the third fabric edge after the pin falls, and the core
 domain samples the request and that pin through two-flop stages of the same depth. If the pin is still low at that
-edge, which W >= 3 T_fab + t_su ensures, the request has fallen in the core domain by the cycle in which the core copy
-ends. The core therefore never takes a request after a reset only to see it withdrawn during its confirmation. The
-minimum meets this bound with 39 ps for t_su in the func mode of both grades (5.7 ns against 3 x 1,887 ps), and with
-1 ns at the tester's clock (31 ns against 3 x 10 ns).
+edge, which W >= 3 T_fab + t_su ensures without path delays, the request has fallen in the core domain by the cycle in
+which the core copy ends. The core therefore never takes a request after a reset only to see it withdrawn during its
+confirmation.
+
+In the layout the request and the pin reach the core's first stages with different delays: the pin's way to the fabric
+copy, the request flop's clock-to-output and the wire to the core's first stage add, and the pin's own way to the core
+copy takes off. Static timing of the routed layouts gives this difference as 120 ps in the block and 183 ps in the
+grade at SS, setup included, for the request, and 132 and 141 ps for the RESULT_STALL toggle below. The bound is then
+W >= 3 T_fab + 183 ps, which 3 x 1,887 ps + 39 ps does not meet. The minimum therefore adds a cycle of the faster clock,
+which leaves 943 ps (800 ps in the grade) for these delays in func and 10 ns at the tester's clock.
 
 The clear toggle of RESULT_STALL falls at the same fabric edge as the request, and its fall reaches the core domain as
-the request's does, by the cycle in which the core copy ends. The core copy masks the edge detector's output and holds
+the request's does, by the cycle in which the core copy ends, delays included. The core copy masks the edge detector's output and holds
 its previous value (``u_packer.clear_last``) at 0, the toggle's reset value, so when the copy ends both inputs of the
 detector are 0 and the fall is never taken as a clear. A fabric reset of the minimum length or longer therefore leaves
 the flag as it is. In a shorter pulse that follows an odd number of writes of 1, the fall can arrive after the core
@@ -503,6 +510,11 @@ The two stages of each of the four reset copies (eight flops) stay plain flops a
 holds every copy deasserted, so in test their outputs reach no logic and a scanned stage would add no coverage. The
 other synchronizer stages are scanned like any other flop, and no chain ends on a first stage. The scan step's log
 lists the eight flops left off, and the step stops if it finds any other number.
+
+The spare flops of section 8.4 are on no chain either, with scan enable and scan input tied low. A change in metal that
+takes spare flops leaves them off the chains, so its registers are not scanned: in release 1.2 the seven flops of
+RESULT_STALL. Their outputs are unknown to a pattern after shift, and r_data_q[5] loads one of them on a STATUS read in
+capture, so pattern generation must treat them as non-scan registers, and the RESULT_STALL logic has no scan coverage.
 
 Scan ports are scan_in[7:0] and scan_out[7:0]. The RTL ties scan_out to zero and leaves scan_in unread, and the chains
 connect them after placement.
@@ -621,11 +633,11 @@ Signals route on M2 to M7, with M1 used inside the cells. M8 and M9 carry power 
 ---------------
 
 The base layers hold spare cells for later changes made in metal alone. They are placed in clusters at the centre of
-each cell of a 20 um grid over the core, 11 columns by 7 rows. A centre that falls on a macro or its halo moves to the
-nearest free point within 15 um, and is dropped where there is none or where another cluster already stands within
-10 um. The centres then lie no more than about 14 um from any point of the core that holds registers, and every
-register, port registers included, has a cluster within 15 um. Each cluster holds the cells given in the table below.
-ASAP7 has no two-input mux cell, so an AOI22 with an inverter serves as one.
+each cell of a 20 um grid over the core, 11 columns by 7 rows. A centre that falls on a macro or its halo moves south to
+just below it, toward the logic, where that is within 15 um, and is dropped otherwise or where another cluster already
+stands within 10 um. Every register, port registers included, then has a cluster within 15 um (14.0 um at worst). Each
+cluster holds the cells given in the table below, except that the four clusters in the channels of the macro row hold
+the gates alone. ASAP7 has no two-input mux cell, so an AOI22 with an inverter serves as one.
 
 ========  ======================  =====  ===================================================================
 Name      Cell                    Count  Use
@@ -653,7 +665,11 @@ the tree when the tree is built, and a change that uses it needs no clock wiring
 flop is on no scan chain and captures 0 in every mode. A change that takes one leaves it on no chain, and the scan
 check counts such flops apart.
 
-The 65 clusters hold 975 cells and 121 um2, 1.3% of the routed cell area.
+The channels of the macro row get no spare flops. Each bank's clock buffer takes its feed from the nearest nets of the
+tree, and spare flops there put late leaves beside the banks, which clocked them after the registers instead of ahead
+of them and cost hold buffers at every bank input.
+
+The 59 clusters hold 877 cells (110 flops) and 107 um2, 1.2% of the cell area.
 
 9 Power Grid
 ============

@@ -290,7 +290,7 @@ proc reset_high {role near in_reset} {
     return [place $role nor2 $near [list A $out_of_reset B $test_mode]]
 }
 
-# The new routes are guided on M2 to M4 (see Routing below).
+# Guides of the new routes (see Routing below)
 set_routing_layers -signal $change_layers
 global_route -start_incremental
 
@@ -387,12 +387,11 @@ foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "Nets routed again: [dict size $touched]"
-# The new routes are guided on M2 to M4, so that the masks from V4 up stay
-# as they are. The spares sit within about 15 um of the logic they join, and
-# the longest new net (the flag to the fabric) is about 130 um, which these
-# layers carry well within the core clock. The detailed router keeps the
-# base's layer range: a lower top layer makes it treat the upper wiring as
-# faults and reroute thousands of nets.
+# The new routes are guided on M2 to M4, but the detailed router does not
+# hold them there, and the base nets that gained a pin are routed again over
+# their whole length, so the change uses M1 to M7. The detailed router keeps
+# the base's layer range: a lower top layer makes it treat the upper wiring
+# as faults and reroute thousands of nets.
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/change_drc.rpt -droute_end_iter 64 -droute_time_limit 1800 \
     -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

@@ -123,7 +123,8 @@ module weisshorn_rns_tb;
   string   first_error      = "";
   string   phase_name       = "start";
   real     slowdown         = 1.0;
-  real     reset_min_ns     = 5.7;
+  real     reset_min_ns     = 6.7;
+  real     reset_floor_ns   = 5.7;
   int      tiles_checked    = 0;
   int      beats_checked    = 0;
 
@@ -1359,8 +1360,8 @@ module weisshorn_rns_tb;
       rst_fabric_n = 1'b1;
     if (core)
       core_pin_rise_fabric = fabric_edges;
-    if ($realtime - start < reset_min_ns - 0.001)
-      fail("bench fault: reset pulse shorter than the minimum");
+    if ($realtime - start < reset_floor_ns - 0.001)
+      fail("bench fault: reset pulse shorter than three cycles of the slower clock");
   endtask
 
   // ==========================================================================
@@ -2655,9 +2656,12 @@ module weisshorn_rns_tb;
     // time limits are set for the nominal core clock and grow with its period
     slowdown = core_period_ns > 0.943 ? core_period_ns / 0.943 : 1.0;
 
-    // the minimum reset is three cycles of the slower clock, 5.7 ns at the
-    // nominal clocks
-    reset_min_ns = core_period_ns > FABRIC_PERIOD_NS ? 3.0 * core_period_ns : 5.7;
+    // the minimum reset is three cycles of the slower clock and one of the
+    // faster, 6.7 ns at the nominal clocks, where the extra cycle covers the
+    // crossings' path delays. Three cycles of the slower clock, the bound
+    // without delays, are the shortest pulse that a test gives.
+    reset_min_ns = core_period_ns > FABRIC_PERIOD_NS ? 3.0 * core_period_ns + FABRIC_PERIOD_NS + 0.1 : 6.7;
+    reset_floor_ns = core_period_ns > FABRIC_PERIOD_NS ? 3.0 * core_period_ns + 0.04 : 5.7;
     axi_timeout = int'(real'(axi_timeout) * slowdown);
     $display("run %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns, fabric phase %0.3f ns", test_name, seed,
              core_period_ns, FABRIC_PERIOD_NS, fabric_phase_ns);
