@@ -34,6 +34,7 @@ units = [
     ("packer",     "result packer",           "#e86fc0"),
     ("sequencer",  "sequencer, AXI4-Lite",    "#3a3a8c"),
     ("buffer",     "clock tree, buffers",     "#bdbdbd"),
+    ("spare",      "spare cells",             "#000000"),
 ]
 
 # Named cells take the unit of their hierarchy, in this order.
@@ -168,6 +169,9 @@ for name, (cell, x, y, orient) in instances.items():
     if buffer_rule.match(name):
         unit_of[name] = "buffer"
         continue
+    if name.startswith("spare_"):
+        unit_of[name] = "spare"
+        continue
     for rule, unit in name_rules:
         match = rule.match(name)
         if match:
@@ -180,7 +184,7 @@ def is_stop(name):
 def walk(sources, neighbours):
     # Level by level from the sources; a cell reached by several units at
     # the same depth takes the one that reaches it most often. Flow buffers
-    # pass the walk on but stay grey.
+    # pass the walk on but stay grey, and spare cells keep their own colour.
     visited = set(name for name, unit in sources)
     frontier = sources
     while frontier:
@@ -194,7 +198,7 @@ def walk(sources, neighbours):
         for other, counter in votes.items():
             unit = counter.most_common(1)[0][0]
             own = unit_of.setdefault(other, unit)
-            frontier.append((other, unit if own == "buffer" else own))
+            frontier.append((other, unit if own in ("buffer", "spare") else own))
 
 # ----------------------------------------------------------------------------
 # Crossbar
@@ -216,7 +220,7 @@ walk([(name, "crossbar") for name in crossbar_sinks], drivers_of)
 # grey with the buffers.
 registers = [(name, unit_of[name]) for name in instances if is_stop(name) and name in unit_of]
 walk(registers, drivers_of)
-assigned = [(name, unit) for name, unit in unit_of.items() if unit != "buffer"]
+assigned = [(name, unit) for name, unit in unit_of.items() if unit not in ("buffer", "spare")]
 walk(assigned, loads_of)
 for name in instances:
     unit_of.setdefault(name, "buffer")
