@@ -2,36 +2,36 @@ name,figure,value
 weisshorn_rns,bench_cycles_per_coefficient,7
 weisshorn_rns,bench_lanes,6
 weisshorn_rns,bench_latency_cycles,20
-weisshorn_rns,cell_area_um2,9058.32
+weisshorn_rns,cell_area_um2,9254.31
 weisshorn_rns,core_area_um2,29284.1
 weisshorn_rns,cycles_per_coefficient_minus_lanes,1
 weisshorn_rns,die_area_um2,30822.3
 weisshorn_rns,excepted_endpoints,424
-weisshorn_rns,exceptions,12
-weisshorn_rns,hold_slack_ns,0.012118
+weisshorn_rns,exceptions,13
+weisshorn_rns,hold_slack_ns,0.011721
 weisshorn_rns,latency_cycles_minus_lanes,14
 weisshorn_rns,max_delays_ns,0.943
 weisshorn_rns,period_ns,0.943
-weisshorn_rns,power_mw,75.0326
-weisshorn_rns,setup_slack_ns,0.040525
+weisshorn_rns,power_mw,75.272
+weisshorn_rns,setup_slack_ns,0.058402
 weisshorn_rns,synth_cells,50138
-weisshorn_rns,timed_endpoints,56686
-weisshorn_rns,wire_length_um,326019
+weisshorn_rns,timed_endpoints,84670
+weisshorn_rns,wire_length_um,335225
 weisshorn_rns_1250,bench_cycles_per_coefficient,7
 weisshorn_rns_1250,bench_lanes,6
 weisshorn_rns_1250,bench_latency_cycles,20
-weisshorn_rns_1250,cell_area_um2,9252.58
+weisshorn_rns_1250,cell_area_um2,9495.74
 weisshorn_rns_1250,core_area_um2,29284.1
 weisshorn_rns_1250,cycles_per_coefficient_minus_lanes,1
 weisshorn_rns_1250,die_area_um2,30822.3
 weisshorn_rns_1250,excepted_endpoints,848
-weisshorn_rns_1250,exceptions,12
-weisshorn_rns_1250,hold_slack_ns,0.012129
+weisshorn_rns_1250,exceptions,13
+weisshorn_rns_1250,hold_slack_ns,0.012204
 weisshorn_rns_1250,latency_cycles_minus_lanes,14
 weisshorn_rns_1250,max_delays_ns,1.743
 weisshorn_rns_1250,period_ns,0.8
-weisshorn_rns_1250,power_mw,84.3765
-weisshorn_rns_1250,setup_slack_ns,0.032616
+weisshorn_rns_1250,power_mw,85.2136
+weisshorn_rns_1250,setup_slack_ns,0.037189
 weisshorn_rns_1250,synth_cells,52306
-weisshorn_rns_1250,timed_endpoints,75582
-weisshorn_rns_1250,wire_length_um,332790
+weisshorn_rns_1250,timed_endpoints,103566
+weisshorn_rns_1250,wire_length_um,336757
