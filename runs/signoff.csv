@@ -35,3 +35,21 @@ weisshorn_rns_1250,setup_slack_ns,0.037189
 weisshorn_rns_1250,synth_cells,52306
 weisshorn_rns_1250,timed_endpoints,103566
 weisshorn_rns_1250,wire_length_um,336757
+weisshorn_rns_1250_stall,bench_cycles_per_coefficient,7
+weisshorn_rns_1250_stall,bench_lanes,6
+weisshorn_rns_1250_stall,bench_latency_cycles,20
+weisshorn_rns_1250_stall,cell_area_um2,9495.74
+weisshorn_rns_1250_stall,core_area_um2,29284.1
+weisshorn_rns_1250_stall,cycles_per_coefficient_minus_lanes,1
+weisshorn_rns_1250_stall,die_area_um2,30822.3
+weisshorn_rns_1250_stall,excepted_endpoints,856
+weisshorn_rns_1250_stall,exceptions,13
+weisshorn_rns_1250_stall,hold_slack_ns,0.012204
+weisshorn_rns_1250_stall,latency_cycles_minus_lanes,14
+weisshorn_rns_1250_stall,max_delays_ns,1.743
+weisshorn_rns_1250_stall,period_ns,0.8
+weisshorn_rns_1250_stall,power_mw,85.1997
+weisshorn_rns_1250_stall,setup_slack_ns,0.037193
+weisshorn_rns_1250_stall,synth_cells,52011
+weisshorn_rns_1250_stall,timed_endpoints,103601
+weisshorn_rns_1250_stall,wire_length_um,337833
