@@ -43,40 +43,95 @@ synchronizer gives req_seen(k) = cmd_req(C_(k-1)), so the core sees a pin and th
 4. So withdrawn is never 1. withdrawn_age is cleared by every core reset and loaded only on a withdrawal, so it stays 0
    from the power-up reset on, and the branch of line 165 is never taken, whatever core_reset_near is.
 
-The specified minimum of three cycles of the slower clock gives both W >= 3 T_f and W >= T_c, in each mode and for either
-pin. In the func mode it exceeds 3 T_f by 39 ps (5.7 ns against 5,661 ps). The second bound was not written down in the
-specification before, and section 6.3 now derives it.
+The minimum of release 1.1, three cycles of the slower clock, gives both W >= 3 T_f and W >= T_c, in each mode and for
+either pin. In the func mode it exceeded 3 T_f by 39 ps (5.7 ns against 5,661 ps). Without path delays that is
+enough; with the routed layouts' delays the request reaches the core's first stage up to 183 ps later than the pin's
+own copy there, so release 1.2 adds a cycle of the faster clock (6.7 ns in func, specification section 6.3), and the
+argument above holds with that cycle to spare.
 
 2 Bounded Proof
 ===============
 
 tests/formal/cmd_core_resets.sby checks the same statement on rns_cmd_core, its four reset copies and the fabric's
-request rule from rns_axil_regs, with a write allowed at any fabric edge and any cmd_done from the engine. The clocks
-run at 2:1 (func) or 1:1 (shift) with a free phase, and the pins may change at any step. Both pins are low at power-up,
-and a pin may rise only after three rising edges of each clock have seen it low. From the first time that both have
-been low for three edges of each clock, withdrawn and withdrawn_age must stay 0. The short tasks allow pulses of one
-edge and must fail, and the cover tasks show that the assumptions still let a fabric reset drop a command. It is run
-from the project's root:
+request rule from rns_axil_regs, with a write allowed at any fabric edge and any cmd_done from the engine. Both pins are
+low at power-up, and a pin may rise only after three rising edges of each clock have seen it low. From the first time
+that both have been low for three edges of each clock, withdrawn and withdrawn_age must stay 0. The short tasks allow
+pulses of one edge and must fail, and the cover tasks show that the assumptions still let a fabric reset drop a
+command. Three edges of each clock are the bound of specification section 6.3 without path delays, which the proof
+does not model, and every pulse of the 6.7 ns minimum meets it. ``make proof-crossing`` runs the file on four threads
+and passes only when every task ends as expected.
 
-::
+2.1 Clock Ratios
+----------------
 
-    sby -j 2 --prefix build/formal/cmd_core_resets -f tests/formal/cmd_core_resets.sby
+The clocks are placed on a common timebase in which the core clock rises every q units and the fabric clock every p
+units, each from a free phase, and the pins may change between any two edges. The ratios are given in the table below.
+7:3 and 12:5 lie on either side of the ratio of the 1.25 GHz grade, 1,887 / 800 = 2.36.
 
-The results are given in the table below, with each task's own time. The whole file takes 1 minute 34 seconds on two
-threads. 80 steps are 40 core cycles at either ratio, and 20 fabric cycles at 2:1.
+=========  ===  ===  =====  ============================================
+Tasks      q    p    Ratio  Stands for
+=========  ===  ===  =====  ============================================
+func       2    4    2.00   func of the 1.06 GHz block (1,887 / 943)
+shift      2    2    1.00   both clocks at the tester's period
+ratio233   3    7    2.33   func of the 1.25 GHz grade, from below
+ratio240   5    12   2.40   func of the 1.25 GHz grade, from above
+=========  ===  ===  =====  ============================================
 
-=============  ==========  ==================  ==================================================  ========
-Task           Clocks      Pulse               Result                                              Time
-=============  ==========  ==================  ==================================================  ========
-func_minimum   2:1         3 edges or more     pass, 80 steps                                      41 s
-shift_minimum  1:1         3 edges or more     pass, 80 steps                                      93 s
-func_short     2:1         1 edge or more      fails as expected, withdrawal at step 28            3 s
-shift_short    1:1         1 edge or more      fails as expected, withdrawal at step 17            2 s
-func_cover     2:1         3 edges or more     command done at step 34, DROP_FABRIC at step 44     17 s
-shift_cover    1:1         3 edges or more     command done at step 25, DROP_FABRIC at step 41     9 s
-=============  ==========  ==================  ==================================================  ========
+The flops see only the order of the edges, so the harness gives each core cycle two solver steps, one for the core edge
+and one for a fabric edge that falls strictly between two core edges, and counts the units to the next fabric edge.
+This keeps the order of edges of the plain timebase at every phase, with 24 steps for 12 core cycles at 12:5 instead of
+60, and it needs p >= q. A first run on the plain timebase of units took 33 minutes for the cover task at 12:5 alone.
+At 2:1 and 1:1 the steps are those of the earlier harness, and the tasks fail and reach their covers at the same steps
+as before.
 
-No make target runs it yet.
+2.2 Depth
+---------
+
+The depth covers the power-up reset and its release, one whole command handshake and the confirmation of a second
+command, each at its longest. Its terms are given in the table below, in which T_fab and T_core are the two periods.
+
+===================================================  =====================
+Span                                                 Longest
+===================================================  =====================
+both pins low until the checks start                 3 T_fab + T_core
+release until a fabric edge can take a write         3 T_fab
+request until the next request can rise              6 T_fab + 11 T_core
+second request until the end of its confirmation     7 T_core
+total                                                12 T_fab + 19 T_core
+===================================================  =====================
+
+The handshake counts two core edges through the request synchronizer and one to take the request, four of
+confirmation, one to acknowledge, three fabric edges for the acknowledge to clear the request, three core edges for the
+request's fall to clear the acknowledge, and three fabric edges for that to reach the fabric half. In steps of half a
+core cycle the total is 86 at 2:1, 94 at 7:3 and 96 at 12:5. At 1:1 it is 62, and those tasks keep their earlier 80.
+
+2.3 Results
+-----------
+
+The results of one run of ``make proof-crossing`` (smtbmc with Z3, four threads) are given in the table below, with the
+solver time of each task from its engine log. The run took 5 minutes 23 seconds on the shared machine, where times
+vary by about a third between runs.
+
+================  ======  ===============  ===============================================  ========
+Task              Clocks  Pulse            Result                                           Time
+================  ======  ===============  ===============================================  ========
+func_minimum      2:1     3 edges or more  pass, 86 steps                                   91 s
+shift_minimum     1:1     3 edges or more  pass, 80 steps                                   74 s
+ratio233_minimum  7:3     3 edges or more  pass, 94 steps                                   199 s
+ratio240_minimum  12:5    3 edges or more  pass, 96 steps                                   320 s
+func_short        2:1     1 edge or more   fails as expected, withdrawal at step 28         2 s
+shift_short       1:1     1 edge or more   fails as expected, withdrawal at step 17         < 1 s
+ratio233_short    7:3     1 edge or more   fails as expected, withdrawal at step 32         3 s
+ratio240_short    12:5    1 edge or more   fails as expected, withdrawal at step 32         3 s
+func_cover        2:1     3 edges or more  command done at step 34, DROP_FABRIC at step 44  17 s
+shift_cover       1:1     3 edges or more  command done at step 25, DROP_FABRIC at step 41  8 s
+ratio233_cover    7:3     3 edges or more  command done at step 37, DROP_FABRIC at step 45  35 s
+ratio240_cover    12:5    3 edges or more  command done at step 38, DROP_FABRIC at step 45  41 s
+================  ======  ===============  ===============================================  ========
+
+A copy of the harness outside the repository, with counters of twelve bits, ran the same three tasks at the grade's
+own 1,887:800 and a depth of 96. The minimum task passed in 18.7 minutes, the short task failed with a withdrawal at
+step 32, and the cover task reached a finished command at step 36 and DROP_FABRIC at step 44.
 
 3 Testbench Runs
 ================
@@ -239,6 +294,7 @@ QUEUE cut by a fabric reset (STATUS 10, expected 18).
   clearing edge and the pin's rise, a request stage that resolves one core edge late could let the core take a
   request after its copy ends at the minimum length. The flag is then set by line 163 already, and line 165 only keeps
   it through a command accepted within fifteen core cycles.
-* The proof is bounded at 80 steps, reduces the fabric half to its request rule, and places the clocks at exact ratios
-  with stepped phases.
+* The proof is bounded at 80 to 96 steps, reduces the fabric half to its request rule, and places the clocks at four
+  exact ratios with phases in steps of one unit. The grade's own ratio was run once outside the repository, and the
+  1,887:943 of the 1.06 GHz block not at all.
 * The netlists and the mutation check were not run with the new phase. Sign-off runs both.

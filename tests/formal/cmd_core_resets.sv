@@ -9,21 +9,33 @@ module cmd_core_resets (
   input logic cmd_done
 );
 
-  // Clocks from the solver's steps, with a free phase between them. The core
-  // clock has a period of two steps, the fabric clock of FABRIC_STEPS.
-`ifndef FABRIC_STEPS
-  `define FABRIC_STEPS 4
+  // Clocks on a common timebase in which the core clock rises every
+  // CORE_UNITS and the fabric clock every FABRIC_UNITS (5 and 12 give 2.40:1),
+  // each from a free phase. The flops see only the order of the edges, so a
+  // core cycle takes two solver steps: the core edge, then a fabric edge that
+  // falls strictly between it and the next one, if any. This needs a fabric
+  // period no shorter than the core period. fabric_until counts the units
+  // from the present core edge to the next fabric edge.
+`ifndef CORE_UNITS
+  `define CORE_UNITS 2
 `endif
+`ifndef FABRIC_UNITS
+  `define FABRIC_UNITS 4
+`endif
+  localparam logic [3:0] CORE_UNITS   = 4'(`CORE_UNITS);
+  localparam logic [3:0] FABRIC_UNITS = 4'(`FABRIC_UNITS);
+
   logic       clk_core;
   logic       clk_fabric;
-  logic [1:0] fabric_count;
+  logic [3:0] fabric_until;
 
   always @($global_clock) begin
-    clk_core     <= !clk_core;
-    fabric_count <= fabric_count + 2'd1;
+    clk_core <= !clk_core;
+    if (!clk_core)
+      fabric_until <= fabric_until >= CORE_UNITS ? fabric_until - CORE_UNITS : fabric_until + FABRIC_UNITS - CORE_UNITS;
   end
 
-  assign clk_fabric = `FABRIC_STEPS == 4 ? fabric_count[1] : fabric_count[0];
+  assign clk_fabric = clk_core ? fabric_until == 4'd0 : fabric_until != 4'd0 && fabric_until < CORE_UNITS;
 
   // Reset copies
   logic rst_core;
@@ -109,7 +121,7 @@ module cmd_core_resets (
 
   always @(*) begin
     if ($initstate)
-      assume (!rst_core_n && !rst_fabric_n);
+      assume (!rst_core_n && !rst_fabric_n && fabric_until < FABRIC_UNITS);
     if (!$initstate && !past_core_n && rst_core_n)
       assume (core_pin_core_edges >= `MIN_EDGES && core_pin_fabric_edges >= `MIN_EDGES);
     if (!$initstate && !past_fabric_n && rst_fabric_n)
