@@ -66,6 +66,9 @@ signoff-layout: layout
 	$(MAKE) --no-print-directory signoff-own
 
 signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final check-spares-final proof-crossing
+ifeq ($(LAYOUT),stall)
+signoff-own: proof-stall
+endif
 
 check-slvt-final: $(FINAL).def
 	python3 scripts/check_slvt.py $(FINAL).def
