@@ -152,10 +152,13 @@ check-clock-slew: $(FLOW_DIR)/6_final.odb
 check-port-skew: $(FLOW_DIR)/6_final.odb
 	$(call timing_check,check_port_skew,port_skew,)
 
-# The report goes with the hand-off views.
+# The report goes with the hand-off views. A change in metal routes its nets
+# incrementally and has no global route of its own, so its report takes the
+# overflow of the base's.
+CROSSBAR_OVERFLOW := $(if $(BASE_DIR),$(BASE_DIR),$(FLOW_DIR))/reports/global_route_overflow.txt
 check-crossbar: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(CHECK_DIR) $(dir $(VIEWS))
-	CHECK_MODE=func CHECK_CORNER=slow CHECK_REPORT=$(VIEWS)_crossbar.rpt \
+	CHECK_MODE=func CHECK_CORNER=slow CHECK_REPORT=$(VIEWS)_crossbar.rpt CHECK_OVERFLOW=$(CROSSBAR_OVERFLOW) \
 	    $(PNR) -exit scripts/crossbar_report.tcl > $(CHECK_DIR)/crossbar.log 2>&1 \
 	    || { grep -E '^Error' $(CHECK_DIR)/crossbar.log; exit 1; }
 	@cat $(VIEWS)_crossbar.rpt
@@ -202,7 +205,7 @@ check-backend-bad: $(FLOW_DIR)/6_final.odb $(FINAL).def views
 	$(call expect_failure,port_skew,env CHECK_MODE=func CHECK_CORNER=slow \
 	    CHECK_DB=$(BAD_BACKEND)/skewed_port_register.odb $(PNR) -exit scripts/check_port_skew.tcl)
 	$(call expect_failure,crossbar,env CHECK_MODE=func CHECK_CORNER=slow CHECK_REPORT=$(BAD_BACKEND)/crossbar.rpt \
-	    CHECK_SDC=tests/cases/backend/crossbar_uncertainty.sdc $(PNR) -exit scripts/crossbar_report.tcl)
+	    CHECK_SDC=tests/cases/backend/crossbar_uncertainty.sdc CHECK_OVERFLOW=$(CROSSBAR_OVERFLOW) $(PNR) -exit scripts/crossbar_report.tcl)
 	@awk -v total=$$(grep -c '^ROW ' $(FINAL).def) '/^ROW / { rows++; if (rows > total / 2) next } { print }' \
 	    $(FINAL).def > $(BAD_BACKEND)/half_rows.def
 	$(call expect_failure,utilization,python3 scripts/check_utilization.py --def $(BAD_BACKEND)/half_rows.def $(CHECK_LEFS))
