@@ -53,3 +53,21 @@ weisshorn_rns_1250_stall,setup_slack_ns,0.037193
 weisshorn_rns_1250_stall,synth_cells,52011
 weisshorn_rns_1250_stall,timed_endpoints,103601
 weisshorn_rns_1250_stall,wire_length_um,337833
+weisshorn_rns_stall,bench_cycles_per_coefficient,7
+weisshorn_rns_stall,bench_lanes,6
+weisshorn_rns_stall,bench_latency_cycles,20
+weisshorn_rns_stall,cell_area_um2,9254.31
+weisshorn_rns_stall,core_area_um2,29284.1
+weisshorn_rns_stall,cycles_per_coefficient_minus_lanes,1
+weisshorn_rns_stall,die_area_um2,30822.3
+weisshorn_rns_stall,excepted_endpoints,428
+weisshorn_rns_stall,exceptions,13
+weisshorn_rns_stall,hold_slack_ns,0.011721
+weisshorn_rns_stall,latency_cycles_minus_lanes,14
+weisshorn_rns_stall,max_delays_ns,0.943
+weisshorn_rns_stall,period_ns,0.943
+weisshorn_rns_stall,power_mw,75.264
+weisshorn_rns_stall,setup_slack_ns,0.058402
+weisshorn_rns_stall,synth_cells,50292
+weisshorn_rns_stall,timed_endpoints,84698
+weisshorn_rns_stall,wire_length_um,336528
