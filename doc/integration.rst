@@ -15,8 +15,10 @@ corner.
 The block comes in two speed grades of the same RTL, outline, pins and abstract: the 1.06 GHz block (core clock
 943 ps) and the 1.25 GHz grade (800 ps). Either grade can be placed in the cluster with the same footprint, pins and
 bumps; they differ in their netlist, their timing models and their power. The figures in these notes are those of the
-layouts of commit 715d2bf, which sign-off judged with the record runs and which release 1.1 builds unchanged. Where a
-figure differs between the grades, both are given.
+changed layouts of release 1.2 (section 1.1), which are the product. Sign-off's figures come from the record runs of
+their configurations weisshorn_rns_stall and weisshorn_rns_1250_stall, and the others from the project's reports and
+checks on the same databases. The change in metal keeps the outline, pins, abstract, power grid and scan chains of the
+base, so those figures hold for the base layouts as well. Where a figure differs between the grades, both are given.
 
 1.1 Layouts of Release 1.2
 --------------------------
@@ -80,10 +82,11 @@ given in the table below.
      - no
      - Extracted by the flow. They are not compared with the extraction that sign-off makes for itself.
    * - Constraints
-     - views/weisshorn_rns_MODE_CORNER.sdc, for func, shift and capture at slow and fast
+     - views/weisshorn_rns_MODE_CORNER.sdc, for func, shift, capture and scan_enable at slow and fast
      - no
-     - ``make check-sdc``: each file, read alone on the netlist and SPEF, gives the worst setup and hold slack and the
-       slack of all 1,300 port checks within 0.001 ps of the mode's own constraints on the final database.
+     - ``make check-sdc``: each func, shift and capture file, read alone on the netlist and SPEF, gives the worst setup
+       and hold slack and the slack of all 1,300 port checks within 0.001 ps of the mode's own constraints on the final
+       database. The scan_enable files are not read back.
    * - Pin order
      - views/weisshorn_rns.pin_order
      - yes
@@ -101,7 +104,7 @@ has no layout for them. The chip's GDS merge must supply them. final/ also holds
 The timing models are written in the func mode, one corner at a time, from the func constraints without their input
 drivers, so the parent applies its own. The grade's models are written at 800 ps and are named weisshorn_rns_1250_slow
 and weisshorn_rns_1250_fast; their cell is weisshorn_rns, as in the block's, so a parent loads the pair of the grade it
-places. scan_en and test_mode carry no arcs. The area in the models (14,704 um2 for the block, 14,898 um2 for the grade)
+places. scan_en and test_mode carry no arcs. The area in the models (14,900 um2 for the block, 15,141 um2 for the grade)
 is not the area of the outline, which the abstract gives. Both SPEF files come from the kit's single set of RC rules,
 and their parasitics differ only in rounding.
 
@@ -114,14 +117,14 @@ views and are estimates. The first table gives the 1.06 GHz block.
 =============  =====  ==========  ========  =========  ========  =========
 Ports          Check  Clock       SS arc    SS slack   FF arc    FF slack
 =============  =====  ==========  ========  =========  ========  =========
-stream in      setup  clk_core    167.6 ps  +74.1 ps   69.8 ps   +289.6 ps
-stream in      hold   clk_core    173.3 ps  +67.7 ps   119.9 ps  +24.9 ps
-stream out     setup  clk_core    510.6 ps  +257.7 ps  303.0 ps  +376.4 ps
-stream out     hold   clk_core    355.5 ps  +47.5 ps   214.7 ps  +24.7 ps
-AXI4-Lite in   setup  clk_fabric  294.1 ps  +347.2 ps  142.5 ps  +609.6 ps
-AXI4-Lite in   hold   clk_fabric  169.2 ps  +52.4 ps   109.1 ps  +21.1 ps
-AXI4-Lite out  setup  clk_fabric  531.1 ps  +607.3 ps  301.5 ps  +749.6 ps
-AXI4-Lite out  hold   clk_fabric  368.6 ps  +91.5 ps   212.7 ps  +42.3 ps
+stream in      setup  clk_core    165.2 ps  +95.6 ps   76.4 ps   +287.6 ps
+stream in      hold   clk_core    174.8 ps  +46.6 ps   119.0 ps  +21.9 ps
+stream out     setup  clk_core    558.0 ps  +190.2 ps  314.6 ps  +359.9 ps
+stream out     hold   clk_core    354.6 ps  +65.9 ps   209.9 ps  +24.9 ps
+AXI4-Lite in   setup  clk_fabric  316.9 ps  +332.4 ps  152.9 ps  +603.8 ps
+AXI4-Lite in   hold   clk_fabric  164.4 ps  +50.9 ps   105.4 ps  +21.3 ps
+AXI4-Lite out  setup  clk_fabric  570.0 ps  +557.7 ps  317.7 ps  +727.6 ps
+AXI4-Lite out  hold   clk_fabric  363.7 ps  +92.2 ps   209.1 ps  +42.0 ps
 =============  =====  ==========  ========  =========  ========  =========
 
 The second table gives the 1.25 GHz grade.
@@ -129,22 +132,23 @@ The second table gives the 1.25 GHz grade.
 =============  =====  ==========  ========  =========  ========  =========
 Ports          Check  Clock       SS arc    SS slack   FF arc    FF slack
 =============  =====  ==========  ========  =========  ========  =========
-stream in      setup  clk_core    124.3 ps  +46.4 ps   62.3 ps   +219.0 ps
-stream in      hold   clk_core    171.9 ps  +62.2 ps   112.5 ps  +28.1 ps
-stream out     setup  clk_core    471.8 ps  +198.7 ps  271.9 ps  +316.2 ps
-stream out     hold   clk_core    342.1 ps  +50.1 ps   202.0 ps  +20.6 ps
-AXI4-Lite in   setup  clk_fabric  312.1 ps  +339.7 ps  157.1 ps  +601.5 ps
-AXI4-Lite in   hold   clk_fabric  152.2 ps  +59.9 ps   102.5 ps  +22.6 ps
-AXI4-Lite out  setup  clk_fabric  576.0 ps  +548.2 ps  320.2 ps  +723.2 ps
-AXI4-Lite out  hold   clk_fabric  362.4 ps  +93.4 ps   209.9 ps  +44.6 ps
+stream in      setup  clk_core    110.9 ps  +66.6 ps   52.1 ps   +232.8 ps
+stream in      hold   clk_core    169.4 ps  +57.2 ps   111.4 ps  +23.7 ps
+stream out     setup  clk_core    469.2 ps  +195.0 ps  270.5 ps  +314.0 ps
+stream out     hold   clk_core    342.7 ps  +56.8 ps   204.1 ps  +28.7 ps
+AXI4-Lite in   setup  clk_fabric  351.9 ps  +288.2 ps  180.3 ps  +572.0 ps
+AXI4-Lite in   hold   clk_fabric  169.3 ps  +54.1 ps   109.7 ps  +21.2 ps
+AXI4-Lite out  setup  clk_fabric  579.5 ps  +556.0 ps  319.4 ps  +729.9 ps
+AXI4-Lite out  hold   clk_fabric  361.5 ps  +80.7 ps   208.8 ps  +37.3 ps
 =============  =====  ==========  ========  =========  ========  =========
 
 An input arc is a constraint at the block's clock pin, so the flat slack is roughly the period less the uncertainty,
 the budget, the mean clock arrival and the arc. The rest of the difference is the input driver, which the model leaves
-out. The input arcs carry the 5% derate of the block's constraints. The clock-to-output arcs do not: they are 24 to
-27 ps shorter (latest) and about 16 ps longer (earliest) than the derated flat timing, so the parent must apply its
-own 5% cell-delay derate to the block's delay arcs, and not to its checks. The models also leave out the exceptions
-that end on an inner pin (the crossings' maximum delays and hold false paths), which makes them tighter there.
+out. The input arcs carry the 5% derate of the block's constraints. The clock-to-output arcs do not: at SS they are 28
+to 39 ps shorter (latest) and 9 to 13 ps longer (earliest) than the derated flat delay from the clock pin to the same
+port, so the parent must apply its own 5% cell-delay derate to the block's delay arcs, and not to its checks. The models
+also leave out the exceptions that end on an inner pin (the crossings' maximum delays and hold false paths), which makes
+them tighter there.
 
 The constraint files stand alone, one for each mode and corner. The port budgets of section 3.2, which the block's
 constraints count from the mean clock arrival at the registers, are written in them as plain commands that name the
@@ -152,9 +156,10 @@ register nearest that mean with -reference_pin. That register differs between th
 of its own. The header of each file gives the arrival of the reference registers at that corner.
 
 The crossbar report gives the worst setup slack and the routed length of the exchange for each of the 36 lane pairs.
-In the block the worst pair is lane 1 to lane 5 at +475.5 ps, with routed lengths from 41.1 to 219.5 um. In the grade
-it is lane 4 to lane 0 at +297.8 ps, with lengths from 49.1 to 199.4 um. Global routing has no overflow in the
-exchange region of either.
+In the block the worst pair is lane 1 to lane 0 at +475.8 ps, with routed lengths from 41.3 to 208.8 um. In the grade
+it is lane 0 to its own operand at +332.0 ps, with lengths from 51.2 to 183.6 um. Global routing has no overflow in
+the exchange region of either. The overflow is that of the base's global route, because the change in metal routes
+its nets again incrementally and writes no overflow report.
 
 2 Outline and Pins
 ==================
@@ -165,7 +170,7 @@ exchange region of either.
 The outline is 220.806 x 139.590 um (30,822 um2), with its origin at the south-west corner. The core is a 1.6:1
 rectangle of 216.486 x 135.270 um (501 rows of 0.27 um, 4,009 sites of 0.054 um), 2.16 um inside the outline on each
 side. The specification (section 8.1) derives it from the block's synthesized area at a starting utilization of 46%.
-The routed block holds 57,484 cells at 50.9% utilization, and the grade 59,501 cells at 51.5%.
+The routed block holds 59,642 cells at 51.5% utilization, and the grade 61,490 cells at 52.4%.
 
 The memories form one row along the north edge of the core, with the constant bank at the centre. The block must be
 placed in orientation N, so that its south edge faces the scratchpad and lane 0 lies at the west end. A mirrored block
@@ -229,24 +234,25 @@ of a register behind a port from that mean. Pin capacitance is taken from the SS
 =====  ==========  ========  =========  ========================  ======================
 Grade  Clock       Pin cap   Port regs  Mean SS / TT / FF         Offset SS / TT / FF
 =====  ==========  ========  =========  ========================  ======================
-1.06   clk_core    2.44 fF   878        273.6 / 207.0 / 169.2 ps  15.2 / 10.5 / 8.1 ps
-1.06   clk_fabric  7.18 fF   294        266.8 / 197.5 / 157.1 ps  3.2 / 3.4 / 3.5 ps
-1.25   clk_core    2.63 fF   880        259.7 / 195.6 / 159.2 ps  16.4 / 12.4 / 9.7 ps
-1.25   clk_fabric  8.81 fF   294        262.4 / 193.7 / 154.2 ps  6.0 / 4.1 / 3.3 ps
+1.06   clk_core    2.44 fF   879        254.8 / 192.4 / 157.1 ps  6.7 / 6.9 / 7.2 ps
+1.06   clk_fabric  7.88 fF   295        260.8 / 192.9 / 153.7 ps  4.8 / 3.8 / 3.1 ps
+1.25   clk_core    2.43 fF   881        254.1 / 191.4 / 156.3 ps  10.0 / 9.4 / 8.8 ps
+1.25   clk_fabric  8.61 fF   295        267.4 / 197.3 / 156.9 ps  4.7 / 2.9 / 2.1 ps
 =====  ==========  ========  =========  ========================  ======================
 
 The port budgets of section 3.2 count from this mean. The parent's tree must therefore clock the register at the far
 end of each port (the scratchpad for the streams, the fabric for AXI4-Lite) at the arrival on the block's clock pin plus
 the mean of the table, which it does by giving each block's clock pin that insertion delay when the tree is balanced.
-The two grades differ by up to 14 ps here, so a parent balanced for one grade must be rebalanced for the other. A
+The two grades differ by up to 7 ps here, so a parent balanced for one grade must be rebalanced for the other. A
 parent clock that arrives late takes the difference from the setup margin at the block's inputs and the hold margin at
 its outputs, and an early one the reverse.
 
-The fabric tree starts with delay buffers (five in the block, four in the grade), so that its mean arrival matches the
-core's and the test modes, which clock both trees from one waveform, need little hold repair between them. The
-constraints of every mode set a clock-path transition of 70 ps, and the largest clock slew at any pin of either tree is
-62.0 ps at SS, 56.2 ps at TT and 53.9 ps at FF in the block, and 58.2, 53.7 and 52.7 ps in the grade, each at the input
-of a bank's clock buffer. The timing models give the shortest and longest paths of each tree as clock-tree-path arcs.
+The fabric tree starts with four delay buffers in both grades, so that its mean arrival matches the core's and the test
+modes, which clock both trees from one waveform, need little hold repair between them. The constraints of every mode set
+a clock-path transition of 70 ps, and the largest clock slew at any pin of either tree is 62.6 ps at SS, 56.8 ps at TT
+and 55.2 ps at FF in the block, and 56.3, 50.7 and 49.9 ps in the grade. Each is at the input of a bank's clock buffer,
+except the grade's at SS, which is at a register's clock pin. The timing models give the shortest and longest paths of
+each tree as clock-tree-path arcs.
 
 3.2 Port Budgets
 ----------------
@@ -277,9 +283,10 @@ budget.
 In the shift and capture modes each port is budgeted 0 to 4,000 ps of the 10 ns period against its own clock, with the
 same drivers and loads. scan_in[7] belongs to clk_fabric, and the other scan inputs and all scan outputs to clk_core.
 
-Both grades meet these budgets at SS, TT and FF in every mode. The block's worst setup slack is +40.5 ps and the
-grade's +32.6 ps (SS, func), and the worst hold slack of each is +12.1 ps (FF). The grade also meets the block's
-943 ps clock and 377 ps budgets, with +135.0 ps, so it can stand in for the block at its clock.
+Both grades meet these budgets at SS, TT and FF in every mode. The block's worst setup slack is +58.4 ps and the
+grade's +37.2 ps (SS, func), and the worst hold slack is +11.7 ps in the block and +12.2 ps in the grade (FF). The
+grade also meets the block's 943 ps clock and 377 ps budgets, with +154.8 ps, so it can stand in for the block at its
+clock.
 
 3.3 Resets
 ----------
@@ -348,7 +355,7 @@ they rest on the memory power below.
 =====  ================  ================  ============================================  =====
 Rail   1.06 GHz block    1.25 GHz grade    Worst point, both grades                      Limit
 =====  ================  ================  ============================================  =====
-VDD    1.44% (10.1 mV)   1.56% (10.9 mV)   data bank of lane 5, at (210.3, 116.6) um     3%
+VDD    1.44% (10.1 mV)   1.57% (11.0 mV)   data bank of lane 5, at (210.3, 116.6) um     3%
 VSS    1.93% (13.5 mV)   2.13% (14.9 mV)   data bank of lane 0, at (10.5, 116.2) um      3%
 =====  ================  ================  ============================================  =====
 
@@ -362,16 +369,17 @@ TT. Its activity comes from a simulation without cell delays, so glitch power is
 =============================  ===============  ===============
 Group                          1.06 GHz block   1.25 GHz grade
 =============================  ===============  ===============
-Sequential                     11.5 mW          13.6 mW
-Combinational                  15.1 mW          18.4 mW
-Clock tree                     4.3 mW           4.7 mW
+Sequential                     11.6 mW          13.7 mW
+Combinational                  15.2 mW          18.4 mW
+Clock tree                     4.3 mW           5.2 mW
 Memories (estimate)            44.2 mW          47.8 mW
-Total (estimate)               75.0 mW          84.4 mW
+Total (estimate)               75.3 mW          85.2 mW
 =============================  ===============  ===============
 
 Leakage accounts for 1.0 mW of each total. The memory figures hold the 23 mW of the specification's estimates (3 mW per
 data bank and 5 mW for the constant bank), which sign-off adds to the memories' own Liberty power, and which do not
-grow with the clock.
+grow with the clock. In the base layouts the spare cells draw 0.14 mW in the block and 0.17 mW in the grade, nearly all
+of it at the clock pins of the 110 spare flops.
 
 5 Test
 ======
@@ -401,8 +409,8 @@ count, the reset levels and the reset that must follow test) is given in the spe
 
 The scan_enable mode times scan_en to every scan and test enable with the tester's 4 ns input budget, and it meets
 setup and hold at SS and FF in both grades. The tester changes it only in a 10 ns period without a clock pulse, before
-and after each capture. It reaches its last pin 1.33 ns (block) and 1.40 ns (grade) after the block's pin at SS, and
-its first pin 75 ps and 78 ps after it at FF (``make report-scan-enable``). The timer does not separate a scan flop's
+and after each capture. It reaches its last pin 1.32 ns (block) and 1.29 ns (grade) after the block's pin at SS, and
+its first pin 73 ps and 78 ps after it at FF (``make report-scan-enable``). The timer does not separate a scan flop's
 functional and scan inputs by scan_en, so the shift and capture modes time the same paths and gave the same slack in
 every corner.
 
@@ -428,8 +436,9 @@ Of the 9,009 flops of the RTL of release 1.1, 9,001 are on the chains in both gr
 reset copies stay plain flops and lie on no chain, and so do the 110 spare flops (specification, section 8.4). The
 seven of them that the change of release 1.2 takes for RESULT_STALL stay off the chains too: pattern generation
 must treat them as non-scan registers, and r_data_q[5] loads one of them on a STATUS read in capture. A simulation of
-each grade's final netlist shifted 1,144 bits through each chain and matched them at scan_out. The equivalence check
-compares the netlist with scan_en and test_mode at 0 only, so the chains rest on that simulation.
+the final netlist of each grade's changed layout shifted random bits through every chain and matched 1,144 of them at
+scan_out in chains 0 to 6 and 1,143 in chain 7. The equivalence check compares the netlist with scan_en and test_mode
+at 0 only, so the chains rest on that simulation.
 
 6 Open Points and Estimates
 ===========================
@@ -443,27 +452,34 @@ The points that remain open or estimated are given in the table below.
    * - Point
      - Effect on the cluster
    * - Memory views
-     - Both memories have typical-only Liberty views. Sign-off derates their delays and checks by 10%, and the timing of
-       each path into or out of a memory, the memory power, the total power and the static drop are estimates.
+     - Both memories have typical-only Liberty views, in the changed layouts as in release 1.1. Sign-off derates their
+       delays and checks by 10%, and the timing of each path into or out of a memory, the memory power, the total power
+       and the static drop are estimates.
    * - DRC and LVS
-     - DRC ran the flow's deck on 65 of the die's 322 windows, because the kit has no sign-off deck. 78,184 markers lie
-       in 14 rules that stock blocks break as well, and were not judged. The kit has no antenna rules. LVS traced
-       metal and vias to the cells' pins without device extraction, and took the memories as their LEF pins. The chip's
-       checks must cover the whole block with the memory layouts merged.
+     - DRC ran the flow's deck on 65 of the die's 322 windows, because the kit has no sign-off deck. 78,234 markers in
+       the block and 77,351 in the grade lie in 14 rules that stock blocks break as well, and were not judged. The kit
+       has no antenna rules. LVS traced metal and vias to the cells' pins without device extraction, and took the
+       memories as their LEF pins. The chip's checks must cover the whole block with the memory layouts merged.
    * - Command crossing
      - One mutant survives, in the term that attributes a dropped command to the fabric reset (DROP_FABRIC). Its branch
-       is reached only by a fabric reset shorter than the minimum of section 3.3, as a bounded proof shows, and the
-       specification (section 6.4) gives what such a pulse does. The parent must not apply a shorter rst_fabric_n.
-       A fabric reset that reaches the core within fifteen core cycles after a core reset ends counts as a reset of
-       both, and a command held then is dropped without a flag (interface description, section 9.3).
+       is reached only by a fabric reset shorter than the minimum of section 3.3 (6.7 ns in the func mode), as a bounded
+       proof shows, and the specification (section 6.4) gives what such a pulse does. The parent must not apply a
+       shorter rst_fabric_n. A fabric reset that reaches the core within fifteen core cycles after a core reset ends
+       counts as a reset of both, and a command held then is dropped without a flag (interface description,
+       section 9.3).
    * - Clock ratio
      - With clk_core slower than about 1.5 fabric periods (about 2.8 ns at 1,887 ps), a QUEUE command cut by a fabric
        reset can be lost without DROP_FABRIC. Every mode lies inside that limit, and the testbench runs at each grade's
        func ratio and at 1:1. A cluster that runs clk_core slower must not assert rst_fabric_n while commands are in
-       flight. The bounded proof of the command crossing models 2:1 and 1:1 only, so the grade's 2.36:1 rests on its
-       testbench runs.
+       flight. The bounded proofs of the command crossing and of the RESULT_STALL crossings run the clocks at 2:1, 1:1,
+       7:3 and 12:5. The grade's own 2.36:1 lies between the last two and is not among them, so it rests on those two
+       and on the grade's testbench runs.
    * - scan_en
-     - No mode times scan_en, and the tester must change it only in a period without a clock pulse (section 5.1).
+     - The scan_enable mode times scan_en with the tester's 4 ns input budget (section 5.1). The tester must still
+       change it only in a 10 ns period without a clock pulse, since the mode's hold check counts on that period.
+   * - RESULT_STALL flops
+     - The seven spare flops that the change took for RESULT_STALL are on no scan chain (section 5.2). Scan neither
+       loads nor unloads them, so pattern generation must treat them as non-scan registers.
    * - Sign-off
-     - Nothing is open: signoff/pending is empty, and the release runs of both grades gave SIGNOFF PASS with the
-       release bars. The timing models' clock-to-output arcs carry no OCV derate (section 1.2).
+     - Nothing is open: no sign-off item is pending, and the record runs of the base and changed layouts of both
+       grades gave SIGNOFF PASS. The timing models' clock-to-output arcs carry no OCV derate (section 1.2).

@@ -31,6 +31,12 @@ capture, first run        60a2b34  sign-off FAIL  +40.5      0    +12.1      0  
 1.06 GHz, record          715d2bf  SIGNOFF PASS   +40.5      0    +12.1      0         0    9,058     57,484
 release 1.1, 1.06 GHz     b3067ad  SIGNOFF PASS   +40.5      0    +12.1      0         0    9,058     57,484
 release 1.1, 1.25 GHz     b3067ad  SIGNOFF PASS   +32.6      0    +12.1      0         0    9,253     59,501
+first base, 1.06 GHz (3)  afc0b9d  SIGNOFF PASS   +36.6      0    +11.4      0         0    9,320     60,240
+base, 1.06 GHz, record    370642a  SIGNOFF PASS   +58.4      0    +11.7      0         0    9,254     59,642
+base, 1.25 GHz, record    370642a  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
+changed, 1.25 GHz, rec.   370642a  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
+changed, 1.06 GHz (4)     370642a  stopped        n/a        n/a  n/a        n/a       n/a  9,254     59,642
+{ROWS}
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -39,6 +45,12 @@ seven lanes they met the clock with ideal clocks; that slack was not kept either
 (2) Experiments on the tree step that were judged on the layout and not committed as such: the first two changes of
 runs/hold_buffers.rst with the old 5 ps tree margin, and bank clock buffers legalized before they were timed, which
 was dropped. Figures marked (f) are the flow's own.
+
+(3) Superseded: its spare flops in the macro row's channels clocked the banks late, which cost 1,798 more hold
+buffers than release 1.1 (runs/release_1_2.rst, section 1).
+
+(4) Stopped by the machine running out of memory with four sign-off runs side by side, after 19 of its checks had
+passed; the run was repeated alone.
 
 The records are:
 
@@ -56,6 +68,9 @@ The records are:
   share, the hold buffers, power and drop.
 * release_1_1.rst: the clock-path limit, the capture mode, the scan port clocks and the port-register check of release
   1.1, the first runs that failed on them, and the record and release runs of both grades.
+* release_1_2.rst: the spare cells of the bases, the change of STATUS bit 5 in metal, its review, the reset minimum,
+  what the spares cost, and the record and release runs of the four layouts.
+* stall_crossing.rst: the bounded proof of the RESULT_STALL crossings.
 
 The first route of the real design stopped in detailed routing with DRT-0073 on every bank pin; its cause and fix are in
 first_full_pass.rst. runs/signoff.csv holds the figures of the record runs of both grades, written by ``--record``.

@@ -10,62 +10,73 @@ its faster grade), 256-bit load and result streams and an AXI4-Lite port on a 53
 
 ![Final layout, cells coloured by unit: the six data banks and the constant bank along the north edge, lanes 0 to 5 from west to east above their stream slots, the correction unit and the crossbar at the centre](doc/layout.png)
 
-The layout is 220.8 x 139.6 um (core 216.486 x 135.270 um). The picture shows the 1.06 GHz block, drawn from its final
-DEF by flow/unit_picture.py (`make unit-picture`); cells with generated names take the unit of the registers that they
-feed.
+The layout is 220.8 x 139.6 um (core 216.486 x 135.270 um). The picture shows release 1.2's product in the 1.06 GHz
+grade, the changed layout, drawn from its final DEF by flow/unit_picture.py (`make unit-picture LAYOUT=stall`); cells
+with generated names take the unit of the registers that they feed, and the spare cells are black.
 
 The block comes in two speed grades of the same RTL, outline, pins and abstract: the 1.06 GHz block, which is the
-default build, and a 1.25 GHz grade with the core clock at 800 ps (`GRADE=1250`). Release 1.1 is commit b3067ad.
-Release 1.0, the 1.06 GHz block alone, is commit c40283c and still builds from it. The figures below come from the
-record runs of both grades (`signoff run ... --record`, runs/grade_1250.rst) on the layouts of commit 715d2bf, and the
-release runs of both grades from a clean checkout of b3067ad (`make signoff`, runs/release_1_1.rst) rebuilt the same
-layouts and gave SIGNOFF PASS with the same figures.
+default build, and a 1.25 GHz grade with the core clock at 800 ps (`GRADE=1250`). Each grade has two layouts in
+release 1.2. The base is release 1.1's block with spare cells in its base layers. The changed layout adds STATUS bit 5,
+RESULT_STALL, in metal alone on the routed base (`LAYOUT=stall`), and is the product of release 1.2. Release 1.2 is
+commit f9cf896. Release 1.1 is commit b3067ad and release 1.0, the 1.06 GHz block alone, commit c40283c; both still
+build from their commits.
 
-| Target (SS, 0.63 V, 100 C, 5% OCV) | 1.06 GHz block | Measured | 1.25 GHz grade | Measured |
-|---|---|---|---|---|
-| Core clock, setup | 943 ps, 28 ps uncertainty | met, +40.5 ps worst slack | 800 ps, 28 ps uncertainty | met, +32.6 ps worst slack |
-| Fabric clock, setup | 1,887 ps | met | 1,887 ps | met |
-| Hold at FF and SS | 10 ps uncertainty | met, +12.1 ps at FF | 10 ps uncertainty | met, +12.1 ps at FF |
-| Stream port budgets | 377 ps in and out | met | 320 ps in and out | met |
-| AXI4-Lite port budgets | 943 ps in and out | met | 943 ps in and out | met |
-| Shift and capture modes | 10 ns, setup and hold | met, +12.1 ps hold at FF | 10 ns, setup and hold | met, +12.1 ps hold at FF |
-| SLVT share | at most 28% of cells | 0.3% | at most 28% of cells | 2.9% |
-| Bank read to result write | at most L + 15 = 21 cycles | 20 cycles | at most 21 cycles | 20 cycles |
-| Sustained rate | L + 1 = 7 cycles per coefficient | 7.0 cycles | 7 cycles per coefficient | 7.0 cycles |
-| Static IR drop | at most 3% per rail | 1.93% of 0.7 V (estimate) | at most 3% per rail | 2.13% of 0.7 V (estimate) |
-| Workload power | none | 75.0 mW (estimate) | none | 84.4 mW (estimate) |
-| Size | about 51,000 cells, 7 macros | 50,138 synthesized, 57,484 placed | same RTL | 52,306 synthesized, 59,501 placed |
-| Outline | 1.6:1 from 46% utilization, frozen | 30,822 um2 die, 50.9% routed | the block's | same outline, 51.5% routed |
-| Scan | 8 chains | 8 chains of 1,125 and 1,126 flops, flushed | 8 chains | the same, flushed |
-| Clock gating | throughout | 88 gates; 8,729 of 9,009 flops (96.9%) | throughout | the same |
+The figures below come from the record runs of the four layouts (`signoff run ... --record`, runs/release_1_2.rst):
+the bases and changed layouts of commit 370642a. The release runs from clean checkouts rebuilt the same layouts and
+gave SIGNOFF PASS with the same figures: the bases at commit 1f167e0, the grade's changed layout at 547ae2e (its own
+checks again at a615243) and the block's at f9cf896. Later commits change only records and documents.
 
-The drops are of the 0.7 V typical supply at which sign-off computes the power; against 0.63 V they are 2.1% and 2.4%.
-Cell counts are sign-off's: the netlist as synthesized, and the standard cells of the final layout without fill.
+| Target (SS, 0.63 V, 100 C, 5% OCV) | 1.06 GHz | Base | Changed | 1.25 GHz | Base | Changed |
+|---|---|---|---|---|---|---|
+| Core clock, setup | 943 ps, 28 ps uncertainty | +58.4 ps | +58.4 ps | 800 ps, 28 ps uncertainty | +37.2 ps | +37.2 ps |
+| Fabric clock, setup | 1,887 ps | met | met | 1,887 ps | met | met |
+| Hold at FF and SS | 10 ps uncertainty | +11.7 ps | +11.7 ps | 10 ps uncertainty | +12.2 ps | +12.2 ps |
+| Stream port budgets | 377 ps in and out | met | met | 320 ps in and out | met | met |
+| AXI4-Lite port budgets | 943 ps in and out | met | met | 943 ps in and out | met | met |
+| Test modes | 10 ns, setup and hold; scan_en timed | met | met | the same | met | met |
+| SLVT share | at most 28% of cells | 1.1% | 1.1% | at most 28% | 0.5% | 0.5% |
+| Bank read to result write | at most L + 15 = 21 cycles | 20 | 20 | at most 21 cycles | 20 | 20 |
+| Sustained rate | L + 1 = 7 cycles per coefficient | 7.0 | 7.0 | 7 cycles per coefficient | 7.0 | 7.0 |
+| Static IR drop | at most 3% per rail | 1.93% | 1.93% | at most 3% per rail | 2.13% | 2.13% |
+| Workload power | none | 75.3 mW | 75.3 mW | none | 85.2 mW | 85.2 mW |
+| Size | about 51,000 cells, 7 macros | 50,138 synthesized, 59,642 placed | 50,292 synthesized, 59,642 placed | same RTL | 52,306 synthesized, 61,490 placed | 52,011 synthesized, 61,490 placed |
+| Outline | 1.6:1 from 46% utilization, frozen | 51.5% routed | 51.5% routed | the block's | 52.4% routed | 52.4% routed |
+| Spare cells | about 1 to 2% of the cell area, within about 15 um of every register | 877 cells, 1.2%, 14.0 um at worst | 39 taken | the same | 877 cells, 1.1%, 13.7 um | 37 taken |
+| Scan | 8 chains | 9,001 flops on 8 chains, flushed | the same; the change's 7 flops on no chain | 8 chains | the same | the same |
+| Clock gating | throughout | 88 gates; 8,729 of 9,009 flops | the same | throughout | the same | the same |
+
+The drops are of the 0.7 V typical supply at which sign-off computes the power. Cell counts are sign-off's: the
+netlist as synthesized, and the standard cells of the final layout without fill. The changed layouts' synthesized
+count is that of the patched RTL, which is the reference of their equivalence check. The IR drop and power figures
+rest on the memories' typical-only views and are estimates.
 
 ## Status
 
-Closed: both grades give SIGNOFF PASS on every check of the installed `signoff` command, with the release bars
-(`--release`) and nothing open, and the project's own checks pass for each (scan shift through every chain, clock-tree
-slew against the constraints' 70 ps at every corner, port-register offsets within 20 ps of the mean arrival, the
-crossbar report, utilization, the hand-off SDC readback, the bad input of each own check, the four-state reset run, the
-SLVT share and the bounded proof of the command crossing). RTL is frozen at commit fc34657 for both grades; the outline
-was fixed from the block's synthesized area. No sign-off item is pending.
+Closed: all four layouts give SIGNOFF PASS on every check of the installed `signoff` command, with the release bars
+(`--release`) and nothing open; each changed layout also passes its [frozen] comparison with its base (base layers,
+pins, pin order, outline, register logic but for the change's seven spare flops and r_data_q[5], and the grid layers
+V7 to M9). The project's own checks pass for each layout: scan shift through every chain, clock-tree slew against the
+constraints' 70 ps at every corner, port-register offsets within 20 ps of the mean arrival, the crossbar report,
+utilization, the hand-off SDC readback, the spare clusters' reach and share, the bad input of each own check, the
+four-state reset run, the SLVT share and the bounded proofs of the crossings. No sign-off item is pending.
 
 Open or estimated, and listed in the run records and doc/integration.rst:
 
 - Timing, power and drop through the memories rest on their typical-only Liberty, derated by 10%, so those figures
-  are estimates. The workload power counts the memories' own Liberty power and the specification's 3 mW and 5 mW on
-  top.
+  are estimates.
 - One mutant of the command crossing survives. Its branch is dead at every reset of the specified minimum length, as
-  runs/surviving_mutant.rst argues and a bounded proof shows (`make proof-crossing`). The proof models the clocks at
-  2:1 and 1:1; the 1.25 GHz grade's 2.36:1 rests on its testbench runs.
+  runs/surviving_mutant.rst argues and the bounded proof shows at the clock ratios 1:1, 2:1, 7:3 and 12:5
+  (`make proof-crossing`).
+- The minimum reset length is 6.7 ns in func since release 1.2 (5.7 ns before), so that the crossings' path delays fit
+  (specification, section 6.3). The bench and the bounded proofs have no path delays; the bound rests on static timing
+  of the routed layouts and on a delay harness that is not kept in the project.
+- The seven flops of RESULT_STALL are spare flops on no scan chain, so the field has no scan coverage.
 - With the core clock slower than about 1.5 fabric periods (outside every mode), a QUEUE command cut by a fabric reset
   can be lost without its drop flag.
 - DRC runs the flow's deck on the windows that sign-off samples; the kit has no sign-off deck and no antenna rules.
 - The timing models' clock-to-output arcs carry no OCV derate, so the parent applies its own (doc/integration.rst).
-- Capture is timed with both clocks pulsed together. The timer does not separate the scan and functional inputs of a
-  scan flop by scan_en, so the shift and capture modes time the same paths and give the same slack; scan_en itself is
-  timed by no mode, and the tester changes it only in a period without a clock pulse (specification, section 7.1).
+- The spare flops changed the clock tree, and the base has 5,718 hold buffers in the block against 4,520 in release
+  1.1, most of the rise at bank inputs (runs/release_1_2.rst, section 4).
 
 ## Use
 
@@ -74,28 +85,31 @@ tools/README.rst lists with their versions and the steps they run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement of both grades with the early sign-off and the floorplan and scan check, and equivalence of the block's placed netlist (about 13 minutes) |
+| `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement of both grades with the early sign-off and the floorplan, spare and scan checks, equivalence of the block's placed netlist, and the changed design's testbench (about 15 minutes) |
 | `make` | every result of the 1.06 GHz block from the committed files: synthesis to GDS, the hand-off views and the crossbar report |
 | `make layout` | synthesis to GDS and the hand-off views in build/flow/ |
-| `make signoff` | `make layout`, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks: 28 to 37 minutes for the block and 45 for the grade from a clean checkout on 8 threads (runs/release_1_1.rst) |
+| `make layout LAYOUT=stall` | the changed layout: the base's layout, the patched RTL's synthesis (the equivalence reference) and the change in metal (eco/result_stall.tcl), with its views, in build/flow/stall/ |
+| `make signoff` | for the base and then the changed layout: the layout, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`, then weisshorn_rns_stall.toml) and the project's own checks. `make signoff-layout LAYOUT=base` or `LAYOUT=stall` judges one layout; each took 53 to 61 minutes from a clean checkout with four running side by side (runs/release_1_2.rst) |
 | `make sim`, `make sim-xprop` | the testbench runs, and the four-state reset run |
-| `make proof-crossing` | the bounded proof of the command crossing under resets (under 2 minutes) |
+| `make proof-crossing`, `make proof-stall` | the bounded proofs of the command crossing and of the RESULT_STALL crossings under resets |
 | `make report-paths`, `report-classes`, `report-cells`, `report-clock-gating`, `report-model-arcs`, `report-scan-enable` | worst paths with sign-off's parasitics, slack by path class of any stage (`STAGE=4_cts`), cells added after synthesis by origin, clock gating, the timing models' port arcs and the scan enable's arrival, in build/flow/reports/ |
 
 Each command takes `GRADE=1250` for the 1.25 GHz grade, which builds in build/flow_1250/ and signs off under
-signoff/weisshorn_rns_1250.toml; `make signoff GRADE=1250` takes about as long as the block's.
+signoff/weisshorn_rns_1250.toml (weisshorn_rns_1250_stall.toml for its changed layout).
 
-The hand-off views for the cluster owner are built by `make` into build/flow/ (build/flow_1250/ for the grade), and
-doc/integration.rst describes them with the outline, pins, clocks, budgets, power and test:
+The hand-off views for the cluster owner are those of the changed layout, built by `make layout LAYOUT=stall` into
+build/flow/stall/ (build/flow_1250/stall/ for the grade); the base's are built by `make` into build/flow/. doc/integration.rst
+describes them with the outline, pins, clocks, budgets, power, test and the spare map:
 
 | View | File in build/flow/ | Committed in views/ |
 |---|---|---|
 | GDS (memories as empty cells) | final/weisshorn_rns.gds | no |
 | Abstract, the same for both grades | views/weisshorn_rns.lef | yes |
-| SS and FF timing models (func mode) | views/weisshorn_rns_slow.lib, views/weisshorn_rns_fast.lib | yes, and the grade's as weisshorn_rns_1250_slow.lib and weisshorn_rns_1250_fast.lib |
+| SS and FF timing models (func mode) | views/weisshorn_rns_slow.lib, views/weisshorn_rns_fast.lib | yes: the changed layouts' as weisshorn_rns_stall_{slow,fast}.lib and weisshorn_rns_1250_stall_{slow,fast}.lib, the bases' as weisshorn_rns_{slow,fast}.lib and weisshorn_rns_1250_{slow,fast}.lib |
+| Spare map | views/weisshorn_rns.spares (`make check-spares-final`) | yes, of the changed layouts, as weisshorn_rns_stall.spares and weisshorn_rns_1250_stall.spares |
 | Netlist | views/weisshorn_rns.v | no |
 | SPEF per corner | views/weisshorn_rns_slow.spef, views/weisshorn_rns_fast.spef | no |
-| SDC per mode and corner | views/weisshorn_rns_{func,shift,capture}_{slow,fast}.sdc | no |
+| SDC per mode and corner | views/weisshorn_rns_{func,shift,capture,scan_enable}_{slow,fast}.sdc | no |
 | Pin order, the same for both grades | views/weisshorn_rns.pin_order | yes |
 | Crossbar report | views/weisshorn_rns_crossbar.rpt (`make check-crossbar`) | no |
 
@@ -110,12 +124,13 @@ their first line names flow/views.tcl.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench, four-state run, simulation models of the memories and the clock gate |
 | model/ | bit-exact Python reference model and the vector generator |
-| tests/ | generated vectors and bad inputs of the own checks (cases/), unit testbenches of the units (unit/), bounded proof of the command crossing under resets (formal/) |
-| constraints/ | func, shift and capture mode SDC, and the tester's clocks and ports that the test modes share |
+| tests/ | generated vectors and bad inputs of the own checks (cases/), unit testbenches of the units (unit/), bounded proofs of the crossings under resets (formal/) |
+| constraints/ | func, shift, capture and scan_enable mode SDC, and the tester's clocks and ports that the test modes share |
+| eco/ | the change of release 1.2: the RTL and testbench patch, and the script that makes it in metal on the routed base |
 | flow/ | layout scripts, one per stage |
 | scripts/ | the project's own checks and reports |
-| signoff/ | sign-off configurations of both grades and their common entries, locked limits and bump points |
+| signoff/ | sign-off configurations of both grades' bases and changed layouts, their modes and common entries, locked limits and bump points |
 | runs/ | table of runs and their records |
 | tools/ | make includes, the synthesis script and notes on the tools |
-| views/ | committed hand-off views: abstract, timing models of both grades, pin order |
-| design.json, design_1250.json | the design's description for sign-off, one for each grade's core period |
+| views/ | committed hand-off views: abstract, timing models of both grades' layouts, pin order, spare maps |
+| design.json, design_1250.json | the design's description for sign-off, one for each grade's core period, and design_stall.json and design_1250_stall.json for the patched sources |
