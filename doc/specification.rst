@@ -728,4 +728,4 @@ to fewer layers: a layer limit on the global routes is not kept by the detailed 
 detailed router makes it treat the upper wiring as faults.
 
 Release 1.2 carries one such change, STATUS bit 5 RESULT_STALL (interface section 4.3). Its logic takes 7 spare flops
-and 29 to 31 spare gates in each grade.
+and 30 (grade) to 32 (block) spare gates.

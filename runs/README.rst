@@ -36,7 +36,11 @@ base, 1.06 GHz, record    370642a  SIGNOFF PASS   +58.4      0    +11.7      0  
 base, 1.25 GHz, record    370642a  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
 changed, 1.25 GHz, rec.   370642a  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
 changed, 1.06 GHz (4)     370642a  stopped        n/a        n/a  n/a        n/a       n/a  9,254     59,642
-{ROWS}
+changed, 1.06 GHz, rec.   370642a  SIGNOFF PASS   +58.4      0    +11.7      0         0    9,254     59,642
+release 1.2, 1.06 base    1f167e0  SIGNOFF PASS   +58.4      0    +11.7      0         0    9,254     59,642
+release 1.2, 1.25 base    1f167e0  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
+release 1.2, 1.25 chg.    547ae2e  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
+{BROW}
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -49,8 +53,8 @@ was dropped. Figures marked (f) are the flow's own.
 (3) Superseded: its spare flops in the macro row's channels clocked the banks late, which cost 1,798 more hold
 buffers than release 1.1 (runs/release_1_2.rst, section 1).
 
-(4) Stopped by the machine running out of memory with four sign-off runs side by side, after 19 of its checks had
-passed; the run was repeated alone.
+(4) Stopped twice by the machine running out of memory with four sign-off runs and other jobs side by side, after 19
+and 10 of its checks had passed; the third run, with two others beside it, passed.
 
 The records are:
 

@@ -131,7 +131,9 @@ the RTL's registers by their logic, without any name in common.
   paths of the mode time as in shift and capture. The record runs below give 4.55 and 4.58 ns of setup on the bases.
 * The corner Liberty list is one procedure in flow/settings.tcl, which the flow and every report script share.
 * The bounded proofs of the crossings now model the clocks at 7:3 and 12:5 besides 2:1 and 1:1, and the RESULT_STALL
-  crossings have a proof of their own (runs/stall_crossing.rst, runs/surviving_mutant.rst).
+  crossings have a proof of their own (runs/stall_crossing.rst, runs/surviving_mutant.rst). The duplicates tool shows
+  that the two harnesses repeat the same clock timebase (about 40 lines); it was left in both files, so that the proofs
+  of the release runs stay as run.
 * A review of the change (design review DR-26 to DR-33) found, besides the fault of section 2.1, that the minimum reset
   length of 5.7 ns held only without path delays. With the routed layouts' delays the RESULT_STALL toggle and the
   command request reach the core's first stages 120 to 183 ps later than the reset's own copy there, and a delay
@@ -174,15 +176,17 @@ in both grades, which the spares did not aim at; the tree and placement came out
 
 The record runs (``signoff run ... --record``) judged the four layouts of commit 370642a: the bases of both grades
 and the grade's changed layout in separate checkouts side by side (four threads each), and the block's changed layout
-alone, after a first attempt was stopped by the machine running out of memory with four runs side by side. All four
-gave SIGNOFF PASS. The frozen check of each changed layout reported no cell added, removed, resized or moved, with
-63 nets rerouted in the block and 58 in the grade. runs/signoff.csv holds their figures.
+in the working tree. Two attempts at the last were stopped by the machine running out of memory, with four sign-off
+runs and other jobs side by side; the third, with two others beside it, passed. All four gave SIGNOFF PASS. The frozen
+check of each changed layout reported no cell added, removed, resized or moved, with 63 nets rerouted in the block and
+58 in the grade. runs/signoff.csv holds their figures.
 
 The release runs rebuilt each layout from a clean checkout with an empty build folder and ran
-``make signoff-layout GRADE=... LAYOUT=...`` (the layout, ``signoff run ... --release`` and the project's own checks),
-the four side by side on six sign-off threads each: the bases from commit 1f167e0, the grade's changed layout from
-547ae2e and the block's from {STALL_COMMIT}. Between those commits only records, documents, the testbench's reset
-length and a comment of the change's script moved; the rebuilt layouts had the record runs' figures.
+``make signoff-layout GRADE=... LAYOUT=...`` (the layout, ``signoff run ... --release`` and the project's own checks):
+the bases from commit 1f167e0 and the grade's changed layout from 547ae2e side by side on six sign-off threads each,
+and the block's changed layout from f9cf896 once its record had been committed, on eight. Between the record and
+release commits only records, documents, the testbench's reset length, the bounded proofs, the own checks' make rules
+and a comment of the change's script moved, and the rebuilt layouts had the record runs' figures.
 
 The release runs are given in the table below. The record check compared each run's main figures with
 runs/signoff.csv and found all 20 within 2%. The lock check is N/A in a checkout with no locked copy beside it; a
