@@ -40,7 +40,7 @@ changed, 1.06 GHz, rec.   370642a  SIGNOFF PASS   +58.4      0    +11.7      0  
 release 1.2, 1.06 base    1f167e0  SIGNOFF PASS   +58.4      0    +11.7      0         0    9,254     59,642
 release 1.2, 1.25 base    1f167e0  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
 release 1.2, 1.25 chg.    547ae2e  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
-{BROW}
+release 1.2, 1.06 chg.    f9cf896  SIGNOFF PASS   +58.4      0    +11.7      0         0    9,254     59,642
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and

@@ -198,7 +198,7 @@ Layout            Commit    Sign-off                            Own checks      
 1.06 GHz base     1f167e0   SIGNOFF PASS, 29 checks             passed              53.1 min
 1.25 GHz base     1f167e0   SIGNOFF PASS, 29 checks             passed              60.8 min
 1.25 GHz changed  547ae2e   SIGNOFF PASS, 30 checks (frozen)    passed at a615243   61.2 min, own checks 8.1 min
-1.06 GHz changed  {B_C}     {B_SO}                              {B_OWN}             {B_TIME}
+1.06 GHz changed  f9cf896   SIGNOFF PASS, 30 checks (frozen)    passed              42.5 min, own checks included
 ================  ========  ==================================  ==================  ============================
 
 The grade's changed layout stopped in its own checks after SIGNOFF PASS: the crossbar check found no global-route

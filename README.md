@@ -18,8 +18,8 @@ The block comes in two speed grades of the same RTL, outline, pins and abstract:
 default build, and a 1.25 GHz grade with the core clock at 800 ps (`GRADE=1250`). Each grade has two layouts in
 release 1.2. The base is release 1.1's block with spare cells in its base layers. The changed layout adds STATUS bit 5,
 RESULT_STALL, in metal alone on the routed base (`LAYOUT=stall`), and is the product of release 1.2. Release 1.2 is
-commit f9cf896. Release 1.1 is commit b3067ad and release 1.0, the 1.06 GHz block alone, commit c40283c; both still
-build from their commits.
+commit f9cf896. Release 1.1 is commit b3067ad and release 1.0, the 1.06 GHz block alone, commit c40283c; each builds
+from its own commit, which release 1.2 did not rebuild.
 
 The figures below come from the record runs of the four layouts (`signoff run ... --record`, runs/release_1_2.rst):
 the bases and changed layouts of commit 370642a. The release runs from clean checkouts rebuilt the same layouts and
