@@ -11,7 +11,7 @@ KLAYOUT_PY  ?= $(PYTHON_EXE)
 PLACED      ?= $(FLOW_DIR)/3_5_detail_place
 
 BACKEND_COMMON := flow/corners.tcl flow/settings.tcl flow/layer_rc.tcl constraints/func.sdc \
-                  constraints/tester.sdc constraints/shift.sdc constraints/capture.sdc
+                  constraints/tester.sdc constraints/shift.sdc constraints/capture.sdc $(VARIANT_SETTINGS)
 FINAL          := $(FLOW_DIR)/final/$(LEVEL)
 VIEWS          := $(FLOW_DIR)/views/$(LEVEL)
 PLATFORM       := $(FLOW_HOME)/platforms/asap7
@@ -35,8 +35,8 @@ endef
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-# The change in metal alone takes its final layout from tools/eco.mk.
-ifeq ($(LAYOUT),base)
+# The change in metal alone takes its final layout from tools/metal_change.mk.
+ifneq ($(LAYOUT),stall)
 STAMP_INPUTS_cts     := flow/cts.tcl $(BACKEND_COMMON) $(PLACED).odb
 STAMP_INPUTS_grt     := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/4_cts.odb
 STAMP_INPUTS_drt     := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/5_1_grt.odb
@@ -165,7 +165,7 @@ check-crossbar: $(FLOW_DIR)/6_final.odb
 	@grep '^PASS' $(CHECK_DIR)/crossbar.log
 
 check-utilization: $(FINAL).def
-	python3 scripts/check_utilization.py --def $(FINAL).def $(CHECK_LEFS)
+	python3 scripts/check_utilization.py --def $(FINAL).def $(CHECK_LEFS) $(UTILIZATION_ARGS)
 
 # Each hand-off SDC, read on the netlist and SPEF alone, must time like the
 # mode's own constraints on the final database. The hand-off views exist at
@@ -208,7 +208,7 @@ check-backend-bad: $(FLOW_DIR)/6_final.odb $(FINAL).def views
 	    CHECK_SDC=tests/cases/backend/crossbar_uncertainty.sdc CHECK_OVERFLOW=$(CROSSBAR_OVERFLOW) $(PNR) -exit scripts/crossbar_report.tcl)
 	@awk -v total=$$(grep -c '^ROW ' $(FINAL).def) '/^ROW / { rows++; if (rows > total / 2) next } { print }' \
 	    $(FINAL).def > $(BAD_BACKEND)/half_rows.def
-	$(call expect_failure,utilization,python3 scripts/check_utilization.py --def $(BAD_BACKEND)/half_rows.def $(CHECK_LEFS))
+	$(call expect_failure,utilization,python3 scripts/check_utilization.py --def $(BAD_BACKEND)/half_rows.def $(CHECK_LEFS) $(UTILIZATION_ARGS))
 	@$(PNR) -exit tests/cases/backend/moved_port_budget.tcl > $(BAD_BACKEND)/moved_port_budget.log 2>&1 \
 	    || { tail -5 $(BAD_BACKEND)/moved_port_budget.log; exit 1; }
 	@env CHECK_MODE=func CHECK_CORNER=slow READBACK_SIDE=flow $(PNR) -exit scripts/check_sdc_readback.tcl \

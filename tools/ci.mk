@@ -6,7 +6,7 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tools ci-function ci-grade ci-stall ci-stall-function check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
+.PHONY: ci ci-tools ci-function ci-grade ci-compact ci-stall ci-stall-function check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
 
 # ----------------------------------------------------------------------------
 # Installed tools that the checks need
@@ -38,6 +38,11 @@ ci-function:
 ci-grade:
 	$(MAKE) --no-print-directory ci-place GRADE=1250
 
+# The compact derivative through placement, with its own checks and early
+# sign-off
+ci-compact:
+	$(MAKE) --no-print-directory ci-place LAYOUT=compact
+
 # The change in metal: design and bench on its patched sources. Its layout
 # starts from the routed base, which CI does not build, so it has no early run.
 ci-stall:
@@ -46,8 +51,8 @@ ci-stall:
 ci-stall-function: $(FLOW_DIR)/src/applied
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/stall
 
-ci: ci-tools check-model ci-function ci-place eqcheck-place ci-grade ci-stall
-	@echo "landing checks: 6 passed, 0 failed"
+ci: ci-tools check-model ci-function ci-place eqcheck-place ci-grade ci-compact ci-stall
+	@echo "landing checks: 7 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off from a clean build, then the project's own checks
@@ -66,8 +71,8 @@ signoff-layout: layout
 	$(MAKE) --no-print-directory signoff-own
 
 signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final check-spares-final proof-crossing
-ifeq ($(LAYOUT),stall)
-signoff-own: proof-stall
+ifneq ($(LAYOUT),base)
+signoff-own: proof-stall check-reset-delays
 endif
 
 check-slvt-final: $(FINAL).def
@@ -76,4 +81,4 @@ check-slvt-final: $(FINAL).def
 # The spare map goes with the hand-off views.
 check-spares-final: $(FINAL).def
 	@mkdir -p $(dir $(VIEWS))
-	python3 scripts/check_spares.py --def $(FINAL).def --map $(VIEWS).spares
+	python3 scripts/check_spares.py --def $(FINAL).def $(SETTINGS_ARGS) --map $(VIEWS).spares

@@ -18,7 +18,7 @@ export LANES
 export FLOW_BUILD := $(FLOW_DIR)
 
 comma := ,
-FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/layer_rc.tcl constraints/func.sdc
+FLOW_COMMON := flow/open.tcl flow/settings.tcl flow/layer_rc.tcl constraints/func.sdc $(VARIANT_SETTINGS)
 NETLIST     := $(FLOW_DIR)/synth/$(LEVEL).v
 PLACED      := $(FLOW_DIR)/3_5_detail_place
 DATA_BANK   := fakeram_256x64
@@ -123,8 +123,9 @@ floorplan: $(FLOW_DIR)/2_4_pdn.def
 place: $(PLACED).def
 # The power grid stage writes the bump points into the build; this copies
 # them to the sign-off configuration.
+BUMPS_TOML ?= signoff/bumps.toml
 bumps: $(FLOW_DIR)/2_4_pdn.def
-	cp $(FLOW_DIR)/bumps.toml signoff/bumps.toml
+	cp $(FLOW_DIR)/bumps.toml $(BUMPS_TOML)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -133,14 +134,14 @@ bumps: $(FLOW_DIR)/2_4_pdn.def
 
 check-floorplan: $(PLACED).def
 	python3 scripts/check_floorplan.py --def $(PLACED).def --floorplan-def $(FLOW_DIR)/2_1_floorplan.def \
-	    --settings flow/settings.tcl --lanes $(LANES) $(OUTLINE_CHECK)
+	    $(SETTINGS_ARGS) --lanes $(LANES) $(OUTLINE_CHECK)
 
 check-slvt: $(PLACED).def
 	python3 scripts/check_slvt.py $(PLACED).def
 
 # Spare clusters within reach of every register, at 1 to 2% of the cell area
 check-spares: $(PLACED).def
-	python3 scripts/check_spares.py --def $(PLACED).def
+	python3 scripts/check_spares.py --def $(PLACED).def $(SETTINGS_ARGS)
 
 # Each own check must fail on a bad input: a DEF with half its cells in
 # SLVT, the placed DEF with the lane 0 bank turned to face west, and the
@@ -153,11 +154,11 @@ check-bad: $(PLACED).def
 	@grep FAIL $(BAD_DIR)/slvt.log
 	@awk '/ $(DATA_BANK) / && /lane[^0-9.]*0[^0-9]/ { sub(/\) FN ;/, ") N ;") } { print }' $(PLACED).def > $(BAD_DIR)/turned_bank.def
 	@if python3 scripts/check_floorplan.py --def $(BAD_DIR)/turned_bank.def --floorplan-def $(FLOW_DIR)/2_1_floorplan.def \
-	     --settings flow/settings.tcl --lanes $(LANES) $(OUTLINE_CHECK) > $(BAD_DIR)/floorplan.log; then \
+	     $(SETTINGS_ARGS) --lanes $(LANES) $(OUTLINE_CHECK) > $(BAD_DIR)/floorplan.log; then \
 	     echo "check_floorplan passed a bad input"; exit 1; fi
 	@grep FAIL $(BAD_DIR)/floorplan.log
 	@grep -v -E '^ *- spare_c0[0-4]_' $(PLACED).def > $(BAD_DIR)/west_spares_removed.def
-	@if python3 scripts/check_spares.py --def $(BAD_DIR)/west_spares_removed.def > $(BAD_DIR)/spares.log; then \
+	@if python3 scripts/check_spares.py --def $(BAD_DIR)/west_spares_removed.def $(SETTINGS_ARGS) > $(BAD_DIR)/spares.log; then \
 	     echo "check_spares passed a bad input"; exit 1; fi
 	@grep FAIL $(BAD_DIR)/spares.log | head -3
 	@echo "all three checks fail on their bad inputs"

@@ -10,11 +10,11 @@ ECO_STAGE := eco/result_stall.tcl
 
 .PHONY: base-final stall stall-signoff
 
-ifeq ($(LAYOUT),stall)
-
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
+# The compact derivative is synthesized from the same patched copy.
+ifneq ($(SOURCE_DIR),)
 STAMP_INPUTS_source := $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*))
 $(FLOW_DIR)/src/applied: $(FLOW_DIR)/stamps/source.sum
 	@rm -rf $(FLOW_DIR)/src && mkdir -p $(FLOW_DIR)/src
@@ -24,6 +24,9 @@ $(FLOW_DIR)/src/applied: $(FLOW_DIR)/stamps/source.sum
 
 $(FLOW_DIR)/stamps/synth.sum: $(FLOW_DIR)/src/applied
 sim sim-xprop: $(FLOW_DIR)/src/applied
+endif
+
+ifeq ($(LAYOUT),stall)
 
 # ----------------------------------------------------------------------------
 # Base and change
