@@ -27,16 +27,33 @@ endif
 
 # Layout: base is the released block with its spare cells, stall the change of
 # STATUS bit 5 made in metal alone on the routed base. The change builds in a
-# folder inside the base's, from a patched copy of rtl/ and tb/.
+# folder inside the base's, from a patched copy of rtl/ and tb/. compact is
+# the derivative of the 1.06 GHz block on the smaller outline, synthesized
+# from the same patched copy; flow/compact.tcl holds its floorplan settings.
 LAYOUT ?= base
+SETTINGS_ARGS  := --settings flow/settings.tcl
 ifeq ($(LAYOUT),stall)
 BASE_DIR       := $(FLOW_DIR)
 FLOW_DIR       := $(FLOW_DIR)/stall
 SIGNOFF_NAME   := $(SIGNOFF_NAME)_stall
 DESIGN_JSON    := $(basename $(DESIGN_JSON))_stall.json
 SOURCE_DIR     := $(FLOW_DIR)/src/
+else ifeq ($(LAYOUT),compact)
+ifneq ($(GRADE),1060)
+$(error the compact derivative is built at the 1.06 GHz grade only)
+endif
+FLOW_DIR       := build/flow_compact
+SIGNOFF_NAME   := $(LEVEL)_compact
+DESIGN_JSON    := design_compact.json
+SOURCE_DIR     := $(FLOW_DIR)/src/
+SETTINGS_ARGS  += --settings flow/compact.tcl
+VARIANT_SETTINGS := flow/compact.tcl
+BUMPS_TOML     := signoff/bumps_compact.toml
+UTILIZATION_ARGS := --start 60 --ceiling 75
+OUTLINE_CHECK  := --block-outline --frozen-area 13341
+export FLOW_VARIANT := compact
 else ifneq ($(LAYOUT),base)
-$(error LAYOUT must be base or stall)
+$(error LAYOUT must be base, stall or compact)
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 

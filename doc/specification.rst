@@ -729,3 +729,99 @@ detailed router makes it treat the upper wiring as faults.
 
 Release 1.2 carries one such change, STATUS bit 5 RESULT_STALL (interface section 4.3). Its logic takes 7 spare flops
 and 30 (grade) to 32 (block) spare gates.
+
+14 Compact Derivative
+=====================
+
+The compact derivative is the 1.06 GHz block on a smaller outline, for a cluster floorplan that needs the same engine
+in less area. Its function is release 1.2's product, RESULT_STALL included (interface, section 4.3), synthesized from
+the RTL with that change, so that the flag's registers are on the scan chains like every other register. L, the
+clocks, the modes, the port budgets and every limit of the block hold unchanged. The derivative is built with
+``LAYOUT=compact`` and signed off under its own configuration, which adds a die area goal of 24,000 um2. Its floorplan
+is designed again for the higher density, as given below, and its settings are those of the block but for the values
+in flow/compact.tcl.
+
+14.1 Outline
+------------
+
+The outline is a 1.6:1 rectangle sized for a starting utilization of 60% of the area frozen at RTL freeze (section
+8.1):
+
+::
+
+    A = 13,341 um2 / 0.60 = 22,235 um2,     W = sqrt(1.6 A) = 188.6 um,     H = W / 1.6 = 117.9 um
+
+Rounded up to whole rows and sites this is a core of 188.784 x 117.990 um (437 rows of 0.27 um, 3,496 sites of
+0.054 um), 22,275 um2, with the block's 2.16 um margin. The die is 193.104 x 122.310 um, 23,619 um2, which is 23.4% less
+than the block's 30,822 um2. The synthesized netlist with RESULT_STALL starts at 60.5% of this core.
+
+14.2 Pins
+---------
+
+The pin rule is the block's (section 8.2). On the narrower south edge each of the six used slots takes 28.1 um
+(32.7 um in the block), a pitch of 0.44 um for its 64 pins on M5. The west edge keeps its pins below the lane 0 bank,
+from 3.1 to 73.7 um.
+
+14.3 Bank Row and Channels
+--------------------------
+
+The seven banks take 6 x 16.72 + 33.25 = 133.57 um of the 188.78 um width, in the block's order and orientations. Each
+pin edge needs a channel, so 55 um are shared by seven pin edges and the halos, against 83 um in the block. Each data
+bank's channel is 6 um wide (8 um in the block), the constant bank's 14 um (16 um), and the halos 3 um (4 um). The
+channels are given in the table below, with the pins that leave each one and the vertical tracks that cross it on M3,
+M5 and M7 (pitch 0.036, 0.048 and 0.064 um).
+
+==================  ==========  =======  ===============  ==========================================
+Channel             Width       Pins     Vertical tracks  Banks
+==================  ==========  =======  ===============  ==========================================
+lane 0 and 1        6.0 um      139      384              bank 0 (east edge)
+lane 1 and 2        6.0 um      139      384              bank 1 (east edge)
+lane 2 and constant 20.0 um     660      1,283            bank 2 (east edge), constant bank (west edge)
+constant and lane 3 6.0 um      139      384              bank 3 (west edge)
+lane 3 and 4        6.0 um      139      384              bank 4 (west edge)
+lane 4 and 5        11.2 um     139      717              bank 5 (west edge)
+==================  ==========  =======  ===============  ==========================================
+
+A data bank has 139 signal pins on its M4 edge, the constant bank 521. Every channel thus keeps at least half of its
+vertical tracks free. The row needs 183.6 um, and the 5.2 um left over go to the channel of bank 5, whose back edge is
+flush with the core's east edge. The channels have no rows, since rows under 14 um wide get no taps, so the hold
+buffers of the bank inputs and the bank clock buffers stand in the rows just below the row's halo. Soft blockages keep
+the channels and an 8 um strip below each mouth free of logic in global placement.
+
+14.4 Logic Region and Crossbar
+------------------------------
+
+Below the row, 189 x 72 um hold the lanes in the block's order above their slots, the crossbar's trunk across the
+middle and the correction unit at the centre. The region holds about 13,400 um2 of rows, and the placed cells need about
+8,600 um2 before the tree and 9,100 um2 routed, which gives a local density near 68%. Global placement aims at a density
+of 0.74.
+
+Each lane's scaled residue (28 bits) and the correction's broadcast reach every lane, so every vertical cut through the
+middle band is crossed by about 170 exchange nets, and the 256 read bits of the constant bank cross the cuts just below
+the row. A band of 10 um offers 208 tracks on M4 and 156 on M6, besides M2, so the crossbar needs about one such band.
+The exchange keeps one register-to-register cycle, and the shorter lane pitch (31.5 um against 36.1 um) shortens its
+longest route.
+
+14.5 Bank Clocks
+----------------
+
+In the block each bank's clock buffer takes its feed from a nearby net of the register tree, so any change of the tree
+moves the banks' arrival. In the derivative the banks' clock is set by design. After the register tree is built, a
+branch runs from the net of the tree's root buffer, through repeaters (BUFx12f, at most 100 um apart), to a hub below
+the middle of the bank row. From the hub a leg of repeaters reaches each bank's buffer (BUFx12f), which stands in the
+first rows below the bank. Delay buffers (BUFx2) go in ahead of each bank's buffer as long as each brings the bank's
+arrival closer to its aim, 60 ps ahead of the registers' mean arrival at SS. The early clock adds hold margin at the
+bank inputs, whose typical-only view asks for about 50 ps of hold, and costs nothing on the read path, which starts
+with the bank's access time. Each bank's arrival is reported at SS and FF by the clock tree step.
+
+14.6 Spare Cells
+----------------
+
+The spares follow section 8.4 on a grid of 17 um, finer than the block's 20 um because the logic is denser. Every
+register has a cluster within 15 um, and the spares take about 1.2% of the cell area.
+
+14.7 Power Grid
+---------------
+
+The grid and the bump arrays are the block's (section 9). On the derivative's die they give 8 VDD and 6 VSS bumps. The
+block's power over the smaller die is about 3.2 W/mm2, and the static drop stays within the 3% limit.

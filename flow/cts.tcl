@@ -111,6 +111,33 @@ proc buffer_tree_nets {net} {
     return $nets
 }
 
+# clock_chain NET, FROM, TO, NAME: repeaters from the point FROM on NET to
+# the point TO, along a vertical and then a horizontal leg; returns the net
+# that reaches TO
+proc clock_chain {net from to name} {
+    global repeat_buffer repeat_spacing
+    set block [ord::get_db_block]
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count  [expr {max(1, int(ceil($length / ($repeat_spacing * [$block getDbUnitsPerMicron]))))}]
+    for {set step 0} {$step < $count} {incr step} {
+        set along [expr {$length * $step / double($count)}]
+        set rise  [expr {min($along, abs($y1 - $y0))}]
+        set x [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise))}]
+        set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * $rise)}]
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeat_buffer] ${name}_repeat_$step]
+        set out      [odb::dbNet_create $block ${name}_net_$step]
+        $out setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $out
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        set net $out
+    }
+    return $net
+}
+
 proc late_arrival {pin_name corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin_name] }
     if {![regexp {\(\S+ \^\) r \S+:(\S+)} $text -> late]} { return 1e9 }
@@ -119,14 +146,44 @@ proc late_arrival {pin_name corner} {
 
 set bank_buffer      BUFx12f_ASAP7_75t_L
 set bank_buffer_gap  3.0
-set bank_lead        60.0
+set bank_lead        $bank_clock_lead
 set bank_candidates  12
+set trim_buffer      BUFx2_ASAP7_75t_L
 # Routed wires to the bank buffers came out about 40% slower than estimated.
 set bank_slew        [expr {0.7 * $tree_slew}]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set register_mean [mean_clock_arrival clk_core slow]
 puts [format "Mean register clock arrival at SS %.1f ps, banks aimed %.0f ps ahead" $register_mean $bank_lead]
+
+# Designed plan: one branch for the banks, tapped at the clock pin ahead of
+# the tree's root buffer, so that it starts early enough for any lead, to a
+# hub below the middle of the bank row, then a leg of repeaters to each bank's
+# buffer. The lead is aimed at the corner where the bank inputs' hold binds.
+set repeat_buffer  BUFx12f_ASAP7_75t_L
+set repeat_spacing 100.0
+if {$bank_clock_plan eq "designed"} {
+    set port     [$block findBTerm clk_core]
+    set root_net [$port getNet]
+    set register_mean [mean_clock_arrival clk_core $bank_clock_corner]
+    puts [format "Mean register clock arrival at %s %.1f ps, banks aimed %.0f ps ahead" $bank_clock_corner \
+        $register_mean $bank_lead]
+    set row_x0 1e12
+    set row_x1 0
+    set row_y  1e12
+    foreach name [dict keys $bank_clocks] {
+        set box [[$block findInst $name] getBBox]
+        set row_x0 [expr {min($row_x0, [$box xMin])}]
+        set row_x1 [expr {max($row_x1, [$box xMax])}]
+        set row_y  [expr {min($row_y, [$box yMin])}]
+    }
+    set hub [list [expr {($row_x0 + $row_x1) / 2}] [expr {$row_y - round(($macro_halo + $hold_room) * $dbu)}]]
+    set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set start [list [$pin_box xMax] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set hub_net [clock_chain $root_net $start $hub bank_clock_buffer_hub]
+    puts [format "Bank clock hub at %.1f %.1f um, fed from %s" [expr {[lindex $hub 0] / double($dbu)}] \
+        [expr {[lindex $hub 1] / double($dbu)}] [$root_net getName]]
+}
 
 set index 0
 dict for {name net_name} $bank_clocks {
@@ -146,39 +203,89 @@ dict for {name net_name} $bank_clocks {
     } else {
         set buffer_x [expr {[$macro_box xMax] + $gap}]
     }
+    # The designed plan puts the buffer in the first rows below the bank,
+    # where it stays through legalization, since the channels have no rows.
+    if {$bank_clock_plan eq "designed"} {
+        set y [expr {[$macro_box yMin] - round(($macro_halo + 1.0) * $dbu)}]
+    }
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
 
-    set ranked {}
-    foreach tree_net [buffer_tree_nets [$block findNet $net_name]] {
-        if {[llength [$tree_net getBTerms]]} continue
-        set nearest 1e12
-        foreach term [$tree_net getITerms] {
-            lassign [$term getAvgXY] found tx ty
-            set nearest [expr {min($nearest, abs($tx - $x) + abs($ty - $y))}]
-        }
-        lappend ranked [list $nearest $tree_net]
-    }
-    set best ""
-    set best_cost 1e12
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$bank_candidates - 1}]] {
-        lassign $entry distance tree_net
-        [$buffer findITerm A] connect $tree_net
+    if {$bank_clock_plan eq "designed"} {
+        set leg [clock_chain $hub_net $hub [list $buffer_x $y] bank_clock_buffer_$index]
+        [$buffer findITerm A] connect $leg
         estimate_parasitics -placement
-        set arrival [late_arrival $name/clk slow]
-        set slew [get_property [get_pins [$buffer getName]/A] slew_max_rise]
-        set cost [expr {abs($arrival - ($register_mean - $bank_lead)) + ($slew > $bank_slew ? 1e6 + $slew : 0)}]
-        if {$cost < $best_cost} {
-            set best $tree_net
-            set best_cost $cost
-            set best_arrival $arrival
-            set best_slew $slew
+        set best $leg
+        set best_arrival [late_arrival $name/clk $bank_clock_corner]
+        set best_slew [get_property [get_pins [$buffer getName]/A] slew_max_rise]
+    } else {
+        set ranked {}
+        foreach tree_net [buffer_tree_nets [$block findNet $net_name]] {
+            if {[llength [$tree_net getBTerms]]} continue
+            set nearest 1e12
+            foreach term [$tree_net getITerms] {
+                lassign [$term getAvgXY] found tx ty
+                set nearest [expr {min($nearest, abs($tx - $x) + abs($ty - $y))}]
+            }
+            lappend ranked [list $nearest $tree_net]
         }
-        [$buffer findITerm A] disconnect
+        set best ""
+        set best_cost 1e12
+        foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$bank_candidates - 1}]] {
+            lassign $entry distance tree_net
+            [$buffer findITerm A] connect $tree_net
+            estimate_parasitics -placement
+            set arrival [late_arrival $name/clk slow]
+            set slew [get_property [get_pins [$buffer getName]/A] slew_max_rise]
+            set cost [expr {abs($arrival - ($register_mean - $bank_lead)) + ($slew > $bank_slew ? 1e6 + $slew : 0)}]
+            if {$cost < $best_cost} {
+                set best $tree_net
+                set best_cost $cost
+                set best_arrival $arrival
+                set best_slew $slew
+            }
+            [$buffer findITerm A] disconnect
+        }
+        if {$best eq ""} { error "no tree net found for $name on $net_name" }
+        [$buffer findITerm A] connect $best
     }
-    if {$best eq ""} { error "no tree net found for $name on $net_name" }
-    [$buffer findITerm A] connect $best
     puts [format "  %-40s fed from %-28s arrival %6.1f ps, slew %5.1f ps" $name [$best getName] $best_arrival $best_slew]
+
+    # Trim: delay buffers go in ahead of the bank buffer, beside it, as long as
+    # each brings the bank's clock closer to its aim. The last one is taken
+    # out again when it overshoots by more than it gained.
+    if {$bank_clock_plan eq "designed"} {
+        set aim  [expr {$register_mean - $bank_lead}]
+        set trims 0
+        while {$best_arrival < $aim} {
+            set trim     [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] bank_clock_buffer_${index}_trim_$trims]
+            set trim_net [odb::dbNet_create $block bank_clock_${index}_trim_$trims]
+            $trim_net setSigType CLOCK
+            set feed [[$buffer findITerm A] getNet]
+            [$buffer findITerm A] disconnect
+            [$trim findITerm A] connect $feed
+            [$trim findITerm Y] connect $trim_net
+            [$buffer findITerm A] connect $trim_net
+            set side [expr {$buffer_x < [$macro_box xMin] ? -1 : 1}]
+            $trim setLocation [expr {$buffer_x + $side * ($trims + 1) * 2 * [[$trim getMaster] getWidth]}] $y
+            $trim setPlacementStatus PLACED
+            estimate_parasitics -placement
+            set arrival [late_arrival $name/clk $bank_clock_corner]
+            if {$arrival <= $best_arrival} { error "a trim buffer made $name no later" }
+            if {abs($arrival - $aim) > abs($best_arrival - $aim)} {
+                [$buffer findITerm A] disconnect
+                [$trim findITerm A] disconnect
+                [$buffer findITerm A] connect $feed
+                odb::dbInst_destroy $trim
+                odb::dbNet_destroy $trim_net
+                estimate_parasitics -placement
+                break
+            }
+            set best_arrival $arrival
+            incr trims
+        }
+        puts [format "  %-40s %d trim buffers, arrival %6.1f ps, aim %6.1f ps" $name $trims $best_arrival $aim]
+    }
     incr index
 }
 detailed_placement

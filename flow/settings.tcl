@@ -97,6 +97,17 @@ set scan_buffer   BUFx2_ASAP7_75t_L
 set slvt_limit    0.28
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# nearest: each bank's clock buffer takes the tree net nearby that clocks it
+# closest to bank_clock_lead ahead of the registers at SS. designed: the banks
+# get a branch of their own, delayed to that lead at bank_clock_corner
+# (specification, section 14.5).
+set bank_clock_plan nearest
+set bank_clock_lead 60.0
+set bank_clock_corner slow
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 # A cluster at the centre of every grid cell of spare_pitch um, so that no
@@ -105,9 +116,18 @@ set slvt_limit    0.28
 set spare_pitch   20.0
 set spare_reach   15.0
 set spare_minority 8
+set spare_need_row 0
 set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_mix     {flop_0  SDFHx1_ASAP7_75t_L  flop_1 SDFHx1_ASAP7_75t_L
                    inv_0   INVx2_ASAP7_75t_L   inv_1  INVx2_ASAP7_75t_L   inv_2 INVx2_ASAP7_75t_L
                    nand2   NAND2x1_ASAP7_75t_L nor2_0 NOR2x1_ASAP7_75t_L  nor2_1 NOR2x1_ASAP7_75t_L
                    aoi21   AOI21x1_ASAP7_75t_L oai21  OAI21x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L
                    xor2    XOR2x2_ASAP7_75t_L  buffer BUFx2_ASAP7_75t_L   tie_high TIEHIx1_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------------
+# A derivative's own settings replace the values above.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source flow/$::env(FLOW_VARIANT).tcl
+}

@@ -56,6 +56,20 @@ proc blocked {x y} {
     return 0
 }
 
+# With spare_need_row set, a site must lie on a row: in narrow channels the
+# rows stop short, and a cluster there would be legalized onto its neighbour.
+proc off_rows {x y} {
+    global spare_need_row dbu
+    if {!$spare_need_row} { return 0 }
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # ----------------------------------------------------------------------------
 # Register domains
 # ----------------------------------------------------------------------------
@@ -97,8 +111,8 @@ for {set column 0} {$column < $columns} {incr column} {
         foreach placed $sites {
             if {abs([lindex $placed 0] - $x) + abs([lindex $placed 1] - $y) < $spare_pitch / 2} { set near 1 }
         }
-        if {$near || [blocked $x $y]} {
-            puts [format "Spare site c%02d r%02d at %.1f %.1f, on a macro or next to another cluster: skipped" \
+        if {$near || [blocked $x $y] || [off_rows $x $y]} {
+            puts [format "Spare site c%02d r%02d at %.1f %.1f, on a macro, off the rows or next to another cluster: skipped" \
                 $column $row $x $y]
             continue
         }

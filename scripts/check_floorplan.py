@@ -58,10 +58,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--floorplan-def", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--block-outline", action="store_true",
-                        help="the outline is the frozen block's, not sized from this netlist")
+                        help="the outline is the one frozen in the settings, not sized from this netlist")
+    parser.add_argument("--frozen-area", type=float,
+                        help="cells and macros in um2 at RTL freeze, from which the frozen outline is sized")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -88,8 +90,14 @@ def main():
         # own netlist starts at.
         frozen = [float(value) for value in settings["core_size"].split()]
         check(abs(width - frozen[0]) < 0.001 and abs(height - frozen[1]) < 0.001,
-              f"core {width:.3f} x {height:.3f} um, the block's frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
-        print(f"note  this netlist starts at {100 * start:.1f}% of the block's outline")
+              f"core {width:.3f} x {height:.3f} um, the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+        if args.frozen_area:
+            # Whole rows and sites round the core up by less than one row and
+            # one column.
+            sized = args.frozen_area / target
+            check(0 <= core_area - sized < height * 0.054 + width * 0.270 + 1e-6,
+                  f"core {core_area:.0f} um2 sized from {args.frozen_area:.0f} um2 at {100 * target:.0f}% ({sized:.0f} um2, rounded up)")
+        print(f"note  this netlist starts at {100 * start:.1f}% of the frozen outline")
     else:
         check(abs(start - target) < 0.005, f"starting utilization {100 * start:.1f}% (target {100 * target:.0f}%)")
 

@@ -14,7 +14,7 @@ from def_reader import lef_files, read_def, read_lef_macros, read_settings
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
-parser.add_argument("--settings", default="flow/settings.tcl")
+parser.add_argument("--settings", action="append", default=[])
 parser.add_argument("--reach", type=float, default=15.0, help="largest distance from a register to a cluster, um")
 parser.add_argument("--share", type=float, nargs=2, default=(1.0, 2.0), help="area share of the spares, percent")
 parser.add_argument("--map", help="write the cluster map to this file")
@@ -25,11 +25,12 @@ failures = []
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+args.settings = args.settings or ["flow/settings.tcl"]
 settings = read_settings(args.settings)
 masters = read_lef_macros(lef_files(settings))
 design = read_def(args.def_file)
 # The mix spans several lines of the settings, which read_settings leaves out.
-mix = re.search(r"^set\s+spare_mix\s+\{(.*?)\}", open(args.settings).read(), re.M | re.S).group(1).split()
+mix = re.search(r"^set\s+spare_mix\s+\{(.*?)\}", open(args.settings[0]).read(), re.M | re.S).group(1).split()
 kinds = dict(zip(mix[0::2], mix[1::2]))
 kinds["tie_low"] = settings["spare_tie_low"]
 

@@ -51,7 +51,16 @@ for name, x, y, count_x, count_y, step_x, step_y in rows:
     ys.append(int(y))
     x1s.append(int(x) + int(count_x) * int(step_x))
     y1s.append(int(y) + int(count_y) * max(int(step_y), 270))
-core_area = (max(x1s) - min(xs)) * (max(y1s) - min(ys)) / dbu ** 2
+# The rows start at the core's corner, but rows under a macro row at the core
+# edge are cut, so the core is the die less the rows' margin on every side.
+die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+if not die:
+    fail("no die area in the DEF")
+die_x0, die_y0, die_x1, die_y1 = (int(value) for value in die.groups())
+margin_x, margin_y = min(xs) - die_x0, min(ys) - die_y0
+if margin_x < 0 or margin_y < 0 or max(x1s) > die_x1 - margin_x + 1 or max(y1s) > die_y1 - margin_y + 1:
+    fail("rows outside the core")
+core_area = (die_x1 - die_x0 - 2 * margin_x) * (die_y1 - die_y0 - 2 * margin_y) / dbu ** 2
 
 components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
 if not components:

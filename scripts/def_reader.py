@@ -6,17 +6,19 @@ import os
 import re
 
 
-def read_settings(path):
-    """Single-line 'set name value' pairs of a Tcl settings file."""
+def read_settings(paths):
+    """Single-line 'set name value' pairs of Tcl settings files, later files
+    replacing earlier values."""
     settings = {}
-    with open(path) as file:
-        for line in file:
-            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
-            if match:
-                value = match.group(2)
-                if value.startswith("{") and value.endswith("}"):
-                    value = value[1:-1]
-                settings[match.group(1)] = value
+    for path in [paths] if isinstance(paths, str) else paths:
+        with open(path) as file:
+            for line in file:
+                match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+                if match:
+                    value = match.group(2)
+                    if value.startswith("{") and value.endswith("}"):
+                        value = value[1:-1]
+                    settings[match.group(1)] = value
     return settings
 
 
