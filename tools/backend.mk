@@ -183,8 +183,8 @@ check-backend: check-scan check-clock-slew check-port-skew check-crossbar check-
 # ----------------------------------------------------------------------------
 # Each check must fail once on a bad input: a chain with one scan enable tied
 # low, a clock-path slew limit of 20 ps, one port register clocked four
-# buffers late, an uncertainty that no exchange meets, the lower half of the
-# rows alone, and a hand-off SDC whose stream output budget grew by 10 ps.
+# buffers late, an uncertainty that no exchange meets, every second cell
+# removed, and a hand-off SDC whose stream output budget grew by 10 ps.
 BAD_BACKEND := $(FLOW_DIR)/bad
 
 # expect_failure NAME, COMMAND: the command must fail
@@ -206,9 +206,9 @@ check-backend-bad: $(FLOW_DIR)/6_final.odb $(FINAL).def views
 	    CHECK_DB=$(BAD_BACKEND)/skewed_port_register.odb $(PNR) -exit scripts/check_port_skew.tcl)
 	$(call expect_failure,crossbar,env CHECK_MODE=func CHECK_CORNER=slow CHECK_REPORT=$(BAD_BACKEND)/crossbar.rpt \
 	    CHECK_SDC=tests/cases/backend/crossbar_uncertainty.sdc CHECK_OVERFLOW=$(CROSSBAR_OVERFLOW) $(PNR) -exit scripts/crossbar_report.tcl)
-	@awk -v total=$$(grep -c '^ROW ' $(FINAL).def) '/^ROW / { rows++; if (rows > total / 2) next } { print }' \
-	    $(FINAL).def > $(BAD_BACKEND)/half_rows.def
-	$(call expect_failure,utilization,python3 scripts/check_utilization.py --def $(BAD_BACKEND)/half_rows.def $(CHECK_LEFS) $(UTILIZATION_ARGS))
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && /^ *- / && count++ % 2 { next } { print }' \
+	    $(FINAL).def > $(BAD_BACKEND)/half_cells.def
+	$(call expect_failure,utilization,python3 scripts/check_utilization.py --def $(BAD_BACKEND)/half_cells.def $(CHECK_LEFS) $(UTILIZATION_ARGS))
 	@$(PNR) -exit tests/cases/backend/moved_port_budget.tcl > $(BAD_BACKEND)/moved_port_budget.log 2>&1 \
 	    || { tail -5 $(BAD_BACKEND)/moved_port_budget.log; exit 1; }
 	@env CHECK_MODE=func CHECK_CORNER=slow READBACK_SIDE=flow $(PNR) -exit scripts/check_sdc_readback.tcl \
