@@ -74,6 +74,10 @@ signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final check-sp
 ifneq ($(LAYOUT),base)
 signoff-own: proof-stall check-reset-delays
 endif
+# The change in metal has no placement of its own; its base's is checked.
+ifneq ($(LAYOUT),stall)
+signoff-own: check-floorplan
+endif
 
 check-slvt-final: $(FINAL).def
 	python3 scripts/check_slvt.py $(FINAL).def
