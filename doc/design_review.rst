@@ -252,8 +252,8 @@ table below.
      - The minimum reset length is three cycles of the slower clock and one of the faster: 6.7 ns in func, 41 ns at
        the tester's clock (specification, section 6.3). The bench resets at 6.7 ns, and its RESULT_STALL sweep keeps
        5.7 ns, the bound without delays, to reach the copy's last cycle.
-     - a delay harness of the review, not kept in the project, with the layouts' delays: 0 of 50,000 (SS) and 0 of
-       100,000 (FF) trials cleared the flag at 6.7 ns in both grades; the testbench of both grades
+     - the delay harness (make check-reset-delays) with each layout's delays: 0 of 50,000 (SS) and 0 of 100,000 (FF)
+       trials cleared the flag at 6.7 ns in both grades and the compact derivative; the testbench of both grades
      - passed
    * - DR-28
      - The command request has the same margin: request to the core's first stage 163 ps plus 38 ps setup at SS, a
@@ -262,8 +262,9 @@ table below.
        command).
      - medium
      - The same minimum of 6.7 ns, which leaves a cycle of the faster clock for these delays.
-     - static timing of both routed layouts; the testbench's reset runs at 6.7 ns
-     - fixed by the minimum; the 5.7 ns case was computed and not simulated
+     - the delay harness (make check-reset-delays): the core took a request and saw it withdrawn at 5.7 ns (80 and 257
+       of 50,000 trials at SS, block and grade) and never at 6.7 ns
+     - fixed by the minimum
    * - DR-29
      - The specification and integration notes said that only the eight reset-copy flops are off the scan chains. The
        spare flops and the seven that RESULT_STALL takes are off them too, and r_data_q[5] loads one of those in
@@ -297,3 +298,80 @@ table below.
      - The comment says that the change uses M1 to M7, as the specification does.
      - reading
      - fixed
+
+3 Compact Derivative
+====================
+
+The compact derivative's floorplan (specification, section 14) changes the architecture, so its plan was reviewed
+again against its own cases: channel widths against the bank pins, the crossbar's wiring at the new width, the grid and
+drop at the higher density, the bank clock plan and the spares' reach. The findings are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-34
+     - Compact derivative (specification, section 14): with the block's 4 um halos the bank row needs 191.6 um of the
+       188.8 um width, since a pin edge beside a back edge keeps two halos (8 um) against a 6 um channel.
+     - high
+     - Halos of 3 um in the derivative; every gap is then its channels, 183.6 um in all.
+     - the floorplan check of the derivative (bank row, order, orientations, pin edges in their columns)
+     - passed
+   * - DR-35
+     - The plan gave no layer to the bank clock wires. A BUFx12f below the halo drives 47 um up the pin edge to the
+       clock pin (25 fF) at the top of the bank: about 71 ps on M5 and 116 ps on M3 at SS, over the 70 ps target.
+     - high
+     - None in the plan: the router takes the clock nets on M4 to M7, and the first repeater of the branch stands at
+       the pin and each leg's first at the hub, so no repeater drives a stub.
+     - the clock slew check on the derivative's final layout, every clock pin at every corner in func, shift and
+       capture
+     - passed: 63.4 ps at worst (a register), the bank branch 58.7 ps at worst
+   * - DR-36
+     - An aim of 60 ps ahead at SS leaves 10 to 25 ps at FF after OCV, since the branch is mostly wire and the register
+       tree mostly cells. Hold at the bank inputs (55 ps with the derate and 10 ps of uncertainty) then needs two or
+       three buffers on most of the 708 bank inputs. A branch from the root buffer's net can also be too late for its
+       aim, and trims only add delay.
+     - medium
+     - The branch is tapped at the clock pin ahead of the root buffer and aimed 45 ps ahead of the registers' mean at FF.
+     - the clock tree step's report of each bank's arrival at SS and FF, and the hold buffers by origin
+     - passed: hold buffers at bank inputs 1,169 with the SS aim, 19 with the FF aim; all hold buffers 3,972 and 3,069
+   * - DR-37
+     - With 6 VSS bumps on the smaller die and the block's M8 and M9 straps, a sheet estimate of the mesh gives 19.0 mV
+       of VSS drop at 75 mW against the 3% limit of 18.9 mV, at the corner farthest from a bump.
+     - high
+     - None, since sign-off's analysis of the grid with the pads' footprints shows margin; denser M8 and M9 straps or
+       bump arrays shifted to 12 VDD and 8 VSS are the fixes if a later layout needs them.
+     - sign-off's static drop analysis of the derivative
+     - passed: VDD 1.51%, VSS 2.00% (14.0 mV) at 74.8 mW in the record run
+   * - DR-38
+     - On the 17 um spare grid, three sites fall in the channel between bank 2 and the constant bank, where the rows stop
+       short, and their clusters are legalized onto the one at the channel's mouth.
+     - low
+     - A site of the derivative must lie on a row (spare_need_row), and is dropped otherwise.
+     - the spare check of the derivative (reach, mix, share)
+     - passed: 55 clusters, 1.1% of the cell area, every register within 15 um
+   * - DR-39
+     - The plan said that every channel keeps half its vertical tracks free; the shared channel uses 51%. The crossbar's
+       count left out the products into the correction unit, about 340 nets at the centre cut against 170.
+     - low
+     - Specification sections 14.3 and 14.4 give the corrected counts and the tracks over the banks.
+     - global route of the derivative
+     - passed: no overflow
+   * - DR-40
+     - The south pin pitch of 0.44 um is off the M5 track grid, and the bank origins put each M4 pin 12 nm off a track.
+     - low
+     - None: pins are placed on the nearest track, and the bank origins are the block's since release 1.0.
+     - the floorplan check (pin order, equal slot shares) and the router's DRC on the final layout
+     - passed: 0 violations
+   * - DR-41
+     - Specification section 7.1 gives RESULT_STALL's seven flops as off the chains, which is wrong for the derivative.
+     - low
+     - Section 14.7 gives the derivative's chains.
+     - the scan shift check of the derivative
+     - passed: 9,008 flops on 8 chains of 1,126

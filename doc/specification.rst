@@ -454,7 +454,9 @@ copy, the request flop's clock-to-output and the wire to the core's first stage 
 copy takes off. Static timing of the routed layouts gives this difference as 120 ps in the block and 183 ps in the
 grade at SS, setup included, for the request, and 132 and 141 ps for the RESULT_STALL toggle below. The bound is then
 W >= 3 T_fab + 183 ps, which 3 x 1,887 ps + 39 ps does not meet. The minimum therefore adds a cycle of the faster clock,
-which leaves 943 ps (800 ps in the grade) for these delays in func and 10 ns at the tester's clock.
+which leaves 943 ps (800 ps in the grade) for these delays in func and 10 ns at the tester's clock. A simulation of the
+crossings with each layout's delays at SS and FF (``make check-reset-delays``) shows both faults at 5.7 ns and neither
+at 6.7 ns, in both grades and in the compact derivative.
 
 The clear toggle of RESULT_STALL falls at the same fabric edge as the request, and its fall reaches the core domain as
 the request's does, by the cycle in which the core copy ends, delays included. The core copy masks the edge detector's output and holds
@@ -759,8 +761,8 @@ than the block's 30,822 um2. The synthesized netlist with RESULT_STALL starts at
 ---------
 
 The pin rule is the block's (section 8.2). On the narrower south edge each of the six used slots takes 28.1 um
-(32.7 um in the block), a pitch of 0.44 um for its 64 pins on M5. The west edge keeps its pins below the lane 0 bank,
-from 3.1 to 73.7 um.
+(32.7 um in the block), a pitch of 0.44 um for its 64 pins, each placed on the nearest M5 track. The west edge keeps its
+134 pins below the lane 0 bank, from 3.1 to 73.7 um.
 
 14.3 Bank Row and Channels
 --------------------------
@@ -782,46 +784,73 @@ lane 3 and 4        6.0 um      139      384              bank 4 (west edge)
 lane 4 and 5        11.2 um     139      717              bank 5 (west edge)
 ==================  ==========  =======  ===============  ==========================================
 
-A data bank has 139 signal pins on its M4 edge, the constant bank 521. Every channel thus keeps at least half of its
-vertical tracks free. The row needs 183.6 um, and the 5.2 um left over go to the channel of bank 5, whose back edge is
-flush with the core's east edge. The channels have no rows, since rows under 14 um wide get no taps, so the hold
-buffers of the bank inputs and the bank clock buffers stand in the rows just below the row's halo. Soft blockages keep
-the channels and an 8 um strip below each mouth free of logic in global placement.
+A data bank has 139 signal pins on its M4 edge, the constant bank 521. The data channels use about a third of their
+vertical tracks, and the shared channel about half, besides the M5 to M7 tracks over the two banks, which block only
+M1 to M4. The row needs 183.6 um, and the 5.2 um left over go to the channel of bank 5, whose back edge is flush with
+the core's east edge. The data channels have no rows, since rows under 14 um wide get no taps. The shared channel keeps
+rows near its mouth, where bank 2 is shorter than the constant bank. The hold buffers of the bank inputs and the bank
+clock buffers therefore stand in the rows just below the halos and in the shared channel's mouth. Soft blockages keep
+the channels and an 8 um strip below each mouth free of logic in global placement, and leave them to those buffers
+afterwards.
 
 14.4 Logic Region and Crossbar
 ------------------------------
 
-Below the row, 189 x 72 um hold the lanes in the block's order above their slots, the crossbar's trunk across the
-middle and the correction unit at the centre. The region holds about 13,400 um2 of rows, and the placed cells need about
+Below the row, 189 x 72 um hold the lanes above their slots, the crossbar's trunk across the middle and the
+correction unit at the centre. Placement is not fenced, and on the derivative's layout lane 5's logic lies between
+lanes 3 and 4 and lane 4's at the east end, since the slots take only the western 170 um of the edge. The region holds about 13,400 um2 of rows, and the placed cells need about
 8,600 um2 before the tree and 9,100 um2 routed, which gives a local density near 68%. Global placement aims at a density
 of 0.74.
 
 Each lane's scaled residue (28 bits) and the correction's broadcast reach every lane, so every vertical cut through the
-middle band is crossed by about 170 exchange nets, and the 256 read bits of the constant bank cross the cuts just below
-the row. A band of 10 um offers 208 tracks on M4 and 156 on M6, besides M2, so the crossbar needs about one such band.
-The exchange keeps one register-to-register cycle, and the shorter lane pitch (31.5 um against 36.1 um) shortens its
-longest route.
+middle band is crossed by about 170 exchange nets. The cut at the centre also carries three lanes' 24-bit products into
+the correction unit, and the constant bank's read bits for the lanes on the far side, about 340 nets in all. Below the
+row, M4 and M6 offer about 2,500 horizontal tracks, so the crossbar takes under a quarter of them. A band of 10 um offers
+208 tracks on M4 and 156 on M6, besides M2. The exchange keeps one register-to-register cycle, and the shorter lane
+pitch (31.5 um against 36.1 um) shortens its longest route.
 
 14.5 Bank Clocks
 ----------------
 
 In the block each bank's clock buffer takes its feed from a nearby net of the register tree, so any change of the tree
 moves the banks' arrival. In the derivative the banks' clock is set by design. After the register tree is built, a
-branch runs from the net of the tree's root buffer, through repeaters (BUFx12f, at most 100 um apart), to a hub below
-the middle of the bank row. From the hub a leg of repeaters reaches each bank's buffer (BUFx12f), which stands in the
-first rows below the bank. Delay buffers (BUFx2) go in ahead of each bank's buffer as long as each brings the bank's
-arrival closer to its aim, 60 ps ahead of the registers' mean arrival at SS. The early clock adds hold margin at the
-bank inputs, whose typical-only view asks for about 50 ps of hold, and costs nothing on the read path, which starts
-with the bank's access time. Each bank's arrival is reported at SS and FF by the clock tree step.
+branch is tapped at the clock pin, ahead of the tree's root buffer, and runs through repeaters (BUFx12f, at most
+100 um apart, the first at the pin) to a hub below the middle of the bank row. From the hub a leg of repeaters, the
+first at the hub, reaches each bank's buffer (BUFx12f), which stands in the first rows below the bank. Delay buffers
+(BUFx2) go in ahead of each bank's buffer as long as each brings the bank's arrival closer to its aim, 45 ps ahead of
+the registers' mean arrival at FF.
+
+The aim is set at FF because hold at the bank inputs binds there. The fakeram view asks for 50 ps of hold, 55 ps with
+sign-off's 10% derate, and the uncertainty adds 10 ps, against a register's clock-to-output of about 20 ps at FF. The
+branch is mostly wire, whose delay does not scale with the corner, and the register tree mostly cells, which are about
+1.7 times slower at SS. An aim at SS (60 ps in the block) therefore leaves only 10 to 25 ps of lead at FF after OCV,
+while 45 ps at FF gives 75 to 90 ps at SS. The early clock costs nothing on the read path, which starts with the bank's
+access time, and the write paths from the lane registers keep over 400 ps of setup margin. The tap at the pin lets
+the branch start early enough for the aim, and a BUFx2 step of about 13 ps at FF leaves each bank within half a step
+of the aim where the branch arrives early. Each bank's arrival is reported at SS and FF by the clock tree step, and
+the clock-path slew check covers the bank clock pins, whose wire runs up the pin edge to the top of the bank.
 
 14.6 Spare Cells
 ----------------
 
-The spares follow section 8.4 on a grid of 17 um, finer than the block's 20 um because the logic is denser. Every
-register has a cluster within 15 um, and the spares take about 1.2% of the cell area.
+The spares follow section 8.4 on a grid of 17 um, finer than the block's 20 um because the logic is denser, so that
+they stay above 1% of the cell area. A site must also lie on a row: in the shared channel the rows stop short of the
+grid points, and clusters there would be legalized onto the one at the channel's mouth. Every register has a cluster
+within 15 um.
 
-14.7 Power Grid
+14.7 Scan
+---------
+
+The seven registers of RESULT_STALL are synthesized with the rest, so the derivative has 9,008 scan flops on its 8
+chains of 1,126 flops each, and no flop of the function is off the chains. The caveats of section 7.1 on the metal
+change's flops do not apply to it. The spare flops stay on no chain, as in the block.
+
+14.8 Power Grid
 ---------------
 
-The grid and the bump arrays are the block's (section 9). On the derivative's die they give 8 VDD and 6 VSS bumps. The
-block's power over the smaller die is about 3.2 W/mm2, and the static drop stays within the 3% limit.
+The grid and the bump arrays are the block's (section 9). On the derivative's die they give 8 VDD and 6 VSS bumps,
+against 12 and 8 on the block, for about the same current. The block's 75 mW over the smaller die is about 3.2 W/mm2,
+and a sheet estimate of the M8 and M9 mesh puts the drop of VSS, which has the fewest bumps, near the 3% limit at the
+corner farthest from a bump. Sign-off's drop analysis, which takes each pad's footprint on M9 as several source
+points, gives 1.51% on VDD and 2.00% on VSS on the derivative at its workload power of 74.8 mW, so the mesh keeps
+the block's straps.

@@ -25,7 +25,8 @@ when every task ends as expected.
 stall_crossing_design.sv holds the patched rns_axil_regs and rns_result_packer at one lane and the four reset copies,
 connected as in weisshorn_rns. It is read by the SystemVerilog frontend (read_slang), because the proof tool's own
 Verilog reader does not parse rns_axil_regs, and the design's immediate checks are dropped, since the engine's strobes
-are free here. stall_crossing.sv adds the clocks, the resets, a reference and the properties. Its inputs are given in
+are free here. stall_crossing.sv adds a reference and the properties, and takes the clocks and the resets from
+tests/formal/clock_timebase.sv, which the command crossing's proof shares. Its inputs are given in
 the table below.
 
 ==========================================================  ================================================

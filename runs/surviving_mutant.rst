@@ -65,7 +65,9 @@ and passes only when every task ends as expected.
 ----------------
 
 The clocks are placed on a common timebase in which the core clock rises every q units and the fabric clock every p
-units, each from a free phase, and the pins may change between any two edges. The ratios are given in the table below.
+units, each from a free phase, and the pins may change between any two edges. The timebase, the reset pins' edge
+counts and their minimum-length assumptions are one module, tests/formal/clock_timebase.sv, which the RESULT_STALL
+proof shares. The ratios are given in the table below.
 7:3 and 12:5 lie on either side of the ratio of the 1.25 GHz grade, 1,887 / 800 = 2.36.
 
 =========  ===  ===  =====  ============================================
