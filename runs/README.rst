@@ -41,6 +41,14 @@ release 1.2, 1.06 base    1f167e0  SIGNOFF PASS   +58.4      0    +11.7      0  
 release 1.2, 1.25 base    1f167e0  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
 release 1.2, 1.25 chg.    547ae2e  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
 release 1.2, 1.06 chg.    f9cf896  SIGNOFF PASS   +58.4      0    +11.7      0         0    9,254     59,642
+compact, channel 12 (5)   (5)      global route   +31.2 (f)  0    n/a        1         n/a  n/a       n/a
+compact, SS aim (5)       (5)      layout         +41.7 (f)  0    +10.0 (f)  0         0    9,103     57,531 (flow)
+compact, FF aim, record   3f4b575  SIGNOFF PASS   +54.8      0    +7.3       0         0    9,048     56,881
+release 1.3, compact      922575a  SIGNOFF PASS   +54.8      0    +7.3       0         0    9,048     56,881
+release 1.3, 1.06 base    922575a  SIGNOFF PASS   +58.4      0    +11.7      0         0    9,254     59,642
+release 1.3, 1.06 chg.    922575a  SIGNOFF PASS   +58.4      0    +11.7      0         0    9,254     59,642
+release 1.3, 1.25 base    922575a  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
+release 1.3, 1.25 chg.    922575a  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -55,6 +63,10 @@ buffers than release 1.1 (runs/release_1_2.rst, section 1).
 
 (4) Stopped twice by the machine running out of memory with four sign-off runs and other jobs side by side, after 19
 and 10 of its checks had passed; the third run, with two others beside it, passed.
+
+(5) Trials of the compact derivative that were judged on the layout and not committed as such (runs/compact.rst): the
+constant bank's channel at 12 um, which overflowed at global route, and the bank branch aimed 60 ps ahead at SS from
+the root buffer's net, whose 3,972 hold buffers led to the aim at FF. Figures marked (f) are the flow's own.
 
 The records are:
 
@@ -75,6 +87,9 @@ The records are:
 * release_1_2.rst: the spare cells of the bases, the change of STATUS bit 5 in metal, its review, the reset minimum,
   what the spares cost, and the record and release runs of the four layouts.
 * stall_crossing.rst: the bounded proof of the RESULT_STALL crossings.
+* compact.rst: the compact derivative of release 1.3, its floorplan trials, bank clocks, spares, the record and release
+  runs, and a comparison with the block's base.
+* reset_delays.rst: the reset delay harness and its results on the changed layouts and the derivative.
 
 The first route of the real design stopped in detailed routing with DRT-0073 on every bank pin; its cause and fix are in
 first_full_pass.rst. runs/signoff.csv holds the figures of the record runs of both grades, written by ``--record``.

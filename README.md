@@ -14,17 +14,20 @@ The layout is 220.8 x 139.6 um (core 216.486 x 135.270 um). The picture shows re
 grade, the changed layout, drawn from its final DEF by flow/unit_picture.py (`make unit-picture LAYOUT=stall`); cells
 with generated names take the unit of the registers that they feed, and the spare cells are black.
 
+Release 1.3 adds a compact derivative of the 1.06 GHz block (`LAYOUT=compact`, section below): release 1.2's product,
+RESULT_STALL included, synthesized from RTL on a die 23.4% smaller.
+
 The block comes in two speed grades of the same RTL, outline, pins and abstract: the 1.06 GHz block, which is the
 default build, and a 1.25 GHz grade with the core clock at 800 ps (`GRADE=1250`). Each grade has two layouts in
 release 1.2. The base is release 1.1's block with spare cells in its base layers. The changed layout adds STATUS bit 5,
-RESULT_STALL, in metal alone on the routed base (`LAYOUT=stall`), and is the product of release 1.2. Release 1.2 is
-commit f9cf896. Release 1.1 is commit b3067ad and release 1.0, the 1.06 GHz block alone, commit c40283c; each builds
-from its own commit, which release 1.2 did not rebuild.
+RESULT_STALL, in metal alone on the routed base (`LAYOUT=stall`), and is the product of release 1.2. Release 1.3 is
+commit 922575a and holds these four layouts unchanged besides the derivative; release 1.2 is commit f9cf896, release
+1.1 commit b3067ad and release 1.0, the 1.06 GHz block alone, commit c40283c. The layouts of releases 1.0 and 1.1 were
+built again from their own commits during release 1.3.
 
 The figures below come from the record runs of the four layouts (`signoff run ... --record`, runs/release_1_2.rst):
-the bases and changed layouts of commit 370642a. The release runs from clean checkouts rebuilt the same layouts and
-gave SIGNOFF PASS with the same figures: the bases at commit 1f167e0, the grade's changed layout at 547ae2e (its own
-checks again at a615243) and the block's at f9cf896. Later commits change only records and documents.
+the bases and changed layouts of commit 370642a. The release runs of release 1.2 from clean checkouts rebuilt the same
+layouts and gave SIGNOFF PASS with the same figures, and so did those of release 1.3 at commit 922575a (base and changed layout of each grade in turn, with the derivative beside them).
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | 1.06 GHz | Base | Changed | 1.25 GHz | Base | Changed |
 |---|---|---|---|---|---|---|
@@ -50,9 +53,39 @@ netlist as synthesized, and the standard cells of the final layout without fill.
 count is that of the patched RTL, which is the reference of their equivalence check. The IR drop and power figures
 rest on the memories' typical-only views and are estimates.
 
+## Compact derivative
+
+![Compact derivative's layout, cells coloured by unit: the same bank row on the narrower north edge, lanes 0 to 3 above their slots, lane 5's logic between lanes 3 and 4](doc/layout_compact.png)
+
+The derivative is 193.104 x 122.310 um (core 188.784 x 117.990 um), sized from 60% of the frozen area instead of
+46%, with narrower bank channels, a bank clock branch aimed by design, a finer spare grid and its own pin order and
+abstract (specification, section 14; design review DR-34 to DR-41; runs/compact.rst). The picture is drawn from its
+final DEF by `make unit-picture LAYOUT=compact`. Its figures come from the record run at commit 3f4b575, and the release
+run from a clean checkout at commit 922575a gave SIGNOFF PASS with the release bars and the same figures, and its own checks passed.
+
+| Target (SS, 0.63 V, 100 C, 5% OCV) | Compact derivative | Block's base, release 1.2 |
+|---|---|---|
+| Die area, at most 24,000 um2 (block: 30,823) | 23,619 um2 | 30,822 um2 |
+| Outline: 1.6:1 from 60% of the frozen 13,341 um2 | 188.784 x 117.990 um core, 66.7% routed | 216.486 x 135.270 um core from 46%, 51.5% routed |
+| Core clock 943 ps, setup, 28 ps uncertainty | +54.8 ps | +58.4 ps |
+| Hold at FF and SS, 10 ps uncertainty | +7.3 ps | +11.7 ps |
+| Stream, AXI4-Lite and test-mode budgets | met | met |
+| SLVT, at most 28% of cells | 0.2% | 1.1% |
+| Bank read to result write, at most 21 cycles | 20 | 20 |
+| Sustained rate, 7 cycles per coefficient | 7.0 | 7.0 |
+| Static IR drop, at most 3% per rail | 2.00% (VSS) | 1.93% (VSS) |
+| Workload power | 74.8 mW | 75.3 mW |
+| Cells | 50,292 synthesized, 56,881 placed | 50,138 synthesized, 59,642 placed |
+| Hold buffers, at most release 1.1's 4,520 | 3,069 (19 at bank inputs) | 5,718 (1,947 at bank inputs) |
+| Spares, 1 to 2% of cell area within about 15 um | 811 cells, 1.1%, 11.5 um at worst | 877 cells, 1.2%, 14.0 um |
+| Scan, 8 chains | 9,008 flops, RESULT_STALL included | 9,001 flops |
+| Crossbar worst slack and longest route | +472.4 ps, 132.8 um, no overflow | +475.5 ps, 219.5 um, no overflow |
+
 ## Status
 
-Closed: all four layouts give SIGNOFF PASS on every check of the installed `signoff` command, with the release bars
+Closed: the compact derivative gives SIGNOFF PASS with the release bars, and its own checks pass (the floorplan
+check with the derivative's outline rule and the checks listed below, the bounded proofs and the reset delay
+harness). All four layouts of release 1.2 give SIGNOFF PASS on every check of the installed `signoff` command, with the release bars
 (`--release`) and nothing open; each changed layout also passes its [frozen] comparison with its base (base layers,
 pins, pin order, outline, register logic but for the change's seven spare flops and r_data_q[5], and the grid layers
 V7 to M9). The project's own checks pass for each layout: scan shift through every chain, clock-tree slew against the
@@ -68,15 +101,22 @@ Open or estimated, and listed in the run records and doc/integration.rst:
   runs/surviving_mutant.rst argues and the bounded proof shows at the clock ratios 1:1, 2:1, 7:3 and 12:5
   (`make proof-crossing`).
 - The minimum reset length is 6.7 ns in func since release 1.2 (5.7 ns before), so that the crossings' path delays fit
-  (specification, section 6.3). The bench and the bounded proofs have no path delays; the bound rests on static timing
-  of the routed layouts and on a delay harness that is not kept in the project.
-- The seven flops of RESULT_STALL are spare flops on no scan chain, so the field has no scan coverage.
+  (specification, section 6.3). The bench and the bounded proofs have no path delays. The reset delay harness
+  (`make check-reset-delays`, runs/reset_delays.rst) simulates the crossings with each routed layout's delays: both
+  faults appear at 5.7 ns and neither at 6.7 ns, in both grades and the derivative. It models the engine and the
+  core-to-fabric crossings without delays.
+- In the changed layouts the seven flops of RESULT_STALL are spare flops on no scan chain, so the field has no scan
+  coverage there; the derivative has them on its chains.
 - With the core clock slower than about 1.5 fabric periods (outside every mode), a QUEUE command cut by a fabric reset
   can be lost without its drop flag.
 - DRC runs the flow's deck on the windows that sign-off samples; the kit has no sign-off deck and no antenna rules.
 - The timing models' clock-to-output arcs carry no OCV derate, so the parent applies its own (doc/integration.rst).
 - The spare flops changed the clock tree, and the base has 5,718 hold buffers in the block against 4,520 in release
-  1.1, most of the rise at bank inputs (runs/release_1_2.rst, section 4).
+  1.1, most of the rise at bank inputs (runs/release_1_2.rst, section 4). The derivative's designed bank clocks bring
+  its count to 3,069.
+- In the derivative, lane 5's logic is placed between lanes 3 and 4, and lane 4's at the east end, since the router's
+  placer takes no soft regions and the slots use only the western 170 um of the edge; both lanes meet timing. Bank 5
+  is clocked 14 ps after its aim at FF.
 
 ## Use
 
@@ -85,12 +125,15 @@ tools/README.rst lists with their versions and the steps they run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement of both grades with the early sign-off and the floorplan, spare and scan checks, equivalence of the block's placed netlist, and the changed design's testbench (about 15 minutes) |
+| `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement of both grades and the compact derivative with the early sign-off and the floorplan, spare and scan checks, equivalence of the block's placed netlist, and the changed design's testbench (about 15 minutes) |
 | `make` | every result of the 1.06 GHz block from the committed files: synthesis to GDS, the hand-off views and the crossbar report |
 | `make layout` | synthesis to GDS and the hand-off views in build/flow/ |
+| `make layout LAYOUT=compact` | the compact derivative: the patched RTL's synthesis to GDS and its views, in build/flow_compact/ |
 | `make layout LAYOUT=stall` | the changed layout: the base's layout, the patched RTL's synthesis (the equivalence reference) and the change in metal (eco/result_stall.tcl), with its views, in build/flow/stall/ |
 | `make signoff` | for the base and then the changed layout: the layout, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`, then weisshorn_rns_stall.toml) and the project's own checks. `make signoff-layout LAYOUT=base` or `LAYOUT=stall` judges one layout; each took 53 to 61 minutes from a clean checkout with four running side by side (runs/release_1_2.rst) |
+| `make signoff LAYOUT=compact` | the derivative's layout, its whole sign-off with the release bars (signoff/weisshorn_rns_compact.toml) and its own checks |
 | `make sim`, `make sim-xprop` | the testbench runs, and the four-state reset run |
+| `make check-reset-delays LAYOUT=stall` or `compact` | the reset delay harness on the routed layout, with sign-off's parasitics |
 | `make proof-crossing`, `make proof-stall` | the bounded proofs of the command crossing and of the RESULT_STALL crossings under resets |
 | `make report-paths`, `report-classes`, `report-cells`, `report-clock-gating`, `report-model-arcs`, `report-scan-enable` | worst paths with sign-off's parasitics, slack by path class of any stage (`STAGE=4_cts`), cells added after synthesis by origin, clock gating, the timing models' port arcs and the scan enable's arrival, in build/flow/reports/ |
 
@@ -111,6 +154,7 @@ describes them with the outline, pins, clocks, budgets, power, test and the spar
 | SPEF per corner | views/weisshorn_rns_slow.spef, views/weisshorn_rns_fast.spef | no |
 | SDC per mode and corner | views/weisshorn_rns_{func,shift,capture,scan_enable}_{slow,fast}.sdc | no |
 | Pin order, the same for both grades | views/weisshorn_rns.pin_order | yes |
+| Derivative's abstract, pin order, SS and FF models, spare map | the same names in build/flow_compact/views/ | yes, as weisshorn_rns_compact.lef, weisshorn_rns_compact.pin_order, weisshorn_rns_compact_{slow,fast}.lib and weisshorn_rns_compact.spares |
 | Crossbar report | views/weisshorn_rns_crossbar.rpt (`make check-crossbar`) | no |
 
 Sign-off compares each committed view with the one just built, in both grades. The committed files are generated, and
@@ -124,13 +168,13 @@ their first line names flow/views.tcl.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench, four-state run, simulation models of the memories and the clock gate |
 | model/ | bit-exact Python reference model and the vector generator |
-| tests/ | generated vectors and bad inputs of the own checks (cases/), unit testbenches of the units (unit/), bounded proofs of the crossings under resets (formal/) |
+| tests/ | generated vectors and bad inputs of the own checks (cases/), unit testbenches of the units (unit/), bounded proofs of the crossings under resets with their shared clock timebase (formal/), the reset delay harness (reset_delays/) |
 | constraints/ | func, shift, capture and scan_enable mode SDC, and the tester's clocks and ports that the test modes share |
 | eco/ | the change of release 1.2: the RTL and testbench patch, and the script that makes it in metal on the routed base |
 | flow/ | layout scripts, one per stage |
 | scripts/ | the project's own checks and reports |
-| signoff/ | sign-off configurations of both grades' bases and changed layouts, their modes and common entries, locked limits and bump points |
+| signoff/ | sign-off configurations of both grades' bases and changed layouts and of the compact derivative, their modes and common entries, locked limits and bump points |
 | runs/ | table of runs and their records |
 | tools/ | make includes, the synthesis script and notes on the tools |
 | views/ | committed hand-off views: abstract, timing models of both grades' layouts, pin order, spare maps |
-| design.json, design_1250.json | the design's description for sign-off, one for each grade's core period, and design_stall.json and design_1250_stall.json for the patched sources |
+| design.json, design_1250.json | the design's description for sign-off, one for each grade's core period, and design_stall.json, design_1250_stall.json and design_compact.json for the patched sources |
