@@ -11,45 +11,12 @@ set spef_dir [expr {[info exists ::env(PARASITICS_DIR)] ? $::env(PARASITICS_DIR)
 set out_file $::env(DELAYS_FILE)
 set command  [expr {[info exists ::env(DELAYS_COMMAND)] ? $::env(DELAYS_COMMAND) : "scripts/reset_delays.tcl in the router"}]
 set spef     $spef_dir/$tag.spef
-if {![file exists $db]} { error "no database $db" }
-if {![file exists $spef]} { error "no parasitics $spef" }
+set sdc      constraints/func.sdc
 
 # ----------------------------------------------------------------------------
 # Session as sign-off times it
 # ----------------------------------------------------------------------------
-foreach lib [corner_libraries $tag] {
-    read_liberty $lib
-}
-foreach lib $macro_libs {
-    read_liberty $lib
-}
-read_db $db
-set block [ord::get_db_block]
-
-# Read before and after the constraints, as for the path report
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-foreach clock [all_clocks] {
-    set_propagated_clock $clock
-}
-set_operating_conditions -analysis_type on_chip_variation
-read_spef $spef
-
-# A driver left out of the file must drive nothing, or the file was
-# extracted from another layout.
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-if {![regexp {unannotated drivers\.\n(.*?)Found} $text -> listed]} { error "cannot read the parasitic annotation report" }
-foreach name [split $listed \n] {
-    set name [string trim $name]
-    if {$name eq ""} continue
-    set term [expr {[string first / $name] < 0 ? [$block findBTerm $name] : [$block findITerm $name]}]
-    if {$term eq "NULL"} { error "no pin or port $name in $db" }
-    set net [$term getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        error "net [$net getName] has no parasitics in $spef, so it was not extracted from this layout"
-    }
-}
+source scripts/signoff_session.tcl
 
 # The constraints drop hold on the reset pins and between the clocks. Both
 # are put back here, since the harness needs the hold time of every first
