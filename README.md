@@ -27,7 +27,8 @@ built again from their own commits during release 1.3.
 
 The figures below come from the record runs of the four layouts (`signoff run ... --record`, runs/release_1_2.rst):
 the bases and changed layouts of commit 370642a. The release runs of release 1.2 from clean checkouts rebuilt the same
-layouts and gave SIGNOFF PASS with the same figures, and so did those of release 1.3 at commit 922575a (base and changed layout of each grade in turn, with the derivative beside them).
+layouts and gave SIGNOFF PASS with the same figures, and so did those of release 1.3 at commit 922575a (base and
+changed layout of each grade in turn, with the derivative beside them).
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | 1.06 GHz | Base | Changed | 1.25 GHz | Base | Changed |
 |---|---|---|---|---|---|---|
@@ -60,8 +61,9 @@ rest on the memories' typical-only views and are estimates.
 The derivative is 193.104 x 122.310 um (core 188.784 x 117.990 um), sized from 60% of the frozen area instead of
 46%, with narrower bank channels, a bank clock branch aimed by design, a finer spare grid and its own pin order and
 abstract (specification, section 14; design review DR-34 to DR-41; runs/compact.rst). The picture is drawn from its
-final DEF by `make unit-picture LAYOUT=compact`. Its figures come from the record run at commit 3f4b575, and the release
-run from a clean checkout at commit 922575a gave SIGNOFF PASS with the release bars and the same figures, and its own checks passed.
+final DEF by `make unit-picture LAYOUT=compact`. Its figures come from the record run at commit 3f4b575. The release
+run from a clean checkout at commit 922575a gave SIGNOFF PASS with the release bars and the same figures, and its own
+checks passed.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Compact derivative | Block's base, release 1.2 |
 |---|---|---|
