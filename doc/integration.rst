@@ -19,6 +19,7 @@ changed layouts of release 1.2 (section 1.1), which are the product. Sign-off's 
 their configurations weisshorn_rns_stall and weisshorn_rns_1250_stall, and the others from the project's reports and
 checks on the same databases. The change in metal keeps the outline, pins, abstract, power grid and scan chains of the
 base, so those figures hold for the base layouts as well. Where a figure differs between the grades, both are given.
+The compact derivative of release 1.3 has a footprint, pins and abstract of its own, and section 7 gives its figures.
 
 1.1 Layouts of Release 1.2
 --------------------------
