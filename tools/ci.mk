@@ -51,7 +51,22 @@ ci-stall:
 ci-stall-function: $(FLOW_DIR)/src/applied
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/stall
 
-ci: ci-tools check-model ci-function ci-place eqcheck-place ci-grade ci-compact ci-stall
+# The function checks and the layouts share nothing but the sources, so they
+# run as two lanes side by side, each in its own order; the log keeps each
+# lane's output together.
+.PHONY: ci-function-lane ci-layout-lane
+ci-function-lane:
+	@$(MAKE) --no-print-directory ci-function
+	@$(MAKE) --no-print-directory ci-stall
+
+ci-layout-lane:
+	@$(MAKE) --no-print-directory ci-place
+	@$(MAKE) --no-print-directory eqcheck-place
+	@$(MAKE) --no-print-directory ci-grade
+	@$(MAKE) --no-print-directory ci-compact
+
+ci: ci-tools check-model
+	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function-lane ci-layout-lane
 	@echo "landing checks: 7 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
