@@ -13,13 +13,18 @@ ECO_STAGE := eco/result_stall.tcl
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
-# The compact derivative is synthesized from the same patched copy.
+# The compact derivative is synthesized from the same patched copy, with its
+# own patches applied after it (SOURCE_PATCHES in the Makefile).
+SOURCE_PATCHES ?= $(ECO_PATCH)
 ifneq ($(SOURCE_DIR),)
-STAMP_INPUTS_source := $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*))
+STAMP_INPUTS_source := $(SOURCE_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*))
 $(FLOW_DIR)/src/applied: $(FLOW_DIR)/stamps/source.sum
 	@rm -rf $(FLOW_DIR)/src && mkdir -p $(FLOW_DIR)/src
 	@cp -r rtl tb $(FLOW_DIR)/src/
-	patch -p1 -s -d $(FLOW_DIR)/src < $(ECO_PATCH)
+	@for patch_file in $(SOURCE_PATCHES); do \
+	     echo "patch -p1 -s -d $(FLOW_DIR)/src < $$patch_file"; \
+	     patch -p1 -s -d $(FLOW_DIR)/src < $$patch_file || exit 1; \
+	 done
 	@touch $@
 
 $(FLOW_DIR)/stamps/synth.sum: $(FLOW_DIR)/src/applied
