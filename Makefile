@@ -29,7 +29,8 @@ endif
 # STATUS bit 5 made in metal alone on the routed base. The change builds in a
 # folder inside the base's, from a patched copy of rtl/ and tb/. compact is
 # the derivative of the 1.06 GHz block on the smaller outline, synthesized
-# from the same patched copy; flow/compact.tcl holds its floorplan settings.
+# from the same patched copy with its bank clock gates added by a second
+# patch; flow/compact.tcl holds its floorplan settings.
 LAYOUT ?= base
 SETTINGS_ARGS  := --settings flow/settings.tcl
 ifeq ($(LAYOUT),stall)
@@ -46,6 +47,7 @@ FLOW_DIR       := build/flow_compact
 SIGNOFF_NAME   := $(LEVEL)_compact
 DESIGN_JSON    := design_compact.json
 SOURCE_DIR     := $(FLOW_DIR)/src/
+SOURCE_PATCHES := eco/result_stall.patch eco/bank_clock_gate.patch
 SETTINGS_ARGS  += --settings flow/compact.tcl
 VARIANT_SETTINGS := flow/compact.tcl
 BUMPS_TOML     := signoff/bumps_compact.toml

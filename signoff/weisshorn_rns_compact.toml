@@ -18,6 +18,15 @@ figure = "die_area_um2"
 max    = 24000
 
 # ----------------------------------------------------------------------------
+# Workload power
+# ----------------------------------------------------------------------------
+# 15% below release 1.3's 74.8 mW, with the banks' clocks gated by their
+# selects (specification, section 14.9)
+[[goal]]
+figure = "power_mw"
+max    = 63.5
+
+# ----------------------------------------------------------------------------
 # Views from the flow
 # ----------------------------------------------------------------------------
 
@@ -58,3 +67,16 @@ reason = "RESULT_STALL clear, a toggle per write of 1, fabric to core"
 scheme = "synchroniser"
 from   = ["u_packer.result_stall_q"]
 reason = "RESULT_STALL level kept in the core domain, core to fabric"
+
+# ----------------------------------------------------------------------------
+# Bank clock gates held open
+# ----------------------------------------------------------------------------
+# The function is unchanged, so the bench catches these only through the
+# assertion on each bank's gated clock.
+[[fault]]
+patch = "tests/faults/bank_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/const_gate_open.patch"
+fails = "bench"
