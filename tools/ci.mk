@@ -6,7 +6,7 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tools ci-function ci-grade ci-compact ci-stall ci-stall-function check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
+.PHONY: ci ci-tools ci-function ci-grade ci-compact ci-compact-function ci-stall ci-stall-function check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
 
 # ----------------------------------------------------------------------------
 # Installed tools that the checks need
@@ -43,6 +43,11 @@ ci-grade:
 ci-compact:
 	$(MAKE) --no-print-directory ci-place LAYOUT=compact
 
+# The derivative's own RTL, with its bank clock gates: design and bench on its
+# patched sources, which its placement has just made
+ci-compact-function: $(FLOW_DIR)/src/applied
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/compact
+
 # The change in metal: design and bench on its patched sources. Its layout
 # starts from the routed base, which CI does not build, so it has no early run.
 ci-stall:
@@ -64,10 +69,11 @@ ci-layout-lane:
 	@$(MAKE) --no-print-directory eqcheck-place
 	@$(MAKE) --no-print-directory ci-grade
 	@$(MAKE) --no-print-directory ci-compact
+	@$(MAKE) --no-print-directory ci-compact-function LAYOUT=compact
 
 ci: ci-tools check-model
 	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function-lane ci-layout-lane
-	@echo "landing checks: 7 passed, 0 failed"
+	@echo "landing checks: 8 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off from a clean build, then the project's own checks

@@ -134,7 +134,7 @@ bumps: $(FLOW_DIR)/2_4_pdn.def
 
 check-floorplan: $(PLACED).def
 	python3 scripts/check_floorplan.py --def $(PLACED).def --floorplan-def $(FLOW_DIR)/2_1_floorplan.def \
-	    $(SETTINGS_ARGS) --lanes $(LANES) $(OUTLINE_CHECK)
+	    $(SETTINGS_ARGS) --lanes $(LANES) $(OUTLINE_CHECK) $(LANE_ORDER_CHECK)
 
 check-slvt: $(PLACED).def
 	python3 scripts/check_slvt.py $(PLACED).def
@@ -145,7 +145,9 @@ check-spares: $(PLACED).def
 
 # Each own check must fail on a bad input: a DEF with half its cells in
 # SLVT, the placed DEF with the lane 0 bank turned to face west, and the
-# placed DEF without the spare clusters of its western half.
+# placed DEF without the spare clusters of its western half. Where the lane
+# order is checked, the placed DEF with lane 5's cells moved 60 um west
+# must fail it too.
 BAD_DIR := $(FLOW_DIR)/bad
 check-bad: $(PLACED).def
 	@mkdir -p $(BAD_DIR)
@@ -157,6 +159,17 @@ check-bad: $(PLACED).def
 	     $(SETTINGS_ARGS) --lanes $(LANES) $(OUTLINE_CHECK) > $(BAD_DIR)/floorplan.log; then \
 	     echo "check_floorplan passed a bad input"; exit 1; fi
 	@grep FAIL $(BAD_DIR)/floorplan.log
+ifneq ($(LANE_ORDER_CHECK),)
+	@awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	      /^ *- u_engine\.u_lane\\\[5\\\]\./ && match($$0, /PLACED \( -?[0-9]+ -?[0-9]+ \)/) { \
+	          split(substr($$0, RSTART + 9, RLENGTH - 11), xy, " "); \
+	          $$0 = substr($$0, 1, RSTART - 1) "PLACED ( " xy[1] - 60 * units " " xy[2] " )" substr($$0, RSTART + RLENGTH) } \
+	      { print }' $(PLACED).def > $(BAD_DIR)/lane_moved.def
+	@if python3 scripts/check_floorplan.py --def $(BAD_DIR)/lane_moved.def --floorplan-def $(FLOW_DIR)/2_1_floorplan.def \
+	     $(SETTINGS_ARGS) --lanes $(LANES) $(OUTLINE_CHECK) $(LANE_ORDER_CHECK) > $(BAD_DIR)/lane_order.log; then \
+	     echo "check_floorplan passed lane 5 moved west"; exit 1; fi
+	@grep 'FAIL  lane.* cells' $(BAD_DIR)/lane_order.log
+endif
 	@grep -v -E '^ *- spare_c0[0-4]_' $(PLACED).def > $(BAD_DIR)/west_spares_removed.def
 	@if python3 scripts/check_spares.py --def $(BAD_DIR)/west_spares_removed.def $(SETTINGS_ARGS) > $(BAD_DIR)/spares.log; then \
 	     echo "check_spares passed a bad input"; exit 1; fi

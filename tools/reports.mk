@@ -9,7 +9,7 @@ REPORT_DIR     := $(FLOW_DIR)/reports
 REPORT_THREADS ?= 4
 PARASITICS_DIR ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 
-.PHONY: report-paths report-classes report-scan-enable report-clock-gating report-cells report-model-arcs
+.PHONY: report-paths report-classes report-scan-enable report-clock-gating report-cells report-model-arcs report-gate-duty
 
 # Setup at the slow corner and hold at the fast one, one session each
 report-paths:
@@ -49,6 +49,12 @@ report-clock-gating:
 	    $(PNR) -threads $(REPORT_THREADS) -exit scripts/clock_gating_report.tcl > $(REPORT_DIR)/clock_gating.log 2>&1 \
 	    || { grep -E '^Error' $(REPORT_DIR)/clock_gating.log; echo "FAIL clock gating report"; exit 1; }
 	@cat $(REPORT_DIR)/clock_gating.rpt
+
+# Enable duty of each clock gate on the workload, from the sign-off power run's
+# activity
+report-gate-duty:
+	@mkdir -p $(REPORT_DIR)
+	@python3 scripts/gate_duty.py build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl | tee $(REPORT_DIR)/gate_duty.rpt
 
 # Cells added after synthesis, by origin, and hold buffers by endpoint class
 report-cells:
