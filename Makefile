@@ -53,6 +53,7 @@ VARIANT_SETTINGS := flow/compact.tcl
 BUMPS_TOML     := signoff/bumps_compact.toml
 UTILIZATION_ARGS := --start 60 --ceiling 75
 OUTLINE_CHECK  := --block-outline --frozen-area 13341
+LANE_ORDER_CHECK := --lane-order
 export FLOW_VARIANT := compact
 else ifneq ($(LAYOUT),base)
 $(error LAYOUT must be base, stall or compact)

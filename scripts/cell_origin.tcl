@@ -57,7 +57,9 @@ foreach inst [$block getInsts] {
 # Each chain of hold buffers is followed from its driver to the pins that it
 # feeds. A chain counts once, in the first class that one of its ends falls
 # in: bank inputs, scan inputs (shift paths), port registers (driven from an
-# input port), synchronizer first stages, output ports, other registers.
+# input port), synchronizer first stages, output ports, other registers. A
+# chain that ends on a gate counts as a bank input where the gate's output
+# reaches a bank pin within three gates, as through the write-data mux.
 proc chain_ends {net seen_name} {
     upvar $seen_name seen
     set ends {}
@@ -79,6 +81,20 @@ proc chain_ends {net seen_name} {
         lappend ends [list port $bterm]
     }
     return $ends
+}
+
+proc reaches_bank {inst depth} {
+    if {$depth == 0} { return 0 }
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach term [[$out getNet] getITerms] {
+            if {[$term isOutputSignal]} continue
+            set master [[$term getInst] getMaster]
+            if {[$master isBlock]} { return 1 }
+            if {![$master isSequential] && [reaches_bank [$term getInst] [expr {$depth - 1}]]} { return 1 }
+        }
+    }
+    return 0
 }
 
 proc chain_root {inst} {
@@ -128,6 +144,8 @@ dict for {name inst} $hold_buffers {
             lappend kinds synchronizer
         } elseif {[$master isSequential]} {
             lappend kinds register
+        } elseif {[reaches_bank $sink 3]} {
+            lappend kinds bank
         } else {
             lappend kinds logic
         }

@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--block-outline", action="store_true",
                         help="the outline is the one frozen in the settings, not sized from this netlist")
+    parser.add_argument("--lane-order", action="store_true",
+                        help="each lane's cells lie between its bank and its slot, in lane order")
     parser.add_argument("--frozen-area", type=float,
                         help="cells and macros in um2 at RTL freeze, from which the frozen outline is sized")
     args = parser.parse_args()
@@ -201,6 +203,29 @@ def main():
         check(min(unused) > max(pins[f"result_data[{32 * lanes - 1}]"]["x"], 0) and
               (max(unused) - min(unused)) / max(len(unused) - 1, 1) <= 0.2,
               f"slots {lanes} to 7 packed at the east end")
+
+    # ------------------------------------------------------------------------
+    # Lanes in data-flow order
+    # ------------------------------------------------------------------------
+    # Each lane's cells, by the median of their x, lie west to east in lane
+    # order, and between the middle of the lane's bank and of its slot, with
+    # half a slot to spare on either side.
+    if args.lane_order:
+        places = {}
+        for name, component in design["components"].items():
+            member = re.match(r"u_engine\.u_lane\\?\[(\d+)\\?\]\.", name)
+            if member and component["x"] is not None:
+                places.setdefault(int(member.group(1)), []).append(component["x"])
+        medians = [sorted(places.get(lane, [0.0]))[len(places.get(lane, [0.0])) // 2] for lane in range(lanes)]
+        check(medians == sorted(medians), "lane cells west to east in lane order: " +
+              ", ".join(f"{median:.1f}" for median in medians) + " um")
+        for lane, box in enumerate(boxes[:-1]):
+            xs = [pins[f"{bus}[{bit}]"]["x"] for bus in ("load_data", "result_data") for bit in range(32 * lane, 32 * lane + 32)]
+            slot = (min(xs) + max(xs)) / 2
+            bank = (box[0] + box[2]) / 2
+            low, high = min(bank, slot) - spans[lane] / 2, max(bank, slot) + spans[lane] / 2
+            check(low <= medians[lane] <= high,
+                  f"lane {lane} cells at {medians[lane]:.1f} um, between its bank ({bank:.1f}) and slot ({slot:.1f})")
 
     # ------------------------------------------------------------------------
     # Scan chains
