@@ -27,6 +27,9 @@ foreach lib $macro_libs {
 # Each mode is timed at both corners. The functional scenes keep the corner
 # names, and the test-mode scenes carry the mode's name in front.
 set test_sdcs {shift constraints/shift.sdc capture constraints/capture.sdc}
+foreach mode $flow_extra_modes {
+    dict set test_sdcs $mode constraints/$mode.sdc
+}
 
 proc load_mode {mode sdc} {
     global corner_libs macro_libs

@@ -61,16 +61,34 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # The tree builder would put the banks on a macro tree of their own, clocked
 # well ahead of the registers. Their clock pins are taken off here and joined
-# to the register tree next to each bank once it is built.
+# to the register tree next to each bank once it is built. Where a bank has a
+# clock gate of its own, the gate's clock pin is taken off instead, and the
+# gate stays between the branch and the bank.
 set bank_clocks {}
+set bank_gates  {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
+    set pin    [$inst findITerm clk]
+    set net    [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate_clock [[$driver getInst] findITerm CLK]
+        dict set bank_clocks [$inst getName] [[$gate_clock getNet] getName]
+        dict set bank_gates [$inst getName] [[$driver getInst] getName]
+        $gate_clock disconnect
+        continue
+    }
     dict set bank_clocks [$inst getName] [$net getName]
     $pin disconnect
 }
-puts "Bank clock pins taken off: [dict size $bank_clocks]"
+if {[dict size $bank_gates]} {
+    if {[dict size $bank_gates] != [dict size $bank_clocks]} {
+        error "clock gates found ahead of [dict size $bank_gates] of [dict size $bank_clocks] banks"
+    }
+    puts "Bank clock gates taken off: [dict size $bank_gates] of [dict size $bank_clocks] banks"
+} else {
+    puts "Bank clock pins taken off: [dict size $bank_clocks]"
+}
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -111,22 +129,33 @@ proc buffer_tree_nets {net} {
     return $nets
 }
 
-# clock_chain NET, FROM, TO, NAME: repeaters from the point FROM on NET to
-# the point TO, along a vertical and then a horizontal leg; returns the net
-# that reaches TO
-proc clock_chain {net from to name} {
-    global repeat_buffer repeat_spacing
+# clock_chain NET, FROM, TO, NAME, PLACING: repeaters from the point FROM on
+# NET to the point TO, along a vertical and then a horizontal leg; returns the
+# net that reaches TO. PLACING is "start" for the first repeater at FROM, "ends"
+# for one at each end, or "driven" where the driver of NET already stands at
+# FROM.
+proc clock_chain {net from to name {placing start}} {
+    global repeat_buffer repeat_spacing hub_buffer
     set block [ord::get_db_block]
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set count  [expr {max(1, int(ceil($length / ($repeat_spacing * [$block getDbUnitsPerMicron]))))}]
-    for {set step 0} {$step < $count} {incr step} {
-        set along [expr {$length * $step / double($count)}]
+    set spans  $count
+    set first  0
+    if {$placing eq "ends"} {
+        incr count
+        set spans [expr {$count - 1}]
+    } elseif {$placing eq "driven"} {
+        set first 1
+    }
+    for {set step $first} {$step < $count} {incr step} {
+        set along [expr {$length * $step / double($spans)}]
         set rise  [expr {min($along, abs($y1 - $y0))}]
         set x [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise))}]
         set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * $rise)}]
-        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeat_buffer] ${name}_repeat_$step]
+        set cell [expr {$placing eq "ends" && $step == $count - 1 ? $hub_buffer : $repeat_buffer}]
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_repeat_$step]
         set out      [odb::dbNet_create $block ${name}_net_$step]
         $out setSigType CLOCK
         [$repeater findITerm A] connect $net
@@ -154,13 +183,16 @@ set bank_slew        [expr {0.7 * $tree_slew}]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set register_mean [mean_clock_arrival clk_core slow]
-puts [format "Mean register clock arrival at SS %.1f ps, banks aimed %.0f ps ahead" $register_mean $bank_lead]
+if {$bank_clock_plan ne "designed"} {
+    puts [format "Mean register clock arrival at SS %.1f ps, banks aimed %.0f ps ahead" $register_mean $bank_lead]
+}
 
 # Designed plan: one branch for the banks, tapped at the clock pin ahead of
 # the tree's root buffer, so that it starts early enough for any lead, to a
 # hub below the middle of the bank row, then a leg of repeaters to each bank's
 # buffer. The lead is aimed at the corner where the bank inputs' hold binds.
 set repeat_buffer  BUFx12f_ASAP7_75t_L
+set hub_buffer     BUFx24_ASAP7_75t_L
 set repeat_spacing 100.0
 if {$bank_clock_plan eq "designed"} {
     set port     [$block findBTerm clk_core]
@@ -180,7 +212,7 @@ if {$bank_clock_plan eq "designed"} {
     set hub [list [expr {($row_x0 + $row_x1) / 2}] [expr {$row_y - round(($macro_halo + $hold_room) * $dbu)}]]
     set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
     set start [list [$pin_box xMax] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    set hub_net [clock_chain $root_net $start $hub bank_clock_buffer_hub]
+    set hub_net [clock_chain $root_net $start $hub bank_clock_buffer_hub $bank_hub_placing]
     puts [format "Bank clock hub at %.1f %.1f um, fed from %s" [expr {[lindex $hub 0] / double($dbu)}] \
         [expr {[lindex $hub 1] / double($dbu)}] [$root_net getName]]
 }
@@ -191,9 +223,20 @@ dict for {name net_name} $bank_clocks {
     set pin  [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
 
+    # A gated bank's buffer follows its gate, and the branch feeds the gate.
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_buffer] bank_clock_buffer_$index]
     set net    [odb::dbNet_create $block bank_clock_$index]
     $net setSigType CLOCK
+    set gate   ""
+    set entry  [$buffer findITerm A]
+    if {[dict exists $bank_gates $name]} {
+        set gate [$block findInst [dict get $bank_gates $name]]
+        set gated_net [$pin getNet]
+        $pin disconnect
+        [$buffer findITerm A] connect $gated_net
+        set entry [$gate findITerm CLK]
+    }
+    set entry_name "[[$entry getInst] getName]/[[$entry getMTerm] getName]"
     [$buffer findITerm Y] connect $net
     $pin connect $net
     set macro_box [$inst getBBox]
@@ -210,14 +253,35 @@ dict for {name net_name} $bank_clocks {
     }
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
+    set side [expr {$buffer_x < [$macro_box xMin] ? -1 : 1}]
+    set trim_start $buffer_x
+    set trim_y     $y
+    if {$gate ne "" && $bank_clock_plan ne "designed"} {
+        error "the clock gate of $name needs the designed bank clock plan"
+    }
 
     if {$bank_clock_plan eq "designed"} {
-        set leg [clock_chain $hub_net $hub [list $buffer_x $y] bank_clock_buffer_$index]
-        [$buffer findITerm A] connect $leg
+        if {$gate ne ""} {
+            # The gate stands at the hub in place of the leg's first repeater,
+            # with the trims ahead of it.
+            if {$bank_gate_cell ne ""} {
+                $gate swapMaster [[ord::get_db] findMaster $bank_gate_cell]
+            }
+            lassign $hub trim_start trim_y
+            $gate setLocation $trim_start $trim_y
+            $gate setPlacementStatus PLACED
+            set gated_net [[$buffer findITerm A] getNet]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [clock_chain $gated_net $hub [list $buffer_x $y] bank_clock_buffer_$index driven]
+            set leg $hub_net
+        } else {
+            set leg [clock_chain $hub_net $hub [list $buffer_x $y] bank_clock_buffer_$index]
+        }
+        $entry connect $leg
         estimate_parasitics -placement
         set best $leg
         set best_arrival [late_arrival $name/clk $bank_clock_corner]
-        set best_slew [get_property [get_pins [$buffer getName]/A] slew_max_rise]
+        set best_slew [get_property [get_pins $entry_name] slew_max_rise]
     } else {
         set ranked {}
         foreach tree_net [buffer_tree_nets [$block findNet $net_name]] {
@@ -231,12 +295,12 @@ dict for {name net_name} $bank_clocks {
         }
         set best ""
         set best_cost 1e12
-        foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$bank_candidates - 1}]] {
-            lassign $entry distance tree_net
-            [$buffer findITerm A] connect $tree_net
+        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$bank_candidates - 1}]] {
+            lassign $candidate distance tree_net
+            $entry connect $tree_net
             estimate_parasitics -placement
             set arrival [late_arrival $name/clk slow]
-            set slew [get_property [get_pins [$buffer getName]/A] slew_max_rise]
+            set slew [get_property [get_pins $entry_name] slew_max_rise]
             set cost [expr {abs($arrival - ($register_mean - $bank_lead)) + ($slew > $bank_slew ? 1e6 + $slew : 0)}]
             if {$cost < $best_cost} {
                 set best $tree_net
@@ -244,16 +308,16 @@ dict for {name net_name} $bank_clocks {
                 set best_arrival $arrival
                 set best_slew $slew
             }
-            [$buffer findITerm A] disconnect
+            $entry disconnect
         }
         if {$best eq ""} { error "no tree net found for $name on $net_name" }
-        [$buffer findITerm A] connect $best
+        $entry connect $best
     }
     puts [format "  %-40s fed from %-28s arrival %6.1f ps, slew %5.1f ps" $name [$best getName] $best_arrival $best_slew]
 
-    # Trim: delay buffers go in ahead of the bank buffer, beside it, as long as
-    # each brings the bank's clock closer to its aim. The last one is taken
-    # out again when it overshoots by more than it gained.
+    # Trim: delay buffers go in ahead of the bank buffer or gate, beside it, as
+    # long as each brings the bank's clock closer to its aim. The last one is
+    # taken out again when it overshoots by more than it gained.
     if {$bank_clock_plan eq "designed"} {
         set aim  [expr {$register_mean - $bank_lead}]
         set trims 0
@@ -261,21 +325,20 @@ dict for {name net_name} $bank_clocks {
             set trim     [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] bank_clock_buffer_${index}_trim_$trims]
             set trim_net [odb::dbNet_create $block bank_clock_${index}_trim_$trims]
             $trim_net setSigType CLOCK
-            set feed [[$buffer findITerm A] getNet]
-            [$buffer findITerm A] disconnect
+            set feed [$entry getNet]
+            $entry disconnect
             [$trim findITerm A] connect $feed
             [$trim findITerm Y] connect $trim_net
-            [$buffer findITerm A] connect $trim_net
-            set side [expr {$buffer_x < [$macro_box xMin] ? -1 : 1}]
-            $trim setLocation [expr {$buffer_x + $side * ($trims + 1) * 2 * [[$trim getMaster] getWidth]}] $y
+            $entry connect $trim_net
+            $trim setLocation [expr {$trim_start + $side * ($trims + 1) * 2 * [[$trim getMaster] getWidth]}] $trim_y
             $trim setPlacementStatus PLACED
             estimate_parasitics -placement
             set arrival [late_arrival $name/clk $bank_clock_corner]
             if {$arrival <= $best_arrival} { error "a trim buffer made $name no later" }
             if {abs($arrival - $aim) > abs($best_arrival - $aim)} {
-                [$buffer findITerm A] disconnect
+                $entry disconnect
                 [$trim findITerm A] disconnect
-                [$buffer findITerm A] connect $feed
+                $entry connect $feed
                 odb::dbInst_destroy $trim
                 odb::dbNet_destroy $trim_net
                 estimate_parasitics -placement
@@ -287,6 +350,21 @@ dict for {name net_name} $bank_clocks {
         puts [format "  %-40s %d trim buffers, arrival %6.1f ps, aim %6.1f ps" $name $trims $best_arrival $aim]
     }
     incr index
+}
+
+# The branch's nets are sized by the plan, so the repairs leave them alone.
+if {$bank_clock_plan eq "designed"} {
+    set held {}
+    foreach net [$block getNets] {
+        if {[string match bank_clock_* [$net getName]]} { lappend held $net }
+    }
+    foreach gate [dict values $bank_gates] {
+        lappend held [[[$block findInst $gate] findITerm GCLK] getNet]
+    }
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+    puts "Bank clock branch nets held from repair: [llength $held]"
 }
 detailed_placement
 
@@ -496,13 +574,33 @@ report_stage "tree built, before repair"
 set setup_margin 10
 set hold_margin  10
 
+# The test-mode scenes are made after the estimate above and would be timed
+# without wires, which hides every wire from hold repair. Once estimated,
+# their port budgets are read again against the loaded tree.
+if {$tree_repair_estimate eq "global_routing"} {
+    set_global_routing_layer_adjustment M2    0.10
+    set_global_routing_layer_adjustment M3-M7 0.20
+    global_route -allow_congestion -congestion_iterations 100
+    estimate_parasitics -global_routing
+    dict for {mode sdc} $test_sdcs {
+        read_sdc -mode $mode $sdc
+    }
+    report_stage "tree built, on global routes"
+}
 repair_design
 repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-detailed_placement
+if {$tree_repair_estimate eq "global_routing"} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+} else {
+    detailed_placement
+    estimate_parasitics -placement
+}
 check_placement
-estimate_parasitics -placement
 report_stage "tree built and repaired"
 report_clock_skew -digits 1
 foreach name [dict keys $bank_clocks] {

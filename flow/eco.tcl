@@ -22,7 +22,7 @@ puts [format "Routed: setup %.1f ps, hold %.1f ps, %d limit violations" $setup_w
 # ----------------------------------------------------------------------------
 # Hold is held to a small margin at FF, so that the extraction of the next
 # sign-off run does not tip narrow ends over.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $eco_hold_margin}]
 set repair [expr {$setup_wns < 0 || $hold_wns < $hold_margin || $limit_misses > 0}]
 if {!$repair} {
     puts "Nothing to repair"

@@ -106,6 +106,17 @@ set slvt_limit    0.28
 set bank_clock_plan nearest
 set bank_clock_lead 60.0
 set bank_clock_corner slow
+# Designed plan only: the hub chain's repeaters stand from the pin on (start)
+# or at the pin and at the hub (ends). A bank's own clock gate stands at the
+# hub and drives the bank's leg, sized to bank_gate_cell unless it is empty.
+set bank_hub_placing start
+set bank_gate_cell   ""
+# Parasitics that the repairs after the tree work on: placement or
+# global_routing.
+set tree_repair_estimate placement
+# Test modes that the flow times and repairs besides shift and capture, once the
+# tree is built
+set flow_extra_modes {}
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -123,6 +134,13 @@ set spare_mix     {flop_0  SDFHx1_ASAP7_75t_L  flop_1 SDFHx1_ASAP7_75t_L
                    nand2   NAND2x1_ASAP7_75t_L nor2_0 NOR2x1_ASAP7_75t_L  nor2_1 NOR2x1_ASAP7_75t_L
                    aoi21   AOI21x1_ASAP7_75t_L oai21  OAI21x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L
                    xor2    XOR2x2_ASAP7_75t_L  buffer BUFx2_ASAP7_75t_L   tie_high TIEHIx1_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+# Hold at FF that the routed round keeps in hand; a routed layout below it is
+# repaired, with every end brought up to it.
+set eco_hold_margin 10
 
 # ----------------------------------------------------------------------------
 # Derivative
