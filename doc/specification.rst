@@ -376,9 +376,10 @@ two synchronizers in any mode.
 An asynchronously asserted copy is avoided on purpose. It could drop an AXI4-Lite ready or valid in the middle of a
 cycle, or clear one half of a handshake at a time the other half cannot see.
 
-The synchronized reset is ORed into every clock-gate enable, so that gated registers are cleared. It also gates
-load_ready, result_valid and the AXI4-Lite ready and valid outputs directly, so that no port completes a transfer while
-the logic behind it is in reset.
+The synchronized reset is ORed into the enable of every clock gate of registers, so that gated registers are cleared.
+The bank gates of the compact derivative (section 14.9) clock no register and take the bank's select alone. The reset
+also gates load_ready, result_valid and the AXI4-Lite ready and valid outputs directly, so that no port completes a
+transfer while the logic behind it is in reset.
 
 6.2 Effect of Each Reset
 ------------------------
@@ -569,6 +570,8 @@ so every gated register shifts in the shift mode. The gated groups are:
 * the exchange and accumulator registers of each lane,
 * the configuration registers,
 * the constant staging register.
+
+In the compact derivative each bank's clock is gated too (section 14.9).
 
 8 Floorplan
 ===========
@@ -815,10 +818,11 @@ pitch (31.5 um against 36.1 um) shortens its longest route.
 In the block each bank's clock buffer takes its feed from a nearby net of the register tree, so any change of the tree
 moves the banks' arrival. In the derivative the banks' clock is set by design. After the register tree is built, a
 branch is tapped at the clock pin, ahead of the tree's root buffer, and runs through repeaters (BUFx12f, at most
-100 um apart, the first at the pin) to a hub below the middle of the bank row. From the hub a leg of repeaters, the
-first at the hub, reaches each bank's buffer (BUFx12f), which stands in the first rows below the bank. Delay buffers
-(BUFx2) go in ahead of each bank's buffer as long as each brings the bank's arrival closer to its aim, 45 ps ahead of
-the registers' mean arrival at FF.
+100 um apart, one at the pin) to a hub below the middle of the bank row, where the last repeater (BUFx24) stands. At the
+hub each bank's clock gate (section 14.9) drives a leg to the bank's buffer (BUFx12f), which stands in the first rows
+below the bank and drives the bank's clock pin. A leg longer than 100 um would get repeaters after the gate. Delay
+buffers (BUFx2) go in ahead of a gate as long as each brings the bank's arrival closer to its aim, 45 ps ahead of the
+registers' mean arrival at FF.
 
 The aim is set at FF because hold at the bank inputs binds there. The fakeram view asks for 50 ps of hold, 55 ps with
 sign-off's 10% derate, and the uncertainty adds 10 ps, against a register's clock-to-output of about 20 ps at FF. The
@@ -826,9 +830,16 @@ branch is mostly wire, whose delay does not scale with the corner, and the regis
 1.7 times slower at SS. An aim at SS (60 ps in the block) therefore leaves only 10 to 25 ps of lead at FF after OCV,
 while 45 ps at FF gives 75 to 90 ps at SS. The early clock costs nothing on the read path, which starts with the bank's
 access time, and the write paths from the lane registers keep over 400 ps of setup margin. The tap at the pin lets
-the branch start early enough for the aim, and a BUFx2 step of about 13 ps at FF leaves each bank within half a step
-of the aim where the branch arrives early. Each bank's arrival is reported at SS and FF by the clock tree step, and
-the clock-path slew check covers the bank clock pins, whose wire runs up the pin edge to the top of the bank.
+the branch start early, and a BUFx2 step of about 13 ps at FF leaves each bank within half a step of the aim where the
+branch arrives early. With the gates in the branch no bank arrives early enough for a trim, and the banks at the ends
+of the row, whose legs are longest, arrive up to 14 ps after the aim. Each bank's arrival is reported at SS and FF by
+the clock tree step, and the clock-path slew check covers the bank clock pins, whose wire runs up the pin edge to the
+top of the bank.
+
+The placement estimate of the branch's long wires is 30 to 40 ps slower at FF than the global routes and sign-off's
+extraction, which take them on M6 and M7, while the registers' mean arrival agrees within 8 ps. Hold repaired against
+it put about 1,700 buffers on the bank inputs that sign-off does not need, so in the derivative the repairs after the
+tree work on a global route of the whole layout.
 
 14.6 Spare Cells
 ----------------
@@ -842,7 +853,8 @@ within 15 um.
 ---------
 
 The seven registers of RESULT_STALL are synthesized with the rest, so the derivative has 9,008 scan flops on its 8
-chains of 1,126 flops each, and no flop of the function is off the chains. The caveats of section 7.1 on the metal
+chains of 1,126 flops each, and no flop of the function is off the chains. With the seven bank gates of section 14.9,
+scan_en reaches 9,103 pins: 9,008 scan enables and 95 clock gates' test enables. The caveats of section 7.1 on the metal
 change's flops do not apply to it. The spare flops stay on no chain, as in the block.
 
 14.8 Power Grid
@@ -854,3 +866,49 @@ and a sheet estimate of the M8 and M9 mesh puts the drop of VSS, which has the f
 corner farthest from a bump. Sign-off's drop analysis, which takes each pad's footprint on M9 as several source
 points, gives 1.51% on VDD and 2.00% on VSS on the derivative at its workload power of 74.8 mW, so the mesh keeps
 the block's straps.
+
+14.9 Bank Clock Gates
+---------------------
+
+The derivative gates each bank's clock by the bank's select, because the fakeram view charges its clock pin 1.345 pJ
+on every rising and every falling edge, selected or not: about 2.85 mW per bank at 943 ps, or 20 mW for the seven. The
+gate is the design's clock gate (``rns_clock_gate``) inside the bank wrapper, with the bank's ce as its enable and
+scan_en as its test enable, like every other gate of section 7.2. The six data banks share one select, a read of a
+coefficient or the write of a loaded pair, and the constant bank is selected for each diagonal read, the shadow
+prefetch and a commit. The bank's ce pin keeps the select, so a bank that sees a clock edge does exactly what it did
+with a free-running clock. The gates are kept in the RTL by a patch of their own (eco/bank_clock_gate.patch), applied
+after the RESULT_STALL patch to the copy that the derivative is built from, so that the block's RTL, the bench and
+the RESULT_STALL change stay as they are.
+
+On the workload the data banks are selected in about 19% of the core cycles and the constant bank in about 74%, so
+the gates take about 14 mW off the workload power. This saving rests on the kit's memory view, which charges every
+clock edge. A memory whose unselected clock costs less would save less.
+
+=============  ===========================================================================================
+Item           Rule
+=============  ===========================================================================================
+Function       A bank's clock rises only in a cycle whose select is high, or whose scan_en is high. The
+               gate's latch is open while the clock is low and closes at the rising edge, so the select
+               may change while the clock is low and must settle one setup time of the gate ahead of the
+               rising edge.
+Enable timing  The select is timed to the gate at the hub, whose clock edge is the bank's early edge less
+               the leg's delay, at SS with the gate's setup time and the setup uncertainty.
+Hold           The gates are part of the branch, so each bank's aim of section 14.5 holds with the gate's
+               delay in it.
+Reset          A core reset clears the tile queue and the load unpacker's pending pairs from its first edge,
+               so from the second cycle of the reset every select is low and no bank sees a clock edge.
+               The contents stay as section 6.2 gives.
+Shift          scan_en opens every gate, so each bank sees every shift pulse with ce, we, address and write
+               data from the shifting registers. The banks are read and written at random, as in the block,
+               and their contents are undefined after a pattern.
+Capture        The gates follow the selects that the loaded state gives, like the other gates, so a bank
+               captures only where the pattern selects it. Pattern generation treats the banks as black
+               boxes whose outputs are unknown.
+Equivalence    Synthesis of the patched RTL, gates included, is the reference for the final netlist. The
+               flow sizes each gate to ICGx8DC to drive its leg, which the proof accepts as the same cell
+               function.
+=============  ===========================================================================================
+
+A gate held open keeps the function, so the bench's results cannot show it. Each bank wrapper therefore asserts that
+the bank's clock rises only with its select or scan_en high, and sign-off plants a gate held open in each kind of bank
+and requires the bench to fail.
