@@ -9,7 +9,7 @@ REPORT_DIR     := $(FLOW_DIR)/reports
 REPORT_THREADS ?= 4
 PARASITICS_DIR ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 
-.PHONY: report-paths report-classes report-scan-enable report-clock-gating report-cells report-model-arcs report-gate-duty
+.PHONY: report-paths report-classes report-scan-enable report-clock-gating report-cells report-model-arcs report-gate-duty report-power-units
 
 # Setup at the slow corner and hold at the fast one, one session each
 report-paths:
@@ -55,6 +55,12 @@ report-clock-gating:
 report-gate-duty:
 	@mkdir -p $(REPORT_DIR)
 	@python3 scripts/gate_duty.py build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl | tee $(REPORT_DIR)/gate_duty.rpt
+
+# Workload power by unit, from the same run
+report-power-units:
+	@mkdir -p $(REPORT_DIR)
+	@python3 scripts/power_units.py build/signoff/$(SIGNOFF_NAME)/power/instances.tsv \
+	    --limits signoff/weisshorn_rns.limits.toml | tee $(REPORT_DIR)/power_units.rpt
 
 # Cells added after synthesis, by origin, and hold buffers by endpoint class
 report-cells:
