@@ -56,21 +56,21 @@ weisshorn_rns_1250_stall,wire_length_um,337833
 weisshorn_rns_compact,bench_cycles_per_coefficient,7
 weisshorn_rns_compact,bench_lanes,6
 weisshorn_rns_compact,bench_latency_cycles,20
-weisshorn_rns_compact,cell_area_um2,9048.38
+weisshorn_rns_compact,cell_area_um2,9034.35
 weisshorn_rns_compact,core_area_um2,13762.4
 weisshorn_rns_compact,cycles_per_coefficient_minus_lanes,1
 weisshorn_rns_compact,die_area_um2,23618.6
 weisshorn_rns_compact,excepted_endpoints,428
 weisshorn_rns_compact,exceptions,13
-weisshorn_rns_compact,hold_slack_ns,0.007286
+weisshorn_rns_compact,hold_slack_ns,0.008786
 weisshorn_rns_compact,latency_cycles_minus_lanes,14
 weisshorn_rns_compact,max_delays_ns,0.943
 weisshorn_rns_compact,period_ns,0.943
-weisshorn_rns_compact,power_mw,74.7964
-weisshorn_rns_compact,setup_slack_ns,0.054778
-weisshorn_rns_compact,synth_cells,50292
-weisshorn_rns_compact,timed_endpoints,84733
-weisshorn_rns_compact,wire_length_um,302485
+weisshorn_rns_compact,power_mw,60.0392
+weisshorn_rns_compact,setup_slack_ns,0.050375
+weisshorn_rns_compact,synth_cells,50025
+weisshorn_rns_compact,timed_endpoints,84768
+weisshorn_rns_compact,wire_length_um,305268
 weisshorn_rns_stall,bench_cycles_per_coefficient,7
 weisshorn_rns_stall,bench_lanes,6
 weisshorn_rns_stall,bench_latency_cycles,20
