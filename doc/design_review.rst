@@ -375,3 +375,65 @@ drop at the higher density, the bank clock plan and the spares' reach. The findi
      - Section 14.7 gives the derivative's chains.
      - the scan shift check of the derivative
      - passed: 9,008 flops on 8 chains of 1,126
+
+4 Bank Clock Gates
+==================
+
+The bank clock gates of the compact derivative (specification, section 14.9) change its RTL and its bank clock
+branch, so the change was reviewed against the requirements and the specification before its record layout: test
+modes, enable timing, hold, reset, crossings, equivalence and the assertion that stands for the gates in simulation.
+The review worked each case on the patched sources, the flow scripts and a routed layout of the series. It found no
+fault in the design; its findings are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-42
+     - Section 14.9 asked the select to be stable from the falling edge to the rising one. On the routed layout the
+       worst select path arrives at 745.9 ps at SS, about 180 ps after the gate's clock falls, which the gate's latch
+       allows.
+     - low
+     - The section now asks the select to settle one setup time of the gate ahead of the rising edge.
+     - sign-off's gating checks in every mode and corner
+     - passed
+   * - DR-43
+     - Section 6.1 gave the reset as ORed into every clock-gate enable, while the bank gates take the select alone,
+       which section 14.9's reset row relies on.
+     - low
+     - Section 6.1 now limits the rule to the gates of registers and names the bank gates.
+     - the bench's reset runs with the bank assertion, and the four-state reset run
+     - passed
+   * - DR-44
+     - Section 7.1 gives scan_en 9,089 pins, the block's count. The derivative has 9,008 scan flops and 95 gates.
+     - low
+     - Section 14.7 gives 9,103 pins for the derivative.
+     - sign-off's scan_enable mode
+     - passed
+   * - DR-45
+     - The assertion in each bank wrapper cannot see a gate held open through its test enable (for example the
+       lane's connection tied high): every edge then comes with the test enable high.
+     - low
+     - None in the RTL. A netlist with such a gate differs from the RTL at the bank's clock pin, which equivalence
+       compares; the RTL itself has no test that catches it.
+     - equivalence of the final netlist against the synthesized RTL
+     - open for the RTL
+   * - DR-46
+     - The tree step takes a bank's gate off the tree only where the gate drives the bank directly. A buffer between
+       them would leave that bank ungated in the branch, with only the count in the log to show it.
+     - low
+     - The tree step stops when it finds gates ahead of some banks and not of all.
+     - the tree step's log of every layout: 7 of 7 banks
+     - fixed
+   * - DR-47
+     - The project's own layout checks in the review's folder dated from before the gated layout.
+     - low
+     - They run after every layout in `make signoff`.
+     - the own checks of the derivative's release run
+     - passed

@@ -800,10 +800,13 @@ afterwards.
 ------------------------------
 
 Below the row, 189 x 72 um hold the lanes above their slots, the crossbar's trunk across the middle and the
-correction unit at the centre. Placement is not fenced, and on the derivative's layout lane 5's logic lies between
-lanes 3 and 4 and lane 4's at the east end, since the slots take only the western 170 um of the edge. The region holds about 13,400 um2 of rows, and the placed cells need about
-8,600 um2 before the tree and 9,100 um2 routed, which gives a local density near 68%. Global placement aims at a density
-of 0.74.
+correction unit at the centre. Each lane's logic lies between its bank and its slot, west to east in lane order, so
+that its bank, stream and crossbar wires leave it on the side they go to. The floorplan check holds the median x of
+each lane's cells between the middle of its bank and of its slot, with half a slot to spare, and in lane order.
+Placement is not fenced: the placer finds the order from the lanes' connections to their banks and slots, and fences
+cost more than they gained (runs/power_recovery.rst, section 5). The region holds about 13,400 um2 of rows, and the
+placed cells need about 8,600 um2 before the tree and 9,100 um2 routed, which gives a local density near 68%. Global
+placement aims at a density of 0.74.
 
 Each lane's scaled residue (28 bits) and the correction's broadcast reach every lane, so every vertical cut through the
 middle band is crossed by about 170 exchange nets. The cut at the centre also carries three lanes' 24-bit products into

@@ -224,8 +224,11 @@ The routes of all 36 pairs add up to 3,275 um in the block and 2,966 um in the d
 6 Open Points
 =============
 
-* Placement is not fenced, and lane 5's logic lies between lanes 3 and 4, with lane 4's at the east end: the used slots
-  take only the western 170 um of the south edge, while the bank columns span the whole width. Both lanes meet timing,
-  and the crossbar's pairs are within the table's figures.
-* Bank 5 is clocked 14 ps after its aim at FF, since the trims can only add delay.
+* In release 1.3's layout, placement is not fenced, and lane 5's logic lies between lanes 3 and 4, with lane 4's at the
+  east end: the used slots take only the western 170 um of the south edge, while the bank columns span the whole
+  width. Both lanes meet timing, and the crossbar's pairs are within the table's figures. Release 1.4's layout has
+  every lane between its bank and its slot, in lane order, and the floorplan check now holds that order
+  (runs/power_recovery.rst, section 5).
+* Bank 5 is clocked 14 ps after its aim at FF, since the trims can only add delay. With release 1.4's bank gates the
+  banks at both ends of the row are the late ones (runs/power_recovery.rst, section 3).
 * The drop and power figures rest on the memories' typical-only views.
