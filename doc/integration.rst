@@ -491,14 +491,16 @@ The points that remain open or estimated are given in the table below.
 Release 1.3 adds a compact derivative of the 1.06 GHz block for cluster floorplans that need the engine in less area
 (specification, section 14). It has the function of release 1.2's product, RESULT_STALL included, the same ports,
 clocks, modes, budgets and limits, and its own outline, pins, abstract and timing models. ``make layout LAYOUT=compact``
-builds it in build/flow_compact/, and signoff/weisshorn_rns_compact.toml signs it off. The figures below come from its
-record run at commit 3f4b575 and from the project's checks on the same layout.
+builds it in build/flow_compact/, and signoff/weisshorn_rns_compact.toml signs it off. Release 1.4 gates each of its
+banks' clocks by the bank's select (specification, section 14.9), with the same outline, pins and abstract and new
+timing models. The figures below come from release 1.4's record run (runs/power_recovery.rst) and from the project's
+checks on the same layout.
 
 7.1 Outline and Pins
 --------------------
 
 The outline is 193.104 x 122.310 um (23,619 um2, 23.4% less than the block), with the core of 188.784 x 117.990 um
-(437 rows, 3,496 sites) 2.16 um inside it on each side. The routed derivative holds 56,881 cells at 66.7%
+(437 rows, 3,496 sites) 2.16 um inside it on each side. The routed derivative holds 56,361 cells at 66.7%
 utilization. The bank row, its order and orientations, the layers and the boundary are those of section 2, with the
 banks at the north edge of the smaller core. The pin rule is the block's: slots 0 to 5 take 28.1 um each on the south
 edge, the four handshakes sit at x = 86.7 to 87.9 um, and slots 6 and 7 are packed at the east end from
@@ -511,37 +513,50 @@ cluster.
 ----------------------------
 
 The derivative's banks are clocked by a branch of their own, tapped at the clk_core pin ahead of the tree's root
-buffer (specification, section 14.5). Its first repeater raises the clk_core pin capacitance in the SS model to
-6.69 fF (2.44 fF in the block); clk_fabric has 8.55 fF. The mean register arrival from the clock pins, which the port
-budgets count from, and the farthest port register from it are given in the table below.
+buffer, with each bank's clock gate at its hub (specification, sections 14.5 and 14.9). Its first repeater raises the
+clk_core pin capacitance in the SS model to 5.30 fF (2.44 fF in the block, 6.69 fF in release 1.3's derivative);
+clk_fabric has 8.52 fF. The mean register arrival from the clock pins, which the port budgets count from, and the
+farthest port register from it are given in the table below.
 
 ==========  =========  ========================  ======================
 Clock       Port regs  Mean SS / TT / FF         Offset SS / TT / FF
 ==========  =========  ========================  ======================
-clk_core    881        270.6 / 204.2 / 166.0 ps  5.7 / 4.4 / 4.0 ps
-clk_fabric  295        270.2 / 198.5 / 156.8 ps  2.9 / 2.5 / 2.7 ps
+clk_core    881        264.2 / 198.1 / 160.8 ps  5.1 / 3.5 / 2.8 ps
+clk_fabric  295        268.3 / 197.5 / 156.4 ps  3.0 / 2.1 / 1.9 ps
 ==========  =========  ========================  ======================
 
-The means differ from the block's by up to 16 ps, so a parent tree balanced for the block must be rebalanced for the
-derivative. The largest clock slew at any pin of either tree is 63.4 ps at SS (a register's clock pin), 58.7 ps at TT
-and 59.5 ps at FF (the input of a bank branch repeater), against the constraints' 70 ps. The SS and FF timing models
-of the func mode are committed as views/weisshorn_rns_compact_slow.lib and views/weisshorn_rns_compact_fast.lib, each
-written in a session of its own corner, like the block's (section 1.2).
+The means differ from the block's by up to 16 ps and from release 1.3's derivative by up to 6 ps, so a parent tree
+balanced for either must be rebalanced for this one. The largest clock slew at any pin of either tree is 55.7 ps at
+SS (a register's clock pin), 47.5 ps at TT and 44.5 ps at FF (the constant bank's clock pin), against the
+constraints' 70 ps. The SS and FF timing models of the func mode are committed as views/weisshorn_rns_compact_slow.lib
+and views/weisshorn_rns_compact_fast.lib, each written in a session of its own corner, like the block's (section 1.2).
+They differ from release 1.3's; the abstract and the pin order do not.
 
 7.3 Power and Drop
 ------------------
 
 The grid, the straps and the bump lattice are the block's (section 4.1). On the derivative's die the arrays give 8 VDD
 bumps at (25 + 50 i, 25 + 50 j) um, i = 0 to 3, j = 0 to 1, and 6 VSS bumps at (50 + 50 i, 50 + 50 j) um, i = 0 to 2,
-j = 0 to 1, listed as source points in signoff/bumps_compact.toml. The workload power is 74.8 mW (sequential 11.7 mW,
-combinational 14.9 mW, clock tree 4.1 mW and memories 44.2 mW, of which 1.0 mW is leakage), and the static drop is 1.51% on VDD and
-2.00% (14.0 mV) on VSS, at the data bank of lane 0. Both rest on the memories' typical-only views and are estimates.
-The drop holds only with the bumps on this lattice relative to the derivative's origin.
+j = 0 to 1, listed as source points in signoff/bumps_compact.toml. The workload power is 60.0 mW (sequential 11.6 mW,
+combinational 14.8 mW, clock tree 4.2 mW and memories 29.4 mW, of which 1.0 mW is leakage; release 1.3: 74.8 mW), and
+the static drop is 1.03% on VDD and 1.33% (9.3 mV) on VSS, at the data bank of lane 0. Both rest on the memories'
+typical-only views and are estimates. The drop holds only with the bumps on this lattice relative to the derivative's
+origin.
+
+The saving comes from the bank clock gates: on the workload the data banks see a clock edge in 18.3% of the core
+cycles and the constant bank in 73.5%. It rests on the kit's memory view, which charges every clock edge of a bank,
+selected or not. A memory whose unselected clock costs less would save less, and a cluster that takes other memories
+should not count on it.
 
 7.4 Test and Spares
 -------------------
 
 The seven registers of RESULT_STALL are on the scan chains, which hold 9,008 flops in 8 chains of 1,126 each; the
-caveat of section 6 on the change's flops does not apply to the derivative. The tester's shift count follows from the
+caveat of section 6 on the change's flops does not apply to the derivative. scan_en reaches 9,103 pins, the seven bank
+gates' test enables among them. In the shift mode scan_en opens every bank gate, so each bank sees every shift pulse
+with its select, write enable, address and write data taken from the shifting registers: the banks are read and
+written at random and hold undefined contents after a pattern, as in the block. In the capture mode the bank gates
+follow the selects that the loaded state gives, so a bank captures only where the pattern selects it; pattern
+generation treats the banks as black boxes. The tester's shift count follows from the
 chain length. The derivative has 55 spare clusters (811 cells, 96 flops on no chain, 1.1% of the cell area) on a
 17 um grid, mapped in views/weisshorn_rns_compact.spares, and every register lies within 11.5 um of a cluster.

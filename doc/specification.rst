@@ -776,16 +776,16 @@ bank's channel is 6 um wide (8 um in the block), the constant bank's 14 um (16 u
 channels are given in the table below, with the pins that leave each one and the vertical tracks that cross it on M3,
 M5 and M7 (pitch 0.036, 0.048 and 0.064 um).
 
-==================  ==========  =======  ===============  ==========================================
-Channel             Width       Pins     Vertical tracks  Banks
-==================  ==========  =======  ===============  ==========================================
-lane 0 and 1        6.0 um      139      384              bank 0 (east edge)
-lane 1 and 2        6.0 um      139      384              bank 1 (east edge)
-lane 2 and constant 20.0 um     660      1,283            bank 2 (east edge), constant bank (west edge)
-constant and lane 3 6.0 um      139      384              bank 3 (west edge)
-lane 3 and 4        6.0 um      139      384              bank 4 (west edge)
-lane 4 and 5        11.2 um     139      717              bank 5 (west edge)
-==================  ==========  =======  ===============  ==========================================
+===================  ==========  =======  ===============  ==========================================
+Channel              Width       Pins     Vertical tracks  Banks
+===================  ==========  =======  ===============  ==========================================
+lane 0 and 1         6.0 um      139      384              bank 0 (east edge)
+lane 1 and 2         6.0 um      139      384              bank 1 (east edge)
+lane 2 and constant  20.0 um     660      1,283            bank 2 (east edge), constant bank (west edge)
+constant and lane 3  6.0 um      139      384              bank 3 (west edge)
+lane 3 and 4         6.0 um      139      384              bank 4 (west edge)
+lane 4 and 5         11.2 um     139      717              bank 5 (west edge)
+===================  ==========  =======  ===============  ==========================================
 
 A data bank has 139 signal pins on its M4 edge, the constant bank 521. The data channels use about a third of their
 vertical tracks, and the shared channel about half, besides the M5 to M7 tracks over the two banks, which block only
@@ -835,7 +835,7 @@ while 45 ps at FF gives 75 to 90 ps at SS. The early clock costs nothing on the 
 access time, and the write paths from the lane registers keep over 400 ps of setup margin. The tap at the pin lets
 the branch start early, and a BUFx2 step of about 13 ps at FF leaves each bank within half a step of the aim where the
 branch arrives early. With the gates in the branch no bank arrives early enough for a trim, and the banks at the ends
-of the row, whose legs are longest, arrive up to 14 ps after the aim. Each bank's arrival is reported at SS and FF by
+of the row, whose legs are longest, arrive up to 15 ps after the aim on the routed layout. Each bank's arrival is reported at SS and FF by
 the clock tree step, and the clock-path slew check covers the bank clock pins, whose wire runs up the pin edge to the
 top of the bank.
 
@@ -868,7 +868,7 @@ against 12 and 8 on the block, for about the same current. The block's 75 mW ove
 and a sheet estimate of the M8 and M9 mesh puts the drop of VSS, which has the fewest bumps, near the 3% limit at the
 corner farthest from a bump. Sign-off's drop analysis, which takes each pad's footprint on M9 as several source
 points, gives 1.51% on VDD and 2.00% on VSS on the derivative at its workload power of 74.8 mW, so the mesh keeps
-the block's straps.
+the block's straps. With the bank clock gates of section 14.9 the power is 60.0 mW and the drop 1.03% and 1.33%.
 
 14.9 Bank Clock Gates
 ---------------------
@@ -883,8 +883,8 @@ with a free-running clock. The gates are kept in the RTL by a patch of their own
 after the RESULT_STALL patch to the copy that the derivative is built from, so that the block's RTL, the bench and
 the RESULT_STALL change stay as they are.
 
-On the workload the data banks are selected in about 19% of the core cycles and the constant bank in about 74%, so
-the gates take about 14 mW off the workload power. This saving rests on the kit's memory view, which charges every
+On the workload the data banks are selected in 18.3% of the core cycles and the constant bank in 73.5%, so the gates
+take 14.7 mW off the memories' power, and the workload power falls from 74.8 mW to 60.0 mW. This saving rests on the kit's memory view, which charges every
 clock edge. A memory whose unselected clock costs less would save less.
 
 =============  ===========================================================================================
