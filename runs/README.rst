@@ -49,6 +49,13 @@ release 1.3, 1.06 base    922575a  SIGNOFF PASS   +58.4      0    +11.7      0  
 release 1.3, 1.06 chg.    922575a  SIGNOFF PASS   +58.4      0    +11.7      0         0    9,254     59,642
 release 1.3, 1.25 base    922575a  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
 release 1.3, 1.25 chg.    922575a  SIGNOFF PASS   +37.2      0    +12.2      0         0    9,496     61,490
+gates by the banks (6)    (6)      slack, power   +50.5      0    +10.1      0         n/a  n/a       n/a
+gates at the hub (6)      (6)      slack          +44.1      0    +9.6       0         n/a  n/a       n/a
+repair on routes (6)      (6)      slack FAIL     +40.3      0    -29.0      0         n/a  n/a       n/a
+scan_enable in flow (6)   (6)      slack          +50.4      0    +8.8       0         n/a  n/a       n/a
+lane fences (6)           (6)      slack, power   +46.8      0    +7.0       0         n/a  n/a       n/a
+compact 1.4, record       caf16b5  SIGNOFF PASS   +50.4      0    +8.8       0         0    9,034     56,361
+release 1.4, compact      8de80a3  SIGNOFF PASS   +50.4      0    +8.8       0         0    9,034     56,361
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -67,6 +74,12 @@ and 10 of its checks had passed; the third run, with two others beside it, passe
 (5) Trials of the compact derivative that were judged on the layout and not committed as such (runs/compact.rst): the
 constant bank's channel at 12 um, which overflowed at global route, and the bank branch aimed 60 ps ahead at SS from
 the root buffer's net, whose 3,972 hold buffers led to the aim at FF. Figures marked (f) are the flow's own.
+
+(6) Trials of release 1.4's bank clock gates that were judged with sign-off's slack and power checks alone and not
+committed as such (runs/power_recovery.rst, sections 3 and 5): the gates beside the bank buffers (4,163 hold
+buffers), the gates at the hub (4,417), the tree step's repairs on a global route with the routed round at 5 ps
+(its hold fault at one scan enable led to the scan_enable mode in the flow), and lane fences (3,756). The record's
+layout is that of the scan_enable trial.
 
 The records are:
 
@@ -90,6 +103,9 @@ The records are:
 * compact.rst: the compact derivative of release 1.3, its floorplan trials, bank clocks, spares, the record and release
   runs, and a comparison with the block's base.
 * reset_delays.rst: the reset delay harness and its results on the changed layouts and the derivative.
+* power_recovery.rst: release 1.4's bank clock gates in the compact derivative, where its power goes, the trials of the
+  gates in the bank clock branch and of the repairs after the tree, the port registers' hold buffers, the lane order,
+  the logic measures, and the record and release runs against release 1.3.
 
 The first route of the real design stopped in detailed routing with DRT-0073 on every bank pin; its cause and fix are in
 first_full_pass.rst. runs/signoff.csv holds the figures of the record runs of both grades, written by ``--record``.
