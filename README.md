@@ -24,7 +24,8 @@ release 1.2. The base is release 1.1's block with spare cells in its base layers
 RESULT_STALL, in metal alone on the routed base (`LAYOUT=stall`), and is the product of release 1.2. Release 1.4 is
 commit 8de80a3 and changes only the derivative; release 1.3 is commit 922575a, release 1.2 commit f9cf896, release 1.1
 commit b3067ad and release 1.0, the 1.06 GHz block alone, commit c40283c. Release 1.3's derivative builds from its own
-commit. The layouts of releases 1.0 and 1.1 were built again from their own commits during release 1.3.
+commit: built again from 922575a during release 1.4, its final DEF equals that of release 1.3's release run. The
+layouts of releases 1.0 and 1.1 were built again from their own commits during release 1.3.
 
 The figures below come from the record runs of the four layouts (`signoff run ... --record`, runs/release_1_2.rst):
 the bases and changed layouts of commit 370642a. The release runs of release 1.2 from clean checkouts rebuilt the same
