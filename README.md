@@ -148,7 +148,7 @@ tools/README.rst lists with their versions and the steps they run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement of both grades and the compact derivative with the early sign-off and the floorplan, spare and scan checks, equivalence of the block's placed netlist, and the testbenches of the changed design and of the derivative, the function checks and the layouts side by side (15 minutes at 8de80a3, beside a sign-off run) |
+| `make ci` | the test command: model self-check, testbench, coverage and mutants, the flow through placement of both grades and the compact derivative with the early sign-off and the floorplan, spare and scan checks, equivalence of the block's placed netlist, and the testbenches of the changed design and of the derivative, the function checks and the layouts side by side (14 minutes at cf8c56c, 15 minutes at 8de80a3 beside a sign-off run) |
 | `make` | every result of the 1.06 GHz block from the committed files: synthesis to GDS, the hand-off views and the crossbar report |
 | `make layout` | synthesis to GDS and the hand-off views in build/flow/ |
 | `make layout LAYOUT=compact` | the compact derivative: the patched RTL's synthesis to GDS and its views, in build/flow_compact/ |
