@@ -35,8 +35,6 @@ endef
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
-# The change in metal alone takes its final layout from tools/metal_change.mk.
-ifneq ($(LAYOUT),stall)
 STAMP_INPUTS_cts     := flow/cts.tcl $(BACKEND_COMMON) $(PLACED).odb
 STAMP_INPUTS_grt     := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/4_cts.odb
 STAMP_INPUTS_drt     := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/5_1_grt.odb
@@ -61,7 +59,6 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco.sum
 	$(call backend_stage,5_3_eco,eco,)
 $(FLOW_DIR)/6_final.odb $(FINAL).def: $(FLOW_DIR)/stamps/finish.sum
 	$(call backend_stage,6_final,finish,ROUTED_STAGE=5_3_eco)
-endif
 
 STAMP_INPUTS_gds     := flow/gds.py $(FINAL).def
 STAMP_INPUTS_views   := flow/views.tcl $(BACKEND_COMMON) constraints/scan_enable.sdc $(FLOW_DIR)/6_final.odb
@@ -152,10 +149,8 @@ check-clock-slew: $(FLOW_DIR)/6_final.odb
 check-port-skew: $(FLOW_DIR)/6_final.odb
 	$(call timing_check,check_port_skew,port_skew,)
 
-# The report goes with the hand-off views. A change in metal routes its nets
-# incrementally and has no global route of its own, so its report takes the
-# overflow of the base's.
-CROSSBAR_OVERFLOW := $(if $(BASE_DIR),$(BASE_DIR),$(FLOW_DIR))/reports/global_route_overflow.txt
+# The report goes with the hand-off views.
+CROSSBAR_OVERFLOW := $(FLOW_DIR)/reports/global_route_overflow.txt
 check-crossbar: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(CHECK_DIR) $(dir $(VIEWS))
 	CHECK_MODE=func CHECK_CORNER=slow CHECK_REPORT=$(VIEWS)_crossbar.rpt CHECK_OVERFLOW=$(CROSSBAR_OVERFLOW) \

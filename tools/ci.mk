@@ -6,7 +6,7 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tools ci-function ci-grade ci-compact ci-compact-function ci-stall ci-stall-function check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
+.PHONY: ci ci-tools ci-function ci-rtl ci-grade check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
 
 # ----------------------------------------------------------------------------
 # Installed tools that the checks need
@@ -31,30 +31,17 @@ check-model:
 # Landing: function checks, the flow through placement, equivalence
 # ----------------------------------------------------------------------------
 
-ci-function:
+# Function checks of the product's sources, which both grades share
+ci-function: build/src/applied
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+
+# The block's RTL in rtl/ under the testbench in tb/, as they stand
+ci-rtl:
+	$(MAKE) --no-print-directory sim SOURCE_DIR= SIM_DIR=build/sim_rtl SIM_JOBS=2
 
 # The 1.25 GHz grade through placement, with its own checks and early sign-off
 ci-grade:
 	$(MAKE) --no-print-directory ci-place GRADE=1250
-
-# The compact derivative through placement, with its own checks and early
-# sign-off
-ci-compact:
-	$(MAKE) --no-print-directory ci-place LAYOUT=compact
-
-# The derivative's own RTL, with its bank clock gates: design and bench on its
-# patched sources, which its placement has just made
-ci-compact-function: $(FLOW_DIR)/src/applied
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/compact
-
-# The change in metal: design and bench on its patched sources. Its layout
-# starts from the routed base, which CI does not build, so it has no early run.
-ci-stall:
-	$(MAKE) --no-print-directory ci-stall-function LAYOUT=stall
-
-ci-stall-function: $(FLOW_DIR)/src/applied
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/stall
 
 # The function checks and the layouts share nothing but the sources, so they
 # run as two lanes side by side, each in its own order; the log keeps each
@@ -62,43 +49,31 @@ ci-stall-function: $(FLOW_DIR)/src/applied
 .PHONY: ci-function-lane ci-layout-lane
 ci-function-lane:
 	@$(MAKE) --no-print-directory ci-function
-	@$(MAKE) --no-print-directory ci-stall
+	@$(MAKE) --no-print-directory ci-rtl
 
 ci-layout-lane:
 	@$(MAKE) --no-print-directory ci-place
 	@$(MAKE) --no-print-directory eqcheck-place
 	@$(MAKE) --no-print-directory ci-grade
-	@$(MAKE) --no-print-directory ci-compact
-	@$(MAKE) --no-print-directory ci-compact-function LAYOUT=compact
 
-ci: ci-tools check-model
+ci: ci-tools check-model sources
 	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function-lane ci-layout-lane
-	@echo "landing checks: 8 passed, 0 failed"
+	@echo "landing checks: 5 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off from a clean build, then the project's own checks
 # ----------------------------------------------------------------------------
 
-# The release bars: nothing may be open, and the figures must match runs/signoff.csv.
-# make signoff judges the base, then the change in metal on it; signoff-layout
-# judges the one layout that LAYOUT names.
+# The release bars: nothing may be open, and the figures must match
+# runs/signoff.csv. make signoff judges the grade that GRADE names.
 signoff: signoff-layout
-ifeq ($(LAYOUT),base)
-	$(MAKE) --no-print-directory signoff-layout LAYOUT=stall
-endif
 
 signoff-layout: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
 	$(MAKE) --no-print-directory signoff-own
 
-signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final check-spares-final proof-crossing
-ifneq ($(LAYOUT),base)
-signoff-own: proof-stall check-reset-delays
-endif
-# The change in metal has no placement of its own; its base's is checked.
-ifneq ($(LAYOUT),stall)
-signoff-own: check-floorplan
-endif
+signoff-own: check-backend check-backend-bad sim-xprop check-slvt-final check-spares-final proof-crossing \
+             proof-stall check-reset-delays check-floorplan
 
 check-slvt-final: $(FINAL).def
 	python3 scripts/check_slvt.py $(FINAL).def
