@@ -19,45 +19,25 @@ SIGNOFF_NAME   := $(LEVEL)_1250
 FLOW_DIR       := build/flow_1250
 DESIGN_JSON    := design_1250.json
 SIM_PERIOD_NS  := 0.800
-OUTLINE_CHECK  := --block-outline
 export CORE_PERIOD_PS := 800
 else
 $(error GRADE must be 1060 or 1250)
 endif
 
-# Layout: base is the released block with its spare cells, stall the change of
-# STATUS bit 5 made in metal alone on the routed base. The change builds in a
-# folder inside the base's, from a patched copy of rtl/ and tb/. compact is
-# the derivative of the 1.06 GHz block on the smaller outline, synthesized
-# from the same patched copy with its bank clock gates added by a second
-# patch; flow/compact.tcl holds its floorplan settings.
-LAYOUT ?= base
+# Layout: full is each grade's layout on the block's outline, synthesized from
+# the product's sources (rtl/ with the patches in SOURCE_PATCHES applied). The
+# layouts of earlier releases build from their own commits: release 1.2's
+# base and metal change (LAYOUT=base, stall) from f9cf896, release 1.4's
+# compact derivative (LAYOUT=compact) from 8de80a3.
+LAYOUT ?= full
 SETTINGS_ARGS  := --settings flow/settings.tcl
-ifeq ($(LAYOUT),stall)
-BASE_DIR       := $(FLOW_DIR)
-FLOW_DIR       := $(FLOW_DIR)/stall
-SIGNOFF_NAME   := $(SIGNOFF_NAME)_stall
-DESIGN_JSON    := $(basename $(DESIGN_JSON))_stall.json
-SOURCE_DIR     := $(FLOW_DIR)/src/
-else ifeq ($(LAYOUT),compact)
-ifneq ($(GRADE),1060)
-$(error the compact derivative is built at the 1.06 GHz grade only)
+ifneq ($(LAYOUT),full)
+$(error LAYOUT=$(LAYOUT) builds from its release commit: base and stall from f9cf896, compact from 8de80a3)
 endif
-FLOW_DIR       := build/flow_compact
-SIGNOFF_NAME   := $(LEVEL)_compact
-DESIGN_JSON    := design_compact.json
-SOURCE_DIR     := $(FLOW_DIR)/src/
-SOURCE_PATCHES := eco/result_stall.patch eco/bank_clock_gate.patch
-SETTINGS_ARGS  += --settings flow/compact.tcl
-VARIANT_SETTINGS := flow/compact.tcl
-BUMPS_TOML     := signoff/bumps_compact.toml
-UTILIZATION_ARGS := --start 60 --ceiling 75
+SOURCE_DIR     := build/src/
+SOURCE_PATCHES := eco/result_stall.patch eco/bank_clock_gate.patch eco/lane_clock_gate.patch
+# Both grades keep the outline frozen from release 1.0's RTL
 OUTLINE_CHECK  := --block-outline --frozen-area 13341
-LANE_ORDER_CHECK := --lane-order
-export FLOW_VARIANT := compact
-else ifneq ($(LAYOUT),base)
-$(error LAYOUT must be base, stall or compact)
-endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 # Every result from the committed files: layout, hand-off views, crossbar report

@@ -35,3 +35,63 @@ built     = "build/flow/views/weisshorn_rns_slow.lib"
 [[rebuilt]]
 committed = "views/weisshorn_rns_fast.lib"
 built     = "build/flow/views/weisshorn_rns_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Workload power
+# ----------------------------------------------------------------------------
+# A quarter below release 1.2's, with the banks' clocks gated by their selects
+# and the lanes' once-per-coefficient stages by their loads (specification,
+# sections 14.9 and 14.10)
+[[goal]]
+figure = "power_mw"
+max    = 57.0
+
+# ----------------------------------------------------------------------------
+# Crossings of RESULT_STALL
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.stall_clear_q"]
+reason = "RESULT_STALL clear, a toggle per write of 1, fabric to core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_packer.result_stall_q"]
+reason = "RESULT_STALL level kept in the core domain, core to fabric"
+
+# ----------------------------------------------------------------------------
+# Clock gates held open
+# ----------------------------------------------------------------------------
+# The function is unchanged, so the bench catches these only through the
+# assertions on the gated clocks.
+[[fault]]
+patch = "tests/faults/bank_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/const_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_gate_test_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stage_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stage_gate_test_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/product_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/unit_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/correction_test_open.patch"
+fails = "bench"
