@@ -26,10 +26,11 @@ foreach lib $macro_libs {
 # ----------------------------------------------------------------------------
 # Each mode is timed at both corners. The functional scenes keep the corner
 # names, and the test-mode scenes carry the mode's name in front.
-set test_sdcs {shift constraints/shift.sdc capture constraints/capture.sdc}
-foreach mode $flow_extra_modes {
-    dict set test_sdcs $mode constraints/$mode.sdc
-}
+# scan_en reaches the scan enables through the buffers that the repairs
+# build, and only the scan_enable mode times it. Left out, a rebuffered
+# scan_en net put one scan enable beside the pin and missed hold by 29 ps.
+set test_sdcs {shift constraints/shift.sdc capture constraints/capture.sdc
+               scan_enable constraints/scan_enable.sdc}
 
 proc load_mode {mode sdc} {
     global corner_libs macro_libs

@@ -108,26 +108,9 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L \
 # Bank clock pins on the tree
 # ----------------------------------------------------------------------------
 # A bank clock pin is heavy (25 fF), so each bank gets a buffer of its own
-# beside it. The buffer is fed from one of the nearest nets of the bank's own
-# tree (the nets grown from its clock net through buffers alone), the one that
-# clocks the bank closest to a little ahead of the registers' mean arrival
-# while the slew at the buffer stays well within the tree's aim.
-# An early bank clock costs little on the read path, which starts with the
-# bank's long access time, and adds hold margin at the bank inputs.
-proc buffer_tree_nets {net} {
-    set nets [list $net]
-    foreach sink [$net getITerms] {
-        if {[$sink isOutputSignal]} continue
-        set inst [$sink getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        if {[string match bank_clock_buffer_* [$inst getName]]} continue
-        set out [$inst findITerm Y]
-        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-            lappend nets {*}[buffer_tree_nets [$out getNet]]
-        }
-    }
-    return $nets
-}
+# beside it, at the end of its leg of the bank branch. An early bank clock
+# costs little on the read path, which starts with the bank's long access
+# time, and adds hold margin at the bank inputs.
 
 # clock_chain NET, FROM, TO, NAME, PLACING: repeaters from the point FROM on
 # NET to the point TO, along a vertical and then a horizontal leg; returns the
@@ -176,48 +159,40 @@ proc late_arrival {pin_name corner} {
 set bank_buffer      BUFx12f_ASAP7_75t_L
 set bank_buffer_gap  3.0
 set bank_lead        $bank_clock_lead
-set bank_candidates  12
 set trim_buffer      BUFx2_ASAP7_75t_L
-# Routed wires to the bank buffers came out about 40% slower than estimated.
-set bank_slew        [expr {0.7 * $tree_slew}]
 estimate_parasitics -placement
 set ::clock_tree_built 1
-set register_mean [mean_clock_arrival clk_core slow]
-if {$bank_clock_plan ne "designed"} {
-    puts [format "Mean register clock arrival at SS %.1f ps, banks aimed %.0f ps ahead" $register_mean $bank_lead]
-}
 
-# Designed plan: one branch for the banks, tapped at the clock pin ahead of
-# the tree's root buffer, so that it starts early enough for any lead, to a
-# hub below the middle of the bank row, then a leg of repeaters to each bank's
-# buffer. The lead is aimed at the corner where the bank inputs' hold binds.
+# One branch for the banks, tapped at the clock pin ahead of the tree's root
+# buffer, so that it starts early enough for any lead, to a hub below the
+# middle of the bank row, then a leg of repeaters to each bank's buffer. The
+# lead is aimed at the corner where the bank inputs' hold binds.
 set repeat_buffer  BUFx12f_ASAP7_75t_L
 set hub_buffer     BUFx24_ASAP7_75t_L
 set repeat_spacing 100.0
-if {$bank_clock_plan eq "designed"} {
-    set port     [$block findBTerm clk_core]
-    set root_net [$port getNet]
-    set register_mean [mean_clock_arrival clk_core $bank_clock_corner]
-    puts [format "Mean register clock arrival at %s %.1f ps, banks aimed %.0f ps ahead" $bank_clock_corner \
-        $register_mean $bank_lead]
-    set row_x0 1e12
-    set row_x1 0
-    set row_y  1e12
-    foreach name [dict keys $bank_clocks] {
-        set box [[$block findInst $name] getBBox]
-        set row_x0 [expr {min($row_x0, [$box xMin])}]
-        set row_x1 [expr {max($row_x1, [$box xMax])}]
-        set row_y  [expr {min($row_y, [$box yMin])}]
-    }
-    set hub [list [expr {($row_x0 + $row_x1) / 2}] [expr {$row_y - round(($macro_halo + $hold_room) * $dbu)}]]
-    set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-    set start [list [$pin_box xMax] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    set hub_net [clock_chain $root_net $start $hub bank_clock_buffer_hub $bank_hub_placing]
-    puts [format "Bank clock hub at %.1f %.1f um, fed from %s" [expr {[lindex $hub 0] / double($dbu)}] \
-        [expr {[lindex $hub 1] / double($dbu)}] [$root_net getName]]
+set port     [$block findBTerm clk_core]
+set root_net [$port getNet]
+set register_mean [mean_clock_arrival clk_core $bank_clock_corner]
+puts [format "Mean register clock arrival at %s %.1f ps, banks aimed %.0f ps ahead" $bank_clock_corner \
+    $register_mean $bank_lead]
+set row_x0 1e12
+set row_x1 0
+set row_y  1e12
+foreach name [dict keys $bank_clocks] {
+    set box [[$block findInst $name] getBBox]
+    set row_x0 [expr {min($row_x0, [$box xMin])}]
+    set row_x1 [expr {max($row_x1, [$box xMax])}]
+    set row_y  [expr {min($row_y, [$box yMin])}]
 }
+set hub [list [expr {($row_x0 + $row_x1) / 2}] [expr {$row_y - round(($macro_halo + $hold_room) * $dbu)}]]
+set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set start [list [$pin_box xMax] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set hub_net [clock_chain $root_net $start $hub bank_clock_buffer_hub $bank_hub_placing]
+puts [format "Bank clock hub at %.1f %.1f um, fed from %s" [expr {[lindex $hub 0] / double($dbu)}] \
+    [expr {[lindex $hub 1] / double($dbu)}] [$root_net getName]]
 
 set index 0
+set bank_entries {}
 dict for {name net_name} $bank_clocks {
     set inst [$block findInst $name]
     set pin  [$inst findITerm clk]
@@ -236,7 +211,6 @@ dict for {name net_name} $bank_clocks {
         [$buffer findITerm A] connect $gated_net
         set entry [$gate findITerm CLK]
     }
-    set entry_name "[[$entry getInst] getName]/[[$entry getMTerm] getName]"
     [$buffer findITerm Y] connect $net
     $pin connect $net
     set macro_box [$inst getBBox]
@@ -246,126 +220,173 @@ dict for {name net_name} $bank_clocks {
     } else {
         set buffer_x [expr {[$macro_box xMax] + $gap}]
     }
-    # The designed plan puts the buffer in the first rows below the bank,
-    # where it stays through legalization, since the channels have no rows.
-    if {$bank_clock_plan eq "designed"} {
-        set y [expr {[$macro_box yMin] - round(($macro_halo + 1.0) * $dbu)}]
-    }
+    # The buffer goes in the first rows below the bank, where it stays
+    # through legalization, since the channels have no rows.
+    set y [expr {[$macro_box yMin] - round(($macro_halo + 1.0) * $dbu)}]
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
     set side [expr {$buffer_x < [$macro_box xMin] ? -1 : 1}]
     set trim_start $buffer_x
     set trim_y     $y
-    if {$gate ne "" && $bank_clock_plan ne "designed"} {
-        error "the clock gate of $name needs the designed bank clock plan"
-    }
 
-    if {$bank_clock_plan eq "designed"} {
-        if {$gate ne ""} {
-            # The gate stands at the hub in place of the leg's first repeater,
-            # with the trims ahead of it.
-            if {$bank_gate_cell ne ""} {
-                $gate swapMaster [[ord::get_db] findMaster $bank_gate_cell]
-            }
-            lassign $hub trim_start trim_y
-            $gate setLocation $trim_start $trim_y
-            $gate setPlacementStatus PLACED
-            set gated_net [[$buffer findITerm A] getNet]
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect [clock_chain $gated_net $hub [list $buffer_x $y] bank_clock_buffer_$index driven]
-            set leg $hub_net
-        } else {
-            set leg [clock_chain $hub_net $hub [list $buffer_x $y] bank_clock_buffer_$index]
+    if {$gate ne ""} {
+        # The gate stands at the hub in place of the leg's first repeater,
+        # with the trims ahead of it.
+        if {$bank_gate_cell ne ""} {
+            $gate swapMaster [[ord::get_db] findMaster $bank_gate_cell]
         }
-        $entry connect $leg
-        estimate_parasitics -placement
-        set best $leg
-        set best_arrival [late_arrival $name/clk $bank_clock_corner]
-        set best_slew [get_property [get_pins $entry_name] slew_max_rise]
+        lassign $hub trim_start trim_y
+        $gate setLocation $trim_start $trim_y
+        $gate setPlacementStatus PLACED
+        set gated_net [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [clock_chain $gated_net $hub [list $buffer_x $y] bank_clock_buffer_$index driven]
+        set leg $hub_net
     } else {
-        set ranked {}
-        foreach tree_net [buffer_tree_nets [$block findNet $net_name]] {
-            if {[llength [$tree_net getBTerms]]} continue
-            set nearest 1e12
-            foreach term [$tree_net getITerms] {
-                lassign [$term getAvgXY] found tx ty
-                set nearest [expr {min($nearest, abs($tx - $x) + abs($ty - $y))}]
-            }
-            lappend ranked [list $nearest $tree_net]
-        }
-        set best ""
-        set best_cost 1e12
-        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$bank_candidates - 1}]] {
-            lassign $candidate distance tree_net
-            $entry connect $tree_net
-            estimate_parasitics -placement
-            set arrival [late_arrival $name/clk slow]
-            set slew [get_property [get_pins $entry_name] slew_max_rise]
-            set cost [expr {abs($arrival - ($register_mean - $bank_lead)) + ($slew > $bank_slew ? 1e6 + $slew : 0)}]
-            if {$cost < $best_cost} {
-                set best $tree_net
-                set best_cost $cost
-                set best_arrival $arrival
-                set best_slew $slew
-            }
-            $entry disconnect
-        }
-        if {$best eq ""} { error "no tree net found for $name on $net_name" }
-        $entry connect $best
+        set leg [clock_chain $hub_net $hub [list $buffer_x $y] bank_clock_buffer_$index]
     }
-    puts [format "  %-40s fed from %-28s arrival %6.1f ps, slew %5.1f ps" $name [$best getName] $best_arrival $best_slew]
-
-    # Trim: delay buffers go in ahead of the bank buffer or gate, beside it, as
-    # long as each brings the bank's clock closer to its aim. The last one is
-    # taken out again when it overshoots by more than it gained.
-    if {$bank_clock_plan eq "designed"} {
-        set aim  [expr {$register_mean - $bank_lead}]
-        set trims 0
-        while {$best_arrival < $aim} {
-            set trim     [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] bank_clock_buffer_${index}_trim_$trims]
-            set trim_net [odb::dbNet_create $block bank_clock_${index}_trim_$trims]
-            $trim_net setSigType CLOCK
-            set feed [$entry getNet]
-            $entry disconnect
-            [$trim findITerm A] connect $feed
-            [$trim findITerm Y] connect $trim_net
-            $entry connect $trim_net
-            $trim setLocation [expr {$trim_start + $side * ($trims + 1) * 2 * [[$trim getMaster] getWidth]}] $trim_y
-            $trim setPlacementStatus PLACED
-            estimate_parasitics -placement
-            set arrival [late_arrival $name/clk $bank_clock_corner]
-            if {$arrival <= $best_arrival} { error "a trim buffer made $name no later" }
-            if {abs($arrival - $aim) > abs($best_arrival - $aim)} {
-                $entry disconnect
-                [$trim findITerm A] disconnect
-                $entry connect $feed
-                odb::dbInst_destroy $trim
-                odb::dbNet_destroy $trim_net
-                estimate_parasitics -placement
-                break
-            }
-            set best_arrival $arrival
-            incr trims
-        }
-        puts [format "  %-40s %d trim buffers, arrival %6.1f ps, aim %6.1f ps" $name $trims $best_arrival $aim]
-    }
+    $entry connect $leg
+    dict set bank_entries $name [list $entry $trim_start $trim_y $side $index]
     incr index
 }
 
 # The branch's nets are sized by the plan, so the repairs leave them alone.
-if {$bank_clock_plan eq "designed"} {
-    set held {}
-    foreach net [$block getNets] {
-        if {[string match bank_clock_* [$net getName]]} { lappend held $net }
-    }
-    foreach gate [dict values $bank_gates] {
-        lappend held [[[$block findInst $gate] findITerm GCLK] getNet]
-    }
-    foreach net $held {
-        $net setDoNotTouch 1
-    }
-    puts "Bank clock branch nets held from repair: [llength $held]"
+set held {}
+foreach net [$block getNets] {
+    if {[string match bank_clock_* [$net getName]]} { lappend held $net }
 }
+foreach gate [dict values $bank_gates] {
+    lappend held [[[$block findInst $gate] findITerm GCLK] getNet]
+}
+foreach net $held {
+    $net setDoNotTouch 1
+}
+puts "Bank clock branch nets held from repair: [llength $held]"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Bank leads on global routes
+# ----------------------------------------------------------------------------
+# The placement estimate puts the branch 30 to 40 ps later at FF than the
+# global routes and sign-off do, so the leads are set on global routes. The
+# branch's own delay (hub chain, gate, bank buffer and the heavy clock pin)
+# can exceed what the registers' tree leaves for the lead, and the banks at
+# the ends of the row, with the longest legs, then come late, since trims
+# only add delay. The registers' tree therefore starts behind delay buffers
+# at its root until the latest bank meets its aim, and trims then bring each
+# earlier bank back to it.
+set root_delay_buffer BUFx12f_ASAP7_75t_L
+set root_delay_limit  8
+set trim_tolerance    1.0
+
+proc bank_arrivals {} {
+    global bank_entries bank_clock_corner
+    set arrivals {}
+    foreach name [dict keys $bank_entries] {
+        dict set arrivals $name [late_arrival $name/clk $bank_clock_corner]
+    }
+    return $arrivals
+}
+
+proc reroute {} {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+
+# insert_ahead TERM, MASTER, NAME, X, Y: a buffer between TERM and its net
+proc insert_ahead {term master name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set feed [$term getNet]
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    $term disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $term connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $feed setDoNotTouch $held
+    $net setDoNotTouch 1
+    return $buffer
+}
+
+proc remove_ahead {buffer term} {
+    set feed [[$buffer findITerm A] getNet]
+    set net  [[$buffer findITerm Y] getNet]
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    $net setDoNotTouch 0
+    $term disconnect
+    [$buffer findITerm A] disconnect
+    $term connect $feed
+    $feed setDoNotTouch $held
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+set_global_routing_layer_adjustment M2    0.10
+set_global_routing_layer_adjustment M3-M7 0.20
+global_route -allow_congestion -congestion_iterations 100
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+set root_terms {}
+foreach term [$root_net getITerms] {
+    if {[$term isInputSignal] && ![string match bank_clock_buffer_* [[$term getInst] getName]]} { lappend root_terms $term }
+}
+if {[llength $root_terms] != 1} { error "the clock pin feeds [llength $root_terms] cells besides the bank branch, not the tree's root alone" }
+set root_term [lindex $root_terms 0]
+lassign [$root_term getAvgXY] found root_x root_y
+
+set root_delays 0
+while 1 {
+    set register_mean [mean_clock_arrival clk_core $bank_clock_corner]
+    set aim [expr {$register_mean - $bank_lead}]
+    set latest -1e9
+    dict for {name arrival} [bank_arrivals] {
+        set latest [expr {max($latest, $arrival - $aim)}]
+    }
+    puts [format "Root delay %d: registers' mean at %s %.1f ps, latest bank %.1f ps behind its aim" \
+        $root_delays $bank_clock_corner $register_mean $latest]
+    if {$latest <= 0} break
+    if {$root_delays == $root_delay_limit} { error "the banks stay late behind $root_delay_limit root delay buffers" }
+    set buffer [insert_ahead $root_term $root_delay_buffer bank_lead_root_delay_$root_delays \
+        [expr {round($root_x) + ($root_delays + 1) * 2 * [[[ord::get_db] findMaster $root_delay_buffer] getWidth]}] [expr {round($root_y)}]]
+    set root_term [$buffer findITerm A]
+    incr root_delays
+    reroute
+}
+
+# Trim: delay buffers go in ahead of the gate, beside it, as long as the
+# bank's clock stays at its aim or ahead of it. A trim adds 10 to 20 ps at FF,
+# and a bank late by that much costs hold buffers at its inputs, while one
+# early by that much costs only a little setup at them.
+dict for {name entry} $bank_entries {
+    lassign $entry term trim_start trim_y side index
+    set best_arrival [late_arrival $name/clk $bank_clock_corner]
+    set trims 0
+    while {$best_arrival < $aim} {
+        set trim [insert_ahead $term $trim_buffer bank_clock_buffer_${index}_trim_$trims \
+            [expr {$trim_start + $side * ($trims + 1) * 2 * [[[ord::get_db] findMaster $trim_buffer] getWidth]}] $trim_y]
+        reroute
+        set arrival [late_arrival $name/clk $bank_clock_corner]
+        if {$arrival <= $best_arrival} { error "a trim buffer made $name no later" }
+        if {$arrival > $aim + $trim_tolerance} {
+            remove_ahead $trim $term
+            reroute
+            break
+        }
+        set best_arrival $arrival
+        set term [$trim findITerm A]
+        incr trims
+    }
+    puts [format "  %-40s %d trim buffers, arrival %6.1f ps, aim %6.1f ps" $name $trims $best_arrival $aim]
+}
+global_route -end_incremental -allow_congestion
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -574,32 +595,32 @@ report_stage "tree built, before repair"
 set setup_margin 10
 set hold_margin  10
 
-# The test-mode scenes are made after the estimate above and would be timed
-# without wires, which hides every wire from hold repair. Once estimated,
-# their port budgets are read again against the loaded tree.
-if {$tree_repair_estimate eq "global_routing"} {
-    set_global_routing_layer_adjustment M2    0.10
-    set_global_routing_layer_adjustment M3-M7 0.20
-    global_route -allow_congestion -congestion_iterations 100
-    estimate_parasitics -global_routing
-    dict for {mode sdc} $test_sdcs {
-        read_sdc -mode $mode $sdc
-    }
-    report_stage "tree built, on global routes"
+# The repairs work on global routes: the placement estimate put the banks'
+# clock 30 to 40 ps later at FF than the routes and sign-off do, and hold
+# repaired against it bought 1,700 buffers at the bank inputs. The test-mode
+# scenes were made after the estimate above, so they are estimated again and
+# their port budgets read again against the loaded tree. Timed without wires,
+# they took 807 needless hold buffers at the port registers.
+set_global_routing_layer_adjustment M2    0.10
+set_global_routing_layer_adjustment M3-M7 0.20
+global_route -allow_congestion -congestion_iterations 100
+estimate_parasitics -global_routing
+dict for {mode sdc} $test_sdcs {
+    read_sdc -mode $mode $sdc
 }
+report_stage "tree built, on global routes"
+foreach name [dict keys $bank_clocks] {
+    report_clock_latency_at $name/clk
+}
+
 repair_design
 repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-if {$tree_repair_estimate eq "global_routing"} {
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-} else {
-    detailed_placement
-    estimate_parasitics -placement
-}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 check_placement
 report_stage "tree built and repaired"
 report_clock_skew -digits 1

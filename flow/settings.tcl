@@ -99,24 +99,18 @@ set slvt_limit    0.28
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# nearest: each bank's clock buffer takes the tree net nearby that clocks it
-# closest to bank_clock_lead ahead of the registers at SS. designed: the banks
-# get a branch of their own, delayed to that lead at bank_clock_corner
-# (specification, section 14.5).
-set bank_clock_plan nearest
-set bank_clock_lead 60.0
-set bank_clock_corner slow
-# Designed plan only: the hub chain's repeaters stand from the pin on (start)
-# or at the pin and at the hub (ends). A bank's own clock gate stands at the
-# hub and drives the bank's leg, sized to bank_gate_cell unless it is empty.
-set bank_hub_placing start
-set bank_gate_cell   ""
-# Parasitics that the repairs after the tree work on: placement or
-# global_routing.
-set tree_repair_estimate placement
-# Test modes that the flow times and repairs besides shift and capture, once the
-# tree is built
-set flow_extra_modes {}
+# The banks get a branch of their own from the clock pin, delayed to
+# bank_clock_lead ahead of the registers' mean arrival at bank_clock_corner,
+# where the bank inputs' hold binds: the fakeram view asks for 55 ps with its
+# derate and the uncertainty adds 10 ps (specification, section 14.5). The
+# hub chain's repeaters stand at the pin and at the hub. Each bank's clock
+# gate stands at the hub in place of the leg's first repeater, sized to
+# bank_gate_cell, which saves a stage and the hub wire that a gate beside
+# the bank would add to its delay.
+set bank_clock_lead   45.0
+set bank_clock_corner fast
+set bank_hub_placing  ends
+set bank_gate_cell    ICGx8DC_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -138,14 +132,7 @@ set spare_mix     {flop_0  SDFHx1_ASAP7_75t_L  flop_1 SDFHx1_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Routed repair
 # ----------------------------------------------------------------------------
-# Hold at FF that the routed round keeps in hand; a routed layout below it is
-# repaired, with every end brought up to it.
-set eco_hold_margin 10
-
-# ----------------------------------------------------------------------------
-# Derivative
-# ----------------------------------------------------------------------------
-# A derivative's own settings replace the values above.
-if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
-    source flow/$::env(FLOW_VARIANT).tcl
-}
+# Hold at FF that the routed round keeps in hand. A routed layout below it is
+# repaired, and every end below it is brought up to it, so a wide margin buys
+# buffers for ends that met hold already (763 for two misses at 10 ps).
+set eco_hold_margin 5

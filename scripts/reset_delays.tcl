@@ -45,16 +45,6 @@ proc cell_of {pattern} {
     return $cells
 }
 
-# The cell that drives a net of the metal change
-proc driver_of {net_name} {
-    set net [[ord::get_db_block] findNet $net_name]
-    if {$net eq "NULL"} { error "no net $net_name: this is not the layout of the metal change" }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [get_cells [[$iterm getInst] getName]] }
-    }
-    error "net $net_name has no driver"
-}
-
 # Library setup or hold of a first stage for one transition at its D pin
 proc check_time {pin check transition} {
     set delay [dict get {setup max hold min} $check]
@@ -85,17 +75,11 @@ foreach {port names} {rst_fabric_n {clk_fabric reset_fabric clk_core reset_fabri
 }
 
 # Crossings into the core domain: the command request, and the clear toggle
-# of RESULT_STALL. The metal change built the toggle from spare flops, known
-# by the nets it gave them; the compact derivative has it from synthesis.
+# of RESULT_STALL
 set request [cell_of {u_regs.cmd_req_q*}]
 dict set stages sync_request [list [cell_of {u_cmd_core.u_sync_req.stage1*}] $request register]
-if {[[ord::get_db_block] findNet eco_toggle_q] ne "NULL"} {
-    set toggle [driver_of eco_toggle_q]
-    dict set stages sync_stall_clear [list [driver_of eco_clear_1_q] $toggle register]
-} else {
-    set toggle [cell_of {u_regs.stall_clear_q*}]
-    dict set stages sync_stall_clear [list [cell_of {u_packer.u_sync_stall_clear.stage1*}] $toggle register]
-}
+set toggle [cell_of {u_regs.stall_clear_q*}]
+dict set stages sync_stall_clear [list [cell_of {u_packer.u_sync_stall_clear.stage1*}] $toggle register]
 foreach {name launch} [list request $request stall_clear $toggle] {
     if {[clock_of $launch] ne "clk_fabric"} { error "$name register [get_full_name $launch] is not on clk_fabric" }
 }
