@@ -120,12 +120,30 @@ for {set chain 6} {$chain >= 0} {incr chain -1} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
+# segment_end_not_first MEMBERS, END: MEMBERS with the flop at END swapped
+# with the nearest one before it that is not a synchronizer's first stage
+proc segment_end_not_first {members end} {
+    global first_stages
+    if {![dict exists $first_stages [[lindex $members $end] getName]]} { return $members }
+    for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
+        set member [lindex $members $index]
+        if {$member ne "lockup" && ![dict exists $first_stages [$member getName]]} {
+            return [lreplace [lreplace $members $index $index [lindex $members $end]] $end $end $member]
+        }
+    }
+    error "no flop to end a segment on but synchronizer first stages"
+}
+
 set lockup_master [[ord::get_db] findMaster $lockup_cell]
 set buffer_master [[ord::get_db] findMaster $scan_buffer]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [dict get $chains $chain]
-    if {[dict exists $first_stages [[lindex $members end] getName]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    set members [segment_end_not_first $members [expr {[llength $members] - 1}]]
+    # The lockup latch ends the fabric segment, so it must not take a first
+    # stage either.
+    set lockup [lsearch -exact $members lockup]
+    if {$lockup > 0} {
+        set members [segment_end_not_first $members [expr {$lockup - 1}]]
     }
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

@@ -263,6 +263,9 @@ def main():
         check(ended, f"chain {chain} runs from scan_in to scan_out ({flops} flops)")
         if chain == 7:
             check(len(latches) == 1 and 0 < latches[0] < len(members) - 1, "chain 7 has one lockup latch between its domains")
+            if latches:
+                check(not first_stage.search(members[latches[0] - 1].replace("\\", "")),
+                      "chain 7's lockup latch does not follow a synchronizer's first stage")
         else:
             check(not latches, f"chain {chain} has no latch")
         if members:
