@@ -9,7 +9,8 @@ REPORT_DIR     := $(FLOW_DIR)/reports
 REPORT_THREADS ?= 4
 PARASITICS_DIR ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 
-.PHONY: report-paths report-classes report-scan-enable report-clock-gating report-cells report-model-arcs report-gate-duty report-power-units
+.PHONY: report-paths report-classes report-scan-enable report-clock-gating report-cells report-model-arcs report-gate-duty report-power-units \
+        report-bank-leads
 
 # Setup at the slow corner and hold at the fast one, one session each
 report-paths:
@@ -85,3 +86,15 @@ report-model-arcs:
 	    --corner FF $(VIEWS)_fast.lib $(REPORT_DIR)/port_slack_func_fast.txt \
 	    --out $(REPORT_DIR)/model_arcs.rpt
 	@cat $(REPORT_DIR)/model_arcs.rpt
+
+# Each bank's clock lead over the registers' mean arrival, stage by stage, at
+# FF and SS with sign-off's parasitics
+report-bank-leads:
+	@mkdir -p $(REPORT_DIR)
+	@for corner in fast slow; do \
+	     env FLOW_BUILD=$(FLOW_DIR) PARASITICS_DIR=$(PARASITICS_DIR) CHECK_CORNER=$$corner \
+	         CHECK_REPORT=$(REPORT_DIR)/bank_leads_$$corner.rpt $(PNR) -threads $(REPORT_THREADS) -exit scripts/bank_leads.tcl \
+	         > $(REPORT_DIR)/bank_leads_$$corner.log 2>&1 \
+	         || { grep -E '^Error' $(REPORT_DIR)/bank_leads_$$corner.log; echo "FAIL bank leads, corner $$corner"; exit 1; }; \
+	     cat $(REPORT_DIR)/bank_leads_$$corner.rpt; \
+	 done
