@@ -30,7 +30,8 @@ set aim  [expr {$mean - $bank_clock_lead}]
 # Each bank, stage by stage
 # ----------------------------------------------------------------------------
 # Stages: the hub (the branch up to the gate's clock pin), the gate, the leg
-# wire to the bank buffer, the bank buffer and its wire to the bank's pin.
+# to the bank buffer, the bank buffer and its wire to the bank's pin. A bank
+# without a gate has its whole feed in the first column.
 set report [open $::env(CHECK_REPORT) w]
 puts $report [format "Bank clock leads at %s, %s, registers' mean arrival %.1f ps, aim %.0f ps ahead" \
     $tag [file tail $spef] $mean $bank_clock_lead]
@@ -43,14 +44,27 @@ foreach inst [$block getInsts] {
     set clock_pin [get_pins $name/clk]
     set buffer_net [get_nets -of_objects $clock_pin]
     set buffer [get_cells -of_objects [get_pins -of_objects $buffer_net -filter "direction == output"]]
-    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/A]] -filter "direction == output"]]
-    while {![string match ICG* [get_property $gate ref_name]]} {
-        set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/A]] -filter "direction == output"]]
+    # The gate, where the bank has one, drives the leg's repeaters ahead of
+    # the buffer. A bank fed from the register tree has none.
+    set gate ""
+    set driver $buffer
+    while 1 {
+        set pins [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $driver]/A]] -filter "direction == output"]
+        if {![llength $pins]} break
+        set driver [get_cells -of_objects $pins]
+        set master [get_property $driver ref_name]
+        if {[string match ICG* $master]} { set gate $driver; break }
+        if {![string match BUF* $master] || ![string match bank_clock_buffer_* [get_name $driver]]} break
     }
-    set gate_in    [rise_arrival [get_pins [get_full_name $gate]/CLK]]
-    set gate_out   [rise_arrival [get_pins [get_full_name $gate]/GCLK]]
     set buffer_in  [rise_arrival [get_pins [get_full_name $buffer]/A]]
     set buffer_out [rise_arrival [get_pins [get_full_name $buffer]/Y]]
+    if {$gate ne ""} {
+        set gate_in  [rise_arrival [get_pins [get_full_name $gate]/CLK]]
+        set gate_out [rise_arrival [get_pins [get_full_name $gate]/GCLK]]
+    } else {
+        set gate_in  $buffer_in
+        set gate_out $buffer_in
+    }
     set arrival    [rise_arrival $clock_pin]
     set lead       [expr {$mean - $arrival}]
     set late       [expr {$arrival - $aim}]
