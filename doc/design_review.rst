@@ -420,10 +420,10 @@ fault in the design; its findings are given in the table below.
      - The assertion in each bank wrapper cannot see a gate held open through its test enable (for example the
        lane's connection tied high): every edge then comes with the test enable high.
      - low
-     - None in the RTL. A netlist with such a gate differs from the RTL at the bank's clock pin, which equivalence
-       compares; the RTL itself has no test that catches it.
-     - equivalence of the final netlist against the synthesized RTL
-     - open for the RTL
+     - From release 1.5 the lane and the engine check their banks' clocks against their own scan_en (specification,
+       section 15.2), and sign-off plants the lane's connection tied high.
+     - sign-off's fault bank_gate_test_open in both grades' configurations
+     - passed: the bench fails on it in both grades
    * - DR-46
      - The tree step takes a bank's gate off the tree only where the gate drives the bank directly. A buffer between
        them would leave that bank ungated in the branch, with only the count in the log to show it.
@@ -437,3 +437,54 @@ fault in the design; its findings are given in the table below.
      - They run after every layout in `make signoff`.
      - the own checks of the derivative's release run
      - passed
+
+5 Gated Grades
+==============
+
+The changes of release 1.5 (specification, section 15) were read against the requirements and the specification before
+the first layout of either grade: the stage clock gates and their enables, the assertions, the RESULT_STALL and bank
+gate patches that both grades now take, and the flow changes that every layout takes. The review worked each stage's
+load and read ages at L = 6 through back-to-back coefficients, gaps, backpressure and the last coefficient of a tile,
+simulated the bench on the patched sources and planted the mutants below. It found no function fault; its findings are
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-48
+     - The grade's worst path at 800 ps (u_p_digits to u_result_reduce in each lane, +32.6 ps at release 1.1's
+       sign-off) now runs between two gates, result stages 2 and 3, whose own delays and derate count against it. In
+       the derivative's trial with these gates the worst paths had about 43 ps of skew between such gates, more than
+       the +32.6 ps.
+     - medium
+     - None in the RTL until a layout shows a miss. Each grade is judged with the gates in.
+     - sign-off's setup of the 1.25 GHz grade at SS, func_1250
+     - passed: +32.8 ps in the record run, +44.5 ps in the block
+   * - DR-49
+     - The correction unit's own gate, whose enable the patch narrowed to ages 8 and 9, has no assertion: held open,
+       it passes all twelve runs, because the sum is read only at age 9.
+     - low
+     - An assertion on the unit's clock, and a planted fault unit_gate_open in both configurations.
+     - sign-off's faults check
+     - passed: 8 of 8 faults in both grades
+   * - DR-50
+     - The correction unit's scan_en tied high at the engine opens both of its gates, and the unit's own checks see
+       scan_en high at every edge, so no run fails.
+     - low
+     - The engine checks the unit's two clocks against its own scan_en, and sign-off plants correction_test_open.
+     - sign-off's faults check
+     - passed: 8 of 8 faults in both grades
+   * - DR-51
+     - The documents do not describe the stage gates: the power goals cite sections that do not exist, section 7.2
+       lists the gated groups without them, and section 7.1 gives the block's scan_en pin count.
+     - low
+     - Section 15 of the specification, and sections 7.1 and 7.2 point to it.
+     - reading of the specification; sign-off's scan_enable mode gives the pin count
+     - fixed

@@ -518,6 +518,7 @@ The spare flops of section 8.4 are on no chain either, with scan enable and scan
 takes spare flops leaves them off the chains, so its registers are not scanned: in release 1.2 the seven flops of
 RESULT_STALL. Their outputs are unknown to a pattern after shift, and r_data_q[5] loads one of them on a STATUS read in
 capture, so pattern generation must treat them as non-scan registers, and the RESULT_STALL logic has no scan coverage.
+From release 1.5 both grades are synthesized with RESULT_STALL, and its flops are on the chains (section 15.4).
 
 Scan ports are scan_in[7:0] and scan_out[7:0]. The RTL ties scan_out to zero and leaves scan_in unread, and the chains
 connect them after placement.
@@ -553,7 +554,7 @@ Leaving test           test_mode falls with both clocks idle, and a reset of bot
 
 scan_en is timed in a mode of its own, scan_enable, which holds test_mode at 1 and leaves scan_en free, with both
 clocks at the tester's 10 ns. Its paths to the scan enable of every scan flop and the test enable of every clock gate
-(9,089 pins) are timed against both trees, and its other paths are those of the shift and capture modes together.
+(9,089 pins in release 1.2's layouts, section 15.4 for release 1.5) are timed against both trees, and its other paths are those of the shift and capture modes together.
 scan_en has the budget of any other tester input, 0 to 4 ns after an edge from the mean clock arrival of either clock.
 Setup at the next edge is exact, because that edge gives the first pulse after the change. Hold is checked at the edge
 without a pulse, so the protocol adds a full period to the hold margin. On the release 1.1 layouts the setup slack of
@@ -571,7 +572,8 @@ so every gated register shifts in the shift mode. The gated groups are:
 * the configuration registers,
 * the constant staging register.
 
-In the compact derivative each bank's clock is gated too (section 14.9).
+In the compact derivative each bank's clock is gated too (section 14.9). From release 1.5 both grades gate the banks and
+the lanes' and the correction unit's once-per-coefficient stages (section 15.2).
 
 8 Floorplan
 ===========
@@ -733,7 +735,8 @@ to fewer layers: a layer limit on the global routes is not kept by the detailed 
 detailed router makes it treat the upper wiring as faults.
 
 Release 1.2 carries one such change, STATUS bit 5 RESULT_STALL (interface section 4.3). Its logic takes 7 spare flops
-and 30 (grade) to 32 (block) spare gates.
+and 30 (grade) to 32 (block) spare gates. Its layouts build from release 1.2's commit. From release 1.5 both grades
+are synthesized with the change (section 15), and their spare cells stay for later changes.
 
 14 Compact Derivative
 =====================
@@ -744,7 +747,8 @@ the RTL with that change, so that the flag's registers are on the scan chains li
 clocks, the modes, the port budgets and every limit of the block hold unchanged. The derivative is built with
 ``LAYOUT=compact`` and signed off under its own configuration, which adds a die area goal of 24,000 um2. Its floorplan
 is designed again for the higher density, as given below, and its settings are those of the block but for the values
-in flow/compact.tcl.
+in flow/compact.tcl. The derivative is release 1.4 and builds from that release's commit, where flow/compact.tcl
+stands.
 
 14.1 Outline
 ------------
@@ -818,8 +822,9 @@ pitch (31.5 um against 36.1 um) shortens its longest route.
 14.5 Bank Clocks
 ----------------
 
-In the block each bank's clock buffer takes its feed from a nearby net of the register tree, so any change of the tree
-moves the banks' arrival. In the derivative the banks' clock is set by design. After the register tree is built, a
+In release 1.2's layouts each bank's clock buffer takes its feed from a nearby net of the register tree, so any change
+of the tree moves the banks' arrival. In the derivative, and from release 1.5 in both grades (section 15.3), the banks'
+clock is set by design. After the register tree is built, a
 branch is tapped at the clock pin, ahead of the tree's root buffer, and runs through repeaters (BUFx12f, at most
 100 um apart, one at the pin) to a hub below the middle of the bank row, where the last repeater (BUFx24) stands. At the
 hub each bank's clock gate (section 14.9) drives a leg to the bank's buffer (BUFx12f), which stands in the first rows
@@ -915,3 +920,138 @@ Equivalence    Synthesis of the patched RTL, gates included, is the reference fo
 A gate held open keeps the function, so the bench's results cannot show it. Each bank wrapper therefore asserts that
 the bank's clock rises only with its select or scan_en high, and sign-off plants a gate held open in each kind of bank
 and requires the bench to fail.
+
+15 Gated Grades
+===============
+
+From release 1.5 both grades are built from RTL with RESULT_STALL (interface, section 4.3), the bank clock gates of
+section 14.9 and the stage clock gates of section 15.2, on the block's outline, pins and abstract (sections 8.1 and
+8.2). The sources are rtl/ and tb/ with three patches applied in order (eco/result_stall.patch, eco/bank_clock_gate.patch
+and eco/lane_clock_gate.patch), which ``make sources`` writes to build/src. The block's RTL in rtl/ and the testbench in
+tb/ stay as they are. Function, L, latency, rate, clocks, modes, port budgets and every limit are unchanged. Each
+grade has a workload power goal in its sign-off configuration: 57.0 mW for the block and 64.0 mW for the grade, a
+quarter below release 1.2's 75.3 mW and 85.2 mW.
+
+Release 1.2's base and changed layouts build from their release commit, and the compact derivative of section 14 from
+release 1.4's. The flow changes of section 15.3 apply to every layout that the repository builds.
+
+15.1 Where the Power Goes
+-------------------------
+
+Of release 1.2's workload power, 23.0 mW are the fixed memory estimates of section 12, which stay. The rest scales
+with the core clock. The memories' clock pins took about 20 mW at 943 ps, because the fakeram view charges 1.345 pJ on
+every rising and falling clock edge, selected or not. The bank gates of section 14.9 take that to the selected cycles.
+Of the logic, most of the lanes' registers are clocked in every cycle of a tile, while several stages hold one value
+per coefficient and are read only in the cycle after it is loaded. Those stages get gates of their own (section 15.2).
+The savings rest on the kit's memory view and on the workload's activity, so they are estimates, and a memory whose
+unselected clock costs less would save less.
+
+15.2 Stage Clock Gates
+----------------------
+
+A coefficient passes the lane in a fixed schedule, counted by the engine's valid_age register from the bank read at
+age 0 to the result write at age L + 14 (20 at six lanes). The stages in the table below load one value per
+coefficient at a fixed age and are read only in the next cycle, so each is clocked by a gate whose enable is the age
+bit of its load, ORed with the core reset. The correction unit's own gate, which was open for the whole tile, now opens
+only in the two cycles in which its sum and alpha load.
+
+=============================  ==================================================  ===========  =============
+Gate                           Registers                                           Enable       Duty
+=============================  ==================================================  ===========  =============
+input stage, each lane         input_value                                         age 1        12.6%
+scaling stage 1, each lane     the multiplier's low step bits, q_digits, q_final   age 3        12.6%
+scaling stage 2, each lane     the scaling reducer's first step                    age 4        12.6%
+scaling stage 3, each lane     the scaling reducer's second step                   age 5        12.6%
+result stage 1, each lane      alpha_term                                          age 16       12.6%
+result stage 2, each lane      total_high, total_negated, total_low_nonzero,       age 17       12.6%
+                               p_digits, p_final
+result stage 3, each lane      the result reducer's first step                     age 18       12.6%
+result stage 4, each lane      the result reducer's second step                    age 19       12.6%
+correction products            the six products t_i * r_i                          age 7        12.6%
+correction unit                sum and alpha                                       ages 8, 9    24.8%
+=============================  ==================================================  ===========  =============
+
+Each enable comes from one bit of the valid_age shift register through the OR with the reset, so it settles early in
+the cycle. A stage's register is loaded only in its own cycle, and the next coefficient reloads it no earlier than
+seven cycles later, after it has been read, also with back-to-back coefficients, with gaps between them and under
+backpressure, which only delays reads. After a reset the gated registers hold the values that the open gates loaded
+during it, and nothing reads them before their first load. The gates take scan_en as their test enable, so every
+gated register shifts, and in capture each gate follows the age bit that the pattern loads.
+
+The duties are those of the 1.06 GHz grade's workload at 943 ps (the grade's are within 0.2 points). The worst setup
+paths of both grades run from one stage to the next, between two gates that hang on one leaf of the tree, so each
+gate's own delay and its derate count against the path. In the 1.25 GHz grade the worst (+32.8 ps at 800 ps) runs from
+result stage 2 to stage 3, and in the block (+44.5 ps) from result stage 4 to the result packer.
+
+A gate held open keeps the function, so the bench's results cannot show it. Every gated clock is therefore checked by
+an assertion that reads the enable, the reset and the scan_en of the level that owns the gate: the lane for its stage
+gates and its bank, the engine for the constant bank and the correction unit, the correction unit for its own gates.
+A gate held open through its test enable, with the test enable tied high at the instance, is caught in the same way,
+since the check reads the owner's scan_en and not the gate's pin. Sign-off plants eight such faults, one for each kind
+of gate and each way of holding it open, and requires the bench to fail on each.
+
+15.3 Bank Clocks and Tree
+-------------------------
+
+Both grades take the derivative's bank clock branch of section 14.5 with its gates at the hub (section 14.9). The
+branch's own delay, from the clock pin through the hub chain, the gate, the leg, the bank buffer and the wire up the
+bank's pin edge to its heavy clock pin, is longer than the registers' tree leaves for the lead: in the derivative the
+nearest bank met its aim and the banks at the ends of the row, whose legs are longest, came up to 15 ps late at FF.
+In the block's wider row the latest bank came 31 ps late before the change. Trims only add delay, and were judged on
+the placement estimate, which puts the branch 30 to 40 ps later than the routes do, so none went in.
+
+The tree step therefore sets the leads on a global route of the whole layout. Delay buffers (BUFx12f, about 10 ps each
+at FF) go in at the register tree's root until the latest bank meets its aim, and trims (BUFx2) then go in ahead of
+each earlier bank's gate as long as the bank stays at its aim or ahead of it, since a bank late by a trim's 10 to
+20 ps costs hold buffers at its inputs and one early by that much costs only a little setup there. The root delay
+moves every register's clock and the mean arrival together, so the port budgets, which count from the mean, keep their
+meaning, and the fabric tree's delay follows the core tree's. The table below gives each bank's lead at FF on the
+record layouts, from sign-off's parasitics (``make report-bank-leads``).
+
+===========  ==================  ==================  ==================  ==================
+Bank         1.06 GHz, FF        1.06 GHz, SS        1.25 GHz, FF        1.25 GHz, SS
+===========  ==================  ==================  ==================  ==================
+constant     52.5 ps             89.1 ps             52.4 ps             89.3 ps
+lane 0       65.1 ps             116.6 ps            54.1 ps             97.6 ps
+lane 1       55.6 ps             95.6 ps             69.3 ps             121.5 ps
+lane 2       51.6 ps             86.0 ps             50.8 ps             85.5 ps
+lane 3       54.0 ps             90.0 ps             54.6 ps             91.2 ps
+lane 4       49.8 ps             83.3 ps             50.7 ps             85.7 ps
+lane 5       51.2 ps             89.3 ps             64.6 ps             115.1 ps
+===========  ==================  ==================  ==================  ==================
+
+Every bank is clocked at its aim or ahead of it at FF. The block needs four root delays and ten trims, the grade two
+and four. The bank inputs take 156 hold buffers in the block and 32 in the grade, against 2,238 and 2,530 in release
+1.2, whose banks hang on the register tree.
+
+The flow faults that release 1.4 found are mended for every layout: the repairs after the tree work on a global
+route, the test-mode scenes are estimated before hold repair, the scan_enable mode is timed by the flow, and the
+routed round keeps 5 ps of hold margin. These rest on the derivative's findings of section 14.5 and runs/power_recovery.rst.
+
+15.4 Scan
+---------
+
+The seven registers of RESULT_STALL are synthesized with the rest, so both grades have 9,008 scan flops on 8 chains of
+1,126 flops each, and no flop of the function is off the chains. scan_en reaches 9,152 pins: 9,008 scan enables
+and the test enables of 144 clock gates. The caveats of section 7.1 on the metal change's flops do not apply.
+
+15.5 Power
+----------
+
+The table below gives each grade's workload power by sign-off (TT, at the grade's core period) against release 1.2's.
+
+======================  ==============  ==============  ==============  ==============
+Figure                  1.06, rel. 1.2  1.06, rel. 1.5  1.25, rel. 1.2  1.25, rel. 1.5
+======================  ==============  ==============  ==============  ==============
+data banks              17.92 mW        3.97 mW         20.98 mW        4.57 mW
+constant bank           3.24 mW         2.48 mW         3.79 mW         2.93 mW
+fixed memory estimates  23.00 mW        23.00 mW        23.00 mW        23.00 mW
+registers and logic     25.99 mW        17.19 mW        31.35 mW        20.60 mW
+clock tree and branch   4.25 mW         3.35 mW         5.17 mW         3.99 mW
+other cells             0.86 mW         0.59 mW         0.92 mW         0.81 mW
+total                   75.27 mW        50.59 mW        85.21 mW        55.90 mW
+======================  ==============  ==============  ==============  ==============
+
+Registers and logic are the lanes, correction unit, sequencer, packer, unpacker, crossing registers and the cells that
+synthesis named freely; other cells are the hold, port and spare cells. The bank gates take 14.7 mW and 17.3 mW, and
+the stage gates most of the rest. The figures are estimates, as section 12 gives.
