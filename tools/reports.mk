@@ -10,7 +10,7 @@ REPORT_THREADS ?= 4
 PARASITICS_DIR ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 
 .PHONY: report-paths report-classes report-scan-enable report-clock-gating report-cells report-model-arcs report-gate-duty report-power-units \
-        report-bank-leads
+        report-bank-leads report-gate-enables
 
 # Setup at the slow corner and hold at the fast one, one session each
 report-paths:
@@ -97,4 +97,16 @@ report-bank-leads:
 	         > $(REPORT_DIR)/bank_leads_$$corner.log 2>&1 \
 	         || { grep -E '^Error' $(REPORT_DIR)/bank_leads_$$corner.log; echo "FAIL bank leads, corner $$corner"; exit 1; }; \
 	     cat $(REPORT_DIR)/bank_leads_$$corner.rpt; \
+	 done
+
+# Enable setup at SS and hold at FF of each kind of clock gate, with sign-off's
+# parasitics
+report-gate-enables:
+	@mkdir -p $(REPORT_DIR)
+	@for corner in slow fast; do \
+	     env FLOW_BUILD=$(FLOW_DIR) PARASITICS_DIR=$(PARASITICS_DIR) CHECK_CORNER=$$corner \
+	         CHECK_REPORT=$(REPORT_DIR)/gate_enables_$$corner.rpt $(PNR) -threads $(REPORT_THREADS) -exit scripts/gate_enable_slack.tcl \
+	         > $(REPORT_DIR)/gate_enables_$$corner.log 2>&1 \
+	         || { grep -E '^Error' $(REPORT_DIR)/gate_enables_$$corner.log; echo "FAIL gate enables, corner $$corner"; exit 1; }; \
+	     cat $(REPORT_DIR)/gate_enables_$$corner.rpt; \
 	 done
