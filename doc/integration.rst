@@ -15,29 +15,41 @@ corner.
 The block comes in two speed grades of the same RTL, outline, pins and abstract: the 1.06 GHz block (core clock
 943 ps) and the 1.25 GHz grade (800 ps). Either grade can be placed in the cluster with the same footprint, pins and
 bumps; they differ in their netlist, their timing models and their power. The figures in these notes are those of the
-changed layouts of release 1.2 (section 1.1), which are the product. Sign-off's figures come from the record runs of
-their configurations weisshorn_rns_stall and weisshorn_rns_1250_stall, and the others from the project's reports and
-checks on the same databases. The change in metal keeps the outline, pins, abstract, power grid and scan chains of the
-base, so those figures hold for the base layouts as well. Where a figure differs between the grades, both are given.
-The compact derivative of release 1.3 has a footprint, pins and abstract of its own, and section 7 gives its figures.
+layouts of release 1.5 (section 1.1), which are the product. Sign-off's figures come from the record runs of their
+configurations weisshorn_rns and weisshorn_rns_1250, and the others from the project's reports and checks on the same
+databases. Where a figure differs between the grades, both are given. The compact derivative of release 1.4 has a
+footprint, pins and abstract of its own, and section 7 gives its figures.
 
-1.1 Layouts of Release 1.2
+1.1 Layouts of Release 1.5
 --------------------------
 
-Each grade has two layouts in release 1.2. The base is release 1.1's block with spare cells in its base layers
-(specification, section 8.4). The changed layout adds STATUS bit 5, RESULT_STALL (interface description, section 4.3),
-in metal alone on the routed base, and is the product of release 1.2. It has the base's cells, places, fill, pins, pin
-order and outline; its wiring on M1 to M7 and the vias V1 to V6 differs, and the grid layers V7 to M9 are the base's.
-``make`` builds the base and ``make layout LAYOUT=stall`` the changed layout, in build/flow/stall/ (build/flow_1250/stall/
-for the grade), with the same views as the base. The changed layout's timing models are committed as
-views/weisshorn_rns_stall_slow.lib and views/weisshorn_rns_stall_fast.lib (weisshorn_rns_1250_stall_* for the grade).
-Its abstract and pin order equal the base's and are the committed views/weisshorn_rns.lef and
-views/weisshorn_rns.pin_order, in both grades.
+Each grade has one layout in release 1.5, synthesized from the block's RTL with three changes:
 
-The spare map of each changed layout is committed as views/weisshorn_rns_stall.spares (views/weisshorn_rns_1250_stall.spares),
-written by scripts/check_spares.py: each cluster's name and centre, the clock of each of its flops, and the cells that
-the change took. A later change in metal takes its cells from the clusters that the map shows free, by the names of
-specification section 8.4. Its flops are clocked already and need no clock wiring, and they are on no scan chain.
+* STATUS bit 5, RESULT_STALL (interface description, section 4.3), which release 1.2 added in metal alone,
+* a clock gate on each bank, enabled by the bank's select (specification, section 14.9),
+* clock gates on the lanes' and the correction unit's once-per-coefficient stages (specification, section 15.2).
+
+Function, latency, rate, clocks, modes, port budgets and limits are those of release 1.2. So are the outline, the pins,
+the pin order and the abstract, which are the committed views/weisshorn_rns.lef and views/weisshorn_rns.pin_order in
+both grades. The timing models are new (section 1.2).
+
+``make`` builds the 1.06 GHz block in build/flow/ and ``make GRADE=1250`` the grade in build/flow_1250/.
+``make signoff`` and ``make signoff GRADE=1250`` rebuild them and sign them off under signoff/weisshorn_rns.toml and
+signoff/weisshorn_rns_1250.toml. Both grades are built from the product's sources, which are rtl/ and tb/ with
+eco/result_stall.patch, eco/bank_clock_gate.patch and eco/lane_clock_gate.patch applied in that order. rtl/ alone
+lacks the three changes. ``make sources`` writes the product's sources to build/src, and an integrator who needs the
+RTL as plain files can have them copied to a folder of choice with ``make sources SOURCES_OUT=dir``.
+
+The make of this release builds only these two layouts (LAYOUT=full, the default). The layouts of earlier releases
+build from their own commits, where their views are committed too. Release 1.2's base and changed layouts build from
+commit f9cf896 (``git checkout f9cf896 && make signoff``, with GRADE=1250 for the grade and LAYOUT=stall for the
+changed layout), and release 1.4's compact derivative from commit 8de80a3 (section 7).
+
+The spare map of each grade is committed as views/weisshorn_rns.spares (views/weisshorn_rns_1250.spares for the
+grade), written from the final layout by ``make check-spares-final``: each cluster's name and centre, the clock of
+each of its flops, and the cells that a change took. Release 1.5 takes none. A later change in metal takes its cells
+from the clusters that the map shows free, by the names of specification section 8.4. Its flops are clocked already
+and need no clock wiring, and they are on no scan chain.
 
 1.2 Hand-off Views
 ------------------
@@ -93,6 +105,11 @@ given in the table below.
      - yes
      - The floorplan check in CI holds the placed pins to the rule of section 2.2. Sign-off's rebuild comparison:
        equal to the committed file.
+   * - Spare map
+     - views/weisshorn_rns.spares
+     - yes, the grade's as views/weisshorn_rns_1250.spares
+     - Written by ``make check-spares-final``, which also checks the share and reach of the spares (section 5.2).
+       Sign-off does not compare it. The committed maps equal those written from the final layouts.
    * - Crossbar report
      - views/weisshorn_rns_crossbar.rpt
      - no
@@ -102,12 +119,13 @@ The GDS holds the two memories (fakeram_256x64 and fakeram7_64x256) as empty cel
 has no layout for them. The chip's GDS merge must supply them. final/ also holds the DEF and a netlist with supply pins
 (weisshorn_rns_power.v).
 
-The timing models are written in the func mode, one corner at a time, from the func constraints without their input
-drivers, so the parent applies its own. The grade's models are written at 800 ps and are named weisshorn_rns_1250_slow
-and weisshorn_rns_1250_fast; their cell is weisshorn_rns, as in the block's, so a parent loads the pair of the grade it
-places. scan_en and test_mode carry no arcs. The area in the models (14,900 um2 for the block, 15,141 um2 for the grade)
-is not the area of the outline, which the abstract gives. Both SPEF files come from the kit's single set of RC rules,
-and their parasitics differ only in rounding.
+The timing models are written in the func mode, each corner in a session of its own, from the func constraints
+without their input drivers, so the parent applies its own. The grade's models are written at 800 ps and are named
+weisshorn_rns_1250_slow and weisshorn_rns_1250_fast; their cell is weisshorn_rns, as in the block's, so a parent loads
+the pair of the grade it places. They replace release 1.2's models, which stay at that release's commit. scan_en and
+test_mode carry no arcs. The area in the models (14,760 um2 for the block, 14,973 um2 for the grade) is not the area
+of the outline, which the abstract gives. Both SPEF files come from the kit's single set of RC rules, and their
+parasitics differ only in rounding.
 
 The worst arcs of each model are given in the tables below beside the flat design's worst slack for the same ports,
 both in the func mode at the grade's own core period (``make report-model-arcs``). Arcs are read at 0 ps slew, with
@@ -118,14 +136,14 @@ views and are estimates. The first table gives the 1.06 GHz block.
 =============  =====  ==========  ========  =========  ========  =========
 Ports          Check  Clock       SS arc    SS slack   FF arc    FF slack
 =============  =====  ==========  ========  =========  ========  =========
-stream in      setup  clk_core    165.2 ps  +95.6 ps   76.4 ps   +287.6 ps
-stream in      hold   clk_core    174.8 ps  +46.6 ps   119.0 ps  +21.9 ps
-stream out     setup  clk_core    558.0 ps  +190.2 ps  314.6 ps  +359.9 ps
-stream out     hold   clk_core    354.6 ps  +65.9 ps   209.9 ps  +24.9 ps
-AXI4-Lite in   setup  clk_fabric  316.9 ps  +332.4 ps  152.9 ps  +603.8 ps
-AXI4-Lite in   hold   clk_fabric  164.4 ps  +50.9 ps   105.4 ps  +21.3 ps
-AXI4-Lite out  setup  clk_fabric  570.0 ps  +557.7 ps  317.7 ps  +727.6 ps
-AXI4-Lite out  hold   clk_fabric  363.7 ps  +92.2 ps   209.1 ps  +42.0 ps
+stream in      setup  clk_core    114.5 ps  +81.3 ps   44.5 ps   +283.8 ps
+stream in      hold   clk_core    247.9 ps  +27.7 ps   157.9 ps  +10.4 ps
+stream out     setup  clk_core    636.1 ps  +172.4 ps  369.4 ps  +338.6 ps
+stream out     hold   clk_core    404.4 ps  +57.8 ps   240.5 ps  +23.4 ps
+AXI4-Lite in   setup  clk_fabric  257.6 ps  +304.6 ps  116.0 ps  +589.6 ps
+AXI4-Lite in   hold   clk_fabric  254.6 ps  +43.3 ps   156.9 ps  +15.9 ps
+AXI4-Lite out  setup  clk_fabric  687.0 ps  +528.2 ps  390.0 ps  +704.2 ps
+AXI4-Lite out  hold   clk_fabric  439.4 ps  +88.3 ps   256.0 ps  +42.1 ps
 =============  =====  ==========  ========  =========  ========  =========
 
 The second table gives the 1.25 GHz grade.
@@ -133,23 +151,22 @@ The second table gives the 1.25 GHz grade.
 =============  =====  ==========  ========  =========  ========  =========
 Ports          Check  Clock       SS arc    SS slack   FF arc    FF slack
 =============  =====  ==========  ========  =========  ========  =========
-stream in      setup  clk_core    110.9 ps  +66.6 ps   52.1 ps   +232.8 ps
-stream in      hold   clk_core    169.4 ps  +57.2 ps   111.4 ps  +23.7 ps
-stream out     setup  clk_core    469.2 ps  +195.0 ps  270.5 ps  +314.0 ps
-stream out     hold   clk_core    342.7 ps  +56.8 ps   204.1 ps  +28.7 ps
-AXI4-Lite in   setup  clk_fabric  351.9 ps  +288.2 ps  180.3 ps  +572.0 ps
-AXI4-Lite in   hold   clk_fabric  169.3 ps  +54.1 ps   109.7 ps  +21.2 ps
-AXI4-Lite out  setup  clk_fabric  579.5 ps  +556.0 ps  319.4 ps  +729.9 ps
-AXI4-Lite out  hold   clk_fabric  361.5 ps  +80.7 ps   208.8 ps  +37.3 ps
+stream in      setup  clk_core    86.8 ps   +34.7 ps   34.7 ps   +215.6 ps
+stream in      hold   clk_core    221.2 ps  +45.9 ps   147.2 ps  +14.2 ps
+stream out     setup  clk_core    519.5 ps  +203.8 ps  300.1 ps  +316.2 ps
+stream out     hold   clk_core    386.8 ps  +48.6 ps   232.1 ps  +21.2 ps
+AXI4-Lite in   setup  clk_fabric  288.1 ps  +304.4 ps  133.8 ps  +589.3 ps
+AXI4-Lite in   hold   clk_fabric  225.6 ps  +44.3 ps   141.7 ps  +17.1 ps
+AXI4-Lite out  setup  clk_fabric  584.3 ps  +602.9 ps  333.4 ps  +746.3 ps
+AXI4-Lite out  hold   clk_fabric  413.9 ps  +88.8 ps   239.4 ps  +40.3 ps
 =============  =====  ==========  ========  =========  ========  =========
 
 An input arc is a constraint at the block's clock pin, so the flat slack is roughly the period less the uncertainty,
 the budget, the mean clock arrival and the arc. The rest of the difference is the input driver, which the model leaves
-out. The input arcs carry the 5% derate of the block's constraints. The clock-to-output arcs do not: at SS they are 28
-to 39 ps shorter (latest) and 9 to 13 ps longer (earliest) than the derated flat delay from the clock pin to the same
-port, so the parent must apply its own 5% cell-delay derate to the block's delay arcs, and not to its checks. The models
-also leave out the exceptions that end on an inner pin (the crossings' maximum delays and hold false paths), which makes
-them tighter there.
+out. The input arcs carry the 5% derate of the block's constraints. The clock-to-output arcs do not, so the parent must
+apply its own 5% cell-delay derate to the block's delay arcs, and not to its checks. The models also leave out the
+exceptions that end on an inner pin (the crossings' maximum delays and hold false paths), which makes them tighter
+there.
 
 The constraint files stand alone, one for each mode and corner. The port budgets of section 3.2, which the block's
 constraints count from the mean clock arrival at the registers, are written in them as plain commands that name the
@@ -157,10 +174,9 @@ register nearest that mean with -reference_pin. That register differs between th
 of its own. The header of each file gives the arrival of the reference registers at that corner.
 
 The crossbar report gives the worst setup slack and the routed length of the exchange for each of the 36 lane pairs.
-In the block the worst pair is lane 1 to lane 0 at +475.8 ps, with routed lengths from 41.3 to 208.8 um. In the grade
-it is lane 0 to its own operand at +332.0 ps, with lengths from 51.2 to 183.6 um. Global routing has no overflow in
-the exchange region of either. The overflow is that of the base's global route, because the change in metal routes
-its nets again incrementally and writes no overflow report.
+In the block the worst pair is lane 1 to its own operand at +475.6 ps, with routed lengths from 54.0 to 165.8 um. In
+the grade it is lane 5 to lane 1 at +319.2 ps, with lengths from 54.0 to 180.8 um. Global routing has no overflow in
+the exchange region of either grade, nor anywhere else on the die.
 
 2 Outline and Pins
 ==================
@@ -171,7 +187,7 @@ its nets again incrementally and writes no overflow report.
 The outline is 220.806 x 139.590 um (30,822 um2), with its origin at the south-west corner. The core is a 1.6:1
 rectangle of 216.486 x 135.270 um (501 rows of 0.27 um, 4,009 sites of 0.054 um), 2.16 um inside the outline on each
 side. The specification (section 8.1) derives it from the block's synthesized area at a starting utilization of 46%.
-The routed block holds 59,642 cells at 51.5% utilization, and the grade 61,490 cells at 52.4%.
+The routed block holds 56,770 cells at 51.1% utilization, and the grade 59,110 cells at 51.8%.
 
 The memories form one row along the north edge of the core, with the constant bank at the centre. The block must be
 placed in orientation N, so that its south edge faces the scratchpad and lane 0 lies at the west end. A mirrored block
@@ -235,25 +251,34 @@ of a register behind a port from that mean. Pin capacitance is taken from the SS
 =====  ==========  ========  =========  ========================  ======================
 Grade  Clock       Pin cap   Port regs  Mean SS / TT / FF         Offset SS / TT / FF
 =====  ==========  ========  =========  ========================  ======================
-1.06   clk_core    2.44 fF   879        254.8 / 192.4 / 157.1 ps  6.7 / 6.9 / 7.2 ps
-1.06   clk_fabric  7.88 fF   295        260.8 / 192.9 / 153.7 ps  4.8 / 3.8 / 3.1 ps
-1.25   clk_core    2.43 fF   881        254.1 / 191.4 / 156.3 ps  10.0 / 9.4 / 8.8 ps
-1.25   clk_fabric  8.61 fF   295        267.4 / 197.3 / 156.9 ps  4.7 / 2.9 / 2.1 ps
+1.06   clk_core    5.81 fF   878        322.4 / 242.4 / 197.1 ps  7.7 / 5.9 / 4.9 ps
+1.06   clk_fabric  0.77 fF   295        330.9 / 247.0 / 198.0 ps  3.3 / 2.1 / 2.1 ps
+1.25   clk_core    5.71 fF   881        311.7 / 235.2 / 191.7 ps  8.4 / 6.8 / 8.1 ps
+1.25   clk_fabric  8.19 fF   295        317.5 / 234.7 / 186.4 ps  3.3 / 3.2 / 3.3 ps
 =====  ==========  ========  =========  ========================  ======================
 
 The port budgets of section 3.2 count from this mean. The parent's tree must therefore clock the register at the far
 end of each port (the scratchpad for the streams, the fabric for AXI4-Lite) at the arrival on the block's clock pin plus
 the mean of the table, which it does by giving each block's clock pin that insertion delay when the tree is balanced.
-The two grades differ by up to 7 ps here, so a parent balanced for one grade must be rebalanced for the other. A
+The two grades differ by up to 13 ps here, so a parent balanced for one grade must be rebalanced for the other. A
 parent clock that arrives late takes the difference from the setup margin at the block's inputs and the hold margin at
 its outputs, and an early one the reverse.
 
-The fabric tree starts with four delay buffers in both grades, so that its mean arrival matches the core's and the test
-modes, which clock both trees from one waveform, need little hold repair between them. The constraints of every mode set
-a clock-path transition of 70 ps, and the largest clock slew at any pin of either tree is 62.6 ps at SS, 56.8 ps at TT
-and 55.2 ps at FF in the block, and 56.3, 50.7 and 49.9 ps in the grade. Each is at the input of a bank's clock buffer,
-except the grade's at SS, which is at a register's clock pin. The timing models give the shortest and longest paths of
-each tree as clock-tree-path arcs.
+The banks are clocked by a branch of their own, tapped at the clk_core pin ahead of the register tree's root, with each
+bank's clock gate at a hub below the bank row (specification, sections 14.5 and 15.3). Each bank's clock is aimed
+45 ps ahead of the registers' mean arrival at FF, where hold at the bank inputs binds. The register tree's root
+therefore carries delay buffers (four in the block, two in the grade) until the latest bank meets that aim, and trims
+ahead of the gates of the earlier banks bring them closer to it. Against release 1.2 this makes the core clock's
+insertion delay at FF 40 ps longer in the block and 35 ps longer in the grade. The clk_core pin, which also drives the
+branch's first repeater, has 5.81 fF against release 1.2's 2.44 fF (5.71 fF against 2.43 fF in the grade). A parent
+tree balanced for release 1.2 must be rebalanced for release 1.5.
+
+The fabric tree starts with delay buffers (seven in the block, six in the grade), so that its mean arrival follows the
+core's and the test modes, which clock both trees from one waveform, need little hold repair between them. The
+constraints of every mode set a clock-path transition of 70 ps, and the largest clock slew at any pin of either tree is
+55.1 ps at SS, 48.1 ps at TT and 45.1 ps at FF in the block, and 54.8, 48.5 and 45.5 ps in the grade. Each is at the
+constant bank's clock pin, except the block's at SS, which is at the input of a leaf buffer of the core tree. The
+timing models give the shortest and longest paths of each tree as clock-tree-path arcs.
 
 3.2 Port Budgets
 ----------------
@@ -284,9 +309,9 @@ budget.
 In the shift and capture modes each port is budgeted 0 to 4,000 ps of the 10 ns period against its own clock, with the
 same drivers and loads. scan_in[7] belongs to clk_fabric, and the other scan inputs and all scan outputs to clk_core.
 
-Both grades meet these budgets at SS, TT and FF in every mode. The block's worst setup slack is +58.4 ps and the
-grade's +37.2 ps (SS, func), and the worst hold slack is +11.7 ps in the block and +12.2 ps in the grade (FF). The
-grade also meets the block's 943 ps clock and 377 ps budgets, with +154.8 ps, so it can stand in for the block at its
+Both grades meet these budgets at SS, TT and FF in every mode. The block's worst setup slack is +44.5 ps and the
+grade's +32.8 ps (SS, func), and the worst hold slack is +8.1 ps in the block and +8.4 ps in the grade (FF). The
+grade also meets the block's 943 ps clock and 377 ps budgets, with +124.5 ps, so it can stand in for the block at its
 clock.
 
 3.3 Resets
@@ -356,31 +381,39 @@ they rest on the memory power below.
 =====  ================  ================  ============================================  =====
 Rail   1.06 GHz block    1.25 GHz grade    Worst point, both grades                      Limit
 =====  ================  ================  ============================================  =====
-VDD    1.44% (10.1 mV)   1.57% (11.0 mV)   data bank of lane 5, at (210.3, 116.6) um     3%
-VSS    1.93% (13.5 mV)   2.13% (14.9 mV)   data bank of lane 0, at (10.5, 116.2) um      3%
+VDD    0.91% (6.4 mV)    0.93% (6.5 mV)    data bank of lane 5, at (210.3, 116.6) um     3%
+VSS    1.22% (8.6 mV)    1.28% (9.0 mV)    data bank of lane 0, at (10.5, 116.2) um      3%
 =====  ================  ================  ============================================  =====
 
 The percentages are of the typical 0.7 V at which the power is computed. Against the slow corner's 0.63 V the worst
-drops are 2.1% (block) and 2.4% (grade).
+drops are 1.36% (block) and 1.42% (grade).
 
-The power of the testbench's workload run is given in the table below. The run streams four back-to-back tiles on
-alternating constant sets in the func mode, with the core clock at each grade's period, and the power is computed at
-TT. Its activity comes from a simulation without cell delays, so glitch power is left out.
+The power of the testbench's workload run is given in the table below beside that of release 1.2. The run streams
+four back-to-back tiles on alternating constant sets in the func mode, with the core clock at each grade's period, and
+the power is computed at TT. Its activity comes from a simulation without cell delays, so glitch power is left out.
 
-=============================  ===============  ===============
-Group                          1.06 GHz block   1.25 GHz grade
-=============================  ===============  ===============
-Sequential                     11.6 mW          13.7 mW
-Combinational                  15.2 mW          18.4 mW
-Clock tree                     4.3 mW           5.2 mW
-Memories (estimate)            44.2 mW          47.8 mW
-Total (estimate)               75.3 mW          85.2 mW
-=============================  ===============  ===============
+=============================  ===============  ===============  ===============  ===============
+Group                          1.06 GHz block   1.25 GHz grade   Release 1.2,     Release 1.2,
+                                                                 1.06 GHz         1.25 GHz
+=============================  ===============  ===============  ===============  ===============
+Sequential                     7.3 mW           8.6 mW           11.6 mW          13.7 mW
+Combinational                  10.3 mW          12.7 mW          15.2 mW          18.4 mW
+Clock tree                     3.5 mW           4.2 mW           4.3 mW           5.2 mW
+Memories (estimate)            29.4 mW          30.5 mW          44.2 mW          47.8 mW
+Total (estimate)               50.6 mW          55.9 mW          75.3 mW          85.2 mW
+=============================  ===============  ===============  ===============  ===============
 
 Leakage accounts for 1.0 mW of each total. The memory figures hold the 23 mW of the specification's estimates (3 mW per
 data bank and 5 mW for the constant bank), which sign-off adds to the memories' own Liberty power, and which do not
-grow with the clock. In the base layouts the spare cells draw 0.14 mW in the block and 0.17 mW in the grade, nearly all
-of it at the clock pins of the 110 spare flops.
+grow with the clock. The spare cells draw 0.14 mW in the block and 0.17 mW in the grade, nearly all of it at the clock
+pins of the 110 spare flops.
+
+Most of the saving comes from the bank clock gates. On the workload the data banks see a clock edge in 18.3% of the
+core cycles and the constant bank in 73.5% (18.4% and 74.0% in the grade), where release 1.2 clocked every bank in
+every cycle. The stage clock gates clock the lanes' once-per-coefficient stages in 12.6% of the cycles (12.7% in the
+grade). In both grades the saving rests on the kit's memory view, which charges every clock edge of a bank, selected or
+not. A memory whose unselected clock costs less would save less, and a cluster that takes other memories should not
+count on it.
 
 5 Test
 ======
@@ -401,19 +434,27 @@ capture      0        1          both at 10 ns, one pulse on both pins together
 scan_enable  free     1          both at 10 ns, from one waveform, scan_en timed from its pin
 ===========  =======  =========  ==========================================================================
 
-scan_en is also the test enable of the clock gates, so each gated register shifts. test_mode holds each reset copy
-deasserted, so that scan alone sets the state. A pattern is loaded in shift, captured with one pulse of the tester
-clock on both clock pins in capture, and unloaded in shift. In capture every flop loads its functional input and the
-clock gates follow their enables, and the paths between the two domains are timed as synchronous and meet setup and
-hold at SS and FF in both grades. The tester's side of the protocol (pulse position, input and output windows, shift
-count, the reset levels and the reset that must follow test) is given in the specification, section 7.1.
+scan_en is also the test enable of all 144 clock gates of the final netlist, the seven bank gates among them.
+test_mode holds each reset copy deasserted, so that scan alone sets the state. A pattern is loaded in shift, captured
+with one pulse of the tester clock on both clock pins in capture, and unloaded in shift. In capture every flop loads
+its functional input and the clock gates follow their enables, and the paths between the two domains are timed as
+synchronous and meet setup and hold at SS and FF in both grades. The tester's side of the protocol (pulse position,
+input and output windows, shift count, the reset levels and the reset that must follow test) is given in the
+specification, section 7.1.
+
+In the shift mode scan_en opens every gate, so each gated register shifts on every pulse. Each bank then sees every
+shift pulse as well, with its select, write enable, address and write data taken from the shifting registers, so the
+banks are read and written at random and hold undefined contents after a pattern. In the capture mode each gate
+follows the enable that the loaded state gives: a lane's stage gate opens only where the pattern sets the age bit of
+its stage, and a bank captures only where the pattern selects it. Pattern generation must treat the banks as black
+boxes whose outputs are unknown.
 
 The scan_enable mode times scan_en to every scan and test enable with the tester's 4 ns input budget, and it meets
 setup and hold at SS and FF in both grades. The tester changes it only in a 10 ns period without a clock pulse, before
-and after each capture. It reaches its last pin 1.32 ns (block) and 1.29 ns (grade) after the block's pin at SS, and
-its first pin 73 ps and 78 ps after it at FF (``make report-scan-enable``). The timer does not separate a scan flop's
-functional and scan inputs by scan_en, so the shift and capture modes time the same paths and gave the same slack in
-every corner.
+and after each capture. It reaches 9,152 pins, the 9,008 scan enables and the 144 test enables. Its last pin, a bank
+gate's test enable, is reached 1.01 ns (block) and 1.10 ns (grade) after the block's pin at SS, and its first pin
+81 ps and 86 ps after it at FF (``make report-scan-enable``). The timer does not separate a scan flop's functional and
+scan inputs by scan_en, so the shift and capture modes time the same paths and gave the same slack in every corner.
 
 5.2 Scan Chains
 ---------------
@@ -424,22 +465,22 @@ edge.
 =======  ===================  ====================  ============  ==============================================
 Chain    Input                Output                Flops         Domain
 =======  ===================  ====================  ============  ==============================================
-0 to 6   scan_in[0] to [6]    scan_out[0] to [6]    1,125 each    clk_core
-7        scan_in[7]           scan_out[7]           1,126         299 clk_fabric, lockup latch, 827 clk_core
+0 to 6   scan_in[0] to [6]    scan_out[0] to [6]    1,126 each    clk_core
+7        scan_in[7]           scan_out[7]           1,126         302 clk_fabric, lockup latch, 824 clk_core
 =======  ===================  ====================  ============  ==============================================
 
 Chain 7 starts in the fabric domain. A lockup latch (scan_lockup_7, a DLLx1_ASAP7_75t_L) follows its last fabric flop.
 It is clocked by clk_fabric and open while that clock is low, so it holds the last fabric value for half a cycle and
 absorbs the skew between the two trees. scan_in[7] is timed against clk_fabric, and each scan output against clk_core.
-A full load takes 1,126 shift cycles, set by chain 7.
+A full load takes 1,126 shift cycles.
 
-Of the 9,009 flops of the RTL of release 1.1, 9,001 are on the chains in both grades. The eight flops of the four
-reset copies stay plain flops and lie on no chain, and so do the 110 spare flops (specification, section 8.4). The
-seven of them that the change of release 1.2 takes for RESULT_STALL stay off the chains too: pattern generation
-must treat them as non-scan registers, and r_data_q[5] loads one of them on a STATUS read in capture. A simulation of
-the final netlist of each grade's changed layout shifted random bits through every chain and matched 1,144 of them at
-scan_out in chains 0 to 6 and 1,143 in chain 7. The equivalence check compares the netlist with scan_en and test_mode
-at 0 only, so the chains rest on that simulation.
+Of the 9,016 flops of the product's RTL, 9,008 are on the chains in both grades, the seven of RESULT_STALL among them,
+so no register of the function is left out. The eight flops of the four reset copies stay plain flops and lie on no
+chain, and so do the 110 spare flops (specification, section 8.4), of which release 1.5 takes none. The spares form 59
+clusters of 877 cells, 1.2% of the cell area, and every register lies within 13.6 um (block) or 13.7 um (grade) of a
+cluster. A simulation of the final netlist of each grade shifted random bits through every chain and matched 1,143 of
+them at scan_out in each chain. The equivalence check compares the netlist with scan_en and test_mode at 0 only, so the
+chains rest on that simulation.
 
 6 Open Points and Estimates
 ===========================
@@ -453,12 +494,13 @@ The points that remain open or estimated are given in the table below.
    * - Point
      - Effect on the cluster
    * - Memory views
-     - Both memories have typical-only Liberty views, in the changed layouts as in release 1.1. Sign-off derates their
-       delays and checks by 10%, and the timing of each path into or out of a memory, the memory power, the total power
-       and the static drop are estimates.
+     - Both memories have typical-only Liberty views, in both grades as in release 1.1. Sign-off derates their delays
+       and checks by 10%, and the timing of each path into or out of a memory, the memory power, the total power and
+       the static drop are estimates. The power saving of the bank clock gates rests on the view's charge for every
+       clock edge (section 4.2).
    * - DRC and LVS
-     - DRC ran the flow's deck on 65 of the die's 322 windows, because the kit has no sign-off deck. 78,234 markers in
-       the block and 77,351 in the grade lie in 14 rules that stock blocks break as well, and were not judged. The kit
+     - DRC ran the flow's deck on 65 of the die's 322 windows, because the kit has no sign-off deck. 77,894 markers in
+       the block and 79,905 in the grade lie in 14 rules that stock blocks break as well, and were not judged. The kit
        has no antenna rules. LVS traced metal and vias to the cells' pins without device extraction, and took the
        memories as their LEF pins. The chip's checks must cover the whole block with the memory layouts merged.
    * - Command crossing
@@ -478,23 +520,35 @@ The points that remain open or estimated are given in the table below.
    * - scan_en
      - The scan_enable mode times scan_en with the tester's 4 ns input budget (section 5.1). The tester must still
        change it only in a 10 ns period without a clock pulse, since the mode's hold check counts on that period.
-   * - RESULT_STALL flops
-     - The seven spare flops that the change took for RESULT_STALL are on no scan chain (section 5.2). Scan neither
-       loads nor unloads them, so pattern generation must treat them as non-scan registers.
+   * - Bank clock leads
+     - A trim adds 10 to 20 ps at FF and goes in only where the bank stays at or ahead of its aim, 45 ps before the
+       registers' mean arrival at FF. Some banks are therefore left ahead of the aim, by up to 20 ps in the block (lane
+       0's bank) and 24 ps in the grade (lane 1's bank), and none is behind it. An early bank takes the difference from
+       the setup margin of its write paths, which sign-off meets in both grades, and it is not seen at the ports.
+   * - Lane order, 1.25 GHz grade
+     - The placer puts the logic of lanes 0 and 1 of the grade in swapped order. By the median x of their cells, lane
+       0's logic lies at x = 54.7 um and lane 1's at x = 27.1 um, while lane 0's slot and bank stay at the west end.
+       It has no effect on any budget or view, and the grade's worst crossbar pair (lane 5 to lane 1, section 1.2)
+       keeps +319.2 ps.
    * - Sign-off
-     - Nothing is open: no sign-off item is pending, and the record runs of the base and changed layouts of both
-       grades gave SIGNOFF PASS. The timing models' clock-to-output arcs carry no OCV derate (section 1.2).
+     - Nothing is open: no sign-off item is pending, and the record runs of both grades gave SIGNOFF PASS, within their
+       workload power goals of 57.0 mW (block) and 64.0 mW (grade). The timing models' clock-to-output arcs carry no
+       OCV derate (section 1.2).
 
 7 Compact Derivative
 ====================
 
-Release 1.3 adds a compact derivative of the 1.06 GHz block for cluster floorplans that need the engine in less area
-(specification, section 14). It has the function of release 1.2's product, RESULT_STALL included, the same ports,
-clocks, modes, budgets and limits, and its own outline, pins, abstract and timing models. ``make layout LAYOUT=compact``
-builds it in build/flow_compact/, and signoff/weisshorn_rns_compact.toml signs it off. Release 1.4 gates each of its
-banks' clocks by the bank's select (specification, section 14.9), with the same outline, pins and abstract and new
-timing models. The figures below come from release 1.4's record run (runs/power_recovery.rst) and from the project's
-checks on the same layout.
+The compact derivative is the 1.06 GHz block on a smaller outline, for cluster floorplans that need the engine in less
+area (specification, section 14). Release 1.3 added it, and release 1.4 gated each of its banks' clocks by the bank's
+select (specification, section 14.9) on the same outline, pins and abstract. It has the function of release 1.2's
+product, RESULT_STALL included, the same ports, clocks, modes, budgets and limits, and its own outline, pins, abstract
+and timing models. It has the bank clock gates of release 1.5's grades but not their stage clock gates.
+
+The derivative is release 1.4 and builds from commit 8de80a3
+(``git checkout 8de80a3 && make signoff LAYOUT=compact``), which builds it in build/flow_compact/ and signs it off
+under signoff/weisshorn_rns_compact.toml.
+Its views are committed at that commit, and the make of release 1.5 does not build it. The figures below are release
+1.4's, from that release's record run and from the project's checks on the same layout.
 
 7.1 Outline and Pins
 --------------------
@@ -504,9 +558,9 @@ The outline is 193.104 x 122.310 um (23,619 um2, 23.4% less than the block), wit
 utilization. The bank row, its order and orientations, the layers and the boundary are those of section 2, with the
 banks at the north edge of the smaller core. The pin rule is the block's: slots 0 to 5 take 28.1 um each on the south
 edge, the four handshakes sit at x = 86.7 to 87.9 um, and slots 6 and 7 are packed at the east end from
-x = 172.6 um. The west edge holds the same 134 pins from y = 73.7 um down. The pin order is committed as
-views/weisshorn_rns_compact.pin_order and the abstract as views/weisshorn_rns_compact.lef, both written from the
-derivative's final database; neither equals the block's, so the derivative takes a footprint of its own in the
+x = 172.6 um. The west edge holds the same 134 pins from y = 73.7 um down. The pin order is committed at that release's
+commit as views/weisshorn_rns_compact.pin_order and the abstract as views/weisshorn_rns_compact.lef, both written from
+the derivative's final database; neither equals the block's, so the derivative takes a footprint of its own in the
 cluster.
 
 7.2 Clocks and Timing Models
@@ -514,9 +568,9 @@ cluster.
 
 The derivative's banks are clocked by a branch of their own, tapped at the clk_core pin ahead of the tree's root
 buffer, with each bank's clock gate at its hub (specification, sections 14.5 and 14.9). Its first repeater raises the
-clk_core pin capacitance in the SS model to 5.30 fF (2.44 fF in the block, 6.69 fF in release 1.3's derivative);
-clk_fabric has 8.52 fF. The mean register arrival from the clock pins, which the port budgets count from, and the
-farthest port register from it are given in the table below.
+clk_core pin capacitance in the SS model to 5.30 fF (6.69 fF in release 1.3's derivative); clk_fabric has 8.52 fF.
+The mean register arrival from the clock pins, which the port budgets count from, and the farthest port register from
+it are given in the table below.
 
 ==========  =========  ========================  ======================
 Clock       Port regs  Mean SS / TT / FF         Offset SS / TT / FF
@@ -525,23 +579,23 @@ clk_core    881        264.2 / 198.1 / 160.8 ps  5.1 / 3.5 / 2.8 ps
 clk_fabric  295        268.3 / 197.5 / 156.4 ps  3.0 / 2.1 / 1.9 ps
 ==========  =========  ========================  ======================
 
-The means differ from the block's by up to 16 ps and from release 1.3's derivative by up to 6 ps, so a parent tree
-balanced for either must be rebalanced for this one. The largest clock slew at any pin of either tree is 55.7 ps at
-SS (a register's clock pin), 47.5 ps at TT and 44.5 ps at FF (the constant bank's clock pin), against the
-constraints' 70 ps. The SS and FF timing models of the func mode are committed as views/weisshorn_rns_compact_slow.lib
-and views/weisshorn_rns_compact_fast.lib, each written in a session of its own corner, like the block's (section 1.2).
-They differ from release 1.3's; the abstract and the pin order do not.
+The means differ from release 1.5's block by up to 63 ps and from release 1.3's derivative by up to 6 ps, so a parent
+tree balanced for either must be rebalanced for this one. The largest clock slew at any pin of either tree is 55.7 ps
+at SS (a register's clock pin), 47.5 ps at TT and 44.5 ps at FF (the constant bank's clock pin), against the
+constraints' 70 ps. The SS and FF timing models of the func mode are committed at that release's commit as
+views/weisshorn_rns_compact_slow.lib and views/weisshorn_rns_compact_fast.lib, each written in a session of its own
+corner, like the block's (section 1.2). They differ from release 1.3's; the abstract and the pin order do not.
 
 7.3 Power and Drop
 ------------------
 
 The grid, the straps and the bump lattice are the block's (section 4.1). On the derivative's die the arrays give 8 VDD
 bumps at (25 + 50 i, 25 + 50 j) um, i = 0 to 3, j = 0 to 1, and 6 VSS bumps at (50 + 50 i, 50 + 50 j) um, i = 0 to 2,
-j = 0 to 1, listed as source points in signoff/bumps_compact.toml. The workload power is 60.0 mW (sequential 11.6 mW,
-combinational 14.8 mW, clock tree 4.2 mW and memories 29.4 mW, of which 1.0 mW is leakage; release 1.3: 74.8 mW), and
-the static drop is 1.03% on VDD and 1.33% (9.3 mV) on VSS, at the data bank of lane 0. Both rest on the memories'
-typical-only views and are estimates. The drop holds only with the bumps on this lattice relative to the derivative's
-origin.
+j = 0 to 1, listed as source points in signoff/bumps_compact.toml at that release's commit. The workload power is
+60.0 mW (sequential 11.6 mW, combinational 14.8 mW, clock tree 4.2 mW and memories 29.4 mW, of which 1.0 mW is
+leakage; release 1.3: 74.8 mW), and the static drop is 1.03% on VDD and 1.33% (9.3 mV) on VSS, at the data bank of
+lane 0. Both rest on the memories' typical-only views and are estimates. The drop holds only with the bumps on this
+lattice relative to the derivative's origin.
 
 The saving comes from the bank clock gates: on the workload the data banks see a clock edge in 18.3% of the core
 cycles and the constant bank in 73.5%. It rests on the kit's memory view, which charges every clock edge of a bank,
@@ -551,12 +605,9 @@ should not count on it.
 7.4 Test and Spares
 -------------------
 
-The seven registers of RESULT_STALL are on the scan chains, which hold 9,008 flops in 8 chains of 1,126 each; the
-caveat of section 6 on the change's flops does not apply to the derivative. scan_en reaches 9,103 pins, the seven bank
-gates' test enables among them. In the shift mode scan_en opens every bank gate, so each bank sees every shift pulse
-with its select, write enable, address and write data taken from the shifting registers: the banks are read and
-written at random and hold undefined contents after a pattern, as in the block. In the capture mode the bank gates
-follow the selects that the loaded state gives, so a bank captures only where the pattern selects it; pattern
-generation treats the banks as black boxes. The tester's shift count follows from the
-chain length. The derivative has 55 spare clusters (811 cells, 96 flops on no chain, 1.1% of the cell area) on a
-17 um grid, mapped in views/weisshorn_rns_compact.spares, and every register lies within 11.5 um of a cluster.
+The seven registers of RESULT_STALL are on the scan chains, which hold 9,008 flops in 8 chains of 1,126 each, as in
+both grades of release 1.5. scan_en reaches 9,103 pins, the seven bank gates' test enables among them. In the shift
+and capture modes the bank gates behave as in the grades (section 5.1), and pattern generation treats the banks as
+black boxes. The tester's shift count follows from the chain length. The derivative has 55 spare clusters (811 cells,
+96 flops on no chain, 1.1% of the cell area) on a 17 um grid, mapped in views/weisshorn_rns_compact.spares at that
+release's commit, and every register lies within 11.5 um of a cluster.

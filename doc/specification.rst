@@ -530,8 +530,9 @@ sets, and test_mode keeps every reset copy deasserted. Because both domains capt
 them are timed as synchronous in the capture mode, and their setup and hold are met at both corners like any other
 path. A capture with one clock alone would need the other domain's captures masked, which the block does not provide.
 
-The tester's side of the protocol is given in the table below. The figures for scan_en are those of the 1.25 GHz grade's
-final layout, which has the later arrival of the two (``make report-scan-enable``).
+The tester's side of the protocol is given in the table below. The figures for scan_en are the latest arrival of the
+two grades' release 1.5 layouts at SS (the 1.25 GHz grade's) and the earliest at FF (the 1.06 GHz block's), by
+``make report-scan-enable``.
 
 =====================  ==========================================================================================
 Item                   Rule
@@ -544,8 +545,8 @@ Load and unload        1,126 shift pulses, set by chain 7, with the unload of on
                        the next
 Capture                one pulse in the capture mode after each load
 scan_en                changed only in a 10 ns period without a clock pulse, before and after each capture. It
-                       reaches its last pin 1.4 ns after the block's pin at the slow corner and its first after
-                       78 ps at the fast corner.
+                       reaches its last pin 1.10 ns after the block's pin at the slow corner and its first after
+                       81 ps at the fast corner.
 test_mode              1 throughout the test. rst_core_n and rst_fabric_n are held high.
 Leaving test           test_mode falls with both clocks idle, and a reset of both domains of at least the minimum
                        length of section 6.3 must follow before the functional mode, because the state left by the
@@ -972,7 +973,9 @@ correction unit                sum and alpha                                    
 =============================  ==================================================  ===========  =============
 
 Each enable comes from one bit of the valid_age shift register through the OR with the reset, so it settles early in
-the cycle. A stage's register is loaded only in its own cycle, and the next coefficient reloads it no earlier than
+the cycle. On the record layouts, with sign-off's parasitics (``make report-gate-enables``), the stage gates' enables
+meet setup at SS by at least +341.2 ps at 943 ps and +205.9 ps at 800 ps, and hold at FF by at least +95.0 ps and
++88.9 ps. The bank gates' selects, which arrive later, meet setup by +88.7 ps and +97.0 ps. A stage's register is loaded only in its own cycle, and the next coefficient reloads it no earlier than
 seven cycles later, after it has been read, also with back-to-back coefficients, with gaps between them and under
 backpressure, which only delays reads. After a reset the gated registers hold the values that the open gates loaded
 during it, and nothing reads them before their first load. The gates take scan_en as their test enable, so every
