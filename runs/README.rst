@@ -56,6 +56,16 @@ scan_enable in flow (6)   (6)      slack          +50.4      0    +8.8       0  
 lane fences (6)           (6)      slack, power   +46.8      0    +7.0       0         n/a  n/a       n/a
 compact 1.4, record       caf16b5  SIGNOFF PASS   +50.4      0    +8.8       0         0    9,034     56,361
 release 1.4, compact      8de80a3  SIGNOFF PASS   +50.4      0    +8.8       0         0    9,034     56,361
+1.06, closest trim (7)    (7)      slack, power   +45.2      0    +9.6       0         n/a  n/a       57,033 (flow)
+1.25, closest trim (7)    (7)      slack, power   +31.4      0    +8.1       0         n/a  n/a       n/a
+1.06 GHz, lockup (8)      06c8bed  sign-off FAIL  n/a        n/a  n/a        0         n/a  n/a       n/a
+scaling input copy (7)    (7)      slack, power   +35.4      0    +8.6       0         n/a  n/a       n/a
+rel. 1.2 base, 1.06 (9)   f9cf896  slack, power   +58.4      0    +11.7      0         n/a  n/a       n/a
+rel. 1.2 base, 1.25 (9)   f9cf896  slack, power   +37.2      0    +12.2      0         n/a  n/a       n/a
+1.06 GHz 1.5, record      0781624  SIGNOFF PASS   +44.5      0    +8.1       0         0    9,114     56,770
+1.25 GHz 1.5, record      0781624  SIGNOFF PASS   +32.8      0    +8.4       0         0    9,328     59,110
+release 1.5, 1.06 GHz     ccd7e31  SIGNOFF PASS   +44.5      0    +8.1       0         0    9,114     56,770
+release 1.5, 1.25 GHz     ccd7e31  SIGNOFF PASS   +32.8      0    +8.4       0         0    9,328     59,110
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -81,6 +91,36 @@ buffers), the gates at the hub (4,417), the tree step's repairs on a global rout
 (its hold fault at one scan enable led to the scan_enable mode in the flow), and lane fences (3,756). The record's
 layout is that of the scan_enable trial.
 
+(7) Trials of release 1.5 judged with sign-off's slack and power checks alone and not committed as such
+(runs/release_1_5.rst, sections 3 and 5): the bank leads with the trim that comes closest to the aim, in both grades,
+and a copy of the product's upper bits for the scaling reducer (49.86 mW against 50.61 mW, setup below the +40 ps bar).
+
+(8) The first record run of the 1.06 GHz grade, stopped after sign-off's crossings check failed on the RESULT_STALL
+flag's first stage ahead of chain 7's lockup latch (runs/release_1_5.rst, section 4).
+
+(9) Release 1.2's base layouts built again from their commit for release 1.5's comparison, with sign-off's power and
+slack checks: 75.272 and 85.214 mW, the recorded figures.
+
+Releases are listed in the table below, with the commit that builds each product. Every product was judged from a
+clean checkout of its commit with ``make signoff`` and its release bars.
+
+=======  ========  ====================================================================================================
+Release  Commit    Products
+=======  ========  ====================================================================================================
+1.0      c40283c   the 1.06 GHz block
+1.1      b3067ad   the 1.06 GHz block and the 1.25 GHz grade, with the capture mode and the clock-path limit
+1.2      f9cf896   each grade's base with spare cells, and STATUS bit 5 RESULT_STALL in metal alone on it
+                   (``LAYOUT=base``, ``LAYOUT=stall``), judged again at 922575a
+1.3      922575a   the compact derivative (``LAYOUT=compact``) on a die 23.4% smaller
+1.4      8de80a3   the compact derivative with its bank clocks gated, 60.0 mW against 74.8 mW
+1.5      ccd7e31   both grades from RTL with RESULT_STALL, bank and stage clock gates: 50.6 mW and 55.9 mW
+                   against release 1.2's 75.3 mW and 85.2 mW
+=======  ========  ====================================================================================================
+
+The layouts of releases 1.0 and 1.1 were built again from their commits during release 1.3, release 1.3's derivative
+during release 1.4 (its final DEF equal to that release run's), and release 1.2's bases during release 1.5 (their
+recorded power and slack).
+
 The records are:
 
 * trial_lanes.rst: the choice of L from the placed cell counts.
@@ -103,6 +143,9 @@ The records are:
 * compact.rst: the compact derivative of release 1.3, its floorplan trials, bank clocks, spares, the record and release
   runs, and a comparison with the block's base.
 * reset_delays.rst: the reset delay harness and its results on the changed layouts and the derivative.
+* release_1_5.rst: release 1.5's gated grades, where their power goes, the stage gates and their faults, the bank
+  clock leads and their cause, the flow's fixes for every layout, the logic measures tried, and the record and release
+  runs against release 1.2.
 * power_recovery.rst: release 1.4's bank clock gates in the compact derivative, where its power goes, the trials of the
   gates in the bank clock branch and of the repairs after the tree, the port registers' hold buffers, the lane order,
   the logic measures, and the record and release runs against release 1.3.
