@@ -87,26 +87,23 @@ report-model-arcs:
 	    --out $(REPORT_DIR)/model_arcs.rpt
 	@cat $(REPORT_DIR)/model_arcs.rpt
 
-# Each bank's clock lead over the registers' mean arrival, stage by stage, at
-# FF and SS with sign-off's parasitics
-report-bank-leads:
+# corner_report SCRIPT, NAME: a report script at FF and SS on sign-off's
+# parasitics, one session each
+define corner_report
 	@mkdir -p $(REPORT_DIR)
 	@for corner in fast slow; do \
 	     env FLOW_BUILD=$(FLOW_DIR) PARASITICS_DIR=$(PARASITICS_DIR) CHECK_CORNER=$$corner \
-	         CHECK_REPORT=$(REPORT_DIR)/bank_leads_$$corner.rpt $(PNR) -threads $(REPORT_THREADS) -exit scripts/bank_leads.tcl \
-	         > $(REPORT_DIR)/bank_leads_$$corner.log 2>&1 \
-	         || { grep -E '^Error' $(REPORT_DIR)/bank_leads_$$corner.log; echo "FAIL bank leads, corner $$corner"; exit 1; }; \
-	     cat $(REPORT_DIR)/bank_leads_$$corner.rpt; \
+	         CHECK_REPORT=$(REPORT_DIR)/$(2)_$$corner.rpt $(PNR) -threads $(REPORT_THREADS) -exit scripts/$(1).tcl \
+	         > $(REPORT_DIR)/$(2)_$$corner.log 2>&1 \
+	         || { grep -E '^Error' $(REPORT_DIR)/$(2)_$$corner.log; echo "FAIL $(2), corner $$corner"; exit 1; }; \
+	     cat $(REPORT_DIR)/$(2)_$$corner.rpt; \
 	 done
+endef
 
-# Enable setup at SS and hold at FF of each kind of clock gate, with sign-off's
-# parasitics
+# Each bank's clock lead over the registers' mean arrival, stage by stage
+report-bank-leads:
+	$(call corner_report,bank_leads,bank_leads)
+
+# Enable hold at FF and setup at SS of each kind of clock gate
 report-gate-enables:
-	@mkdir -p $(REPORT_DIR)
-	@for corner in slow fast; do \
-	     env FLOW_BUILD=$(FLOW_DIR) PARASITICS_DIR=$(PARASITICS_DIR) CHECK_CORNER=$$corner \
-	         CHECK_REPORT=$(REPORT_DIR)/gate_enables_$$corner.rpt $(PNR) -threads $(REPORT_THREADS) -exit scripts/gate_enable_slack.tcl \
-	         > $(REPORT_DIR)/gate_enables_$$corner.log 2>&1 \
-	         || { grep -E '^Error' $(REPORT_DIR)/gate_enables_$$corner.log; echo "FAIL gate enables, corner $$corner"; exit 1; }; \
-	     cat $(REPORT_DIR)/gate_enables_$$corner.rpt; \
-	 done
+	$(call corner_report,gate_enable_slack,gate_enables)
