@@ -6,11 +6,6 @@
 # final layout is timed in func with sign-off's parasitics of that corner.
 
 source flow/settings.tcl
-set corner   $::env(CHECK_CORNER)
-set tag      [dict get {slow SS fast FF} $corner]
-set db       $build_dir/6_final.odb
-set spef     $::env(PARASITICS_DIR)/$tag.spef
-set sdc      $func_sdc
 source scripts/signoff_session.tcl
 
 set check [dict get {slow max fast min} $corner]

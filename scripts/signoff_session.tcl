@@ -1,8 +1,17 @@
 # ============================================================================
 # signoff_session.tcl  final layout timed with sign-off's parasitics
 # ============================================================================
-# Sourced with tag (SS, TT or FF), db, spef and sdc set.
+# Sourced with tag (SS, TT or FF), db, spef and sdc set. A report that sets
+# none of them times the final layout in func at CHECK_CORNER, with the
+# parasitics in PARASITICS_DIR.
 
+if {![info exists tag]} {
+    set corner $::env(CHECK_CORNER)
+    set tag    [dict get {slow SS typical TT fast FF} $corner]
+    set db     $build_dir/6_final.odb
+    set spef   $::env(PARASITICS_DIR)/$tag.spef
+    set sdc    $func_sdc
+}
 if {![file exists $db]} { error "no database $db" }
 if {![file exists $spef]} { error "no parasitics $spef" }
 
