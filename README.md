@@ -33,7 +33,8 @@ The figures below come from the record runs of both grades (`signoff run ... --r
 ccd7e31, runs/release_1_5.rst), against release 1.2's records. Release 1.2's base layouts, whose figures its changed
 layouts share, were built again from f9cf896 for this comparison and gave their recorded power and slack. The release
 runs from clean checkouts at ccd7e31 rebuilt the same final layouts byte for byte and gave SIGNOFF PASS with the same
-figures. Later commits change only documents, records, the committed spare maps and two report scripts.
+figures. Later commits change only documents, records, the committed spare maps, and report scripts with the session
+script that they share with the reset delay harness, whose results are unchanged.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | 1.06 GHz | Release 1.5 | Release 1.2 | 1.25 GHz | Release 1.5 | Release 1.2 |
 |---|---|---|---|---|---|---|
