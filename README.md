@@ -44,7 +44,7 @@ script that they share with the reset delay harness, whose results are unchanged
 | Stream, AXI4-Lite and test-mode budgets | 377 ps streams, 943 ps AXI4-Lite | met | met | 320 ps streams | met | met |
 | Workload power (TT) | at most 57.0 mW | 50.6 mW | 75.3 mW | at most 64.0 mW | 55.9 mW | 85.2 mW |
 | SLVT share | at most 28% of cells | 0.8% | 1.1% | at most 28% | 4.1% | 0.5% |
-| Static IR drop | at most 3% per rail | 0.91% VDD, 1.22% VSS | 1.93% | at most 3% | 0.93%, 1.28% | 2.13% |
+| Static IR drop | at most 3% per rail | 0.91% VDD, 1.22% VSS | 1.93% VSS | at most 3% | 0.93%, 1.28% | 2.13% VSS |
 | Bank read to result write | at most L + 15 = 21 cycles | 20 | 20 | the same | 20 | 20 |
 | Sustained rate | L + 1 = 7 cycles per coefficient | 7.0 | 7.0 | the same | 7.0 | 7.0 |
 | Die, abstract, pin order | 30,822 um2, release 1.2's views | unchanged | | the block's | unchanged | |
@@ -90,9 +90,9 @@ Open or estimated, and listed in the run records and doc/integration.rst:
 - DRC runs the flow's deck on the windows that sign-off samples; the kit has no sign-off deck and no antenna rules.
 - The timing models' clock-to-output arcs carry no OCV derate, so the parent applies its own (doc/integration.rst).
 - The bank clocks are set at FF on global routes. The trims come in steps of 10 to 20 ps and stop at the aim, so
-  banks are clocked up to 20 ps ahead of their 45 ps aim (runs/release_1_5.rst, section 3).
-- In the 1.25 GHz grade the placer puts lane 1's logic west of lane 0's; every budget is met, and the floorplan check
-  holds the lane order only in the derivative.
+  banks are clocked up to 20 ps (block) and 24 ps (grade) ahead of their 45 ps aim (runs/release_1_5.rst, section 3).
+- In the 1.25 GHz grade the placer puts lane 1's logic west of lane 0's; every budget is met. The floorplan check can
+  hold the lane order (`--lane-order`, as in release 1.4's derivative), but the grades do not ask it.
 - A copy of the product bits for the scaling reduction saved a further 0.75 mW in the 1.06 GHz grade but left setup at
   +35.4 ps, below the +40 ps bar, and was not kept (runs/release_1_5.rst, section 5).
 
