@@ -103,7 +103,7 @@ tools/README.rst lists with their versions and the steps they run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, the function checks of the product's sources (design, testbench, coverage and mutants), the block's RTL under the testbench in tb/, the flow through placement of both grades with the early sign-off and the floorplan, spare and scan checks, and equivalence of the 1.06 GHz grade's placed netlist, the function checks and the layouts side by side (13 minutes at c57979e, beside both grades' release runs) |
+| `make ci` | the test command: model self-check, the function checks of the product's sources (design, testbench, coverage and mutants), the block's RTL under the testbench in tb/, the flow through placement of both grades with the early sign-off and the floorplan, spare and scan checks, and equivalence of the 1.06 GHz grade's placed netlist, the function checks and the layouts side by side (11 minutes at ef52240, and 13 at c57979e beside both grades' release runs) |
 | `make` | every result of the 1.06 GHz block from the committed files: the sources, synthesis to GDS, the hand-off views and the crossbar report |
 | `make sources` | the product's sources in build/src (`SOURCES_OUT=dir` also copies them to dir) |
 | `make layout` | synthesis to GDS and the hand-off views in build/flow/ |
