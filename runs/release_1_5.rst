@@ -345,7 +345,7 @@ Source  Target  1.06 GHz, rel. 1.2   1.06 GHz, rel. 1.5   1.25 GHz, rel. 1.2   1
 5       5       +539.1 ps, 95.0 um   +495.6 ps, 134.8 um  +383.5 ps, 100.7 um  +356.8 ps, 162.3 um
 ======  ======  ===================  ===================  ===================  ===================
 
-In the 1.25 GHz grade the placer put lane 1's logic west of lane 0's (medians 27.2 and 54.7 um); the 1.06 GHz grade's
+In the 1.25 GHz grade the placer put lane 1's logic west of lane 0's (medians 27.1 and 54.7 um on the final layout); the 1.06 GHz grade's
 lanes lie in order. Every budget is met, and the lane-order check of the floorplan script applies to the derivative
 only.
 
