@@ -25,17 +25,15 @@ $(error GRADE must be 1060 or 1250)
 endif
 
 # Layout: full is each grade's layout on the block's outline, synthesized from
-# the product's sources (rtl/ with the patches in SOURCE_PATCHES applied). The
-# layouts of earlier releases build from their own commits: release 1.2's
-# base and metal change (LAYOUT=base, stall) from f9cf896, release 1.4's
-# compact derivative (LAYOUT=compact) from 8de80a3.
+# the RTL in rtl/. The layouts of earlier releases build from their own
+# commits: release 1.2's base and metal change (LAYOUT=base, stall) from
+# f9cf896, release 1.4's compact derivative (LAYOUT=compact) from 8de80a3,
+# and release 1.5's grades from ccd7e31.
 LAYOUT ?= full
 SETTINGS_ARGS  := --settings flow/settings.tcl
 ifneq ($(LAYOUT),full)
 $(error LAYOUT=$(LAYOUT) builds from its release commit: base and stall from f9cf896, compact from 8de80a3)
 endif
-SOURCE_DIR     := build/src/
-SOURCE_PATCHES := eco/result_stall.patch eco/bank_clock_gate.patch eco/lane_clock_gate.patch
 # Both grades keep the outline frozen from release 1.0's RTL
 OUTLINE_CHECK  := --block-outline
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
@@ -51,8 +49,7 @@ all: layout check-crossbar
 # Bounded proofs of the clock crossings under resets
 # ----------------------------------------------------------------------------
 # The tasks with pulses shorter than the claim needs are expected to fail, and
-# each run passes only when every task ends as expected. The RESULT_STALL
-# proof reads a patched copy of the sources.
+# each run passes only when every task ends as expected.
 .PHONY: proof-crossing proof-stall
 proof-crossing:
 	@mkdir -p build/formal
@@ -61,9 +58,7 @@ proof-crossing:
 	@grep -E 'DONE' build/formal/cmd_core_resets.log
 
 proof-stall:
-	@rm -rf build/formal/stall_src && mkdir -p build/formal/stall_src
-	@cp -r rtl tb build/formal/stall_src/
-	patch -p1 -s -d build/formal/stall_src < eco/result_stall.patch
+	@mkdir -p build/formal
 	sby -j 4 -f --prefix build/formal/stall_crossing tests/formal/stall_crossing.sby > build/formal/stall_crossing.log 2>&1 \
 	    || { grep -E 'DONE|ERROR' build/formal/stall_crossing.log; exit 1; }
 	@grep -E 'DONE' build/formal/stall_crossing.log

@@ -1,27 +1,27 @@
 {
   "top": "weisshorn_rns",
   "files": [
-    "build/src/rtl/rns_pkg.sv",
-    "build/src/rtl/rns_axil_regs.sv",
-    "build/src/rtl/rns_booth_encode.sv",
-    "build/src/rtl/rns_booth_rows.sv",
-    "build/src/rtl/rns_clock_gate.sv",
-    "build/src/rtl/rns_cmd_core.sv",
-    "build/src/rtl/rns_const_bank.sv",
-    "build/src/rtl/rns_correction.sv",
-    "build/src/rtl/rns_crossbar.sv",
-    "build/src/rtl/rns_csa_tree.sv",
-    "build/src/rtl/rns_data_bank.sv",
-    "build/src/rtl/rns_engine.sv",
-    "build/src/rtl/rns_lane.sv",
-    "build/src/rtl/rns_load_unpacker.sv",
-    "build/src/rtl/rns_mont_reduce.sv",
-    "build/src/rtl/rns_mul28.sv",
-    "build/src/rtl/rns_reset_sync.sv",
-    "build/src/rtl/rns_result_packer.sv",
-    "build/src/rtl/rns_row_register.sv",
-    "build/src/rtl/rns_sync_2ff.sv",
-    "build/src/rtl/weisshorn_rns.sv"
+    "rtl/rns_pkg.sv",
+    "rtl/rns_axil_regs.sv",
+    "rtl/rns_booth_encode.sv",
+    "rtl/rns_booth_rows.sv",
+    "rtl/rns_clock_gate.sv",
+    "rtl/rns_cmd_core.sv",
+    "rtl/rns_const_bank.sv",
+    "rtl/rns_correction.sv",
+    "rtl/rns_crossbar.sv",
+    "rtl/rns_csa_tree.sv",
+    "rtl/rns_data_bank.sv",
+    "rtl/rns_engine.sv",
+    "rtl/rns_lane.sv",
+    "rtl/rns_load_unpacker.sv",
+    "rtl/rns_mont_reduce.sv",
+    "rtl/rns_mul28.sv",
+    "rtl/rns_reset_sync.sv",
+    "rtl/rns_result_packer.sv",
+    "rtl/rns_row_register.sv",
+    "rtl/rns_sync_2ff.sv",
+    "rtl/weisshorn_rns.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,8 +51,8 @@
   "bench": {
     "top": "weisshorn_rns_tb",
     "files": [
-      "build/src/tb/rns_bench_pkg.sv",
-      "build/src/tb/weisshorn_rns_tb.sv"
+      "tb/rns_bench_pkg.sv",
+      "tb/weisshorn_rns_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -32,7 +32,9 @@ module rns_axil_regs #(
   input  logic                 engine_busy,
   input  logic                 drop_fabric,
   input  logic                 cmd_ack,
+  input  logic                 result_stall,
 
+  output logic                 stall_toggle,
   output logic                 cmd_req,
   output logic                 cmd_queue,
   output logic [2:0]           cmd_set,
@@ -81,6 +83,7 @@ module rns_axil_regs #(
   logic core_reset_seen;
   logic drop_fabric_seen;
   logic engine_busy_seen;
+  logic result_stall_seen;
 
   rns_sync_2ff #(
     .WIDTH (1)
@@ -91,11 +94,11 @@ module rns_axil_regs #(
   );
 
   rns_sync_2ff #(
-    .WIDTH (3)
+    .WIDTH (4)
   ) u_sync_status (
     .clk (clk),
-    .d   ({engine_busy, drop_fabric, core_in_reset}),
-    .q   ({engine_busy_seen, drop_fabric_seen, core_reset_seen})
+    .d   ({result_stall, engine_busy, drop_fabric, core_in_reset}),
+    .q   ({result_stall_seen, engine_busy_seen, drop_fabric_seen, core_reset_seen})
   );
 
   // ============================================================================
@@ -265,6 +268,18 @@ module rns_axil_regs #(
       drop_core_q <= 1'b0;
   end
 
+  // Clear of the result stall flag, one toggle per write of 1
+  logic stall_clear_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stall_clear_q <= 1'b0;
+    else if (write_now & (write_reg == REG_STATUS) & write_data[5])
+      stall_clear_q <= !stall_clear_q;
+  end
+
+  assign stall_toggle = stall_clear_q;
+
   // ============================================================================
   // Staging register
   // ============================================================================
@@ -326,7 +341,8 @@ module rns_axil_regs #(
   assign read_reg  = decode(s_axil_araddr);
   assign read_slot = s_axil_araddr[4:2];
 
-  assign status_value = {27'd0, engine_busy_seen, drop_fabric_seen, drop_core_q, core_reset_seen, cmd_busy};
+  assign status_value = {26'd0, result_stall_seen, engine_busy_seen, drop_fabric_seen, drop_core_q, core_reset_seen,
+                         cmd_busy};
 
   always_comb begin
     read_stage = 32'd0;

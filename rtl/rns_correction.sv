@@ -10,6 +10,7 @@ module rns_correction #(
   input  logic                        rst,
   input  logic                        scan_en,
   input  logic                        enable,
+  input  logic                        product_load,
   input  logic                        load,
   input  logic [LANES-1:0][11:0]      top,
   input  logic [LANES-1:0][11:0]      recip,
@@ -53,6 +54,7 @@ module rns_correction #(
   endfunction
 
   logic unit_clk;
+  logic product_clk;
 
   rns_clock_gate u_gate (
     .clk         (clk),
@@ -60,6 +62,22 @@ module rns_correction #(
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
+
+  rns_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+`ifndef SYNTHESIS
+  // A gate held open keeps the function, so only its clock shows it
+  assert property (@(posedge unit_clk) enable !== 1'b0 || rst !== 1'b0 || scan_en !== 1'b0)
+    else $error("correction clock edge without an enable");
+
+  assert property (@(posedge product_clk) product_load !== 1'b0 || rst !== 1'b0 || scan_en !== 1'b0)
+    else $error("product stage clock edge without a load");
+`endif
 
   // ============================================================================
   // Stage 1: t_i * r_i in each lane's column, during X
@@ -89,7 +107,7 @@ module rns_correction #(
       .WIDTH (PRODUCT_WIDTH),
       .KNOWN (PAIR_KNOWN)
     ) u_product (
-      .clk (unit_clk),
+      .clk (product_clk),
       .d   (pair),
       .q   (products[lane])
     );

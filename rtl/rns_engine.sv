@@ -324,13 +324,19 @@ module rns_engine #(
   assign prefetch_last_load = |load_correction;
 
   rns_const_bank u_const (
-    .clk   (clk),
-    .ce    (const_ce),
-    .we    (commit_write),
-    .addr  (const_addr),
-    .wdata (256'(cmd_data)),
-    .rdata (const_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (const_ce),
+    .we          (commit_write),
+    .addr        (const_addr),
+    .wdata       (256'(cmd_data)),
+    .rdata       (const_rdata)
   );
+
+`ifndef SYNTHESIS
+  assert property (@(posedge u_const.bank_clk) const_ce !== 1'b0 || scan_en !== 1'b0)
+    else $error("constant bank clock edge outside a select and shift");
+`endif
 
   // ============================================================================
   // Coefficient tags by age
@@ -387,6 +393,9 @@ module rns_engine #(
         select_next[lane][(lane + diagonal) % LANES] = select_diagonal[diagonal];
     end
 
+  // Stages with one value per coefficient load at a fixed age: the scaling
+  // reduction at ages 3 to 5 and the result path in the four cycles before
+  // the result write.
   rns_lane #(
     .LANES      (LANES),
     .ALPHA_BITS (ALPHA_BITS)
@@ -409,6 +418,8 @@ module rns_engine #(
     .copy_p_next     (copy_age[P_COPY_AGE]),
     .coef_scale      (valid_age[1]),
     .mul_scale_next  (valid_age[1]),
+    .input_load      (valid_age[1]),
+    .scale_load      (valid_age[5:3]),
     .exchange_load   (valid_age[6]),
     .exchange        (exchange),
     .recip           (recip),
@@ -418,6 +429,7 @@ module rns_engine #(
     .acc_load        (acc_load),
     .acc_init_next   (valid_age[product_age(0) + 1]),
     .alpha           (alpha),
+    .result_load     (valid_age[WRITE_AGE-1:WRITE_AGE-4]),
     .result          (res_data)
   );
 
@@ -437,15 +449,27 @@ module rns_engine #(
     .LANES      (LANES),
     .ALPHA_BITS (ALPHA_BITS)
   ) u_correction (
-    .clk     (clk),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .enable  (pipe_active),
-    .load    (valid_age[9]),
-    .top     (top),
-    .recip   (recip),
-    .alpha   (alpha)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .enable       (valid_age[8] | valid_age[9]),
+    .product_load (valid_age[7]),
+    .load         (valid_age[9]),
+    .top          (top),
+    .recip        (recip),
+    .alpha        (alpha)
   );
+
+`ifndef SYNTHESIS
+  // The unit's own checks read the scan_en that it is given, so these read
+  // the engine's, which shows a unit held open through its test enable.
+  assert property (@(posedge u_correction.unit_clk) valid_age[8] !== 1'b0 || valid_age[9] !== 1'b0 || rst !== 1'b0
+                   || scan_en !== 1'b0)
+    else $error("correction clock edge outside an enable and shift");
+
+  assert property (@(posedge u_correction.product_clk) valid_age[7] !== 1'b0 || rst !== 1'b0 || scan_en !== 1'b0)
+    else $error("product stage clock edge outside a load and shift");
+`endif
 
   // ============================================================================
   // Latency check

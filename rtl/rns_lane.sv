@@ -27,6 +27,8 @@ module rns_lane #(
   // scaling
   input  logic                  coef_scale,
   input  logic                  mul_scale_next,
+  input  logic                  input_load,
+  input  logic [2:0]            scale_load,
   input  logic                  exchange_load,
   output logic [27:0]           exchange,
   output logic [11:0]           recip,
@@ -37,6 +39,7 @@ module rns_lane #(
   input  logic                  acc_load,
   input  logic                  acc_init_next,
   input  logic [ALPHA_BITS-1:0] alpha,
+  input  logic [3:0]            result_load,
   output logic [27:0]           result
 );
 
@@ -70,6 +73,52 @@ module rns_lane #(
     .test_enable (scan_en),
     .gated_clk   (acc_clk)
   );
+
+  // Stages that carry one value per coefficient load only in its cycle
+  logic       input_clk;
+  logic [2:0] scale_step_clk;
+  logic [3:0] result_step_clk;
+
+  rns_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_scale_gate
+    rns_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (scale_load[stage] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (scale_step_clk[stage])
+    );
+  end
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_result_gate
+    rns_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_load[stage] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (result_step_clk[stage])
+    );
+  end
+
+`ifndef SYNTHESIS
+  // A stage gate held open keeps the function, so only its clock shows it
+  assert property (@(posedge input_clk) input_load !== 1'b0 || rst !== 1'b0 || scan_en !== 1'b0)
+    else $error("input stage clock edge without a load");
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_scale_check
+    assert property (@(posedge scale_step_clk[stage]) scale_load[stage] !== 1'b0 || rst !== 1'b0 || scan_en !== 1'b0)
+      else $error("scaling stage clock edge without a load");
+  end
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_result_check
+    assert property (@(posedge result_step_clk[stage]) result_load[stage] !== 1'b0 || rst !== 1'b0 || scan_en !== 1'b0)
+      else $error("result stage clock edge without a load");
+  end
+`endif
 
   // ============================================================================
   // Shadow copies of words 0 to 2
@@ -162,15 +211,24 @@ module rns_lane #(
   logic [27:0] input_value;
 
   rns_data_bank u_bank (
-    .clk   (clk),
-    .ce    (bank_ce),
-    .we    (bank_we),
-    .addr  (bank_addr),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce),
+    .we          (bank_we),
+    .addr        (bank_addr),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata)
   );
 
-  always_ff @(posedge lane_clk)
+`ifndef SYNTHESIS
+  // The bank wrapper's own check reads the test enable that it is given. This
+  // one reads the lane's scan_en, so that a bank gate held open through its
+  // test enable shows too.
+  assert property (@(posedge u_bank.bank_clk) bank_ce !== 1'b0 || scan_en !== 1'b0)
+    else $error("bank clock edge outside a select and shift");
+`endif
+
+  always_ff @(posedge input_clk)
     input_value <= odd_half ? bank_rdata[59:32] : bank_rdata[27:0];
 
   // ============================================================================
@@ -225,6 +283,7 @@ module rns_lane #(
 
   rns_mul28 u_mul (
     .clk              (lane_clk),
+    .low_clk          (scale_step_clk[0]),
     .scale_operand    (input_value),
     .diagonal_operand (operand),
     .use_scale        (mul_scale),
@@ -259,18 +318,19 @@ module rns_lane #(
     .WIDTH (18),
     .KNOWN (MODULUS_KNOWN)
   ) u_q_digits (
-    .clk (lane_clk),
+    .clk (scale_step_clk[0]),
     .d   (q_booth),
     .q   (q_digits)
   );
 
-  always_ff @(posedge lane_clk)
+  always_ff @(posedge scale_step_clk[0])
     q_final <= q_high[copy_q];
 
   rns_mont_reduce #(
     .HIGH_KNOWN (shift_known(product_known(), STEP_BITS, 46))
   ) u_scale_reduce (
-    .clk          (lane_clk),
+    .step1_clk    (scale_step_clk[1]),
+    .step2_clk    (scale_step_clk[2]),
     .high_sum     (product_sum[62:17]),
     .high_carry   (product_carry[62:17]),
     .low_negated  (low_negated),
@@ -357,7 +417,7 @@ module rns_lane #(
 
   logic [27+ALPHA_BITS:0] alpha_term;
 
-  always_ff @(posedge lane_clk)
+  always_ff @(posedge result_step_clk[0])
     alpha_term <= (28 + ALPHA_BITS)'(alpha_local) * (28 + ALPHA_BITS)'(corrections[copy_p]);
 
   // ============================================================================
@@ -386,7 +446,7 @@ module rns_lane #(
 
   assign total = resolve_pair[0] + resolve_pair[1];
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge result_step_clk[1]) begin
     total_high        <= total[ACC_BITS-1:STEP_BITS];
     total_negated     <= step_negated(resolve_pair[0][STEP_BITS-1:0], resolve_pair[1][STEP_BITS-1:0]);
     total_low_nonzero <= step_nonzero(resolve_pair[0][STEP_BITS-1:0], resolve_pair[1][STEP_BITS-1:0]);
@@ -412,12 +472,12 @@ module rns_lane #(
     .WIDTH (18),
     .KNOWN (MODULUS_KNOWN)
   ) u_p_digits (
-    .clk (lane_clk),
+    .clk (result_step_clk[1]),
     .d   (p_booth),
     .q   (p_digits)
   );
 
-  always_ff @(posedge lane_clk)
+  always_ff @(posedge result_step_clk[1])
     p_final <= p_high[copy_p];
 
   // The binary total has no carry row and nothing above bit 59
@@ -433,7 +493,8 @@ module rns_lane #(
   rns_mont_reduce #(
     .HIGH_KNOWN (total_known())
   ) u_result_reduce (
-    .clk          (lane_clk),
+    .step1_clk    (result_step_clk[2]),
+    .step2_clk    (result_step_clk[3]),
     .high_sum     (46'(total_high)),
     .high_carry   ('0),
     .low_negated  (total_negated),

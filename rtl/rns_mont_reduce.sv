@@ -5,7 +5,8 @@
 module rns_mont_reduce #(
   parameter rns_pkg::known_t HIGH_KNOWN = '0
 ) (
-  input  logic            clk,
+  input  logic            step1_clk,
+  input  logic            step2_clk,
   input  logic [45:0]     high_sum,
   input  logic [45:0]     high_carry,
   input  logic [16:0]     low_negated,
@@ -92,7 +93,7 @@ module rns_mont_reduce #(
     .WIDTH (WIDTH2),
     .KNOWN (HIGH1_KNOWN)
   ) u_high1 (
-    .clk (clk),
+    .clk (step1_clk),
     .d   ({sum1[1][WIDTH1-1:STEP_BITS], sum1[0][WIDTH1-1:STEP_BITS]}),
     .q   (high1)
   );
@@ -100,7 +101,7 @@ module rns_mont_reduce #(
   assign high_sum1   = high1[0];
   assign high_carry1 = high1[1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step1_clk) begin
     low_negated1 <= step_negated(sum1[0][STEP_BITS-1:0], sum1[1][STEP_BITS-1:0]);
     low_carries1 <= step_carries(sum1[0][STEP_BITS-1:0], sum1[1][STEP_BITS-1:0]);
   end
@@ -145,7 +146,7 @@ module rns_mont_reduce #(
     .WIDTH (WIDTH2),
     .KNOWN (SUM2_KNOWN)
   ) u_reduced (
-    .clk (clk),
+    .clk (step2_clk),
     .d   (sum2),
     .q   (reduced)
   );

@@ -4,6 +4,7 @@
 
 module rns_mul28 (
   input  logic             clk,
+  input  logic             low_clk,
   input  logic [27:0]      scale_operand,
   input  logic [27:0]      diagonal_operand,
   input  logic             use_scale,
@@ -87,7 +88,8 @@ module rns_mul28 (
   assign product_sum   = product_registered[0];
   assign product_carry = product_registered[1];
 
-  always_ff @(posedge clk) begin
+  // Only the scaling product's reduction reads these, so they have their own gated clock
+  always_ff @(posedge low_clk) begin
     low_negated   <= step_negated(product_rows[0][STEP_BITS-1:0], product_rows[1][STEP_BITS-1:0]);
     low_carries   <= step_carries(product_rows[0][STEP_BITS-1:0], product_rows[1][STEP_BITS-1:0]);
   end

@@ -7,6 +7,7 @@ module rns_result_packer #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_fabric,
   input  logic                 scan_en,
 
   output logic                 res_credit,
@@ -16,7 +17,10 @@ module rns_result_packer #(
 
   output logic                 result_valid,
   input  logic                 result_ready,
-  output logic [255:0]         result_data
+  output logic [255:0]         result_data,
+
+  input  logic                 stall_toggle,
+  output logic                 result_stall
 );
 
   // ============================================================================
@@ -191,6 +195,43 @@ module rns_result_packer #(
     for (int lane = 0; lane < LANES; lane++)
       result_data[32*lane +: 28] = head_value[28*lane +: 28];
   end
+
+  // ============================================================================
+  // Stall flag
+  // ============================================================================
+
+  logic clear_seen;
+  logic clear_last;
+  logic stall_clear;
+  logic result_stall_q;
+
+  rns_sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_stall_clear (
+    .clk (clk),
+    .d   (stall_toggle),
+    .q   (clear_seen)
+  );
+
+  // Held at the toggle's reset value while the fabric reset copy is asserted. The toggle's fall can reach clear_seen
+  // in the last cycle of that copy, and without the hold its edge would act once the mask is gone.
+  always_ff @(posedge clk)
+    clear_last <= clear_seen & !rst_fabric;
+
+  // A fabric reset returns the toggle to 0, which would look like a clear, so its copy masks the edge
+  assign stall_clear = (clear_seen ^ clear_last) & !rst_fabric;
+
+  // A stall in the cycle of a clear keeps the flag set
+  always_ff @(posedge clk) begin
+    if (rst)
+      result_stall_q <= 1'b0;
+    else if (result_valid & !result_ready)
+      result_stall_q <= 1'b1;
+    else if (stall_clear)
+      result_stall_q <= 1'b0;
+  end
+
+  assign result_stall = result_stall_q;
 
   // ============================================================================
   // Checks

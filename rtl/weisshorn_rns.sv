@@ -102,6 +102,8 @@ module weisshorn_rns #(
   logic                cmd_ack;
   logic                drop_fabric;
   logic                engine_busy;
+  logic                result_stall;
+  logic                stall_toggle;
 
   rns_axil_regs #(
     .LANES (LANES)
@@ -131,6 +133,8 @@ module weisshorn_rns #(
     .engine_busy    (engine_busy),
     .drop_fabric    (drop_fabric),
     .cmd_ack        (cmd_ack),
+    .result_stall   (result_stall),
+    .stall_toggle   (stall_toggle),
     .cmd_req        (cmd_req),
     .cmd_queue      (cmd_req_queue),
     .cmd_set        (cmd_req_set),
@@ -241,6 +245,7 @@ module weisshorn_rns #(
   ) u_packer (
     .clk          (clk_core),
     .rst          (rst_core),
+    .rst_fabric   (rst_fabric_core),
     .scan_en      (scan_en),
     .res_credit   (res_credit),
     .res_reserve  (res_reserve),
@@ -248,7 +253,9 @@ module weisshorn_rns #(
     .res_data     (res_data),
     .result_valid (result_valid),
     .result_ready (result_ready),
-    .result_data  (result_data)
+    .result_data  (result_data),
+    .stall_toggle (stall_toggle),
+    .result_stall (result_stall)
   );
 
   // ============================================================================
