@@ -6,7 +6,7 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tools ci-function ci-rtl ci-grade check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
+.PHONY: ci ci-tools ci-function ci-sim ci-grade check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
 
 # ----------------------------------------------------------------------------
 # Installed tools that the checks need
@@ -31,13 +31,13 @@ check-model:
 # Landing: function checks, the flow through placement, equivalence
 # ----------------------------------------------------------------------------
 
-# Function checks of the product's sources, which both grades share
-ci-function: build/src/applied
+# Function checks of the RTL in rtl/, which both grades share
+ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
-# The block's RTL in rtl/ under the testbench in tb/, as they stand
-ci-rtl:
-	$(MAKE) --no-print-directory sim SOURCE_DIR= SIM_DIR=build/sim_rtl SIM_JOBS=2
+# The testbench in tb/ on the RTL in rtl/, in the project's simulator
+ci-sim:
+	$(MAKE) --no-print-directory sim SIM_DIR=build/sim_rtl SIM_JOBS=2
 
 # The 1.25 GHz grade through placement, with its own checks and early sign-off
 ci-grade:
@@ -49,14 +49,14 @@ ci-grade:
 .PHONY: ci-function-lane ci-layout-lane
 ci-function-lane:
 	@$(MAKE) --no-print-directory ci-function
-	@$(MAKE) --no-print-directory ci-rtl
+	@$(MAKE) --no-print-directory ci-sim
 
 ci-layout-lane:
 	@$(MAKE) --no-print-directory ci-place
 	@$(MAKE) --no-print-directory eqcheck-place
 	@$(MAKE) --no-print-directory ci-grade
 
-ci: ci-tools check-model sources
+ci: ci-tools check-model
 	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function-lane ci-layout-lane
 	@echo "landing checks: 5 passed, 0 failed"
 

@@ -6,8 +6,8 @@
 
 FLOW_DIR   ?= build/flow
 LANES      ?= 6
-RTL_FILES  ?= $(addprefix $(SOURCE_DIR),$(filter rtl/rns_pkg.sv,$(wildcard rtl/*.sv)) \
-                  $(filter-out rtl/rns_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RTL_FILES  ?= $(filter rtl/rns_pkg.sv,$(wildcard rtl/*.sv)) \
+                  $(filter-out rtl/rns_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH      ?= gatesyn
 PNR        ?= laypnr
 SIGNOFF    ?= signoff

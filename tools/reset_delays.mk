@@ -28,11 +28,9 @@ RESET_HARNESS := tests/reset_delays/reset_delays_design.sv tests/reset_delays/fi
 # case, so that both checks are seen to catch a fault.
 check-reset-delays:
 	@test -f $(FLOW_DIR)/6_final.odb || { echo "FAIL check-reset-delays: no $(FLOW_DIR)/6_final.odb"; exit 1; }
-	@rm -rf $(RESET_DELAYS_DIR)/src && mkdir -p $(RESET_DELAYS_DIR)/src
-	@cp -r rtl tb $(RESET_DELAYS_DIR)/src/
-	@patch -p1 -s -d $(RESET_DELAYS_DIR)/src < eco/result_stall.patch
-	@printf '%s\n' $(RESET_DELAYS_DIR)/src/tb/models/ICGx1_ASAP7_75t_L.v \
-	    $(addprefix $(RESET_DELAYS_DIR)/src/rtl/,$(addsuffix .sv,$(RESET_RTL))) $(RESET_HARNESS) \
+	@mkdir -p $(RESET_DELAYS_DIR)
+	@printf '%s\n' tb/models/ICGx1_ASAP7_75t_L.v \
+	    $(addprefix rtl/,$(addsuffix .sv,$(RESET_RTL))) $(RESET_HARNESS) \
 	    > $(RESET_DELAYS_DIR)/harness.f
 	@for corner in slow fast; do \
 	     tag=$$(test $$corner = slow && echo SS || echo FF); \

@@ -10,10 +10,10 @@ SIM_SEED      ?= 1
 SIM_RUNS      ?=
 POPPY         ?= poppy
 
-SIM_RTL    := $(addprefix $(SOURCE_DIR),$(filter rtl/rns_pkg.sv,$(wildcard rtl/*.sv)) \
-                  $(filter-out rtl/rns_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-SIM_MODELS := $(addprefix $(SOURCE_DIR),$(sort $(wildcard tb/models/*.v tb/models/*.sv)))
-SIM_BENCH  := $(addprefix $(SOURCE_DIR),tb/rns_bench_pkg.sv tb/weisshorn_rns_tb.sv)
+SIM_RTL    := $(filter rtl/rns_pkg.sv,$(wildcard rtl/*.sv)) \
+                  $(filter-out rtl/rns_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS := $(sort $(wildcard tb/models/*.v tb/models/*.sv))
+SIM_BENCH  := tb/rns_bench_pkg.sv tb/weisshorn_rns_tb.sv
 
 .PHONY: sim sim-xprop
 
@@ -58,7 +58,7 @@ endif
 
 sim-xprop:
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(SIM_MODELS) $(SIM_RTL) $(SOURCE_DIR)tb/xprop_tb.sv > $(SIM_DIR)/xprop.f
+	@printf '%s\n' $(SIM_MODELS) $(SIM_RTL) tb/xprop_tb.sv > $(SIM_DIR)/xprop.f
 	$(POPPY) sim -f $(SIM_DIR)/xprop.f --top xprop_tb --seed $(SIM_SEED) > $(SIM_DIR)/xprop.log 2>&1; \
 	  status=$$?; tail -5 $(SIM_DIR)/xprop.log; \
 	  grep -q '^XPROP PASS' $(SIM_DIR)/xprop.log && test $$status -eq 0
