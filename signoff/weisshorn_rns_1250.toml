@@ -42,12 +42,12 @@ built     = "build/flow_1250/views/weisshorn_rns_fast.lib"
 # ----------------------------------------------------------------------------
 # Workload power
 # ----------------------------------------------------------------------------
-# A quarter below release 1.2's, with the banks' clocks gated by their selects
-# and the lanes' once-per-coefficient stages by their loads (specification,
-# sections 14.9 and 14.10)
+# At most 0.5 mW above release 1.5's 55.9 mW, which gated the banks' clocks by
+# their selects and the lanes' once-per-coefficient stages by their loads
+# (specification, sections 15 and 16)
 [[goal]]
 figure = "power_mw"
-max    = 64.0
+max    = 56.4
 
 # ----------------------------------------------------------------------------
 # Crossings of RESULT_STALL
