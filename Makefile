@@ -36,6 +36,8 @@ $(error LAYOUT=$(LAYOUT) builds from its release commit: base and stall from f9c
 endif
 # Both grades keep the outline frozen from release 1.0's RTL
 OUTLINE_CHECK  := --block-outline
+# Both grades hold their lanes in data-flow order
+LANE_ORDER_CHECK := --lane-order
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 # Every result from the committed files: layout, hand-off views, crossbar report

@@ -112,33 +112,22 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L \
 # costs little on the read path, which starts with the bank's long access
 # time, and adds hold margin at the bank inputs.
 
-# clock_chain NET, FROM, TO, NAME, PLACING: repeaters from the point FROM on
-# NET to the point TO, along a vertical and then a horizontal leg; returns the
-# net that reaches TO. PLACING is "start" for the first repeater at FROM, "ends"
-# for one at each end, or "driven" where the driver of NET already stands at
-# FROM.
-proc clock_chain {net from to name {placing start}} {
-    global repeat_buffer repeat_spacing hub_buffer
+# clock_chain NET, FROM, TO, NAME: repeaters from the point FROM on NET to
+# the point TO, along a vertical and then a horizontal leg, the first at FROM
+# and one every repeat_spacing um; returns the net that reaches TO.
+proc clock_chain {net from to name} {
+    global repeat_buffer repeat_spacing
     set block [ord::get_db_block]
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set count  [expr {max(1, int(ceil($length / ($repeat_spacing * [$block getDbUnitsPerMicron]))))}]
-    set spans  $count
-    set first  0
-    if {$placing eq "ends"} {
-        incr count
-        set spans [expr {$count - 1}]
-    } elseif {$placing eq "driven"} {
-        set first 1
-    }
-    for {set step $first} {$step < $count} {incr step} {
-        set along [expr {$length * $step / double($spans)}]
+    for {set step 0} {$step < $count} {incr step} {
+        set along [expr {$length * $step / double($count)}]
         set rise  [expr {min($along, abs($y1 - $y0))}]
         set x [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise))}]
         set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * $rise)}]
-        set cell [expr {$placing eq "ends" && $step == $count - 1 ? $hub_buffer : $repeat_buffer}]
-        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_repeat_$step]
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeat_buffer] ${name}_repeat_$step]
         set out      [odb::dbNet_create $block ${name}_net_$step]
         $out setSigType CLOCK
         [$repeater findITerm A] connect $net
@@ -156,7 +145,7 @@ proc late_arrival {pin_name corner} {
     return $late
 }
 
-set bank_buffer      BUFx12f_ASAP7_75t_L
+set bank_buffer      BUFx16f_ASAP7_75t_L
 set bank_buffer_gap  3.0
 set bank_lead        $bank_clock_lead
 set trim_buffer      BUFx2_ASAP7_75t_L
@@ -164,41 +153,45 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 
 # One branch for the banks, tapped at the clock pin ahead of the tree's root
-# buffer, so that it starts early enough for any lead, to a hub below the
-# middle of the bank row, then a leg of repeaters to each bank's buffer. The
-# lead is aimed at the corner where the bank inputs' hold binds.
+# buffer, so that it starts early enough for any lead. A feed of repeaters
+# runs from the clock pin, on the west edge, to a hub below the middle of the
+# bank row. It drives buffers alone, so the router takes it on the upper
+# clock layers. Two short spines run along the hold room below the row: the
+# west one from a buffer where the feed passes below the western banks, the
+# east one from the hub's buffer. Each bank's gate stands on its spine below
+# its bank buffer, and the lead is aimed at the corner where the bank inputs'
+# hold binds.
+#
+# Release 1.5 drove all seven gates from one BUFx24 at the hub (25 ps at FF),
+# and each gate drove a leg back to its bank, so the banks at the ends of the
+# row came late and the registers' tree needed delays at its root
+# (runs/release_1_6.rst, section 3).
 set repeat_buffer  BUFx12f_ASAP7_75t_L
-set hub_buffer     BUFx24_ASAP7_75t_L
 set repeat_spacing 100.0
+set spine_buffer   BUFx16f_ASAP7_75t_L
+set hub_buffer     BUFx16f_ASAP7_75t_L
 set port     [$block findBTerm clk_core]
 set root_net [$port getNet]
 set register_mean [mean_clock_arrival clk_core $bank_clock_corner]
 puts [format "Mean register clock arrival at %s %.1f ps, banks aimed %.0f ps ahead" $bank_clock_corner \
     $register_mean $bank_lead]
-set row_x0 1e12
-set row_x1 0
 set row_y  1e12
 foreach name [dict keys $bank_clocks] {
-    set box [[$block findInst $name] getBBox]
-    set row_x0 [expr {min($row_x0, [$box xMin])}]
-    set row_x1 [expr {max($row_x1, [$box xMax])}]
-    set row_y  [expr {min($row_y, [$box yMin])}]
+    set row_y  [expr {min($row_y, [[[$block findInst $name] getBBox] yMin])}]
 }
-set hub [list [expr {($row_x0 + $row_x1) / 2}] [expr {$row_y - round(($macro_halo + $hold_room) * $dbu)}]]
+set spine_y [expr {$row_y - round(($macro_halo + $hold_room) * $dbu)}]
 set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
 set start [list [$pin_box xMax] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-set hub_net [clock_chain $root_net $start $hub bank_clock_buffer_hub $bank_hub_placing]
-puts [format "Bank clock hub at %.1f %.1f um, fed from %s" [expr {[lindex $hub 0] / double($dbu)}] \
-    [expr {[lindex $hub 1] / double($dbu)}] [$root_net getName]]
 
 set index 0
 set bank_entries {}
+set taps {}
 dict for {name net_name} $bank_clocks {
     set inst [$block findInst $name]
     set pin  [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
 
-    # A gated bank's buffer follows its gate, and the branch feeds the gate.
+    # A gated bank's buffer follows its gate, and the spine feeds the gate.
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_buffer] bank_clock_buffer_$index]
     set net    [odb::dbNet_create $block bank_clock_$index]
     $net setSigType CLOCK
@@ -226,29 +219,66 @@ dict for {name net_name} $bank_clocks {
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
     set side [expr {$buffer_x < [$macro_box xMin] ? -1 : 1}]
-    set trim_start $buffer_x
-    set trim_y     $y
 
+    # The gate stands on the spine below its buffer, with the trims ahead of
+    # it; a bank without a gate takes the spine at its buffer.
     if {$gate ne ""} {
-        # The gate stands at the hub in place of the leg's first repeater,
-        # with the trims ahead of it.
         if {$bank_gate_cell ne ""} {
             $gate swapMaster [[ord::get_db] findMaster $bank_gate_cell]
         }
-        lassign $hub trim_start trim_y
-        $gate setLocation $trim_start $trim_y
+        $gate setLocation $buffer_x $spine_y
         $gate setPlacementStatus PLACED
-        set gated_net [[$buffer findITerm A] getNet]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [clock_chain $gated_net $hub [list $buffer_x $y] bank_clock_buffer_$index driven]
-        set leg $hub_net
+        set trim_y $spine_y
     } else {
-        set leg [clock_chain $hub_net $hub [list $buffer_x $y] bank_clock_buffer_$index]
+        set trim_y $y
     }
-    $entry connect $leg
-    dict set bank_entries $name [list $entry $trim_start $trim_y $side $index]
+    lappend taps [list $buffer_x $entry]
+    dict set bank_entries $name [list $entry $buffer_x $trim_y $side $index]
     incr index
 }
+
+# Feed, hub and spines
+set row_x0 1e12
+set row_x1 0
+foreach name [dict keys $bank_clocks] {
+    set box [[$block findInst $name] getBBox]
+    set row_x0 [expr {min($row_x0, [$box xMin])}]
+    set row_x1 [expr {max($row_x1, [$box xMax])}]
+}
+set middle [expr {($row_x0 + $row_x1) / 2}]
+set west {}
+set east {}
+foreach tap [lsort -integer -index 0 $taps] {
+    if {[lindex $tap 0] < $middle} { lappend west $tap } else { lappend east $tap }
+}
+set rise   [expr {abs($spine_y - [lindex $start 1])}]
+set length [expr {$rise + abs($middle - [lindex $start 0])}]
+set feed_end   [clock_chain $root_net $start [list $middle $spine_y] bank_clock_buffer_feed]
+set feed_steps [expr {max(1, int(ceil($length / ($repeat_spacing * $dbu))))}]
+
+proc spine_driver {master name x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+set east_net [spine_driver $hub_buffer bank_clock_buffer_hub $middle $spine_y $feed_end]
+foreach tap $east { [lindex $tap 1] connect $east_net }
+if {[llength $west]} {
+    set west_x [expr {([lindex $west 0 0] + [lindex $west end 0]) / 2.0}]
+    set along  [expr {$rise + abs($west_x - [lindex $start 0])}]
+    set step   [expr {min($feed_steps - 1, int(floor($along * $feed_steps / double($length))))}]
+    set west_net [spine_driver $spine_buffer bank_clock_buffer_west $west_x $spine_y \
+        [$block findNet bank_clock_buffer_feed_net_$step]]
+    foreach tap $west { [lindex $tap 1] connect $west_net }
+}
+puts [format "Bank clock feed to the hub at %.1f %.1f um, %d repeaters, west spine %d banks, east spine %d banks" \
+    [expr {$middle / double($dbu)}] [expr {$spine_y / double($dbu)}] $feed_steps [llength $west] [llength $east]]
 
 # The branch's nets are sized by the plan, so the repairs leave them alone.
 set held {}
@@ -268,16 +298,14 @@ detailed_placement
 # Bank leads on global routes
 # ----------------------------------------------------------------------------
 # The placement estimate puts the branch 30 to 40 ps later at FF than the
-# global routes and sign-off do, so the leads are set on global routes. The
-# branch's own delay (hub chain, gate, bank buffer and the heavy clock pin)
-# can exceed what the registers' tree leaves for the lead, and the banks at
-# the ends of the row, with the longest legs, then come late, since trims
-# only add delay. The registers' tree therefore starts behind delay buffers
-# at its root until the latest bank meets its aim, and trims then bring each
-# earlier bank back to it.
+# global routes and sign-off do, so the leads are set on global routes.
+# Where the branch's own delay (spine, gate, bank buffer and the heavy clock
+# pin) exceeds what the registers' tree leaves for the lead, the registers'
+# tree starts behind delay buffers at its root until the latest bank meets
+# its aim, since trims only add delay. Trims then bring each earlier bank
+# back to its aim.
 set root_delay_buffer BUFx12f_ASAP7_75t_L
 set root_delay_limit  8
-set trim_tolerance    1.0
 
 proc bank_arrivals {} {
     global bank_entries bank_clock_corner
@@ -347,11 +375,15 @@ while 1 {
     set register_mean [mean_clock_arrival clk_core $bank_clock_corner]
     set aim [expr {$register_mean - $bank_lead}]
     set latest -1e9
+    set latest_bank ""
     dict for {name arrival} [bank_arrivals] {
-        set latest [expr {max($latest, $arrival - $aim)}]
+        if {$arrival - $aim > $latest} {
+            set latest [expr {$arrival - $aim}]
+            set latest_bank $name
+        }
     }
-    puts [format "Root delay %d: registers' mean at %s %.1f ps, latest bank %.1f ps behind its aim" \
-        $root_delays $bank_clock_corner $register_mean $latest]
+    puts [format "Root delay %d: registers' mean at %s %.1f ps, latest bank %.1f ps behind its aim (%s)" \
+        $root_delays $bank_clock_corner $register_mean $latest $latest_bank]
     if {$latest <= 0} break
     if {$root_delays == $root_delay_limit} { error "the banks stay late behind $root_delay_limit root delay buffers" }
     set buffer [insert_ahead $root_term $root_delay_buffer bank_lead_root_delay_$root_delays \
@@ -364,7 +396,8 @@ while 1 {
 # Trim: delay buffers go in ahead of the gate, beside it, as long as the
 # bank's clock stays at its aim or ahead of it. A trim adds 10 to 20 ps at FF,
 # and a bank late by that much costs hold buffers at its inputs, while one
-# early by that much costs only a little setup at them.
+# early by that much costs only a little setup at them. Release 1.5 let a
+# trim stand up to 1 ps past the aim.
 dict for {name entry} $bank_entries {
     lassign $entry term trim_start trim_y side index
     set best_arrival [late_arrival $name/clk $bank_clock_corner]
@@ -375,7 +408,7 @@ dict for {name entry} $bank_entries {
         reroute
         set arrival [late_arrival $name/clk $bank_clock_corner]
         if {$arrival <= $best_arrival} { error "a trim buffer made $name no later" }
-        if {$arrival > $aim + $trim_tolerance} {
+        if {$arrival > $aim} {
             remove_ahead $trim $term
             reroute
             break

@@ -88,6 +88,11 @@ set bump_pad      16.0
 # Placement and scan
 # ----------------------------------------------------------------------------
 set place_density 0.62
+# Lane regions for the first placement: membership is carried across nets of
+# up to lane_net_pins pins, and the regions leave a band of lane_south_band um
+# above the south edge to the result packer.
+set lane_net_pins   6
+set lane_south_band 8.0
 set scan_chains   8
 set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
                    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
@@ -102,15 +107,13 @@ set slvt_limit    0.28
 # The banks get a branch of their own from the clock pin, delayed to
 # bank_clock_lead ahead of the registers' mean arrival at bank_clock_corner,
 # where the bank inputs' hold binds: the fakeram view asks for 55 ps with its
-# derate and the uncertainty adds 10 ps (specification, section 14.5). The
-# hub chain's repeaters stand at the pin and at the hub. Each bank's clock
-# gate stands at the hub in place of the leg's first repeater, sized to
-# bank_gate_cell, which saves a stage and the hub wire that a gate beside
-# the bank would add to its delay.
-set bank_clock_lead   45.0
-set bank_clock_corner fast
-set bank_hub_placing  ends
-set bank_gate_cell    ICGx8DC_ASAP7_75t_L
+# derate and the uncertainty adds 10 ps (specification, section 14.5). A feed
+# runs from the pin to a hub below the middle of the bank row, and two spines
+# along the row carry the clock to each bank's gate, sized to bank_gate_cell
+# and placed below its bank (specification, section 16.3).
+set bank_clock_lead    45.0
+set bank_clock_corner  fast
+set bank_gate_cell     ICGx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Spare cells

@@ -24,13 +24,13 @@ set aim  [expr {$mean - $bank_clock_lead}]
 # ----------------------------------------------------------------------------
 # Each bank, stage by stage
 # ----------------------------------------------------------------------------
-# Stages: the hub (the branch up to the gate's clock pin), the gate, the leg
+# Stages: the feed (the branch up to the gate's clock pin), the gate, the leg
 # to the bank buffer, the bank buffer and its wire to the bank's pin. A bank
 # without a gate has its whole feed in the first column.
 set report [open $::env(CHECK_REPORT) w]
 puts $report [format "Bank clock leads at %s, %s, registers' mean arrival %.1f ps, aim %.0f ps ahead" \
     $tag [file tail $spef] $mean $bank_clock_lead]
-puts $report [format "%-34s %7s %7s %7s %7s %7s %8s %7s %7s" bank hub gate leg buffer pin arrival lead late]
+puts $report [format "%-34s %7s %7s %7s %7s %7s %8s %7s %7s" bank feed gate leg buffer pin arrival lead late]
 set block [ord::get_db_block]
 set worst -1e9
 foreach inst [$block getInsts] {

@@ -219,6 +219,11 @@ def main():
         medians = [sorted(places.get(lane, [0.0]))[len(places.get(lane, [0.0])) // 2] for lane in range(lanes)]
         check(medians == sorted(medians), "lane cells west to east in lane order: " +
               ", ".join(f"{median:.1f}" for median in medians) + " um")
+        # The lane regions serve the first placement only, and the flow drops
+        # them before the timing-driven one.
+        with open(args.def_path) as file:
+            groups = [line.split()[1] for line in file if re.match(r"(REGIONS|GROUPS) [0-9]+ ;", line)]
+        check(all(count == "0" for count in groups), f"no regions or groups left in the layout ({', '.join(groups) or 'none'})")
         for lane, box in enumerate(boxes[:-1]):
             xs = [pins[f"{bus}[{bit}]"]["x"] for bus in ("load_data", "result_data") for bit in range(32 * lane, 32 * lane + 32)]
             slot = (min(xs) + max(xs)) / 2
