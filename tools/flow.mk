@@ -82,7 +82,7 @@ STAMP_INPUTS_macros       := flow/macros.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_1_floo
 STAMP_INPUTS_pins         := flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_2_macros.def
 STAMP_INPUTS_pdn          := flow/pdn.tcl flow/bumps.tcl tools/pdn_check.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_3_pins.def
 STAMP_INPUTS_scan_replace := flow/scan_replace.tcl flow/netlist_trace.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_4_pdn.def
-STAMP_INPUTS_global_place := flow/global_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_1_scan_replace.def
+STAMP_INPUTS_global_place := flow/global_place.tcl flow/lane_regions.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_1_scan_replace.def
 STAMP_INPUTS_scan_stitch  := flow/scan_stitch.tcl flow/netlist_trace.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_2_global_place.def
 STAMP_INPUTS_spares       := flow/spares.tcl flow/netlist_trace.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_3_scan_stitch.def
 STAMP_INPUTS_detail_place := flow/detail_place.tcl tools/place_repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_4_spares.def
@@ -169,6 +169,12 @@ ifneq ($(LANE_ORDER_CHECK),)
 	     $(SETTINGS_ARGS) --lanes $(LANES) $(OUTLINE_CHECK) $(LANE_ORDER_CHECK) > $(BAD_DIR)/lane_order.log; then \
 	     echo "check_floorplan passed lane 5 moved west"; exit 1; fi
 	@grep 'FAIL  lane.* cells' $(BAD_DIR)/lane_order.log
+	@awk '/^COMPONENTS / { print "REGIONS 1 ;"; print "    - lane_0 ( 0 0 ) ( 1000 1000 ) ;"; print "END REGIONS" } { print }' \
+	    $(PLACED).def > $(BAD_DIR)/region_left.def
+	@if python3 scripts/check_floorplan.py --def $(BAD_DIR)/region_left.def --floorplan-def $(FLOW_DIR)/2_1_floorplan.def \
+	     $(SETTINGS_ARGS) --lanes $(LANES) $(OUTLINE_CHECK) $(LANE_ORDER_CHECK) > $(BAD_DIR)/region_left.log; then \
+	     echo "check_floorplan passed a region left in the layout"; exit 1; fi
+	@grep 'FAIL  no regions' $(BAD_DIR)/region_left.log
 endif
 	@grep -v -E '^ *- spare_c0[0-4]_' $(PLACED).def > $(BAD_DIR)/west_spares_removed.def
 	@if python3 scripts/check_spares.py --def $(BAD_DIR)/west_spares_removed.def $(SETTINGS_ARGS) > $(BAD_DIR)/spares.log; then \

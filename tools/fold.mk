@@ -3,11 +3,12 @@
 # ============================================================================
 # Release 1.5 (ccd7e31) built its product sources as rtl/ with three patches
 # applied in order; rtl/ now holds them folded in. make check-fold takes
-# ccd7e31's rtl/ and patches from the history and applies them as release 1.5
-# did. It compares the two texts, and then proves the synthesized netlist of
-# rtl/ equivalent to the reference of release 1.5's sources, with the claim
-# of the placed netlist's check (mode settled, registers free) and the
-# synthesis stages as hints. It needs the history, so it is not part of CI.
+# ccd7e31's rtl/, tb/ and patches from the history and applies them as
+# release 1.5 did. It compares the texts of rtl/ and tb/, and then proves the
+# synthesized netlist of rtl/ equivalent to the reference of release 1.5's
+# sources, with the claim of the placed netlist's check (mode settled,
+# registers free) and the synthesis stages as hints. It needs the history,
+# so it is not part of CI.
 
 FOLD_COMMIT  ?= ccd7e31
 FOLD_PATCHES := eco/result_stall.patch eco/bank_clock_gate.patch eco/lane_clock_gate.patch
@@ -19,13 +20,14 @@ check-fold: $(NETLIST)
 	@rm -rf $(FOLD_DIR) && mkdir -p $(FOLD_DIR)/release $(FOLD_DIR)/job/in
 	git archive $(FOLD_COMMIT) rtl tb eco | tar -x -C $(FOLD_DIR)/release
 	@for patch_file in $(FOLD_PATCHES); do \
-	     echo "patch -p1 -s -d $(FOLD_DIR)/release < $$patch_file"; \
+	     echo "patch -p1 -s -d $(FOLD_DIR)/release < $(FOLD_DIR)/release/$$patch_file"; \
 	     patch -p1 -s -d $(FOLD_DIR)/release < $(FOLD_DIR)/release/$$patch_file || exit 1; \
 	 done
 	$(SYNTH) ref --top $(LEVEL) -G LANES=$(LANES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
 	    -o $(FOLD_DIR)/job/in/release.v --findings $(FOLD_DIR)/job/in/release_findings.txt \
 	    $(call FOLD_ORDER,$(wildcard $(FOLD_DIR)/release/rtl/*.sv))
 	diff -r $(FOLD_DIR)/release/rtl rtl
+	diff -r $(FOLD_DIR)/release/tb tb
 	cp $(NETLIST) $(FOLD_DIR)/job/in/net.v
 	cp -r $(FLOW_DIR)/synth/stages $(FOLD_DIR)/job/in/stages
 	@{ echo "input_paths:"; \

@@ -10,7 +10,7 @@ REPORT_THREADS ?= 4
 PARASITICS_DIR ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 
 .PHONY: report-paths report-classes report-scan-enable report-clock-gating report-cells report-model-arcs report-gate-duty report-power-units \
-        report-bank-leads report-gate-enables
+        report-bank-leads report-gate-enables report-lanes
 
 # Setup at the slow corner and hold at the fast one, one session each
 report-paths:
@@ -107,3 +107,11 @@ report-bank-leads:
 # Enable hold at FF and setup at SS of each kind of clock gate
 report-gate-enables:
 	$(call corner_report,gate_enable_slack,gate_enables)
+
+# Each lane's place, and its bank and slot wires, of one stage's database
+report-lanes:
+	@mkdir -p $(REPORT_DIR)
+	@env FLOW_BUILD=$(FLOW_DIR) CHECK_STAGE=$(STAGE) CHECK_REPORT=$(REPORT_DIR)/lanes_$(STAGE).rpt \
+	    $(PNR) -threads $(REPORT_THREADS) -exit scripts/lane_report.tcl > $(REPORT_DIR)/lanes_$(STAGE).log 2>&1 \
+	    || { grep -E '^Error' $(REPORT_DIR)/lanes_$(STAGE).log; echo "FAIL lane report of $(STAGE)"; exit 1; }
+	@cat $(REPORT_DIR)/lanes_$(STAGE).rpt
