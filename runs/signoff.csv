@@ -2,36 +2,36 @@ name,figure,value
 weisshorn_rns,bench_cycles_per_coefficient,7
 weisshorn_rns,bench_lanes,6
 weisshorn_rns,bench_latency_cycles,20
-weisshorn_rns,cell_area_um2,9114.32
+weisshorn_rns,cell_area_um2,9126.25
 weisshorn_rns,core_area_um2,29284.1
 weisshorn_rns,cycles_per_coefficient_minus_lanes,1
 weisshorn_rns,die_area_um2,30822.3
 weisshorn_rns,excepted_endpoints,428
 weisshorn_rns,exceptions,13
-weisshorn_rns,hold_slack_ns,0.008085
+weisshorn_rns,hold_slack_ns,0.009151
 weisshorn_rns,latency_cycles_minus_lanes,14
 weisshorn_rns,max_delays_ns,0.943
 weisshorn_rns,period_ns,0.943
-weisshorn_rns,power_mw,50.5879
-weisshorn_rns,setup_slack_ns,0.044454
+weisshorn_rns,power_mw,50.4
+weisshorn_rns,setup_slack_ns,0.051334
 weisshorn_rns,synth_cells,50244
 weisshorn_rns,timed_endpoints,85013
-weisshorn_rns,wire_length_um,332286
+weisshorn_rns,wire_length_um,337326
 weisshorn_rns_1250,bench_cycles_per_coefficient,7
 weisshorn_rns_1250,bench_lanes,6
 weisshorn_rns_1250,bench_latency_cycles,20
-weisshorn_rns_1250,cell_area_um2,9327.83
+weisshorn_rns_1250,cell_area_um2,9282.84
 weisshorn_rns_1250,core_area_um2,29284.1
 weisshorn_rns_1250,cycles_per_coefficient_minus_lanes,1
 weisshorn_rns_1250,die_area_um2,30822.3
 weisshorn_rns_1250,excepted_endpoints,856
 weisshorn_rns_1250,exceptions,13
-weisshorn_rns_1250,hold_slack_ns,0.008416
+weisshorn_rns_1250,hold_slack_ns,0.009187
 weisshorn_rns_1250,latency_cycles_minus_lanes,14
 weisshorn_rns_1250,max_delays_ns,1.743
 weisshorn_rns_1250,period_ns,0.8
-weisshorn_rns_1250,power_mw,55.8954
-weisshorn_rns_1250,setup_slack_ns,0.032756
+weisshorn_rns_1250,power_mw,55.5146
+weisshorn_rns_1250,setup_slack_ns,0.025739
 weisshorn_rns_1250,synth_cells,52545
 weisshorn_rns_1250,timed_endpoints,103979
-weisshorn_rns_1250,wire_length_um,336185
+weisshorn_rns_1250,wire_length_um,338192
