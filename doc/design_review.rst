@@ -488,3 +488,123 @@ given in the table below.
      - Section 15 of the specification, and sections 7.1 and 7.2 point to it.
      - reading of the specification; sign-off's scan_enable mode gives the pin count
      - fixed
+
+6 One RTL, Lane Order and Bank Clock Spine
+==========================================
+
+The changes of release 1.6 (specification, section 16) were read against the requirements and the specification before
+the first layout of the release: the fold of the three patches into rtl/ and tb/, the lane regions of the first
+placement and the bank clock spine. The review compared rtl/ and tb/ with ccd7e31's patched sources, applied the eight
+fault patches to the new rtl/, replayed the lane membership search on release 1.5's netlist and placement, and read
+the flow changes for commands outside OpenROAD's. It found no function fault. Its findings are given in the table
+below, with the runs that settled them (runs/release_1_6.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-52
+     - The fold check compared rtl/ alone and recorded nothing, so a difference in tb/ or in one grade's netlist would
+       pass unseen.
+     - medium
+     - ``make check-fold`` compares rtl/ and tb/ with ccd7e31's patched sources and proves the synthesized netlist;
+       both grades' netlists and the block's final DEF are compared with release 1.5's records by checksum.
+     - ``make check-fold``, ``GRADE=1250``; runs/release_1_6.rst, section 1
+     - passed: rtl/ and tb/ equal, EQUIVALENT in both grades; the block's netlist and final DEF equal release 1.5's
+   * - DR-53
+     - The tools notes, the README, the integration notes and the specification still described the patch step and
+       ``make sources``, and the power goals cited a section that did not exist.
+     - medium
+     - Every document describes rtl/ as the product's RTL; the goals cite section 16.
+     - ``git grep`` for the patch step outside runs/ and the history sections
+     - fixed
+   * - DR-54
+     - CI's second function step runs the same testbench as sign-off's bench check.
+     - low
+     - Kept: the simulator runs it in four states, sign-off's bench in two, so an X that only four states carry is
+       seen in CI.
+     - ``make ci-sim``
+     - kept, with its reason in tools/README.rst
+   * - DR-55
+     - Fences per lane were tried in release 1.4 and lost 7.5 ps of routed setup with 919 hold buffers at the port
+       registers, and the specification says placement is not fenced. A fence through the whole placement would repeat
+       that.
+     - high
+     - The regions serve only a first placement by wire length. They are dropped before the timing-driven placement,
+       which starts from those places with every cell free; the specification's sections 8.3 and 14.4 say so.
+     - both grades' sign-off runs, hold buffers by origin
+     - bars met: hold buffers 2,779 and 2,330 (bars 2,840 and 3,270), 698 and 757 at the port registers (release 1.5:
+       768 and 945); setup +51.3 and +25.7 ps, the grade's 7.1 ps below release 1.5's
+   * - DR-56
+     - Equal sixths of the core put bank 2's pin edge and slot 5 outside their lanes' columns, against the band that
+       the floorplan check accepts.
+     - medium
+     - Each region is centred between the middle of its lane's bank and of its slot, and ends halfway to the next.
+     - the flow's log of the regions; ``check_floorplan.py --lane-order``
+     - fixed
+   * - DR-57
+     - The membership search ran across the 7-pin exchange nets and claimed logic of the packer and the constant bank
+       for the lanes.
+     - medium
+     - Nets of more than six pins carry no membership, and a made-up cell beside a named cell of another unit stays
+       free. The counts by step go to the log.
+     - the flow's log of global placement
+     - fixed
+   * - DR-58
+     - Nothing showed that the placer keeps the regions, that the second placement is timing driven, or that the order
+       holds against a different start; a region left in the layout would fence the repairs.
+     - high
+     - The flow stops if a lane cell lies outside its region after the first placement, or if the medians are out of
+       order after the second. The floorplan check fails on a region or group left in the layout, and is seen to fail
+       on one. The order is judged at two more densities.
+     - the flow's log; ``make check-bad``; runs/release_1_6.rst, section 2
+     - passed: no cell outside its region in any run, order held at densities 0.58 and 0.66 in both grades, the check failed on a left region
+   * - DR-59
+     - A wide routing rule on the branch was seen tapered to the default width by the router in release 1.4, while the
+       leads are set on global routes that assume the rule.
+     - high
+     - Tried again, and the routed layout showed every segment tapered; the routed round then took 863 hold buffers.
+       The rule is not used.
+     - routed DEF of the trial; runs/release_1_6.rst, section 3
+     - confirmed, rule dropped
+   * - DR-60
+     - With the latest bank 1 ps ahead of its aim at global route, the count of root delays rests on one layout.
+     - medium
+     - Without the wide rule the global routes agree with sign-off for the branch; each bank's lead is reported at
+       global route and at sign-off for both grades.
+     - ``make report-bank-leads``
+     - open: at sign-off one bank of each grade stands 0.2 ps (block, lane 5) and 0.9 ps (grade, lane 2) behind its aim at FF, 4.3 and 1.8 ps ahead at global route
+   * - DR-61
+     - Fewer root delays change the insertion delay, the fabric tree's delay and the clock port's load, so the timing
+       models and the integration notes change.
+     - medium
+     - The timing models are committed again from the release layouts, and the integration notes give the new
+       insertion delays.
+     - sign-off's rebuilt check
+     - passed: models committed again from the record layouts; rebuilt passes in both grades
+   * - DR-62
+     - The bank gates now stand below their banks, not at one hub, so the specification's enable-timing rule and the
+       release 1.5 margins no longer hold.
+     - medium
+     - The specification's sections 14.9 and 15.3 describe the spine; the enable margins are measured again.
+     - ``make report-gate-enables``
+     - passed: bank gates +112.5 ps (block) and +59.6 ps (grade) setup at SS, hold at FF at least +202.4 ps
+   * - DR-63
+     - The bank gates are swapped to ICGx4 in the tree step, after CI's equivalence of the placed netlist.
+     - low
+     - None; sign-off's equivalence reads the final netlist.
+     - sign-off's equiv check in both grades
+     - passed: equiv and rtl checks of both grades' record runs
+   * - DR-64
+     - Fed from the west pin, the spine makes the western banks early, and each needs a stack of trims.
+     - low
+     - None; the trims stop at the aim, and an early bank costs only setup at its inputs.
+     - the tree step's log, ``make report-bank-leads``
+     - one or two trims on the constant bank and the western banks, none on the eastern; no bank behind its aim at
+       global route

@@ -15,39 +15,40 @@ corner.
 The block comes in two speed grades of the same RTL, outline, pins and abstract: the 1.06 GHz block (core clock
 943 ps) and the 1.25 GHz grade (800 ps). Either grade can be placed in the cluster with the same footprint, pins and
 bumps; they differ in their netlist, their timing models and their power. The figures in these notes are those of the
-layouts of release 1.5 (section 1.1), which are the product. Sign-off's figures come from the record runs of their
+layouts of release 1.6 (section 1.1), which are the product. Sign-off's figures come from the record runs of their
 configurations weisshorn_rns and weisshorn_rns_1250, and the others from the project's reports and checks on the same
 databases. Where a figure differs between the grades, both are given. The compact derivative of release 1.4 has a
 footprint, pins and abstract of its own, and section 7 gives its figures.
 
-1.1 Layouts of Release 1.5
+1.1 Layouts of Release 1.6
 --------------------------
 
-Each grade has one layout in release 1.5, synthesized from the block's RTL with three changes:
+Each grade has one layout in release 1.6, synthesized from the RTL in rtl/, which contains:
 
-* STATUS bit 5, RESULT_STALL (interface description, section 4.3), which release 1.2 added in metal alone,
+* STATUS bit 5, RESULT_STALL (interface description, section 4.3),
 * a clock gate on each bank, enabled by the bank's select (specification, section 14.9),
 * clock gates on the lanes' and the correction unit's once-per-coefficient stages (specification, section 15.2).
 
 Function, latency, rate, clocks, modes, port budgets and limits are those of release 1.2. So are the outline, the pins,
 the pin order and the abstract, which are the committed views/weisshorn_rns.lef and views/weisshorn_rns.pin_order in
-both grades. The timing models are new (section 1.2).
+both grades. The timing models are new, since the bank clock branch and the register tree's insertion delay change
+(section 3.1).
 
 ``make`` builds the 1.06 GHz block in build/flow/ and ``make GRADE=1250`` the grade in build/flow_1250/.
 ``make signoff`` and ``make signoff GRADE=1250`` rebuild them and sign them off under signoff/weisshorn_rns.toml and
-signoff/weisshorn_rns_1250.toml. Both grades are built from the product's sources, which are rtl/ and tb/ with
-eco/result_stall.patch, eco/bank_clock_gate.patch and eco/lane_clock_gate.patch applied in that order. rtl/ alone
-lacks the three changes. ``make sources`` writes the product's sources to build/src, and an integrator who needs the
-RTL as plain files can have them copied to a folder of choice with ``make sources SOURCES_OUT=dir``.
+signoff/weisshorn_rns_1250.toml. The RTL is the 21 files of rtl/, one module each, with rtl/rns_pkg.sv read first
+and weisshorn_rns as the top; design.json lists them in that order. The testbench is tb/weisshorn_rns_tb.sv with
+tb/rns_bench_pkg.sv and the models in tb/models/.
 
 The make of this release builds only these two layouts (LAYOUT=full, the default). The layouts of earlier releases
-build from their own commits, where their views are committed too. Release 1.2's base and changed layouts build from
-commit f9cf896 (``git checkout f9cf896 && make signoff``, with GRADE=1250 for the grade and LAYOUT=stall for the
-changed layout), and release 1.4's compact derivative from commit 8de80a3 (section 7).
+build from their own commits, where their views are committed too. Release 1.5's layouts build from commit ccd7e31,
+release 1.2's base and changed layouts from commit f9cf896 (``git checkout f9cf896 && make signoff``, with GRADE=1250
+for the grade and LAYOUT=stall for the changed layout), and release 1.4's compact derivative from commit 8de80a3
+(section 7).
 
 The spare map of each grade is committed as views/weisshorn_rns.spares (views/weisshorn_rns_1250.spares for the
 grade), written from the final layout by ``make check-spares-final``: each cluster's name and centre, the clock of
-each of its flops, and the cells that a change took. Release 1.5 takes none. A later change in metal takes its cells
+each of its flops, and the cells that a change took. Release 1.6 takes none. A later change in metal takes its cells
 from the clusters that the map shows free, by the names of specification section 8.4. Its flops are clocked already
 and need no clock wiring, and they are on no scan chain.
 
@@ -251,34 +252,34 @@ of a register behind a port from that mean. Pin capacitance is taken from the SS
 =====  ==========  ========  =========  ========================  ======================
 Grade  Clock       Pin cap   Port regs  Mean SS / TT / FF         Offset SS / TT / FF
 =====  ==========  ========  =========  ========================  ======================
-1.06   clk_core    5.81 fF   878        322.4 / 242.4 / 197.1 ps  7.7 / 5.9 / 4.9 ps
-1.06   clk_fabric  0.77 fF   295        330.9 / 247.0 / 198.0 ps  3.3 / 2.1 / 2.1 ps
-1.25   clk_core    5.71 fF   881        311.7 / 235.2 / 191.7 ps  8.4 / 6.8 / 8.1 ps
-1.25   clk_fabric  8.19 fF   295        317.5 / 234.7 / 186.4 ps  3.3 / 3.2 / 3.3 ps
+1.06   clk_core    4.95 fF   881        279.3 / 210.3 / 171.6 ps  8.5 / 5.5 / 3.9 ps
+1.06   clk_fabric  8.36 fF   295        268.6 / 198.7 / 158.5 ps  7.1 / 4.4 / 3.4 ps
+1.25   clk_core    5.87 fF   882        292.9 / 221.0 / 180.1 ps  5.6 / 4.9 / 5.2 ps
+1.25   clk_fabric  6.94 fF   295        302.3 / 224.3 / 178.6 ps  4.0 / 2.5 / 2.3 ps
 =====  ==========  ========  =========  ========================  ======================
 
 The port budgets of section 3.2 count from this mean. The parent's tree must therefore clock the register at the far
 end of each port (the scratchpad for the streams, the fabric for AXI4-Lite) at the arrival on the block's clock pin plus
 the mean of the table, which it does by giving each block's clock pin that insertion delay when the tree is balanced.
-The two grades differ by up to 13 ps here, so a parent balanced for one grade must be rebalanced for the other. A
+The two grades differ by up to 34 ps here, so a parent balanced for one grade must be rebalanced for the other. A
 parent clock that arrives late takes the difference from the setup margin at the block's inputs and the hold margin at
 its outputs, and an early one the reverse.
 
-The banks are clocked by a branch of their own, tapped at the clk_core pin ahead of the register tree's root, with each
-bank's clock gate at a hub below the bank row (specification, sections 14.5 and 15.3). Each bank's clock is aimed
-45 ps ahead of the registers' mean arrival at FF, where hold at the bank inputs binds. The register tree's root
-therefore carries delay buffers (four in the block, two in the grade) until the latest bank meets that aim, and trims
-ahead of the gates of the earlier banks bring them closer to it. Against release 1.2 this makes the core clock's
-insertion delay at FF 40 ps longer in the block and 35 ps longer in the grade. The clk_core pin, which also drives the
-branch's first repeater, has 5.81 fF against release 1.2's 2.44 fF (5.71 fF against 2.43 fF in the grade). A parent
-tree balanced for release 1.2 must be rebalanced for release 1.5.
+The banks are clocked by a branch of their own, tapped at the clk_core pin ahead of the register tree's root: a feed
+of repeaters to a hub below the middle of the bank row, and two spines along the row with each bank's clock gate below
+its bank (specification, section 16.3). Each bank's clock is aimed 45 ps ahead of the registers' mean arrival at FF,
+where hold at the bank inputs binds. The register tree's root carries delay buffers only until the latest bank meets
+that aim: one in the block and two in the grade, against four and two in release 1.5. Against release 1.5 this makes
+the core clock's insertion delay 42 ps shorter at SS and 25 ps shorter at FF in the block, and 18 and 12 ps shorter in the
+grade. The clk_core pin, which also drives the feed's first repeater, has 4.95 fF against release 1.5's 5.81 fF
+(5.87 fF against 5.71 fF in the grade). A parent tree balanced for release 1.5 must be rebalanced for release 1.6.
 
-The fabric tree starts with delay buffers (seven in the block, six in the grade), so that its mean arrival follows the
+The fabric tree starts with delay buffers (five in the block, six in the grade), so that its mean arrival follows the
 core's and the test modes, which clock both trees from one waveform, need little hold repair between them. The
 constraints of every mode set a clock-path transition of 70 ps, and the largest clock slew at any pin of either tree is
-55.1 ps at SS, 48.1 ps at TT and 45.1 ps at FF in the block, and 54.8, 48.5 and 45.5 ps in the grade. Each is at the
-constant bank's clock pin, except the block's at SS, which is at the input of a leaf buffer of the core tree. The
-timing models give the shortest and longest paths of each tree as clock-tree-path arcs.
+55.0 ps at SS, 47.1 ps at TT and 44.6 ps at FF in the block, and 56.5, 46.1 and 43.9 ps in the grade. In the block each
+is at the input of a leaf buffer of the fabric tree. In the grade the SS one is at a leaf buffer of the core tree and
+the others at the constant bank's clock pin. The timing models give the shortest and longest paths of each tree as clock-tree-path arcs.
 
 3.2 Port Budgets
 ----------------
@@ -381,26 +382,26 @@ they rest on the memory power below.
 =====  ================  ================  ============================================  =====
 Rail   1.06 GHz block    1.25 GHz grade    Worst point, both grades                      Limit
 =====  ================  ================  ============================================  =====
-VDD    0.91% (6.4 mV)    0.93% (6.5 mV)    data bank of lane 5, at (210.3, 116.6) um     3%
-VSS    1.22% (8.6 mV)    1.28% (9.0 mV)    data bank of lane 0, at (10.5, 116.2) um      3%
+VDD    0.89% (6.2 mV)    0.92% (6.4 mV)    data bank of lane 5, at (210.3, 116.6) um     3%
+VSS    1.22% (8.6 mV)    1.29% (9.0 mV)    data bank of lane 0, at (10.5, 116.2) um      3%
 =====  ================  ================  ============================================  =====
 
 The percentages are of the typical 0.7 V at which the power is computed. Against the slow corner's 0.63 V the worst
-drops are 1.36% (block) and 1.42% (grade).
+drops are 1.36% (block) and 1.43% (grade).
 
-The power of the testbench's workload run is given in the table below beside that of release 1.2. The run streams
+The power of the testbench's workload run is given in the table below beside that of release 1.5. The run streams
 four back-to-back tiles on alternating constant sets in the func mode, with the core clock at each grade's period, and
 the power is computed at TT. Its activity comes from a simulation without cell delays, so glitch power is left out.
 
 =============================  ===============  ===============  ===============  ===============
-Group                          1.06 GHz block   1.25 GHz grade   Release 1.2,     Release 1.2,
+Group                          1.06 GHz block   1.25 GHz grade   Release 1.5,     Release 1.5,
                                                                  1.06 GHz         1.25 GHz
 =============================  ===============  ===============  ===============  ===============
-Sequential                     7.3 mW           8.6 mW           11.6 mW          13.7 mW
-Combinational                  10.3 mW          12.7 mW          15.2 mW          18.4 mW
-Clock tree                     3.5 mW           4.2 mW           4.3 mW           5.2 mW
-Memories (estimate)            29.4 mW          30.5 mW          44.2 mW          47.8 mW
-Total (estimate)               50.6 mW          55.9 mW          75.3 mW          85.2 mW
+Sequential                     7.3 mW           8.6 mW           7.3 mW           8.6 mW
+Combinational                  10.3 mW          12.5 mW          10.3 mW          12.7 mW
+Clock tree                     3.3 mW           4.0 mW           3.5 mW           4.2 mW
+Memories (estimate)            29.4 mW          30.4 mW          29.4 mW          30.5 mW
+Total (estimate)               50.4 mW          55.5 mW          50.6 mW          55.9 mW
 =============================  ===============  ===============  ===============  ===============
 
 Leakage accounts for 1.0 mW of each total. The memory figures hold the 23 mW of the specification's estimates (3 mW per
@@ -408,7 +409,7 @@ data bank and 5 mW for the constant bank), which sign-off adds to the memories' 
 grow with the clock. The spare cells draw 0.14 mW in the block and 0.17 mW in the grade, nearly all of it at the clock
 pins of the 110 spare flops.
 
-Most of the saving comes from the bank clock gates. On the workload the data banks see a clock edge in 18.3% of the
+Against release 1.2 (75.3 mW and 85.2 mW), most of the saving comes from the bank clock gates. On the workload the data banks see a clock edge in 18.3% of the
 core cycles and the constant bank in 73.5% (18.4% and 74.0% in the grade), where release 1.2 clocked every bank in
 every cycle. The stage clock gates clock the lanes' once-per-coefficient stages in 12.6% of the cycles (12.7% in the
 grade). In both grades the saving rests on the kit's memory view, which charges every clock edge of a bank, selected or
@@ -451,9 +452,9 @@ boxes whose outputs are unknown.
 
 The scan_enable mode times scan_en to every scan and test enable with the tester's 4 ns input budget, and it meets
 setup and hold at SS and FF in both grades. The tester changes it only in a 10 ns period without a clock pulse, before
-and after each capture. It reaches 9,152 pins, the 9,008 scan enables and the 144 test enables. Its last pin, a bank
-gate's test enable, is reached 1.01 ns (block) and 1.10 ns (grade) after the block's pin at SS, and its first pin
-81 ps and 86 ps after it at FF (``make report-scan-enable``). The timer does not separate a scan flop's functional and
+and after each capture. It reaches 9,152 pins, the 9,008 scan enables and the 144 test enables. Its last pin (the correction products'
+gate in the block, a load unpacker register in the grade) is reached 0.95 ns (block) and 1.10 ns (grade) after the
+block's pin at SS, and its first pin 95 ps and 68 ps after it at FF (``make report-scan-enable``). The timer does not separate a scan flop's functional and
 scan inputs by scan_en, so the shift and capture modes time the same paths and gave the same slack in every corner.
 
 5.2 Scan Chains
@@ -476,8 +477,8 @@ A full load takes 1,126 shift cycles.
 
 Of the 9,016 flops of the product's RTL, 9,008 are on the chains in both grades, the seven of RESULT_STALL among them,
 so no register of the function is left out. The eight flops of the four reset copies stay plain flops and lie on no
-chain, and so do the 110 spare flops (specification, section 8.4), of which release 1.5 takes none. The spares form 59
-clusters of 877 cells, 1.2% of the cell area, and every register lies within 13.6 um (block) or 13.7 um (grade) of a
+chain, and so do the 110 spare flops (specification, section 8.4), of which release 1.6 takes none. The spares form 59
+clusters of 877 cells, 1.2% of the cell area, and every register lies within 13.7 um (block) or 14.1 um (grade) of a
 cluster. A simulation of the final netlist of each grade shifted random bits through every chain and matched 1,143 of
 them at scan_out in each chain. The equivalence check compares the netlist with scan_en and test_mode at 0 only, so the
 chains rest on that simulation.
@@ -499,8 +500,8 @@ The points that remain open or estimated are given in the table below.
        the static drop are estimates. The power saving of the bank clock gates rests on the view's charge for every
        clock edge (section 4.2).
    * - DRC and LVS
-     - DRC ran the flow's deck on 65 of the die's 322 windows, because the kit has no sign-off deck. 77,894 markers in
-       the block and 79,905 in the grade lie in 14 rules that stock blocks break as well, and were not judged. The kit
+     - DRC ran the flow's deck on 65 of the die's 322 windows, because the kit has no sign-off deck. 78,831 markers in
+       the block and 79,582 in the grade lie in 14 rules that stock blocks break as well, and were not judged. The kit
        has no antenna rules. LVS traced metal and vias to the cells' pins without device extraction, and took the
        memories as their LEF pins. The chip's checks must cover the whole block with the memory layouts merged.
    * - Command crossing
@@ -521,18 +522,17 @@ The points that remain open or estimated are given in the table below.
      - The scan_enable mode times scan_en with the tester's 4 ns input budget (section 5.1). The tester must still
        change it only in a 10 ns period without a clock pulse, since the mode's hold check counts on that period.
    * - Bank clock leads
-     - A trim adds 10 to 20 ps at FF and goes in only where the bank stays at or ahead of its aim, 45 ps before the
-       registers' mean arrival at FF. Some banks are therefore left ahead of the aim, by up to 20 ps in the block (lane
-       0's bank) and 24 ps in the grade (lane 1's bank), and none is behind it. An early bank takes the difference from
-       the setup margin of its write paths, which sign-off meets in both grades, and it is not seen at the ports.
-   * - Lane order, 1.25 GHz grade
-     - The placer puts the logic of lanes 0 and 1 of the grade in swapped order. By the median x of their cells, lane
-       0's logic lies at x = 54.7 um and lane 1's at x = 27.1 um, while lane 0's slot and bank stay at the west end.
-       It has no effect on any budget or view, and the grade's worst crossbar pair (lane 5 to lane 1, section 1.2)
-       keeps +319.2 ps.
+     - The leads are set on global routes at FF. A trim adds 10 to 20 ps and goes in only where the bank stays at or
+       ahead of its aim, 45 ps before the registers' mean arrival at FF. With sign-off's parasitics one bank of each
+       grade stands just behind the aim (lane 5's by 0.2 ps in the block, lane 2's by 0.9 ps in the grade), where hold
+       is met, and others up to 7 ps (block) and 15 ps (grade) ahead of it. An early bank takes the difference from the
+       setup margin of its write paths, which sign-off meets in both grades, and it is not seen at the ports.
+   * - Setup of the 1.25 GHz grade
+     - The grade's worst path runs from lane 4's last result stage into the result packer, at +25.7 ps against the
+       +25 ps that the grade is closed to. The block's worst, on the same kind of path, is +51.3 ps.
    * - Sign-off
-     - Nothing is open: no sign-off item is pending, and the record runs of both grades gave SIGNOFF PASS, within their
-       workload power goals of 57.0 mW (block) and 64.0 mW (grade). The timing models' clock-to-output arcs carry no
+     - Nothing is open: no sign-off item is pending, and the record runs of both grades met every check, within their
+       workload power goals of 51.1 mW (block) and 56.4 mW (grade). The timing models' clock-to-output arcs carry no
        OCV derate (section 1.2).
 
 7 Compact Derivative
@@ -547,7 +547,7 @@ and timing models. It has the bank clock gates of release 1.5's grades but not t
 The derivative is release 1.4 and builds from commit 8de80a3
 (``git checkout 8de80a3 && make signoff LAYOUT=compact``), which builds it in build/flow_compact/ and signs it off
 under signoff/weisshorn_rns_compact.toml.
-Its views are committed at that commit, and the make of release 1.5 does not build it. The figures below are release
+Its views are committed at that commit, and the make of release 1.6 does not build it. The figures below are release
 1.4's, from that release's record run and from the project's checks on the same layout.
 
 7.1 Outline and Pins
@@ -579,7 +579,7 @@ clk_core    881        264.2 / 198.1 / 160.8 ps  5.1 / 3.5 / 2.8 ps
 clk_fabric  295        268.3 / 197.5 / 156.4 ps  3.0 / 2.1 / 1.9 ps
 ==========  =========  ========================  ======================
 
-The means differ from release 1.5's block by up to 63 ps and from release 1.3's derivative by up to 6 ps, so a parent
+The means differ from release 1.6's block by up to 15 ps and from release 1.3's derivative by up to 6 ps, so a parent
 tree balanced for either must be rebalanced for this one. The largest clock slew at any pin of either tree is 55.7 ps
 at SS (a register's clock pin), 47.5 ps at TT and 44.5 ps at FF (the constant bank's clock pin), against the
 constraints' 70 ps. The SS and FF timing models of the func mode are committed at that release's commit as

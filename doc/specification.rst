@@ -515,10 +515,8 @@ other synchronizer stages are scanned like any other flop, and no chain ends on 
 lists the eight flops left off, and the step stops if it finds any other number.
 
 The spare flops of section 8.4 are on no chain either, with scan enable and scan input tied low. A change in metal that
-takes spare flops leaves them off the chains, so its registers are not scanned: in release 1.2 the seven flops of
-RESULT_STALL. Their outputs are unknown to a pattern after shift, and r_data_q[5] loads one of them on a STATUS read in
-capture, so pattern generation must treat them as non-scan registers, and the RESULT_STALL logic has no scan coverage.
-From release 1.5 both grades are synthesized with RESULT_STALL, and its flops are on the chains (section 15.4).
+takes spare flops leaves them off the chains, so its registers are not scanned, as in release 1.2's metal change.
+RESULT_STALL is now synthesized with the rest of the RTL, and its seven flops are on the chains (section 15.4).
 
 Scan ports are scan_in[7:0] and scan_out[7:0]. The RTL ties scan_out to zero and leaves scan_in unread, and the chains
 connect them after placement.
@@ -571,10 +569,9 @@ so every gated register shifts in the shift mode. The gated groups are:
 * each lane, when no tile is running,
 * the exchange and accumulator registers of each lane,
 * the configuration registers,
-* the constant staging register.
-
-In the compact derivative each bank's clock is gated too (section 14.9). From release 1.5 both grades gate the banks and
-the lanes' and the correction unit's once-per-coefficient stages (section 15.2).
+* the constant staging register,
+* each data bank and the constant bank, by the bank's select (section 14.9),
+* the lanes' and the correction unit's once-per-coefficient stages, by the age of their load (section 15.2).
 
 8 Floorplan
 ===========
@@ -634,6 +631,10 @@ of the row in R0. Each bank's origin lies on an M4 track just below the core top
 only on tracks. Keeping the macros
 in one row at the north edge leaves the middle band free for the exchange and the alpha broadcast. Soft blockages keep
 the channels beside the pin edges free for pin escape and for the hold buffers that every fakeram input needs.
+
+Each lane's logic is placed in its own column, in lane order, by the floorplan (section 16.2). Global placement first
+places with a region for each lane, by wire length alone, and then drops the regions and places again for timing
+from those places, with every cell free.
 
 Signals route on M2 to M7, with M1 used inside the cells. M8 and M9 carry power only.
 
@@ -735,9 +736,9 @@ its whole length, and such nets, the reset copies among them, reach M7. The rout
 to fewer layers: a layer limit on the global routes is not kept by the detailed router, and a lower top layer for the
 detailed router makes it treat the upper wiring as faults.
 
-Release 1.2 carries one such change, STATUS bit 5 RESULT_STALL (interface section 4.3). Its logic takes 7 spare flops
-and 30 (grade) to 32 (block) spare gates. Its layouts build from release 1.2's commit. From release 1.5 both grades
-are synthesized with the change (section 15), and their spare cells stay for later changes.
+Release 1.2 built STATUS bit 5 RESULT_STALL (interface section 4.3) in this way. Its logic took 7 spare flops and 30
+(grade) to 32 (block) spare gates, and its layouts build from release 1.2's commit. RESULT_STALL is now part of the RTL
+and synthesized with the rest (section 15), and the spare cells stay for later changes.
 
 14 Compact Derivative
 =====================
@@ -808,8 +809,9 @@ Below the row, 189 x 72 um hold the lanes above their slots, the crossbar's trun
 correction unit at the centre. Each lane's logic lies between its bank and its slot, west to east in lane order, so
 that its bank, stream and crossbar wires leave it on the side they go to. The floorplan check holds the median x of
 each lane's cells between the middle of its bank and of its slot, with half a slot to spare, and in lane order.
-Placement is not fenced: the placer finds the order from the lanes' connections to their banks and slots, and fences
-cost more than they gained (runs/power_recovery.rst, section 5). The region holds about 13,400 um2 of rows, and the
+The derivative's placement is not fenced: the placer finds the order from the lanes' connections to their banks and
+slots, and fences cost more than they gained (runs/power_recovery.rst, section 5). The grades of release 1.6 start
+their placement from lane regions instead (section 16.2). The region holds about 13,400 um2 of rows, and the
 placed cells need about 8,600 um2 before the tree and 9,100 um2 routed, which gives a local density near 68%. Global
 placement aims at a density of 0.74.
 
@@ -885,9 +887,7 @@ gate is the design's clock gate (``rns_clock_gate``) inside the bank wrapper, wi
 scan_en as its test enable, like every other gate of section 7.2. The six data banks share one select, a read of a
 coefficient or the write of a loaded pair, and the constant bank is selected for each diagonal read, the shadow
 prefetch and a commit. The bank's ce pin keeps the select, so a bank that sees a clock edge does exactly what it did
-with a free-running clock. The gates are kept in the RTL by a patch of their own (eco/bank_clock_gate.patch), applied
-after the RESULT_STALL patch to the copy that the derivative is built from, so that the block's RTL, the bench and
-the RESULT_STALL change stay as they are.
+with a free-running clock. The gates are part of the bank wrappers (``rns_data_bank``, ``rns_const_bank``).
 
 On the workload the data banks are selected in 18.3% of the core cycles and the constant bank in 73.5%, so the gates
 take 14.7 mW off the memories' power, and the workload power falls from 74.8 mW to 60.0 mW. This saving rests on the kit's memory view, which charges every
@@ -900,8 +900,9 @@ Function       A bank's clock rises only in a cycle whose select is high, or who
                gate's latch is open while the clock is low and closes at the rising edge, so the select
                may change while the clock is low and must settle one setup time of the gate ahead of the
                rising edge.
-Enable timing  The select is timed to the gate at the hub, whose clock edge is the bank's early edge less
-               the leg's delay, at SS with the gate's setup time and the setup uncertainty.
+Enable timing  The select is timed to the bank's gate, whose clock edge is the bank's early edge less the
+               delay behind the gate (the leg in the derivative; the bank buffer and its wire on the
+               spines of section 16.3), at SS with the gate's setup time and the setup uncertainty.
 Hold           The gates are part of the branch, so each bank's aim of section 14.5 holds with the gate's
                delay in it.
 Reset          A core reset clears the tile queue and the load unpacker's pending pairs from its first edge,
@@ -913,9 +914,9 @@ Shift          scan_en opens every gate, so each bank sees every shift pulse wit
 Capture        The gates follow the selects that the loaded state gives, like the other gates, so a bank
                captures only where the pattern selects it. Pattern generation treats the banks as black
                boxes whose outputs are unknown.
-Equivalence    Synthesis of the patched RTL, gates included, is the reference for the final netlist. The
-               flow sizes each gate to ICGx8DC to drive its leg, which the proof accepts as the same cell
-               function.
+Equivalence    Synthesis of the RTL, gates included, is the reference for the final netlist. The flow
+               sizes each gate to the cell of its branch (ICGx8DC at the derivative's hub, ICGx4 on the
+               spine of section 15.3), which the proof accepts as the same cell function.
 =============  ===========================================================================================
 
 A gate held open keeps the function, so the bench's results cannot show it. Each bank wrapper therefore asserts that
@@ -925,13 +926,10 @@ and requires the bench to fail.
 15 Gated Grades
 ===============
 
-From release 1.5 both grades are built from RTL with RESULT_STALL (interface, section 4.3), the bank clock gates of
-section 14.9 and the stage clock gates of section 15.2, on the block's outline, pins and abstract (sections 8.1 and
-8.2). The sources are rtl/ and tb/ with three patches applied in order (eco/result_stall.patch, eco/bank_clock_gate.patch
-and eco/lane_clock_gate.patch), which ``make sources`` writes to build/src. The block's RTL in rtl/ and the testbench in
-tb/ stay as they are. Function, L, latency, rate, clocks, modes, port budgets and every limit are unchanged. Each
-grade has a workload power goal in its sign-off configuration: 57.0 mW for the block and 64.0 mW for the grade, a
-quarter below release 1.2's 75.3 mW and 85.2 mW.
+Both grades are built from the RTL in rtl/, which contains RESULT_STALL (interface, section 4.3), the bank clock gates
+of section 14.9 and the stage clock gates of section 15.2, on the block's outline, pins and abstract (sections 8.1 and
+8.2). The testbench in tb/ checks all three. Function, L, latency, rate, clocks, modes, port budgets and every limit
+are those of the earlier releases. Each grade has a workload power goal in its sign-off configuration (section 16).
 
 Release 1.2's base and changed layouts build from their release commit, and the compact derivative of section 14 from
 release 1.4's. The flow changes of section 15.3 apply to every layout that the repository builds.
@@ -973,18 +971,20 @@ correction unit                sum and alpha                                    
 =============================  ==================================================  ===========  =============
 
 Each enable comes from one bit of the valid_age shift register through the OR with the reset, so it settles early in
-the cycle. On the record layouts, with sign-off's parasitics (``make report-gate-enables``), the stage gates' enables
-meet setup at SS by at least +341.2 ps at 943 ps and +205.9 ps at 800 ps, and hold at FF by at least +95.0 ps and
-+88.9 ps. The bank gates' selects, which arrive later, meet setup by +88.7 ps and +97.0 ps. A stage's register is loaded only in its own cycle, and the next coefficient reloads it no earlier than
+the cycle. On release 1.6's record layouts, with sign-off's parasitics (``make report-gate-enables``), the stage gates' enables
+meet setup at SS by at least +279.9 ps at 943 ps and +235.8 ps at 800 ps, and hold at FF by at least +92.4 ps and
++79.8 ps. The bank gates' selects, which arrive later, meet setup by +112.5 ps and +59.6 ps on release
+1.6's layouts, where the gates stand below their banks. A stage's register is loaded only in its own cycle, and the next coefficient reloads it no earlier than
 seven cycles later, after it has been read, also with back-to-back coefficients, with gaps between them and under
 backpressure, which only delays reads. After a reset the gated registers hold the values that the open gates loaded
 during it, and nothing reads them before their first load. The gates take scan_en as their test enable, so every
 gated register shifts, and in capture each gate follows the age bit that the pattern loads.
 
-The duties are those of the 1.06 GHz grade's workload at 943 ps (the grade's are within 0.2 points). The worst setup
-paths of both grades run from one stage to the next, between two gates that hang on one leaf of the tree, so each
-gate's own delay and its derate count against the path. In the 1.25 GHz grade the worst (+32.8 ps at 800 ps) runs from
-result stage 2 to stage 3, and in the block (+44.5 ps) from result stage 4 to the result packer.
+The duties are those of the 1.06 GHz grade's workload at 943 ps (the grade's are within 0.2 points). Paths from one
+stage to the next run between two gates that hang on one leaf of the tree, so each gate's own delay and its derate
+count against the path. In release 1.5 the grade's worst (+32.8 ps at 800 ps) ran from result stage 2 to stage 3. In
+release 1.6 the worst paths of both grades run from result stage 4 to the result packer: +51.3 ps in the block and
++25.7 ps in the grade.
 
 A gate held open keeps the function, so the bench's results cannot show it. Every gated clock is therefore checked by
 an assertion that reads the enable, the reset and the scan_en of the level that owns the gate: the lane for its stage
@@ -996,8 +996,9 @@ of gate and each way of holding it open, and requires the bench to fail on each.
 15.3 Bank Clocks and Tree
 -------------------------
 
-Both grades take the derivative's bank clock branch of section 14.5 with its gates at the hub (section 14.9). The
-branch's own delay, from the clock pin through the hub chain, the gate, the leg, the bank buffer and the wire up the
+Release 1.5's grades took the derivative's bank clock branch of section 14.5 with its gates at the hub (section 14.9),
+and release 1.6 replaces the hub and its legs by a feed and two spines (section 16.3), with the same rules for the
+leads. The branch's own delay, from the clock pin through the hub chain, the gate, the leg, the bank buffer and the wire up the
 bank's pin edge to its heavy clock pin, is longer than the registers' tree leaves for the lead: in the derivative the
 nearest bank met its aim and the banks at the ends of the row, whose legs are longest, came up to 15 ps late at FF.
 In the block's wider row the latest bank came 31 ps late before the change. Trims only add delay, and were judged on
@@ -1008,8 +1009,8 @@ at FF) go in at the register tree's root until the latest bank meets its aim, an
 each earlier bank's gate as long as the bank stays at its aim or ahead of it, since a bank late by a trim's 10 to
 20 ps costs hold buffers at its inputs and one early by that much costs only a little setup there. The root delay
 moves every register's clock and the mean arrival together, so the port budgets, which count from the mean, keep their
-meaning, and the fabric tree's delay follows the core tree's. The table below gives each bank's lead at FF on the
-record layouts, from sign-off's parasitics (``make report-bank-leads``).
+meaning, and the fabric tree's delay follows the core tree's. The table below gives each bank's lead at FF on
+release 1.5's record layouts, from sign-off's parasitics (``make report-bank-leads``).
 
 ===========  ==================  ==================  ==================  ==================
 Bank         1.06 GHz, FF        1.06 GHz, SS        1.25 GHz, FF        1.25 GHz, SS
@@ -1023,9 +1024,9 @@ lane 4       49.8 ps             83.3 ps             50.7 ps             85.7 ps
 lane 5       51.2 ps             89.3 ps             64.6 ps             115.1 ps
 ===========  ==================  ==================  ==================  ==================
 
-Every bank is clocked at its aim or ahead of it at FF. The block needs four root delays and ten trims, the grade two
-and four. The bank inputs take 156 hold buffers in the block and 32 in the grade, against 2,238 and 2,530 in release
-1.2, whose banks hang on the register tree.
+Every bank was clocked at its aim or ahead of it at FF. Release 1.5's block needed four root delays and ten trims,
+the grade two and four. The bank inputs took 156 hold buffers in the block and 32 in the grade, against 2,238 and 2,530
+in release 1.2, whose banks hang on the register tree.
 
 The flow faults that release 1.4 found are mended for every layout: the repairs after the tree work on a global
 route, the test-mode scenes are estimated before hold repair, the scan_enable mode is timed by the flow, and the
@@ -1058,3 +1059,96 @@ total                   75.27 mW        50.59 mW        85.21 mW        55.90 mW
 Registers and logic are the lanes, correction unit, sequencer, packer, unpacker, crossing registers and the cells that
 synthesis named freely; other cells are the hold, port and spare cells. The bank gates take 14.7 mW and 17.3 mW, and
 the stage gates most of the rest. The figures are estimates, as section 12 gives.
+
+16 One RTL, Lane Order and Bank Clock Spine
+===========================================
+
+Release 1.6 keeps release 1.5's function, outline, pins, abstract and limits. Its RTL is rtl/ as it stands, its lanes
+are placed in data-flow order by the floorplan, and its bank clock branch reaches the banks with fewer stages, so that
+the register tree needs fewer delays at its root. Each grade's sign-off configuration sets a workload power goal of at
+most 0.5 mW over release 1.5: 51.1 mW for the block and 56.4 mW for the grade. Hold buffers, counted by origin
+(``make report-cells``), may exceed release 1.5's by 10% at most, so 2,840 in the block and 3,270 in the grade.
+
+16.1 Sources
+------------
+
+rtl/ holds the product's RTL with RESULT_STALL, the bank clock gates and the stage clock gates, and tb/ the testbench
+that checks them. Release 1.5 built the same text from rtl/ with three patches applied in order. ``make check-fold``
+rebuilds that text from release 1.5's commit, compares it with rtl/ and tb/, and proves the synthesized netlist of rtl/
+equivalent to a reference of it. Built with release 1.5's flow, the 1.06 GHz block gives release 1.5's netlist and final
+layout byte for byte.
+
+16.2 Lane Order
+---------------
+
+Left to itself, the placer put the 1.25 GHz grade's lane 1 west of lane 0 in release 1.5. A lane reaches its bank by 138
+nets and its slot by 64, against some 7,000 cells of its own, so the order of the lanes follows the placer's start more
+than those wires, and a start that swaps two lanes costs little wire. Global placement therefore starts from regions.
+
+Synthesis flattens the design, so only the registers keep their lane's name. Each made-up cell joins the lane whose
+named cells it reaches first, through nets of at most six pins (the exchange nets, with seven, carry no membership). A
+cell reached from two lanes in one step, or beside a named cell of another unit, stays free. Each lane's region is a
+column centred between the middle of its bank and the middle of its slot, ending halfway to the next lane's centre,
+from 8 um above the south edge (for the result packer) up to the bank row's hold room. A first placement by wire length
+alone places each lane's cells in its region and the free cells outside all of them. The regions are then dropped, and
+the timing-driven placement starts from those places with every cell free. The flow stops if a lane cell lies outside
+its region after the first placement, or if the medians of the lanes' named cells are out of order after the second.
+The floorplan check (section 14.4) holds every lane's median between its bank and its slot, in lane order, in both
+grades, and fails if a region is left in the layout.
+
+Fenced through the timing-driven placement as well, the grade's lanes took a fifth more wire at global placement, and
+release 1.4's fenced trial lost routed setup (runs/power_recovery.rst, section 5).
+
+16.3 Bank Clock Branch
+----------------------
+
+In release 1.5 the branch ran from the clk_core pin through a chain of BUFx12f repeaters to a hub below the middle of
+the bank row, where one BUFx24 drove all seven gates, and each gate drove a leg back along the row to its bank's
+buffer. The chain took 68 ps at FF, 21 ps of it the hub's buffer with 48 fF of gate clock pins, and the legs of the
+banks at the ends of the row up to 21 ps more, so the latest bank came 30 ps behind its aim. The registers' tree then
+needed four BUFx12f delays at its root in the block and two in the grade, which moved every register's clock 40 ps
+later at FF and 65 ps at SS in the block.
+
+The branch now reaches each bank without a leg back along the row, as given in the table below.
+
+================  ====================================================================================================
+Part              Design
+================  ====================================================================================================
+Feed              BUFx12f repeaters from the clk_core pin, one at the pin and at most 100 um apart, to the hub below
+                  the middle of the bank row. The feed and both spines run on M6 and M7 in the routed layouts.
+East spine        A BUFx16f at the hub drives the gates of the banks east of the middle (lanes 3 to 5).
+West spine        A BUFx16f on the feed, midway between the western banks' buffers, drives the gates of the constant
+                  bank and lanes 0 to 2.
+Gates             Each bank's gate (ICGx4, 2.5 fF clock pin against the ICGx8DC's 6.8 fF) stands on its spine below
+                  its bank buffer, with its trims ahead of it.
+Bank buffers      BUFx16f, in the first rows below each bank, beside its pin edge, driving the wire up to the bank's
+                  clock pin.
+Leads             Set on a global route of the whole layout, as in section 15.3: root delays until the latest bank
+                  meets its aim, then trims (BUFx2) as long as each bank stays at its aim or ahead of it.
+================  ====================================================================================================
+
+Only the release 1.5 rule for trims changes: a trim may no longer leave its bank up to 1 ps past the aim. A wider
+routing rule on the spine, the banks turned so that their clock pins face the bank buffers, and a spine from the pin
+along the whole row were tried and not kept (runs/release_1_6.rst, section 3). The first is tapered to the default
+width by the router, and the second changes the abstract's supply pins and the west pins' places.
+
+16.4 Results
+------------
+
+The table below gives the release 1.6 layouts against release 1.5's, from sign-off's record runs and the project's
+reports (runs/release_1_6.rst). Leads are the least and greatest of the seven banks at FF.
+
+=============================  ==================  ==================  ==================  ==================
+Figure                         1.06 GHz, rel. 1.5  1.06 GHz, rel. 1.6  1.25 GHz, rel. 1.5  1.25 GHz, rel. 1.6
+=============================  ==================  ==================  ==================  ==================
+root delays                    4                   1                   2                   2
+registers' mean at SS / FF     321.4 / 197.0 ps    279.3 / 171.6 ps    311.3 / 192.1 ps    292.9 / 180.1 ps
+bank leads at FF               49.8 to 65.1 ps     44.8 to 51.6 ps     50.7 to 69.3 ps     44.1 to 59.9 ps
+setup at SS                    +44.5 ps            +51.3 ps            +32.8 ps            +25.7 ps
+workload power                 50.6 mW             50.4 mW             55.9 mW             55.5 mW
+hold buffers                   2,585               2,779               2,971               2,330
+=============================  ==================  ==================  ==================  ==================
+
+Two banks stand just behind their aim at FF with sign-off's parasitics (by 0.2 ps in the block and 0.9 ps in the
+grade), and hold is met at their inputs. The parent's clock tree must take the new insertion delays (integration
+notes, section 3.1).
