@@ -66,6 +66,16 @@ rel. 1.2 base, 1.25 (9)   f9cf896  slack, power   +37.2      0    +12.2      0  
 1.25 GHz 1.5, record      0781624  SIGNOFF PASS   +32.8      0    +8.4       0         0    9,328     59,110
 release 1.5, 1.06 GHz     ccd7e31  SIGNOFF PASS   +44.5      0    +8.1       0         0    9,114     56,770
 release 1.5, 1.25 GHz     ccd7e31  SIGNOFF PASS   +32.8      0    +8.4       0         0    9,328     59,110
+fold, 1.06 GHz (10)       4b4bf6f  layout         n/a        n/a  n/a        0         n/a  n/a       56,770
+wide branch rule (11)     (11)     layout         +28.3 (f)  0    +3.6 (f)   0         n/a  n/a       n/a
+turned banks (11)         (11)     layout         n/a        n/a  n/a        0         n/a  n/a       n/a
+1.25, trims 5 ps (11)     (11)     global route   +21.5 (f)  0    n/a        1         n/a  n/a       n/a
+1.25, keep-out (11)       (11)     global route   +22.0 (f)  0    n/a        3         n/a  n/a       n/a
+1.25, centre column (11)  (11)     global route   +27.6 (f)  0    n/a        4         n/a  n/a       n/a
+1.06 GHz 1.6, rec. (12)   99be480  sign-off FAIL  +51.3      0    +9.2       0         0    9,126     57,141
+1.25 GHz 1.6, rec. (12)   99be480  sign-off FAIL  +25.7      0    +9.2       0         0    9,283     58,876
+release 1.6, 1.06 (13)    99be480  SIGNOFF PASS   +51.3      0    +9.2       0         0    9,126     57,141
+release 1.6, 1.25 (13)    99be480  SIGNOFF PASS   +25.7      0    +9.2       0         0    9,283     58,876
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -101,6 +111,23 @@ flag's first stage ahead of chain 7's lockup latch (runs/release_1_5.rst, sectio
 (9) Release 1.2's base layouts built again from their commit for release 1.5's comparison, with sign-off's power and
 slack checks: 75.272 and 85.214 mW, the recorded figures.
 
+(10) The 1.06 GHz block built from the folded rtl/ with release 1.5's flow: synthesized netlist and final DEF equal
+to release 1.5's record byte for byte (runs/release_1_6.rst, section 1).
+
+(11) Trials of release 1.6 judged on the layout or at global route and not committed as such (runs/release_1_6.rst,
+sections 2 and 3): a routing rule of three times width and spacing on the bank clock branch, which the router tapered
+(the routed round then added 863 hold buffers), the banks turned so that their clock pins face their buffers (the
+abstract and pin order changed), and three variants of the grade's layout whose global routes exceeded the adjusted
+capacity of one to four gcell edges. Figures marked (f) are the flow's own.
+
+(12) The record runs of release 1.6 (``--record``) on the working tree at 99be480: 29 checks passed in each, and the
+rebuilt check failed because it read the committed timing models before the models of these layouts were committed.
+It passed on them afterwards (``--only rebuilt``).
+
+(13) From a clean checkout of 99be480. The block's first sign-off run was killed for want of memory with five runs
+side by side, and ran again in the same clone on the same layout. The grade's first sign-off run passed 30 checks, the record check included, but its faults check could not copy the
+project when the machine's disk ran full; its second run on the same layout passed every check.
+
 Releases are listed in the table below, with the commit that builds each product. Every product was judged from a
 clean checkout of its commit with ``make signoff`` and its release bars.
 
@@ -115,6 +142,8 @@ Release  Commit    Products
 1.4      8de80a3   the compact derivative with its bank clocks gated, 60.0 mW against 74.8 mW
 1.5      ccd7e31   both grades from RTL with RESULT_STALL, bank and stage clock gates: 50.6 mW and 55.9 mW
                    against release 1.2's 75.3 mW and 85.2 mW
+1.6      99be480   both grades from rtl/ as the product's RTL, lanes in data-flow order by the floorplan, bank
+                   clock feed and spines with one and two root delays: 50.4 mW and 55.5 mW
 =======  ========  ====================================================================================================
 
 The layouts of releases 1.0 and 1.1 were built again from their commits during release 1.3, release 1.3's derivative
@@ -143,6 +172,8 @@ The records are:
 * compact.rst: the compact derivative of release 1.3, its floorplan trials, bank clocks, spares, the record and release
   runs, and a comparison with the block's base.
 * reset_delays.rst: the reset delay harness and its results on the changed layouts and the derivative.
+* release_1_6.rst: release 1.6's fold of the patches into rtl/ and its checks, the lane regions and their trials, the
+  bank clock branch's cause, trials and leads, and the record and release runs against release 1.5.
 * release_1_5.rst: release 1.5's gated grades, where their power goes, the stage gates and their faults, the bank
   clock leads and their cause, the flow's fixes for every layout, the logic measures tried, and the record and release
   runs against release 1.2.
