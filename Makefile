@@ -24,20 +24,36 @@ else
 $(error GRADE must be 1060 or 1250)
 endif
 
-# Layout: full is each grade's layout on the block's outline, synthesized from
-# the RTL in rtl/. The layouts of earlier releases build from their own
-# commits: release 1.2's base and metal change (LAYOUT=base, stall) from
-# f9cf896, release 1.4's compact derivative (LAYOUT=compact) from 8de80a3,
-# and release 1.5's grades from ccd7e31.
+# Layout: full is each grade's layout on the block's outline, compact the
+# derivative of the 1.06 GHz block on the smaller outline. All three are
+# synthesized from the RTL in rtl/; flow/compact.tcl holds the derivative's
+# floorplan settings. The layouts of earlier releases build from their own
+# commits: release 1.2's base and metal change from f9cf896, and release
+# 1.5's grades from ccd7e31.
 LAYOUT ?= full
 SETTINGS_ARGS  := --settings flow/settings.tcl
-ifneq ($(LAYOUT),full)
-$(error LAYOUT=$(LAYOUT) builds from its release commit: base and stall from f9cf896, compact from 8de80a3)
-endif
 # Both grades keep the outline frozen from release 1.0's RTL
 OUTLINE_CHECK  := --block-outline
-# Both grades hold their lanes in data-flow order
+# Every layout holds its lanes in data-flow order
 LANE_ORDER_CHECK := --lane-order
+ifeq ($(LAYOUT),compact)
+ifneq ($(GRADE),1060)
+$(error the compact derivative is built at the 1.06 GHz grade only)
+endif
+FLOW_DIR       := build/flow_compact
+SIGNOFF_NAME   := $(LEVEL)_compact
+SETTINGS_ARGS  += --settings flow/compact.tcl
+VARIANT_SETTINGS := flow/compact.tcl
+BUMPS_TOML     := signoff/bumps_compact.toml
+UTILIZATION_ARGS := --start 60 --ceiling 75
+OUTLINE_CHECK  := --block-outline --frozen-area 13341
+export FLOW_VARIANT := compact
+else ifneq ($(LAYOUT),full)
+$(error LAYOUT must be full or compact)
+else
+# The grades take no variant, whatever the shell holds
+export FLOW_VARIANT :=
+endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 # Every result from the committed files: layout, hand-off views, crossbar report

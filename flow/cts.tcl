@@ -554,6 +554,39 @@ proc leaf_order {members} {
     return $order
 }
 
+# A buffer that the placement's electrical repair put on a hop would be left
+# behind by the reordering, and the walk below stops at it. It is taken out,
+# its loads back on its input, and the repairs after the tree buffer the new
+# hops where they need it.
+proc unbuffer_hop {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {[[$term getMTerm] getName] ne "A" || ![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[string match scan_* [$inst getName]] || [string match port_buffer_* [$inst getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        foreach load [$out getITerms] {
+            if {[$load getInst] eq $inst} continue
+            $load disconnect
+            $load connect $net
+        }
+        if {[llength [$out getBTerms]]} { error "repair buffer [$inst getName] drives a port" }
+        puts "Scan hop buffer [$inst getName] taken out of net [$net getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        return 1
+    }
+    return 0
+}
+
+proc chain_next_unbuffered {net} {
+    set next [chain_next $net]
+    while {$next eq "" && [unbuffer_hop $net]} {
+        set next [chain_next $net]
+    }
+    return $next
+}
+
 set hops_before 0
 set hops_after  0
 set shared_before 0
@@ -571,7 +604,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set segments {}
     set segment {}
     set segment_nets [list $head_net]
-    set inst [chain_next $head_net]
+    set inst [chain_next_unbuffered $head_net]
     while {$inst ne "" && ![string match scan_out_buffer_* [$inst getName]]} {
         if {[string match scan_lockup_* [$inst getName]]} {
             lappend segments $segment
@@ -580,7 +613,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         } else {
             lappend segment $inst
         }
-        set inst [chain_next [output_of $inst]]
+        set inst [chain_next_unbuffered [output_of $inst]]
     }
     if {$inst eq ""} { error "chain $chain does not reach its scan output" }
     lappend segments $segment

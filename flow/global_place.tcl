@@ -24,7 +24,29 @@ set outside [cells_outside_regions $block]
 puts "Lane cells outside their region after the first placement: $outside"
 if {$outside} { error "$outside lane cells placed outside their region" }
 drop_lane_regions $block
+
+# The crossbar's trunk: every lane's exchange bits and the constant bank's
+# read bits for the far lanes run west to east along the top of the lane
+# regions, under the constant bank, where the crossbar's selection cells
+# gather. The timing-driven placement keeps the cell density there below a
+# cap. The detailed placer takes such a blockage as hard, so it is removed
+# before the checkpoint.
+set trunk ""
+if {$trunk_density ne ""} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $const_bank} { set const_box [$inst getBBox] }
+    }
+    set column    [expr {[[$block getCoreArea] dx] / double($dbu) / $lanes}]
+    set trunk_top [expr {[$const_box yMin] / double($dbu) - $hold_room - $macro_halo}]
+    set trunk_x0  [expr {[$const_box xMin] / double($dbu) - $column}]
+    set trunk_x1  [expr {[$const_box xMax] / double($dbu) + $column}]
+    set trunk [create_blockage -region [list $trunk_x0 [expr {$trunk_top - $trunk_height}] $trunk_x1 $trunk_top] \
+        -max_density $trunk_density]
+    puts [format "Crossbar trunk at most %s%% dense from x %.1f to %.1f um, y %.1f to %.1f um" $trunk_density \
+        $trunk_x0 $trunk_x1 [expr {$trunk_top - $trunk_height}] $trunk_top]
+}
 global_placement -skip_initial_place -timing_driven -density $place_density
+if {$trunk ne ""} { odb::dbBlockage_destroy $trunk }
 
 # The lanes' named cells must lie west to east in lane order; the floorplan
 # check reads the same at detailed placement.

@@ -57,6 +57,11 @@ set macro_halo    4.0
 set data_channel  8.0
 set const_channel 16.0
 set hold_room     8.0
+# Highest cell density, in percent, that the timing-driven placement leaves in
+# the top trunk_height um of the lane regions, under the constant bank and one
+# lane column either side, where the crossbar's trunk runs; empty for no cap
+set trunk_density {}
+set trunk_height  12.0
 set tap_cell      TAPCELL_ASAP7_75t_L
 set tap_distance  25
 set row_min_width 14.0
@@ -139,3 +144,11 @@ set spare_mix     {flop_0  SDFHx1_ASAP7_75t_L  flop_1 SDFHx1_ASAP7_75t_L
 # repaired, and every end below it is brought up to it, so a wide margin buys
 # buffers for ends that met hold already (763 for two misses at 10 ps).
 set eco_hold_margin 5
+
+# ----------------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------------
+# A derivative's own settings replace the values above.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source flow/$::env(FLOW_VARIANT).tcl
+}
