@@ -6,7 +6,7 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tools ci-function ci-sim ci-grade check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
+.PHONY: ci ci-tools ci-function ci-sim ci-grade ci-compact check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
 
 # ----------------------------------------------------------------------------
 # Installed tools that the checks need
@@ -43,6 +43,11 @@ ci-sim:
 ci-grade:
 	$(MAKE) --no-print-directory ci-place GRADE=1250
 
+# The compact derivative through placement, with its own checks and early
+# sign-off
+ci-compact:
+	$(MAKE) --no-print-directory ci-place LAYOUT=compact
+
 # The function checks and the layouts share nothing but the sources, so they
 # run as two lanes side by side, each in its own order; the log keeps each
 # lane's output together.
@@ -55,10 +60,11 @@ ci-layout-lane:
 	@$(MAKE) --no-print-directory ci-place
 	@$(MAKE) --no-print-directory eqcheck-place
 	@$(MAKE) --no-print-directory ci-grade
+	@$(MAKE) --no-print-directory ci-compact
 
 ci: ci-tools check-model
 	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function-lane ci-layout-lane
-	@echo "landing checks: 5 passed, 0 failed"
+	@echo "landing checks: 6 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off from a clean build, then the project's own checks
