@@ -35,3 +35,21 @@ weisshorn_rns_1250,setup_slack_ns,0.025739
 weisshorn_rns_1250,synth_cells,52545
 weisshorn_rns_1250,timed_endpoints,103979
 weisshorn_rns_1250,wire_length_um,338192
+weisshorn_rns_compact,bench_cycles_per_coefficient,7
+weisshorn_rns_compact,bench_lanes,6
+weisshorn_rns_compact,bench_latency_cycles,20
+weisshorn_rns_compact,cell_area_um2,9125.59
+weisshorn_rns_compact,core_area_um2,13762.4
+weisshorn_rns_compact,cycles_per_coefficient_minus_lanes,1
+weisshorn_rns_compact,die_area_um2,23618.6
+weisshorn_rns_compact,excepted_endpoints,428
+weisshorn_rns_compact,exceptions,13
+weisshorn_rns_compact,hold_slack_ns,0.008464
+weisshorn_rns_compact,latency_cycles_minus_lanes,14
+weisshorn_rns_compact,max_delays_ns,0.943
+weisshorn_rns_compact,period_ns,0.943
+weisshorn_rns_compact,power_mw,50.1312
+weisshorn_rns_compact,setup_slack_ns,0.060791
+weisshorn_rns_compact,synth_cells,50244
+weisshorn_rns_compact,timed_endpoints,85013
+weisshorn_rns_compact,wire_length_um,317378
