@@ -608,3 +608,115 @@ below, with the runs that settled them (runs/release_1_6.rst).
      - the tree step's log, ``make report-bank-leads``
      - one or two trims on the constant bank and the western banks, none on the eastern; no bank behind its aim at
        global route
+
+7 Compact Derivative on One RTL
+===============================
+
+The changes of release 1.7 (specification, sections 14 and 17) were read against the requirements and the
+specification before the derivative's first layout: the derivative's settings on the current flow, its sign-off
+configuration and the views it keeps. The review worked the bank row, the channels, the lane regions, the spine and
+the bank buffers through the derivative's outline, and ran one global placement of the block's netlist with the
+derivative's regions. A second reading covered the changes that the first layouts led to: the crossbar trunk's density
+cap, the repair margin and variant settings of the grade's trials, and the removal of repair buffers from scan hops.
+Neither found a function fault. The findings are given in the table below, with the runs that settled them
+(runs/release_1_7.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-65
+     - The settings keep release 1.4's halos, channels, grid and router adjustments, so the global-route overflow of
+       release 1.4's trial with the stage gates stays. The review put it at the constant bank's read pins, where M6 is
+       the only horizontal layer over the bank.
+     - high
+     - A global route of the unchanged settings put the overflow in the crossbar's trunk below the constant bank, not
+       at its pins. The timing-driven placement caps the cell density there (specification, section 14.4).
+     - the flow's global-route gate; runs/release_1_7.rst, section 1
+     - fixed: overflow 0 (was 1), setup at global route +52.3 ps (was +32.2 ps)
+   * - DR-66
+     - A wider constant-bank channel, release 1.3's cure, would move the constant bank more than the 5 um that the
+       floorplan check allows from the lanes' centre (4.4 um used).
+     - medium
+     - None needed: the overflow lay elsewhere, and the channels keep release 1.4's widths.
+     - ``make check-floorplan LAYOUT=compact``
+     - passed
+   * - DR-67
+     - At the derivative's density the narrow lane regions (lanes 0, 1 and 4) hold their cells at 0.83 to 0.93, above
+       the placement density of 0.74, and the flow does not stop on it.
+     - medium
+     - None: the regions serve only the first placement by wire length, where the placer raises the regions' target;
+       the timing-driven placement spreads every cell at 0.74, and the medians are checked.
+     - the flow's log of global placement; ``--lane-order`` in the derivative's own checks and CI
+     - passed: medians in lane order, between bank and slot
+   * - DR-68
+     - The sign-off configuration names timing models that the tree does not hold, and release 1.4's would not match
+       the new RTL.
+     - medium
+     - The timing models and the spare map are built from the derivative's record layout and committed.
+     - sign-off's rebuilt check
+     - passed: 4 of 4 in the record run
+   * - DR-69
+     - CI places neither the derivative nor its settings file.
+     - medium
+     - CI places the derivative with its floorplan, SLVT, spare and bad-input checks and early sign-off.
+     - ``make ci``
+     - passed: all three layouts placed and checked, CI in 763 s
+   * - DR-70
+     - The power goal of 50.9 mW and the hold-buffer bar of 3,190 stand in no document, and the goal's comment cites a
+       section that gives 60.0 mW.
+     - low
+     - The specification's section 14 gives both with their sources.
+     - the record run's goals; ``make report-cells LAYOUT=compact``
+     - fixed
+   * - DR-71
+     - The derivative's bank gates change from ICGx8DC at the hub to ICGx4 on the spines without a note, and the
+       specification still describes the hub, the legs and the gate cell of release 1.4.
+     - low
+     - The specification's sections 14.5 and 14.9 describe the spines and the gate cell.
+     - sign-off's equiv and clocks checks
+     - fixed in the documents
+   * - DR-72
+     - Lane 3's bank buffer is placed 1.2 um into the constant bank's halo, so legalization moves it.
+     - low
+     - None: the move stays within the channel's rows, and each bank's lead is measured after it.
+     - ``make report-bank-leads LAYOUT=compact``
+     - moved 1.3 um east; lane 3's lead 43.2 ps at FF, 1.8 ps behind the aim, hold met
+   * - DR-73
+     - A settings file for the 1.25 GHz grade would change its layout, timing models and record before its trial met
+       the grade's bars.
+     - medium
+     - The grade's trials were not kept, and the grade has no settings file of its own.
+     - rebuild of both grades, final DEFs compared with release 1.6's
+     - passed: netlists, final DEFs and timing models equal release 1.6's byte for byte
+   * - DR-74
+     - A FLOW_VARIANT set in the shell reaches the grades' stages, whose stamps do not hash it.
+     - low
+     - The Makefile clears FLOW_VARIANT for the grades.
+     - ``make -n`` with FLOW_VARIANT set in the shell
+     - fixed
+   * - DR-75
+     - The trunk setting was described as a share held back, while the placer reads it as the band's highest
+       density, and the band was said to lie below the lane regions instead of inside their top.
+     - low
+     - The setting, its comment and the log line describe a density cap inside the regions' top.
+     - the flow's log against the band's density in the placed DEF
+     - fixed: 25% cap, density 0.17 in the band
+   * - DR-76
+     - The cap during the first placement, inside the regions of lanes 2 to 4, pushes lane 4's region to 0.95.
+     - low
+     - The cap acts in the timing-driven placement only.
+     - the flow's log of global placement
+     - fixed: overflow 0 and setup +52.3 ps at global route
+   * - DR-77
+     - No document covers the trunk cap or the grade's trials.
+     - low
+     - The specification's sections 8.3, 14.4 and 17 and the run record describe them.
+     - this review's reading of the documents
+     - fixed

@@ -17,8 +17,8 @@ The block comes in two speed grades of the same RTL, outline, pins and abstract:
 bumps; they differ in their netlist, their timing models and their power. The figures in these notes are those of the
 layouts of release 1.6 (section 1.1), which are the product. Sign-off's figures come from the record runs of their
 configurations weisshorn_rns and weisshorn_rns_1250, and the others from the project's reports and checks on the same
-databases. Where a figure differs between the grades, both are given. The compact derivative of release 1.4 has a
-footprint, pins and abstract of its own, and section 7 gives its figures.
+databases. Where a figure differs between the grades, both are given. The compact derivative of release 1.7, built
+from the same commit and RTL, has a footprint, pins and abstract of its own, and section 7 gives its figures.
 
 1.1 Layouts of Release 1.6
 --------------------------
@@ -40,11 +40,12 @@ signoff/weisshorn_rns_1250.toml. The RTL is the 21 files of rtl/, one module eac
 and weisshorn_rns as the top; design.json lists them in that order. The testbench is tb/weisshorn_rns_tb.sv with
 tb/rns_bench_pkg.sv and the models in tb/models/.
 
-The make of this release builds only these two layouts (LAYOUT=full, the default). The layouts of earlier releases
-build from their own commits, where their views are committed too. Release 1.5's layouts build from commit ccd7e31,
+The make of this release builds these two layouts (LAYOUT=full, the default) and the compact derivative
+(LAYOUT=compact, section 7). Release 1.7 leaves both grades' layouts as release 1.6 made them, and its make rebuilds
+their final layouts byte for byte. The layouts of earlier releases build from their own commits, where their views are
+committed too. Release 1.5's layouts build from commit ccd7e31, release 1.4's derivative from commit 8de80a3, and
 release 1.2's base and changed layouts from commit f9cf896 (``git checkout f9cf896 && make signoff``, with GRADE=1250
-for the grade and LAYOUT=stall for the changed layout), and release 1.4's compact derivative from commit 8de80a3
-(section 7).
+for the grade and LAYOUT=stall for the changed layout).
 
 The spare map of each grade is committed as views/weisshorn_rns.spares (views/weisshorn_rns_1250.spares for the
 grade), written from the final layout by ``make check-spares-final``: each cluster's name and centre, the clock of
@@ -539,75 +540,82 @@ The points that remain open or estimated are given in the table below.
 ====================
 
 The compact derivative is the 1.06 GHz block on a smaller outline, for cluster floorplans that need the engine in less
-area (specification, section 14). Release 1.3 added it, and release 1.4 gated each of its banks' clocks by the bank's
-select (specification, section 14.9) on the same outline, pins and abstract. It has the function of release 1.2's
-product, RESULT_STALL included, the same ports, clocks, modes, budgets and limits, and its own outline, pins, abstract
-and timing models. It has the bank clock gates of release 1.5's grades but not their stage clock gates.
+area (specification, section 14). It is synthesized from the RTL in rtl/, with the same netlist as the 1.06 GHz block,
+so it has the same function, ports, clocks, modes, budgets and limits, the bank clock gates and the stage clock gates,
+and its own outline, pins, abstract and timing models. Release 1.3 added it on release 1.2's RTL, and release 1.4
+gated its banks' clocks. Release 1.7 builds it from the same commit as the grades, with their lane regions and bank
+clock spines and a density cap on the crossbar's trunk (specification, sections 14.4 and 17).
 
-The derivative is release 1.4 and builds from commit 8de80a3
-(``git checkout 8de80a3 && make signoff LAYOUT=compact``), which builds it in build/flow_compact/ and signs it off
-under signoff/weisshorn_rns_compact.toml.
-Its views are committed at that commit, and the make of release 1.6 does not build it. The figures below are release
-1.4's, from that release's record run and from the project's checks on the same layout.
+``make LAYOUT=compact`` builds it in build/flow_compact/, and ``make signoff LAYOUT=compact`` signs it off under
+signoff/weisshorn_rns_compact.toml. Its views are committed as views/weisshorn_rns_compact.*. The figures below are
+release 1.7's, from its record run and from the project's checks on the same layout.
 
 7.1 Outline and Pins
 --------------------
 
 The outline is 193.104 x 122.310 um (23,619 um2, 23.4% less than the block), with the core of 188.784 x 117.990 um
-(437 rows, 3,496 sites) 2.16 um inside it on each side. The routed derivative holds 56,361 cells at 66.7%
+(437 rows, 3,496 sites) 2.16 um inside it on each side. The routed derivative holds 56,888 cells at 67.1%
 utilization. The bank row, its order and orientations, the layers and the boundary are those of section 2, with the
 banks at the north edge of the smaller core. The pin rule is the block's: slots 0 to 5 take 28.1 um each on the south
 edge, the four handshakes sit at x = 86.7 to 87.9 um, and slots 6 and 7 are packed at the east end from
-x = 172.6 um. The west edge holds the same 134 pins from y = 73.7 um down. The pin order is committed at that release's
-commit as views/weisshorn_rns_compact.pin_order and the abstract as views/weisshorn_rns_compact.lef, both written from
-the derivative's final database; neither equals the block's, so the derivative takes a footprint of its own in the
-cluster.
+x = 172.6 um. The west edge holds the same 134 pins from y = 73.7 um down. The pin order is committed as
+views/weisshorn_rns_compact.pin_order and the abstract as views/weisshorn_rns_compact.lef. Both equal release 1.4's,
+and neither equals the block's, so the derivative takes a footprint of its own in the cluster.
 
 7.2 Clocks and Timing Models
 ----------------------------
 
 The derivative's banks are clocked by a branch of their own, tapped at the clk_core pin ahead of the tree's root
-buffer, with each bank's clock gate at its hub (specification, sections 14.5 and 14.9). Its first repeater raises the
-clk_core pin capacitance in the SS model to 5.30 fF (6.69 fF in release 1.3's derivative); clk_fabric has 8.52 fF.
-The mean register arrival from the clock pins, which the port budgets count from, and the farthest port register from
-it are given in the table below.
+buffer, with a feed to a hub at the middle of the bank row and a spine on each side to the banks' gates
+(specification, sections 14.5 and 16.3). The register tree starts behind one root delay. The clk_core pin
+capacitance in the SS model is 5.27 fF (5.30 fF in release 1.4); clk_fabric has 9.77 fF (8.52 fF). The mean register
+arrival from the clock pins, which the port budgets count from, and the farthest port register from it are given in
+the table below.
 
 ==========  =========  ========================  ======================
 Clock       Port regs  Mean SS / TT / FF         Offset SS / TT / FF
 ==========  =========  ========================  ======================
-clk_core    881        264.2 / 198.1 / 160.8 ps  5.1 / 3.5 / 2.8 ps
-clk_fabric  295        268.3 / 197.5 / 156.4 ps  3.0 / 2.1 / 1.9 ps
+clk_core    880        267.1 / 201.3 / 164.2 ps  6.4 / 5.2 / 4.4 ps
+clk_fabric  295        281.6 / 206.9 / 163.4 ps  3.2 / 3.2 / 3.3 ps
 ==========  =========  ========================  ======================
 
-The means differ from release 1.6's block by up to 15 ps and from release 1.3's derivative by up to 6 ps, so a parent
-tree balanced for either must be rebalanced for this one. The largest clock slew at any pin of either tree is 55.7 ps
-at SS (a register's clock pin), 47.5 ps at TT and 44.5 ps at FF (the constant bank's clock pin), against the
-constraints' 70 ps. The SS and FF timing models of the func mode are committed at that release's commit as
-views/weisshorn_rns_compact_slow.lib and views/weisshorn_rns_compact_fast.lib, each written in a session of its own
-corner, like the block's (section 1.2). They differ from release 1.3's; the abstract and the pin order do not.
+The clk_core means lie within 4 ps of release 1.4's, and the clk_fabric means 13 ps later at SS, so a parent tree
+balanced for release 1.4's derivative must take the fabric's new latency. The largest clock slew at any pin of either
+tree is 55.8 ps at SS, 51.3 ps at TT and 49.2 ps at FF, all at lane 3's bank clock pin, against the constraints'
+70 ps. The SS and FF timing models of the func mode are committed as views/weisshorn_rns_compact_slow.lib and
+views/weisshorn_rns_compact_fast.lib, each written in a session of its own corner, like the block's (section 1.2).
+They differ from release 1.4's; the abstract and the pin order do not.
 
 7.3 Power and Drop
 ------------------
 
 The grid, the straps and the bump lattice are the block's (section 4.1). On the derivative's die the arrays give 8 VDD
 bumps at (25 + 50 i, 25 + 50 j) um, i = 0 to 3, j = 0 to 1, and 6 VSS bumps at (50 + 50 i, 50 + 50 j) um, i = 0 to 2,
-j = 0 to 1, listed as source points in signoff/bumps_compact.toml at that release's commit. The workload power is
-60.0 mW (sequential 11.6 mW, combinational 14.8 mW, clock tree 4.2 mW and memories 29.4 mW, of which 1.0 mW is
-leakage; release 1.3: 74.8 mW), and the static drop is 1.03% on VDD and 1.33% (9.3 mV) on VSS, at the data bank of
-lane 0. Both rest on the memories' typical-only views and are estimates. The drop holds only with the bumps on this
-lattice relative to the derivative's origin.
+j = 0 to 1, listed as source points in signoff/bumps_compact.toml. The workload power is 50.1 mW (release 1.4: 60.0
+mW): the memories take 29.4 mW, of which 23.0 mW are the fixed estimates, the lanes and the other logic 17.0 mW, the
+clock tree and bank branch 3.0 mW, and the hold, port and spare cells 0.75 mW. The static drop is 0.99% on VDD, at the
+constant bank, and 1.25% (8.7 mV) on VSS, at the data bank of lane 0. Both rest on the memories' typical-only views
+and are estimates. The drop holds only with the bumps on this lattice relative to the derivative's origin.
 
-The saving comes from the bank clock gates: on the workload the data banks see a clock edge in 18.3% of the core
-cycles and the constant bank in 73.5%. It rests on the kit's memory view, which charges every clock edge of a bank,
-selected or not. A memory whose unselected clock costs less would save less, and a cluster that takes other memories
-should not count on it.
+The saving against release 1.4 comes from the stage clock gates, and the one against release 1.3 from the bank clock
+gates: on the workload the data banks see a clock edge in 18.3% of the core cycles and the constant bank in 73.5%.
+The bank gates' saving rests on the kit's memory view, which charges every clock edge of a bank, selected or not. A
+memory whose unselected clock costs less would save less, and a cluster that takes other memories should not count on
+it.
 
 7.4 Test and Spares
 -------------------
 
 The seven registers of RESULT_STALL are on the scan chains, which hold 9,008 flops in 8 chains of 1,126 each, as in
-both grades of release 1.5. scan_en reaches 9,103 pins, the seven bank gates' test enables among them. In the shift
-and capture modes the bank gates behave as in the grades (section 5.1), and pattern generation treats the banks as
-black boxes. The tester's shift count follows from the chain length. The derivative has 55 spare clusters (811 cells,
-96 flops on no chain, 1.1% of the cell area) on a 17 um grid, mapped in views/weisshorn_rns_compact.spares at that
-release's commit, and every register lies within 11.5 um of a cluster.
+both grades. scan_en reaches 9,152 pins, the test enables of the 144 clock gates among them. In the shift and capture
+modes the gates behave as in the grades (section 5.1), and pattern generation treats the banks as black boxes. The
+tester's shift count follows from the chain length. The derivative has 55 spare clusters (811 cells, 96 flops on no
+chain, 1.07% of the cell area) on a 17 um grid, mapped in views/weisshorn_rns_compact.spares, and every register lies
+within 11.6 um of a cluster.
+
+7.5 Open Points
+---------------
+
+With sign-off's parasitics six of the derivative's banks stand 1.3 to 5.4 ps behind their aim at FF, where hold is
+met. The port registers take 1,102 hold buffers (release 1.4: 627), which was not traced. The other points of section
+6 hold for the derivative as well.

@@ -618,7 +618,8 @@ Region         Placement
 =============  ===============================================================================================
 South band     stream port registers, load unpacker and result packer, each lane's share above its own slot
 Lane columns   lane j above slot j, multiplier and reducers in the middle of the column
-Middle band    crossbar trunk (horizontal, M4 and M6), correction unit at the centre of the lanes
+Middle band    crossbar trunk (horizontal, M4 and M6) along the top of the lane columns, correction unit at the
+               centre of the lanes
 North row      data banks 0 to L-1 above their lanes, constant bank at the centre, 4 um halos
 West edge      AXI4-Lite, clock, reset and scan pins, fabric domain logic and synchronizers in the north-west
 =============  ===============================================================================================
@@ -744,13 +745,15 @@ and synthesized with the rest (section 15), and the spare cells stay for later c
 =====================
 
 The compact derivative is the 1.06 GHz block on a smaller outline, for a cluster floorplan that needs the same engine
-in less area. Its function is release 1.2's product, RESULT_STALL included (interface, section 4.3), synthesized from
-the RTL with that change, so that the flag's registers are on the scan chains like every other register. L, the
-clocks, the modes, the port budgets and every limit of the block hold unchanged. The derivative is built with
-``LAYOUT=compact`` and signed off under its own configuration, which adds a die area goal of 24,000 um2. Its floorplan
-is designed again for the higher density, as given below, and its settings are those of the block but for the values
-in flow/compact.tcl. The derivative is release 1.4 and builds from that release's commit, where flow/compact.tcl
-stands.
+in less area. It is synthesized from the RTL in rtl/ like both grades, with RESULT_STALL (interface, section 4.3), the
+bank clock gates of section 14.9 and the stage clock gates of section 15.2, so its netlist is the 1.06 GHz block's.
+L, the clocks, the modes, the port budgets and every limit of the block hold unchanged. The derivative is built with
+``LAYOUT=compact`` from the same commit as the grades and signed off under its own configuration, which adds a die
+area goal of 24,000 um2 and a workload power goal of 50.9 mW, at most 0.5 mW above the 50.35 mW that release 1.4's
+trial with the stage gates gave. Its hold buffers, counted by origin (``make report-cells LAYOUT=compact``), may exceed
+release 1.4's 2,901 by 10% at most, so 3,190. Its floorplan is designed again for the higher density, as given below,
+and its settings are those of the block but for the values in flow/compact.tcl. Release 1.4 built the derivative
+from release 1.2's RTL with the bank gates alone.
 
 14.1 Outline
 ------------
@@ -794,8 +797,8 @@ lane 4 and 5         11.2 um     139      717              bank 5 (west edge)
 ===================  ==========  =======  ===============  ==========================================
 
 A data bank has 139 signal pins on its M4 edge, the constant bank 521. The data channels use about a third of their
-vertical tracks, and the shared channel about half, besides the M5 to M7 tracks over the two banks, which block only
-M1 to M4. The row needs 183.6 um, and the 5.2 um left over go to the channel of bank 5, whose back edge is flush with
+vertical tracks, and the shared channel about half (two thirds of what the router's adjustment and the straps
+leave), besides the M5 to M7 tracks over the two banks, which block only M1 to M4. The row needs 183.6 um, and the 5.2 um left over go to the channel of bank 5, whose back edge is flush with
 the core's east edge. The data channels have no rows, since rows under 14 um wide get no taps. The shared channel keeps
 rows near its mouth, where bank 2 is shorter than the constant bank. The hold buffers of the bank inputs and the bank
 clock buffers therefore stand in the rows just below the halos and in the shared channel's mouth. Soft blockages keep
@@ -809,48 +812,54 @@ Below the row, 189 x 72 um hold the lanes above their slots, the crossbar's trun
 correction unit at the centre. Each lane's logic lies between its bank and its slot, west to east in lane order, so
 that its bank, stream and crossbar wires leave it on the side they go to. The floorplan check holds the median x of
 each lane's cells between the middle of its bank and of its slot, with half a slot to spare, and in lane order.
-The derivative's placement is not fenced: the placer finds the order from the lanes' connections to their banks and
-slots, and fences cost more than they gained (runs/power_recovery.rst, section 5). The grades of release 1.6 start
-their placement from lane regions instead (section 16.2). The region holds about 13,400 um2 of rows, and the
-placed cells need about 8,600 um2 before the tree and 9,100 um2 routed, which gives a local density near 68%. Global
-placement aims at a density of 0.74.
+Global placement starts from the lane regions of section 16.2, as in the grades. In the derivative the regions of
+lanes 0, 1 and 4 are narrower than their cells need at the placement density of 0.74, and the placer raises their
+target to at most 0.93 for the first placement, which is by wire length alone. The timing-driven placement then spreads
+every cell at 0.74. The region holds about 13,400 um2 of rows, and the placed cells need about 8,600 um2 before the
+tree and 9,100 um2 routed, which gives a local density near 68%.
 
 Each lane's scaled residue (28 bits) and the correction's broadcast reach every lane, so every vertical cut through the
-middle band is crossed by about 170 exchange nets. The cut at the centre also carries three lanes' 24-bit products into
+logic region is crossed by about 170 exchange nets. The cut at the centre also carries three lanes' 24-bit products into
 the correction unit, and the constant bank's read bits for the lanes on the far side, about 340 nets in all. Below the
 row, M4 and M6 offer about 2,500 horizontal tracks, so the crossbar takes under a quarter of them. A band of 10 um offers
 208 tracks on M4 and 156 on M6, besides M2. The exchange keeps one register-to-register cycle, and the shorter lane
 pitch (31.5 um against 36.1 um) shortens its longest route.
 
+The trunk is not spread over the region. The crossbar's selection cells (about 335 OA332 cells) gather along the top
+of the lane regions, below the bank row, and every lane's exchange bits run west to east past them. In the derivative
+this band lies at 52 to 60 um under the constant bank, and with the stage gates one horizontal gcell edge there took one
+track more than the global router's adjusted capacity (16 tracks), which stops the flow before detailed routing. The
+timing-driven placement therefore keeps the cell density in the top 12 um of the lane regions, from one lane column west
+of the constant bank to one east of it, at most 25% (trunk_density in flow/compact.tcl), and the band's density falls
+from 0.67 to 0.17. The detailed placer would take this cap as a hard blockage, so it is removed before detailed
+placement, and the repairs may place cells there afterwards. The grades keep no cap.
+
 14.5 Bank Clocks
 ----------------
 
-In release 1.2's layouts each bank's clock buffer takes its feed from a nearby net of the register tree, so any change
-of the tree moves the banks' arrival. In the derivative, and from release 1.5 in both grades (section 15.3), the banks'
-clock is set by design. After the register tree is built, a
-branch is tapped at the clock pin, ahead of the tree's root buffer, and runs through repeaters (BUFx12f, at most
-100 um apart, one at the pin) to a hub below the middle of the bank row, where the last repeater (BUFx24) stands. At the
-hub each bank's clock gate (section 14.9) drives a leg to the bank's buffer (BUFx12f), which stands in the first rows
-below the bank and drives the bank's clock pin. A leg longer than 100 um would get repeaters after the gate. Delay
-buffers (BUFx2) go in ahead of a gate as long as each brings the bank's arrival closer to its aim, 45 ps ahead of the
-registers' mean arrival at FF.
+The banks' clock is set by design, as in both grades. A branch is tapped at the clock pin, ahead of the register
+tree's root, and runs as a feed to a hub below the middle of the bank row, where two spines carry it to each bank's
+gate and bank buffer (section 16.3). Each bank is clocked 45 ps ahead of the registers' mean arrival at FF, set on a
+global route of the whole layout: delay buffers go in at the register tree's root until the latest bank meets its
+aim, and trims then go in ahead of each earlier bank's gate as long as the bank stays at its aim or ahead of it. In the
+derivative's shorter row the hub stands at 96.6 um, 62.3 um up, the feed takes two BUFx12f repeaters, the west spine
+drives the constant bank and lanes 0 to 2 and the east spine lanes 3 to 5, with the block's cells.
 
 The aim is set at FF because hold at the bank inputs binds there. The fakeram view asks for 50 ps of hold, 55 ps with
 sign-off's 10% derate, and the uncertainty adds 10 ps, against a register's clock-to-output of about 20 ps at FF. The
 branch is mostly wire, whose delay does not scale with the corner, and the register tree mostly cells, which are about
-1.7 times slower at SS. An aim at SS (60 ps in the block) therefore leaves only 10 to 25 ps of lead at FF after OCV,
-while 45 ps at FF gives 75 to 90 ps at SS. The early clock costs nothing on the read path, which starts with the bank's
-access time, and the write paths from the lane registers keep over 400 ps of setup margin. The tap at the pin lets
-the branch start early, and a BUFx2 step of about 13 ps at FF leaves each bank within half a step of the aim where the
-branch arrives early. With the gates in the branch no bank arrives early enough for a trim, and the banks at the ends
-of the row, whose legs are longest, arrive up to 15 ps after the aim on the routed layout. Each bank's arrival is reported at SS and FF by
-the clock tree step, and the clock-path slew check covers the bank clock pins, whose wire runs up the pin edge to the
-top of the bank.
+1.7 times slower at SS. An aim at SS therefore leaves only 10 to 25 ps of lead at FF after OCV, while 45 ps at FF
+gives 75 to 90 ps at SS. The early clock costs nothing on the read path, which starts with the bank's access time,
+and the write paths from the lane registers keep over 400 ps of setup margin. Each bank's arrival is reported at SS
+and FF by the clock tree step and by ``make report-bank-leads LAYOUT=compact`` on sign-off's parasitics, and the
+clock-path slew check covers the bank clock pins, whose wire runs up the pin edge to the top of the bank.
 
 The placement estimate of the branch's long wires is 30 to 40 ps slower at FF than the global routes and sign-off's
 extraction, which take them on M6 and M7, while the registers' mean arrival agrees within 8 ps. Hold repaired against
-it put about 1,700 buffers on the bank inputs that sign-off does not need, so in the derivative the repairs after the
-tree work on a global route of the whole layout.
+it put about 1,700 buffers on the bank inputs that sign-off does not need, so the repairs after the tree work on a
+global route of the whole layout. In release 1.4 the derivative's branch ended in one BUFx24 at the hub, whose gates
+drove legs back along the row, and the banks at the ends of the row came up to 15 ps after their aim. The derivative
+now needs one root delay, and its banks' leads are given in section 17.
 
 14.6 Spare Cells
 ----------------
@@ -864,9 +873,9 @@ within 15 um.
 ---------
 
 The seven registers of RESULT_STALL are synthesized with the rest, so the derivative has 9,008 scan flops on its 8
-chains of 1,126 flops each, and no flop of the function is off the chains. With the seven bank gates of section 14.9,
-scan_en reaches 9,103 pins: 9,008 scan enables and 95 clock gates' test enables. The caveats of section 7.1 on the metal
-change's flops do not apply to it. The spare flops stay on no chain, as in the block.
+chains of 1,126 flops each, and no flop of the function is off the chains. With the bank gates of section 14.9 and
+the stage gates of section 15.2, scan_en reaches 9,152 pins: 9,008 scan enables and the test enables of 144 clock
+gates. The caveats of section 7.1 on the metal change's flops do not apply to it. The spare flops stay on no chain, as in the block.
 
 14.8 Power Grid
 ---------------
@@ -876,7 +885,8 @@ against 12 and 8 on the block, for about the same current. The block's 75 mW ove
 and a sheet estimate of the M8 and M9 mesh puts the drop of VSS, which has the fewest bumps, near the 3% limit at the
 corner farthest from a bump. Sign-off's drop analysis, which takes each pad's footprint on M9 as several source
 points, gives 1.51% on VDD and 2.00% on VSS on the derivative at its workload power of 74.8 mW, so the mesh keeps
-the block's straps. With the bank clock gates of section 14.9 the power is 60.0 mW and the drop 1.03% and 1.33%.
+the block's straps. With the bank clock gates of section 14.9 the power was 60.0 mW and the drop 1.03% and 1.33% in
+release 1.4, and with the stage gates of section 15.2 they are 50.1 mW, 0.99% and 1.25%.
 
 14.9 Bank Clock Gates
 ---------------------
@@ -890,7 +900,8 @@ prefetch and a commit. The bank's ce pin keeps the select, so a bank that sees a
 with a free-running clock. The gates are part of the bank wrappers (``rns_data_bank``, ``rns_const_bank``).
 
 On the workload the data banks are selected in 18.3% of the core cycles and the constant bank in 73.5%, so the gates
-take 14.7 mW off the memories' power, and the workload power falls from 74.8 mW to 60.0 mW. This saving rests on the kit's memory view, which charges every
+take 14.7 mW off the memories' power. In release 1.4, without the stage gates, the workload power fell from 74.8 mW to
+60.0 mW. This saving rests on the kit's memory view, which charges every
 clock edge. A memory whose unselected clock costs less would save less.
 
 =============  ===========================================================================================
@@ -901,8 +912,8 @@ Function       A bank's clock rises only in a cycle whose select is high, or who
                may change while the clock is low and must settle one setup time of the gate ahead of the
                rising edge.
 Enable timing  The select is timed to the bank's gate, whose clock edge is the bank's early edge less the
-               delay behind the gate (the leg in the derivative; the bank buffer and its wire on the
-               spines of section 16.3), at SS with the gate's setup time and the setup uncertainty.
+               delay behind the gate (the bank buffer and its wire on the spines of section 16.3), at SS
+               with the gate's setup time and the setup uncertainty.
 Hold           The gates are part of the branch, so each bank's aim of section 14.5 holds with the gate's
                delay in it.
 Reset          A core reset clears the tile queue and the load unpacker's pending pairs from its first edge,
@@ -915,8 +926,8 @@ Capture        The gates follow the selects that the loaded state gives, like th
                captures only where the pattern selects it. Pattern generation treats the banks as black
                boxes whose outputs are unknown.
 Equivalence    Synthesis of the RTL, gates included, is the reference for the final netlist. The flow
-               sizes each gate to the cell of its branch (ICGx8DC at the derivative's hub, ICGx4 on the
-               spine of section 15.3), which the proof accepts as the same cell function.
+               sizes each gate to the cell of its branch (ICGx4 on the spines of section 16.3), which the
+               proof accepts as the same cell function.
 =============  ===========================================================================================
 
 A gate held open keeps the function, so the bench's results cannot show it. Each bank wrapper therefore asserts that
@@ -931,8 +942,9 @@ of section 14.9 and the stage clock gates of section 15.2, on the block's outlin
 8.2). The testbench in tb/ checks all three. Function, L, latency, rate, clocks, modes, port budgets and every limit
 are those of the earlier releases. Each grade has a workload power goal in its sign-off configuration (section 16).
 
-Release 1.2's base and changed layouts build from their release commit, and the compact derivative of section 14 from
-release 1.4's. The flow changes of section 15.3 apply to every layout that the repository builds.
+Release 1.2's base and changed layouts build from their release commit. From release 1.7 the compact derivative of
+section 14 builds from the same commit as the grades. The flow changes of section 15.3 apply to every layout that the
+repository builds.
 
 15.1 Where the Power Goes
 -------------------------
@@ -1094,7 +1106,7 @@ alone places each lane's cells in its region and the free cells outside all of t
 the timing-driven placement starts from those places with every cell free. The flow stops if a lane cell lies outside
 its region after the first placement, or if the medians of the lanes' named cells are out of order after the second.
 The floorplan check (section 14.4) holds every lane's median between its bank and its slot, in lane order, in both
-grades, and fails if a region is left in the layout.
+grades and the derivative, and fails if a region is left in the layout.
 
 Fenced through the timing-driven placement as well, the grade's lanes took a fifth more wire at global placement, and
 release 1.4's fenced trial lost routed setup (runs/power_recovery.rst, section 5).
@@ -1152,3 +1164,56 @@ hold buffers                   2,585               2,779               2,971    
 Two banks stand just behind their aim at FF with sign-off's parasitics (by 0.2 ps in the block and 0.9 ps in the
 grade), and hold is met at their inputs. The parent's clock tree must take the new insertion delays (integration
 notes, section 3.1).
+
+17 Derivative on One RTL
+========================
+
+Release 1.7 builds the compact derivative of section 14 from the RTL in rtl/ and the flow of release 1.6, so that one
+commit builds all three products. The derivative keeps release 1.4's outline, bank row, channels, pins and abstract,
+and takes the stage clock gates, the lane regions, the bank clock feed and spines and the repairs on global routes.
+Its one floorplan change is the density cap on the crossbar's trunk (section 14.4). The tree step also takes a buffer
+that the placement's electrical repair put on a scan hop out before it reorders the chains, which changes no layout
+of this release. Both grades keep release 1.6's layouts, which the release's make rebuilds byte for byte.
+
+17.1 Results
+------------
+
+The table below gives the derivative of release 1.7 against release 1.4's, from sign-off's record runs and the
+project's reports (runs/release_1_7.rst). Leads are the least and greatest of the seven banks at FF with sign-off's
+parasitics, against the aim of 45 ps.
+
+=============================  ==================  ==================
+Figure                         Release 1.4         Release 1.7
+=============================  ==================  ==================
+setup at SS                    +50.4 ps            +60.8 ps
+hold at FF, all modes          +8.8 ps             +8.5 ps
+workload power                 60.0 mW             50.1 mW
+registers' mean at SS / FF     263.4 / 160.8 ps    266.2 / 164.0 ps
+bank leads at FF               29.7 to 43.2 ps     39.6 to 52.6 ps
+root delays                    none                1
+hold buffers                   2,901               2,877
+at bank inputs                 762                 102
+bank / slot wire of the lanes  31,017 / 18,066 um  26,703 / 17,882 um
+static drop VDD / VSS          1.03 / 1.33%        0.99 / 1.25%
+=============================  ==================  ==================
+
+The banks stand closer to their aim than in release 1.4, but six of them stand 1.3 to 5.4 ps behind it at FF with
+sign-off's parasitics, where the global route put them 2.6 to 8.7 ps ahead, and hold is met at their inputs. The
+registers' mean moves by up to 3.2 ps, so a parent tree balanced for release 1.4's derivative needs no change.
+
+17.2 Grades
+-----------
+
+The 1.25 GHz grade's worst path, from lane 4's last result stage into the result packer, did not grow with the lane
+order. Its cells stand where release 1.5 placed them, and its wires take 3.4 ps. It lost its SLVT cells in the repair
+after the tree, whose SLVT pass works only below 10 ps of margin, and took a hold buffer at the head register that
+sign-off does not need. A repair margin of 25 ps after the tree, the grade's bar, gave 23 ps more setup at global
+route, but put the grade's trunk one track over the global router's capacity, and with the trunk cap the grade took
+up to 3,303 hold buffers against its 3,270. The grade therefore keeps release 1.6's layout and its margin of 0.7 ps.
+
+The 1.06 GHz block's hold buffers rose by 194 in release 1.6 because the fabric tree's delay step, which stops at the
+count of BUFx4 delays closest to the core's mean, went from 7 to 5 buffers when the core tree lost three root delays,
+and the fabric clock then arrived 10.2 ps ahead of the core. The command crossing, timed as synchronous in the test
+modes, took 310 more buffers. A rule that stops at the first count placing the fabric after the core gives 6 buffers
+and about 300 fewer hold buffers, but adds 24 ps of fabric insertion delay and changes the block's timing models, so
+release 1.7 keeps the block as it is.
