@@ -76,6 +76,18 @@ turned banks (11)         (11)     layout         n/a        n/a  n/a        0  
 1.25 GHz 1.6, rec. (12)   99be480  sign-off FAIL  +25.7      0    +9.2       0         0    9,283     58,876
 release 1.6, 1.06 (13)    99be480  SIGNOFF PASS   +51.3      0    +9.2       0         0    9,126     57,141
 release 1.6, 1.25 (13)    99be480  SIGNOFF PASS   +25.7      0    +9.2       0         0    9,283     58,876
+compact, 1.4 values (14)  (14)     global route   +32.2 (f)  0    n/a        1         n/a  n/a       n/a
+compact, plan cap (14)    (14)     placement      n/a        n/a  n/a        n/a       n/a  n/a       n/a
+compact, cap 60 (14)      (14)     global route   +38.8 (f)  0    n/a        0         n/a  n/a       n/a
+compact, cap 25 (14)      (14)     slack only     +56.2      0    +8.1       0         n/a  n/a       56,835 (flow)
+1.25, margin 25 (15)      (15)     global route   +43.7 (f)  0    n/a        1         n/a  n/a       n/a
+1.25, margin, cap (15)    (15)     layout         +33.7 (f)  0    +9.9 (f)   0         n/a  n/a       60,042 (flow)
+1.25, sizing, cap (15)    (15)     global route   +32.3 (f)  0    n/a        1         n/a  n/a       n/a
+grades rebuilt (16)       850d92b  layout         n/a        n/a  n/a        0         n/a  n/a       n/a
+compact 1.7, rec. (17)    850d92b  SIGNOFF PASS   +60.8      0    +8.5       0         0    9,126     56,888
+rel. 1.7, compact (18)    6e8ee60  SIGNOFF PASS   +60.8      0    +8.5       0         0    9,126     56,888
+rel. 1.7, 1.06 GHz (18)   6e8ee60  SIGNOFF PASS   +51.3      0    +9.2       0         0    9,126     57,141
+rel. 1.7, 1.25 GHz (18)   6e8ee60  SIGNOFF PASS   +25.7      0    +9.2       0         0    9,283     58,876
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -128,6 +140,25 @@ It passed on them afterwards (``--only rebuilt``).
 side by side, and ran again in the same clone on the same layout. The grade's first sign-off run passed 30 checks, the record check included, but its faults check could not copy the
 project when the machine's disk ran full; its second run on the same layout passed every check.
 
+(14) Trials of release 1.7's derivative judged at global route or with sign-off's slack check and not committed as
+such (runs/release_1_7.rst, section 1): release 1.4's settings on the current flow, the trunk's density cap in the
+floorplan (the detailed placer stopped on the taps under it), caps of 60% and 25% in both global placements. Figures
+marked (f) are the flow's own.
+
+(15) Trials of the 1.25 GHz grade's repair margin after the tree, judged at global route or on the flow's final
+report and not committed as such (runs/release_1_7.rst, section 6): the second took 3,303 hold buffers against the
+grade's bar of 3,270. Figures marked (f) are the flow's own.
+
+(16) Both grades built from a clean start with the flow of 850d92b: synthesized netlists, placed and final DEFs and
+timing models equal to release 1.6's record files byte for byte.
+
+(17) The record run of the derivative (``--record``) on the working tree at 850d92b with its new timing models and
+spare map in views/, which 6e8ee60 then committed with its figures in runs/signoff.csv: 30 checks passed.
+
+(18) From clean checkouts of 6e8ee60, three runs side by side: 31 checks passed in each, the lock and the record
+(20 of 20 figures) included, and the own checks passed. The final DEFs equal the derivative's record layout and both
+grades' release 1.6 layouts byte for byte.
+
 Releases are listed in the table below, with the commit that builds each product. Every product was judged from a
 clean checkout of its commit with ``make signoff`` and its release bars.
 
@@ -144,6 +175,9 @@ Release  Commit    Products
                    against release 1.2's 75.3 mW and 85.2 mW
 1.6      99be480   both grades from rtl/ as the product's RTL, lanes in data-flow order by the floorplan, bank
                    clock feed and spines with one and two root delays: 50.4 mW and 55.5 mW
+1.7      6e8ee60   the compact derivative from rtl/ with the grades' flow and a density cap on the crossbar's
+                   trunk, 50.1 mW against 60.0 mW, beside both grades' release 1.6 layouts, which it rebuilds
+                   byte for byte
 =======  ========  ====================================================================================================
 
 The layouts of releases 1.0 and 1.1 were built again from their commits during release 1.3, release 1.3's derivative
@@ -172,6 +206,9 @@ The records are:
 * compact.rst: the compact derivative of release 1.3, its floorplan trials, bank clocks, spares, the record and release
   runs, and a comparison with the block's base.
 * reset_delays.rst: the reset delay harness and its results on the changed layouts and the derivative.
+* release_1_7.rst: release 1.7's derivative on rtl/, the global-route blocker's cause and the trunk's density cap,
+  its lanes and bank clocks against release 1.4, the grade's setup margin and its trials, the block's hold buffers by
+  endpoint and clock branch, and the record and release runs.
 * release_1_6.rst: release 1.6's fold of the patches into rtl/ and its checks, the lane regions and their trials, the
   bank clock branch's cause, trials and leads, and the record and release runs against release 1.5.
 * release_1_5.rst: release 1.5's gated grades, where their power goes, the stage gates and their faults, the bank
@@ -182,4 +219,4 @@ The records are:
   the logic measures, and the record and release runs against release 1.3.
 
 The first route of the real design stopped in detailed routing with DRT-0073 on every bank pin; its cause and fix are in
-first_full_pass.rst. runs/signoff.csv holds the figures of the record runs of both grades, written by ``--record``.
+first_full_pass.rst. runs/signoff.csv holds the figures of the record runs of both grades and the derivative, written by ``--record``.
