@@ -1199,7 +1199,8 @@ static drop VDD / VSS          1.03 / 1.33%        0.99 / 1.25%
 
 The banks stand closer to their aim than in release 1.4, but six of them stand 1.3 to 5.4 ps behind it at FF with
 sign-off's parasitics, where the global route put them 2.6 to 8.7 ps ahead, and hold is met at their inputs. The
-registers' mean moves by up to 3.2 ps, so a parent tree balanced for release 1.4's derivative needs no change.
+core registers' mean moves by up to 3.2 ps and the fabric registers' by 13 ps at SS (integration notes, section 7.2),
+so a parent tree balanced for release 1.4's derivative must take the fabric's new latency.
 
 17.2 Grades
 -----------

@@ -19,8 +19,8 @@ checks. All three build from commit 6e8ee60.
 
 | Product | Command | Release | Commit | Sign-off | Setup at SS | Hold | Workload power | Hold buffers |
 |---|---|---|---|---|---|---|---|---|
-| 1.06 GHz block, 943 ps, 30,822 um2 | `make signoff` | 1.6 | 6e8ee60 (layout of 99be480) | SIGNOFF PASS, own checks pass | +51.3 ps (bar +40) | +9.2 ps | 50.40 mW (goal 51.1) | 2,779 (bar 2,840) |
-| 1.25 GHz grade, 800 ps, 30,822 um2 | `make signoff GRADE=1250` | 1.6 | 6e8ee60 (layout of 99be480) | SIGNOFF PASS, own checks pass | +25.7 ps (bar +25) | +9.2 ps | 55.52 mW (goal 56.4) | 2,330 (bar 3,270) |
+| 1.06 GHz block, 943 ps, 30,822 um2 | `make signoff` | 1.7 | 6e8ee60 (release 1.6's layout) | SIGNOFF PASS, own checks pass | +51.3 ps (bar +40) | +9.2 ps | 50.40 mW (goal 51.1) | 2,779 (bar 2,840) |
+| 1.25 GHz grade, 800 ps, 30,822 um2 | `make signoff GRADE=1250` | 1.7 | 6e8ee60 (release 1.6's layout) | SIGNOFF PASS, own checks pass | +25.7 ps (bar +25) | +9.2 ps | 55.52 mW (goal 56.4) | 2,330 (bar 3,270) |
 | Compact derivative, 943 ps, 23,619 um2 | `make signoff LAYOUT=compact` | 1.7 | 6e8ee60 | SIGNOFF PASS, own checks pass | +60.8 ps (bar +40) | +8.5 ps | 50.13 mW (goal 50.9) | 2,877 (bar 3,190) |
 
 All three share one RTL, rtl/, with STATUS bit 5 RESULT_STALL, a clock gate on each bank and clock gates on the lanes'
