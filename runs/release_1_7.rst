@@ -177,7 +177,8 @@ views/weisshorn_rns_fast.lib   4ecbb8a51136ad14      9ffbb80c6bd4c1ee
 =============================  ====================  ====================
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed at 850d92b in 763 s, with the derivative placed beside
-both grades, beside the record run and the own checks.
+both grades, beside the record run and the own checks, and at 84f47e0, which changes only documents and records, in
+736 s with no other run beside it.
 
 The release runs built all three products from clean checkouts of 6e8ee60 beside the lock (``make signoff
 LAYOUT=compact``, ``make signoff`` and ``make signoff GRADE=1250``, build/ linked to an empty folder, three side by
