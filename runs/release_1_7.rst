@@ -23,13 +23,13 @@ in the same way:
 
 ::
 
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
     Global route overflow 1, setup WNS at SS 32.2 ps, floor -20.0 ps
-    violation type: Horizontal congestion
-            comment: capacity:16 usage:17 congestion:1
-            bbox = (106.5900, 57.0000) - (107.1600, 57.5700) on Layer -
+    # x0 y0 x1 y1 capacity usage
+    106.590 57.000 107.160 57.570 16 17
+    # total overflow 1
 
-The edge lies under the constant bank, 5 um below the top of the lane regions, not at the bank's pins. Its 17 nets are
+The edge is horizontal (build/flow_compact/reports/global_route_overflow.txt and the router's congestion report),
+and the router still found free tracks beyond its adjusted capacity there. It lies under the constant bank, 5 um below the top of the lane regions, not at the bank's pins. Its 17 nets are
 exchange bits of lanes 0, 3, 4 and 5 on their way to the crossbar's selection cells (OA332 and their rebuffering
 inverters), one correction product on its way to lane 2, and local nets of those cells. No net of the constant bank
 and none of the bank clock branch crosses it. A second global route of the same tree step put the one excess track at
@@ -50,7 +50,7 @@ Trial                                                  Band density     Overflow
 =====================================================  ===============  ========  ==============  ====================
 release 1.4's settings                                 0.67             1         +32.2 ps        stops at the gate
 cap in the floorplan, 60%                              (not placed)     n/a       n/a             detailed placement
-                                                                                                  stops (DPL-0033)
+                                                                                                  stops on the taps
 cap of 60% in both global placements                   0.40             0         +38.8 ps        dropped
 cap of 25% in both global placements                   0.17             0         +46.4 ps        dropped (review)
 cap of 25% in the timing-driven placement (kept)       0.17             0         +52.3 ps        kept
