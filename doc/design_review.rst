@@ -144,10 +144,11 @@ test or run that covers it.
        periods after the core pin fell drops it with both drop flags 0, although the pins never overlap. The RTL
        counts such a pair as one reset of both, and the specification did not say so.
      - low
-     - The specification (section 6.2) and the interface description (section 9.3) state the fifteen-cycle rule. The
-       RTL is unchanged.
-     - the near-reset sweep at the end of each resets run, at 2:1 and at 1:1
-     - passed: resets runs, 96 cuts each
+     - The core half of the crossing charges such a drop to the fabric reset. A fabric reset after a core reset has
+       ended sets DROP_FABRIC for every command that it drops before execution (specification, section 6.2).
+     - the cuts after a core reset at the end of each resets run, with the fabric copy swept over the first fifteen
+       core cycles after the core copy, at the ratios of both grades and at 1:1
+     - passed: resets runs, 138 cuts each. The same runs fail on the core half of release 1.7.
 
 One further point was not a fault. The plan first called for a final subtraction of 0, q or 2q after the Montgomery
 steps, but the result of the two steps is below 1.5 q (specification, section 3.2), so 0 or q is enough.

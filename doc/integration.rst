@@ -509,9 +509,7 @@ The points that remain open or estimated are given in the table below.
      - One mutant survives, in the term that attributes a dropped command to the fabric reset (DROP_FABRIC). Its branch
        is reached only by a fabric reset shorter than the minimum of section 3.3 (6.7 ns in the func mode), as a bounded
        proof shows, and the specification (section 6.4) gives what such a pulse does. The parent must not apply a
-       shorter rst_fabric_n. A fabric reset that reaches the core within fifteen core cycles after a core reset ends
-       counts as a reset of both, and a command held then is dropped without a flag (interface description,
-       section 9.3).
+       shorter rst_fabric_n.
    * - Clock ratio
      - With clk_core slower than about 1.5 fabric periods (about 2.8 ns at 1,887 ps), a QUEUE command cut by a fabric
        reset can be lost without DROP_FABRIC. Every mode lies inside that limit, and the testbench runs at each grade's

@@ -371,12 +371,9 @@ When both pins are low together, each domain is cleared as in sections 9.1 and 9
 RESULT_STALL read 0 after the reset. The engine is then in its power-up state, except that the constant bank keeps its
 contents.
 
-Two resets that do not overlap can still count as one reset of both for the command crossing. A fabric reset whose
-copy in the core domain asserts while the core copy of rst_core_n is asserted, or within fifteen clk_core cycles after
-it ends, drops a command that the core holds at that time, and neither drop flag is set for it. This covers a command
-written while the core was in reset and taken as the core copy released. A fabric reset that comes later is a reset
-of the fabric alone, and section 9.2 holds. The window lets the core reset's own clean-up finish before a drop is
-charged to the fabric.
+Resets whose pins are never low together are resets of one domain each. Once rst_core_n has risen, a fabric reset
+drops every command that the core has not yet executed and sets DROP_FABRIC for it (section 9.2), also for a command
+whose write was taken in the first fabric cycles after the core reset.
 
 9.4 First Access After a Reset
 ------------------------------

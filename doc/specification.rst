@@ -409,10 +409,9 @@ The effect of each reset is given in the table below. A reset of one domain alon
      - Both halves cleared. Both drop flags cleared.
 
 A drop flag is kept in the domain that was not reset, so the reset that drops a command does not clear its own flag,
-and a command is never executed twice. A fabric reset whose core-domain copy asserts while the core copy of rst_core_n
-is asserted, or within fifteen core cycles after it ends, counts for the command crossing as a reset of both: a command
-that the core holds then is dropped and neither flag is set. Only a later fabric reset sets DROP_FABRIC. The constant bank is cleared by no reset, and its contents after power-up are
-undefined until committed.
+and a command is never executed twice. Resets whose pins are never low together count as one reset of each domain, so
+a fabric reset after a core reset has ended sets DROP_FABRIC for every command that it drops before the core executes
+it. The constant bank is cleared by no reset, and its contents after power-up are undefined until committed.
 
 6.3 Minimum Reset Length
 ------------------------

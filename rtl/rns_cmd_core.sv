@@ -117,52 +117,45 @@ module rns_cmd_core #(
   // Drop flag for fabric resets
   // ============================================================================
 
-  // Only a reset on the fabric side withdraws a request during its confirmation. The drop belongs to
-  // the core reset (flagged in the fabric domain) if the core's copy was asserted in the last fifteen
-  // cycles or asserts within the next fifteen, and otherwise to the fabric reset whose copy does.
+  // Only a reset on the fabric side withdraws a request during its confirmation. A command that the core holds
+  // while the core copy of rst_fabric_n is asserted, or that is withdrawn within fifteen cycles before or after
+  // that copy asserts, was dropped by the fabric reset. The core copy of rst_core_n clears the flag, so a reset of
+  // both leaves it at 0, and a command that a core reset drops is flagged in the fabric domain alone.
   localparam logic [3:0] NEAR_CYCLES = 4'd15;
 
   logic [3:0] withdrawn_age;
   logic [3:0] fabric_reset_age;
-  logic [3:0] core_reset_age;
   logic       fabric_reset_near;
-  logic       core_reset_near;
   logic       holding;
   logic       drop_fabric_q;
 
   always_ff @(posedge clk) begin
     if (rst_core)
       withdrawn_age <= 4'd0;
-    else if (withdrawn & !core_reset_near)
+    else if (withdrawn)
       withdrawn_age <= NEAR_CYCLES;
     else if (withdrawn_age != 4'd0)
       withdrawn_age <= withdrawn_age - 4'd1;
   end
 
-  // Cycles since each reset's copy was last asserted, loaded by the copies themselves
+  // Cycles since the fabric reset's copy was last asserted, loaded by the copy itself
   always_ff @(posedge clk) begin
     if (rst_fabric)
       fabric_reset_age <= NEAR_CYCLES;
     else if (fabric_reset_age != 4'd0)
       fabric_reset_age <= fabric_reset_age - 4'd1;
-    if (rst_core)
-      core_reset_age <= NEAR_CYCLES;
-    else if (core_reset_age != 4'd0)
-      core_reset_age <= core_reset_age - 4'd1;
   end
 
   assign fabric_reset_near = rst_fabric | (fabric_reset_age != 4'd0);
-  assign core_reset_near   = rst_core | (core_reset_age != 4'd0);
 
-  // Resets of the two domains less than fifteen core cycles apart count as one reset of both
-  assign holding = !core_reset_near & (confirming | (valid_q & !cmd_done) | (idle & fresh));
+  assign holding = confirming | (valid_q & !cmd_done) | (idle & fresh);
 
   always_ff @(posedge clk) begin
     if (rst_core)
       drop_fabric_q <= 1'b0;
     else if (rst_fabric & holding)
       drop_fabric_q <= 1'b1;
-    else if (fabric_reset_near & !core_reset_near & (withdrawn | (withdrawn_age != 4'd0)))
+    else if (fabric_reset_near & (withdrawn | (withdrawn_age != 4'd0)))
       drop_fabric_q <= 1'b1;
     else if (accept)
       drop_fabric_q <= 1'b0;

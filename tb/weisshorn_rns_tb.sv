@@ -103,7 +103,7 @@ module weisshorn_rns_tb;
 
   localparam real FABRIC_PERIOD_NS    = 1.887;
   localparam int  QUEUE_DEPTH         = 4;
-  localparam int  RESET_WINDOW_CYCLES = 15;
+  localparam int  CUT_SWEEP_CYCLES    = 15;
   localparam int  MAX_ERRORS_SHOWN    = 12;
 
   // ==========================================================================
@@ -2951,7 +2951,7 @@ module weisshorn_rns_tb;
     phase("fabric reset in each quarter core cycle of a QUEUE and a COMMIT crossing");
     cut_in_quarters(probe_sets, rows);
 
-    phase("fabric reset after a core reset, across the end of the fifteen-cycle window");
+    phase("fabric reset in each of the first fifteen core cycles after a core reset");
     cut_after_core_resets();
     finish_traffic(4 * COEFFS * (lanes + 1));
   endtask
@@ -2971,39 +2971,64 @@ module weisshorn_rns_tb;
     return edge_index;
   endfunction
 
+  // Cuts by the core cycle, counted from the first one after the core copy
+  // of rst_core_n ends, in which the core copy of rst_fabric_n asserts
+  int cut_copy_cycles[2][int];
+  int cut_drops_in_window[2];
+
   // A QUEUE write and a fabric reset after a core reset, both pins at the
-  // minimum length and never low together. The write is handed to the
-  // master while the core reset is on (write_cycles < 0) or write_cycles
-  // core periods after its pin rises, and the fabric pin falls delay_cycles
-  // core periods after the hand-over, or after the core pin rise for a
-  // write offered in the reset.
-  task automatic cut_after_core_reset(real write_cycles, real delay_cycles, output string outcome);
+  // minimum length and never low together. A fabric reset that comes after
+  // the core reset has ended is a reset of the fabric alone (interface
+  // description, section 9.2): a QUEUE command whose write was taken and
+  // that the core has not executed is dropped with DROP_FABRIC, one that it
+  // has executed stays in effect with no flag, and a write that was never
+  // taken leaves STATUS at 0.
+  //
+  // In the first kind of cut the write is handed to the master while the
+  // core reset is on (write_cycles < 0), so that it is taken at the first
+  // fabric edge that the interface allows, or write_cycles core periods
+  // after the core pin rises, and the fabric pin falls delay_cycles core
+  // periods after the hand-over, or after the core pin rise for a write
+  // offered in the reset. In the second kind (late_ns >= 0) the write is
+  // taken at a fabric edge about delay_cycles core periods after the core
+  // pin rises, and the fabric pin falls late_ns after that edge.
+  task automatic cut_after_core_reset(real write_cycles, real delay_cycles, real late_ns, output string outcome);
     logic [31:0] status;
     logic [1:0]  response;
     bit          aborted;
     bit          handed_over = 0;
+    bit          late_cut = late_ns >= 0.0;
+    int          take_edge = 0;
+    int          copy_cycle;
     int          request_first;
     int          request_last;
     int          held_first;
     int          held_last;
     int          room;
-    bit          flag_needed;
-    bit          flag_banned;
-    string       place;
 
     wait_status_clear(STATUS_CMD_BUSY, 50);
     fork
       begin
         pulse_reset(1, 0, reset_min_ns);
-        if (write_cycles >= 0.0) begin
-          #(write_cycles * core_period_ns);
+        if (late_cut) begin
+          #(delay_cycles * core_period_ns);
+          @(posedge clk_fabric);
+          #(0.1);
+          take_edge = fabric_edges + 2;
           handed_over = 1;
+          wait (fabric_edges == take_edge);
+          #(late_ns);
+        end else begin
+          if (write_cycles >= 0.0) begin
+            #(write_cycles * core_period_ns);
+            handed_over = 1;
+          end
+          #(delay_cycles * core_period_ns);
         end
-        #(delay_cycles * core_period_ns);
         pulse_reset(0, 1, reset_min_ns);
       end
       begin
-        if (write_cycles < 0.0)
+        if (!late_cut && write_cycles < 0.0)
           wait (!core_rst_in_fabric[1]);
         else
           wait (handed_over);
@@ -3015,12 +3040,11 @@ module weisshorn_rns_tb;
     read_status(status);
 
     // Core cycles, counted from the first one after the core copy ends, in
-    // which the core holds the command while the fabric copy is asserted.
-    // The request rises at the edge that takes the write and falls at the
-    // third fabric edge after the fabric pin falls, and each crosses in two
-    // core edges. A request that is taken before the fabric copy asserts is
-    // held in that cycle alone, one that is seen under the copy is held
-    // until it falls.
+    // which the fabric copy asserts and in which the core holds the command
+    // while that copy is asserted. The request rises at the edge that takes
+    // the write and falls at the third fabric edge after the fabric pin
+    // falls, and each crosses in two core edges.
+    copy_cycle = fabric_copy_core_edge - core_copy_release_edge;
     request_first = write_accepted ? core_edge_after(write_accept_ns) + 1 : fabric_copy_core_edge;
     request_last = core_edge_after(fabric_copy_clear_ns);
     held_first = request_first >= fabric_copy_core_edge ? request_first : fabric_copy_core_edge;
@@ -3030,25 +3054,31 @@ module weisshorn_rns_tb;
     held_first -= core_copy_release_edge;
     held_last -= core_copy_release_edge;
 
-    // One core cycle on each side of the window's end may go either way
-    flag_needed = held_first >= RESET_WINDOW_CYCLES + 1;
-    flag_banned = held_last <= RESET_WINDOW_CYCLES - 2;
-    place = flag_banned ? "within the window" : flag_needed ? "after the window" : "at the window's end";
-
     if (!write_accepted)
       outcome = "not taken";
     else if (status[STATUS_ENGINE_BUSY])
       outcome = "executed";
     else if (status[STATUS_DROP_FABRIC])
-      outcome = {"dropped, DROP_FABRIC, ", place};
+      outcome = "dropped, DROP_FABRIC";
     else
-      outcome = {"dropped, no flag, ", place};
-    $display("  fabric reset %0.2f core periods after %s: write %s, held in cycles %0d to %0d after the core copy, STATUS %02h, %s",
-             delay_cycles, write_cycles < 0.0 ? "the core reset" : "the write", write_accepted ? "taken" : "not taken",
-             held_first, held_last, status[7:0], outcome);
+      outcome = "dropped, no flag";
+    cut_copy_cycles[late_cut][copy_cycle]++;
+    if (write_accepted && !status[STATUS_ENGINE_BUSY] && copy_cycle >= 1 && copy_cycle <= CUT_SWEEP_CYCLES)
+      cut_drops_in_window[late_cut]++;
+    if (late_cut)
+      $display("  fabric pin %0.3f ns after the fabric edge that takes the write: copy in core cycle %0d, write %s, held in cycles %0d to %0d, STATUS %02h, %s",
+               fabric_pin_fall_ns - write_accept_ns, copy_cycle, write_accepted ? "taken" : "not taken", held_first,
+               held_last, status[7:0], outcome);
+    else
+      $display("  fabric reset %0.2f core periods after %s: copy in core cycle %0d, write %s, held in cycles %0d to %0d, STATUS %02h, %s",
+               delay_cycles, write_cycles < 0.0 ? "the core reset" : "the write", copy_cycle,
+               write_accepted ? "taken" : "not taken", held_first, held_last, status[7:0], outcome);
 
     if (write_accepted && write_accept_edge <= core_pin_rise_fabric)
       fail("bench fault: the QUEUE write was taken before the core reset ended");
+    if (late_cut && (!write_accepted || write_accept_edge != take_edge))
+      fail($sformatf("bench fault: the QUEUE write was %s, not at the fabric edge before the fabric pin fell",
+                     write_accepted ? $sformatf("taken at fabric edge %0d", write_accept_edge - take_edge) : "not taken"));
     if (!aborted && response !== OKAY)
       fail($sformatf("a QUEUE write after a core reset answered %0d", response));
     if (status[STATUS_CMD_BUSY] || status[STATUS_CORE_RESET] || status[STATUS_DROP_CORE])
@@ -3057,12 +3087,9 @@ module weisshorn_rns_tb;
       fail($sformatf("STATUS %02h after a fabric reset cut a QUEUE write that was never taken", status[7:0]));
     if (status[STATUS_ENGINE_BUSY] && status[STATUS_DROP_FABRIC])
       fail("a QUEUE command was executed and flagged DROP_FABRIC");
-    if (!status[STATUS_ENGINE_BUSY] && !status[STATUS_DROP_FABRIC] && write_accepted && flag_needed)
-      fail($sformatf("QUEUE command held %0d cycles after the core copy ended, past the window, dropped with no flag",
-                     held_first));
-    if (!status[STATUS_ENGINE_BUSY] && status[STATUS_DROP_FABRIC] && flag_banned)
-      fail($sformatf("QUEUE command held only up to %0d cycles after the core copy ended, within the window, flagged DROP_FABRIC",
-                     held_last));
+    if (write_accepted && !status[STATUS_ENGINE_BUSY] && !status[STATUS_DROP_FABRIC])
+      fail($sformatf("QUEUE command %s after a core reset dropped by a fabric reset whose copy asserted in core cycle %0d after the core copy ended, with no flag",
+                     aborted ? "taken" : "answered OKAY", copy_cycle));
 
     if (status[STATUS_ENGINE_BUSY]) begin
       count_queue_room(room);
@@ -3075,32 +3102,54 @@ module weisshorn_rns_tb;
     expect_status(5'b0, "after a cut command and its clean-up");
   endtask
 
-  // The write is taken as the core reset ends or about 6, 10 and 14 core
-  // periods later, and for each the fabric pin falls in each half core
-  // period from the hand-over until the command has run.
+  // First kind: the write is taken as the core reset ends, with the fabric
+  // pin falling in each half core period over the first eighteen, or about
+  // 6, 10 and 14 core periods later, with the fabric pin falling in each
+  // half core period from the hand-over until the command has run. Second
+  // kind: the write is taken at the last fabric edge before the fabric pin
+  // falls, in each half core period over the first fifteen, with the pin
+  // 0.04 to 0.40 ns after that edge.
   task automatic cut_after_core_resets();
     real   write_cycles;
     real   delay_cycles;
     string outcome;
     int    counts[string];
     bit    skew = axi_skew;
+    real   late[4] = '{0.04, 0.1, 0.2, 0.4};
 
     axi_skew = 0;
+    cut_copy_cycles[0].delete();
+    cut_copy_cycles[1].delete();
+    cut_drops_in_window = '{0, 0};
     for (int start = 0; start < 4; start++) begin
       write_cycles = start == 0 ? -1.0 : real'(4 * start + 2) + real'(rng.range(0, 3)) / 4.0;
-      for (int step = 0; step < 24; step++) begin
+      for (int step = 0; step < (start == 0 ? 36 : 24); step++) begin
         delay_cycles = real'(step) / 2.0;
-        cut_after_core_reset(write_cycles, delay_cycles, outcome);
-        counts[outcome]++;
+        cut_after_core_reset(write_cycles, delay_cycles, -1.0, outcome);
+        counts[{"after the core reset: ", outcome}]++;
         stop_on_errors();
       end
+    end
+    for (int step = 0; step < 30; step++) begin
+      delay_cycles = real'(step) / 2.0;
+      cut_after_core_reset(0.0, delay_cycles, late[step % 4], outcome);
+      counts[{"write at the last fabric edge: ", outcome}]++;
+      stop_on_errors();
     end
     axi_skew = skew;
 
     foreach (counts[name])
-      $display("%-45s %0d cuts", name, counts[name]);
-    if (!counts.exists("dropped, no flag, within the window") || !counts.exists("dropped, DROP_FABRIC, after the window"))
-      fail("bench fault: the cuts after a core reset do not reach both sides of the window");
+      $display("%-55s %0d cuts", name, counts[name]);
+    for (int kind = 0; kind < 2; kind++)
+      $display("%s: commands dropped with the fabric copy in core cycles 1 to %0d after the core copy: %0d",
+               kind ? "write at the last fabric edge" : "after the core reset", CUT_SWEEP_CYCLES,
+               cut_drops_in_window[kind]);
+    for (int cycle = 1; cycle <= CUT_SWEEP_CYCLES; cycle++)
+      if (!cut_copy_cycles[0].exists(cycle))
+        fail($sformatf("bench fault: no cut after a core reset put the fabric copy in core cycle %0d after the core copy",
+                       cycle));
+    if (cut_drops_in_window[0] == 0 || cut_drops_in_window[1] == 0)
+      fail("bench fault: a kind of cut dropped no command with the fabric copy within fifteen core cycles of the core copy");
   endtask
 
   // ==========================================================================
