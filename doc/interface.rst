@@ -105,7 +105,8 @@ out, and while the core domain is in reset. While a buffer is free, beats are ac
 
 Tiles are paired with loaded buffers in order. Counting from the end of the last core reset, the k-th QUEUE command
 runs on the k-th loaded tile. A QUEUE command that was dropped does not count. A tile starts when it is at the head of
-the queue and its buffer is full. Its buffer is free again once its last coefficient has been read from the data bank.
+the queue and its buffer is full. Its buffer is free again once its last coefficient has been read from the data bank,
+and load_ready is high again from the second cycle after that read.
 
 Results leave in coefficient order, and tiles in the order in which they were queued.
 
@@ -171,22 +172,22 @@ Bit    Field         Access  Meaning
 DROP_FABRIC, ENGINE_BUSY and RESULT_STALL pass through a two-flop synchronizer, so they follow the core domain after
 two or three fabric cycles.
 
-RESULT_STALL exists in the layout of release 1.2, which adds it as a change in metal alone, and reads 0 in the base
-layout. It is set at the end of every clk_core cycle in which result_valid is high and result_ready is low. A write to
-STATUS with bit 5 at 1 clears it, and a write with bit 5 at 0 leaves it. The clear crosses to the core domain as a
+RESULT_STALL is set at the end of every clk_core cycle in which result_valid is high and result_ready is low. A write
+to STATUS with bit 5 at 1 clears it, and a write with bit 5 at 0 leaves it. The clear crosses to the core domain as a
 toggle through a two-flop synchronizer and takes effect at the third clk_core edge after the clk_fabric edge that takes
 the write. The toggle reaches the first stage with a path delay t_path (the flop's clock-to-output, the wire and the
 stage's setup: at most 238 ps at SS in the block and 179 ps in the grade), so a clk_core edge within t_path after the
-write's edge moves the clear one edge later. If a beat is stalled in the cycle that ends with that edge, the flag stays set. A core reset clears the flag,
-and a fabric reset of at least the minimum length (section 9) leaves it.
+write's edge moves the clear one edge later. If a beat is stalled in the cycle that ends with that edge, the flag stays
+set. A core reset clears the flag, and a fabric reset of at least the minimum length (section 9) leaves it.
 
 The lag of a read follows from these crossings. A read whose AR transfer is taken three fabric cycles or more after the
 end of a stalled core cycle returns 1, unless a clear or a core reset has acted since, and one taken within two fabric
 cycles of it returns the earlier value. A clear acts no later than 3 T_core + t_path after the write's edge. The next
-clk_fabric edge, at the latest edge floor((3 T_core + t_path) / T_fab) + 1 after the write's edge, loads the first synchronizer stage, and a read whose
-AR transfer is taken two edges after that or later returns 0, unless a later stall has set the flag again. With T_fab of
-1,887 ps and T_core of 943 ps or 800 ps this is the fourth clk_fabric edge after the write's edge. A read taken at the
-second edge, the first that can follow the write response, still returns the flag from before the clear.
+clk_fabric edge, at the latest edge floor((3 T_core + t_path) / T_fab) + 1 after the write's edge, loads the first
+synchronizer stage, and a read whose AR transfer is taken two edges after that or later returns 0, unless a later stall
+has set the flag again. With T_fab of 1,887 ps and T_core of 943 ps or 800 ps this is the fourth clk_fabric edge after
+the write's edge. A read taken at the second edge, the first that can follow the write response, still returns the flag
+from before the clear.
 
 A fabric reset returns the clear toggle to 0 at the third clk_fabric edge after its pin falls. While the core copy of
 the fabric reset is asserted, it masks the clear and holds the edge detector at the toggle's reset value, so the
@@ -235,15 +236,21 @@ are written by s_axil_wstrb. Slots at and above L ignore writes and read 0. A fa
 5.1 Execution Order
 -------------------
 
-COMMIT and QUEUE writes are commands that the core domain executes. A command takes effect in the fabric domain at the
-edge at which the later of its AW and W transfers is taken, sets CMD_BUSY and is answered OKAY. It then crosses to the
-core domain. CMD_BUSY falls when the core's completion has crossed back.
+COMMIT and QUEUE writes are commands that the core domain executes. A write takes effect at the clk_fabric edge at
+which the later of its AW and W transfers is taken, and a held write at the edge at which it is released. A command
+sets CMD_BUSY and is answered OKAY when it takes effect, and then crosses to the core domain.
+
+The core's completion returns through a two-flop synchronizer, and CMD_BUSY falls when the crossing's acknowledge has
+returned to 0. Let f be the clk_fabric edge at which the completion leaves that synchronizer. The request falls at
+edge f + 1, the core's acknowledge falls at the third clk_core edge after that edge, and CMD_BUSY falls at the second
+clk_fabric edge after the acknowledge. This is edge f + 4 with clk_core at 943 ps, and edge f + 3 or f + 4 at 800 ps.
 
 Commands execute in the order of their writes. While CMD_BUSY is 1, a write to STAGE, COMMIT or QUEUE is held. Its AW
-and W transfers are accepted, but it takes no effect and gets no response until CMD_BUSY is 0, and then takes effect as
-if written at that time. Writes to ID and STATUS and all reads are never held. The staging register therefore never
-changes under a waiting commit, and a tile queued after a commit always runs with the committed word. Software can
-send STAGE, COMMIT and QUEUE writes back to back without polling CMD_BUSY.
+and W transfers are accepted, but it takes no effect and gets no response until CMD_BUSY is 0. It is released at the
+next clk_fabric edge and takes effect as if written at that time. Writes to ID and STATUS are never held themselves,
+but wait behind a held write like any other write (section 10). Reads are never held. The staging register therefore
+never changes under a waiting commit, and a tile queued after a commit always runs with the committed word. Software
+can send STAGE, COMMIT and QUEUE writes back to back without polling CMD_BUSY.
 
 5.2 Waiting Commands
 --------------------
@@ -252,9 +259,10 @@ A set is busy while any tile queued on it earlier has not yet written its last r
 until the set is free. Only tiles queued before the commit can delay it, because later QUEUE writes are held behind it.
 A commit to a set that is not busy is written during a running tile as well, without disturbing it.
 
-The tile queue holds four tiles that are queued and not yet started. A QUEUE command waits while the queue is full and
-is done when a tile starts. A tile that waits for its data keeps its queue entry, so software that queues more than four
-tiles ahead must keep the load stream going.
+The tile queue holds four tiles, and the running tile keeps its entry until its last bank read. A QUEUE command waits
+while the queue is full and is done once that read has freed an entry. A tile that waits for its data keeps its queue
+entry, so software that queues a fifth tile while four have not finished their bank reads must keep the load stream
+going.
 
 A constant row takes effect for every tile queued after the commit is done. A set queued before it was ever committed
 computes with whatever the constant bank holds, which is undefined after power-up.
@@ -301,9 +309,14 @@ first result write                  c + L + 16     c + 22
 first result_valid                  c + L + 17     c + 23
 ==================================  =============  ===========
 
-If the next tile is queued and completely loaded before the running tile's last bank read, and result_ready stays
-high, result beats come exactly every L + 1 cycles (7 at L = 6), across tile boundaries as well. A tile then takes
-256 (L + 1) cycles (1,792 at L = 6).
+If the next tile is completely loaded before the running tile's last bank read, its QUEUE write took effect at least
+2 (L + 1) + 10 core cycles before that read (24 at L = 6), and result_ready stays high, result beats come exactly every
+L + 1 cycles (7 at L = 6), across tile boundaries as well. A tile then takes 256 (L + 1) cycles (1,792 at L = 6).
+
+The lead covers the command crossing and the prefetch of the tile's words 0 to 2, which uses the cycle of each period
+that carries no diagonal read. It is counted from the clk_core cycle in which the write's clk_fabric edge falls, and an
+edge that comes less than the request's path delay before a clk_core edge counts in the next cycle. With a shorter lead
+the next tile's first bank read comes L + 7 or more cycles after the last one, and the results are unchanged.
 
 When result_ready is low, the result FIFO fills and bank reads wait for free entries. The pipeline never stalls, so no
 result is lost and the order is kept. The FIFO holds ceil((L + 15)/(L + 1)) + 1 entries (4 at L = 6), which is enough
@@ -344,11 +357,13 @@ While rst_core_n is low, and until its copies release, the following holds:
 * The tile queue is emptied, so every tile that had not finished must be queued again.
 * s_axil_awready, s_axil_wready and s_axil_arready are low. A response that is already valid stays valid until it is
   taken. A write of which only the address or only the data was accepted before the reset completes after it.
-* A command in flight is dropped, CMD_BUSY falls and DROP_CORE is set. A commit may already be in the constant bank,
-  so software repeats the command, which is safe because a commit writes the same row again and the queue is empty.
-* A write that was held behind that command is answered SLVERR and takes no effect.
-* RESULT_STALL is cleared.
-* The registers, the staging register and the constant bank keep their contents.
+* A command whose completion has not reached the fabric domain is dropped, CMD_BUSY falls and DROP_CORE is set. A
+  commit may already be in the constant bank, so software repeats the command, which is safe because a commit writes
+  the same row again and the queue is empty.
+* Every STAGE, COMMIT or QUEUE write that is held when the core reset reaches the fabric domain is answered SLVERR and
+  takes no effect, also when the command in front of it has completed and DROP_CORE stays 0.
+* RESULT_STALL and DROP_FABRIC are cleared.
+* Apart from these flags, the registers, the staging register and the constant bank keep their contents.
 
 9.2 Fabric Reset Alone
 ----------------------
@@ -425,8 +440,8 @@ Where two requests can meet on one address or resource, the outcome is given in 
      - STAGE write while a commit waits
      - The write is held until the commit is done (section 5.1).
    * - Tile queue
-     - QUEUE command with four tiles waiting
-     - The command waits and CMD_BUSY stays 1 until a tile starts.
+     - QUEUE command with four tiles in the queue, the running tile included
+     - The command waits, and CMD_BUSY stays 1, until the running tile's last bank read.
    * - Any register
      - AXI4-Lite write and read in the same cycle
      - The read returns the value before the write.
@@ -442,7 +457,9 @@ Where two requests can meet on one address or resource, the outcome is given in 
        after the clk_fabric edge that takes the write. A pin that falls later leaves the clear in effect.
    * - Write channels
      - AW and W transfers
-     - Either may come first, or both together. One write is taken at a time.
+     - Either may come first, or both together. One write is taken at a time. The next write's AW and W are taken
+       only after the response of the one before has been taken, so a write to ID or STATUS issued behind a held write
+       waits for it.
    * - Read and write
      - a read and a write to different registers
      - They proceed independently, one of each at a time, and their order is free.

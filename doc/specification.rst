@@ -306,8 +306,7 @@ between the domains goes through a two-flop synchronizer wrapper or through a ha
 its request is synchronized. The data paths of such a handshake are bounded by a maximum delay of one core period
 (943 ps, or 800 ps in the 1.25 GHz grade) instead of being cut, so that the data settle before the request arrives.
 
-The metal change of release 1.2 adds the STATUS field RESULT_STALL (interface, section 4.3) and two crossings with it,
-both through two-flop synchronizers. The flag is kept in the core domain (``u_packer.result_stall_q``) and joins
+The STATUS field RESULT_STALL (interface, section 4.3) adds two crossings, both through two-flop synchronizers. The flag is kept in the core domain (``u_packer.result_stall_q``) and joins
 CORE_RESET, DROP_FABRIC and ENGINE_BUSY in the fabric domain's STATUS synchronizer. Its clear is a toggle in the fabric
 domain (``u_regs.stall_clear_q``), which changes once for each write of 1 and is taken into the core domain by a
 synchronizer and an edge detector. A write is answered before the next one is taken, so the toggle holds each value
@@ -514,8 +513,8 @@ other synchronizer stages are scanned like any other flop, and no chain ends on 
 lists the eight flops left off, and the step stops if it finds any other number.
 
 The spare flops of section 8.4 are on no chain either, with scan enable and scan input tied low. A change in metal that
-takes spare flops leaves them off the chains, so its registers are not scanned, as in release 1.2's metal change.
-RESULT_STALL is now synthesized with the rest of the RTL, and its seven flops are on the chains (section 15.4).
+takes spare flops leaves them off the chains, so its registers are not scanned. RESULT_STALL's seven flops are on the
+chains (section 15.4).
 
 Scan ports are scan_in[7:0] and scan_out[7:0]. The RTL ties scan_out to zero and leaves scan_in unread, and the chains
 connect them after placement.
@@ -545,6 +544,7 @@ scan_en                changed only in a 10 ns period without a clock pulse, bef
                        reaches its last pin 1.10 ns after the block's pin at the slow corner and its first after
                        81 ps at the fast corner.
 test_mode              1 throughout the test. rst_core_n and rst_fabric_n are held high.
+Entering test          test_mode and scan_en rise with both clocks idle, and the functional state is lost.
 Leaving test           test_mode falls with both clocks idle, and a reset of both domains of at least the minimum
                        length of section 6.3 must follow before the functional mode, because the state left by the
                        last pattern, the reset copies included, is arbitrary.
