@@ -276,7 +276,8 @@ def main():
         if members:
             check(not first_stage.search(members[-1].replace("\\", "")), f"chain {chain} does not end on a synchronizer's first stage")
     if lengths:
-        check(max(lengths) - min(lengths) <= 2, f"chains balanced ({min(lengths)} to {max(lengths)} flops)")
+        # Specification section 7.1: lengths differ by at most one flop
+        check(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)} flops)")
     return finish()
 
 
