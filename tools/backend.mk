@@ -136,6 +136,23 @@ define timing_check
 	 done; done
 endef
 
+# mode_check SCRIPT, NAME: the script in every mode that the product's
+# sign-off configuration times, with that mode's constraints and variables,
+# at every corner, one session each
+define mode_check
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/signoff_modes.py $(SIGNOFF_CONFIG) > $(CHECK_DIR)/$(2)_modes.txt
+	@runs=0; while read -r mode sdc vars; do for corner in $(CHECK_CORNERS); do \
+	     log=$(CHECK_DIR)/$(2)_$${mode}_$${corner}.log; \
+	     if env $$vars CHECK_MODE=$$mode CHECK_SDC=$$sdc CHECK_CORNER=$$corner $(PNR) -exit scripts/$(1).tcl \
+	            > $$log 2>&1 < /dev/null; then \
+	         grep -E '^(PASS|  )' $$log; runs=$$((runs + 1)); \
+	     else grep -E '^(FAIL|Error|  )' $$log | head -20; echo "FAIL $(2), mode $$mode, corner $$corner"; exit 1; fi; \
+	 done; done < $(CHECK_DIR)/$(2)_modes.txt; \
+	 test $$runs -gt 0 || { echo "FAIL $(2): no mode was checked"; exit 1; }; \
+	 echo "$(2): $$runs mode and corner sessions of $(SIGNOFF_CONFIG) passed"
+endef
+
 .PHONY: check-scan check-clock-slew check-port-skew check-crossbar check-utilization check-backend
 
 check-scan: $(FINAL).def
@@ -144,10 +161,10 @@ check-scan: $(FINAL).def
 	    --simulator '$(POPPY) verilate' --out $(CHECK_DIR)/scan > $(CHECK_DIR)/scan.log 2>&1; status=$$?; grep -E '^(chain|scan|spare|PASS|FAIL)' $(CHECK_DIR)/scan.log; exit $$status
 
 check-clock-slew: $(FLOW_DIR)/6_final.odb
-	$(call timing_check,check_clock_slew,clock_slew,)
+	$(call mode_check,check_clock_slew,clock_slew)
 
 check-port-skew: $(FLOW_DIR)/6_final.odb
-	$(call timing_check,check_port_skew,port_skew,)
+	$(call mode_check,check_port_skew,port_skew)
 
 # The report goes with the hand-off views.
 CROSSBAR_OVERFLOW := $(FLOW_DIR)/reports/global_route_overflow.txt

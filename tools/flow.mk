@@ -144,9 +144,10 @@ check-spares: $(PLACED).def
 	python3 scripts/check_spares.py --def $(PLACED).def $(SETTINGS_ARGS)
 
 # Each own check must fail on a bad input: a DEF with half its cells in
-# SLVT, the placed DEF with the lane 0 bank turned to face west, and the
-# placed DEF without the spare clusters of its western half. Where the lane
-# order is checked, the placed DEF with lane 5's cells moved 60 um west
+# SLVT, the placed DEF with the lane 0 bank turned to face west, the placed
+# DEF with its shortest scan chain two flops shorter than its longest, and
+# the placed DEF without the spare clusters of its western half. Where the
+# lane order is checked, the placed DEF with lane 5's cells moved 60 um west
 # must fail it too.
 BAD_DIR := $(FLOW_DIR)/bad
 check-bad: $(PLACED).def
@@ -176,6 +177,11 @@ ifneq ($(LANE_ORDER_CHECK),)
 	     echo "check_floorplan passed a region left in the layout"; exit 1; fi
 	@grep 'FAIL  no regions' $(BAD_DIR)/region_left.log
 endif
+	@python3 tests/cases/flow/unbalance_chains.py --def $(PLACED).def --chains 8 --out $(BAD_DIR)/unbalanced_chains.def
+	@if python3 scripts/check_floorplan.py --def $(BAD_DIR)/unbalanced_chains.def --floorplan-def $(FLOW_DIR)/2_1_floorplan.def \
+	     $(SETTINGS_ARGS) --lanes $(LANES) $(OUTLINE_CHECK) > $(BAD_DIR)/chain_balance.log; then \
+	     echo "check_floorplan passed chains that differ by two flops"; exit 1; fi
+	@grep 'FAIL  chains balanced' $(BAD_DIR)/chain_balance.log
 	@grep -v -E '^ *- spare_c0[0-4]_' $(PLACED).def > $(BAD_DIR)/west_spares_removed.def
 	@if python3 scripts/check_spares.py --def $(BAD_DIR)/west_spares_removed.def $(SETTINGS_ARGS) > $(BAD_DIR)/spares.log; then \
 	     echo "check_spares passed a bad input"; exit 1; fi
