@@ -450,12 +450,12 @@ confirmation.
 
 In the layout the request and the pin reach the core's first stages with different delays: the pin's way to the fabric
 copy, the request flop's clock-to-output and the wire to the core's first stage add, and the pin's own way to the core
-copy takes off. Static timing of the routed layouts gives this difference as 120 ps in the block and 183 ps in the
-grade at SS, setup included, for the request, and 132 and 141 ps for the RESULT_STALL toggle below. The bound is then
-W >= 3 T_fab + 183 ps, which 3 x 1,887 ps + 39 ps does not meet. The minimum therefore adds a cycle of the faster clock,
-which leaves 943 ps (800 ps in the grade) for these delays in func and 10 ns at the tester's clock. A simulation of the
-crossings with each layout's delays at SS and FF (``make check-reset-delays``) shows both faults at 5.7 ns and neither
-at 6.7 ns, in both grades and in the compact derivative.
+copy takes off. Static timing of release 1.2's routed layouts gave this difference as 120 ps in the block and 183 ps in
+the grade at SS, setup included, for the request, and 132 and 141 ps for the RESULT_STALL toggle below. The bound is
+then W >= 3 T_fab + 183 ps, which 3 x 1,887 ps + 39 ps does not meet. The minimum therefore adds a cycle of the faster
+clock, which leaves 943 ps (800 ps in the grade) for these delays in func and 10 ns at the tester's clock. A simulation
+of the crossings with each current layout's delays at SS and FF (``make check-reset-delays``) shows both faults at 5.7
+ns and neither at 6.7 ns, in both grades and in the compact derivative.
 
 The clear toggle of RESULT_STALL falls at the same fabric edge as the request, and its fall reaches the core domain as
 the request's does, by the cycle in which the core copy ends, delays included. The core copy masks the edge detector's output and holds

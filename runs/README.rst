@@ -88,6 +88,9 @@ compact 1.7, rec. (17)    850d92b  SIGNOFF PASS   +60.8      0    +8.5       0  
 rel. 1.7, compact (18)    6e8ee60  SIGNOFF PASS   +60.8      0    +8.5       0         0    9,126     56,888
 rel. 1.7, 1.06 GHz (18)   6e8ee60  SIGNOFF PASS   +51.3      0    +9.2       0         0    9,126     57,141
 rel. 1.7, 1.25 GHz (18)   6e8ee60  SIGNOFF PASS   +25.7      0    +9.2       0         0    9,283     58,876
+1.06 GHz 1.8, rec. (19)   72a2414  SIGNOFF PASS   +45.5      0    +8.1       0         0    9,116     56,829
+1.25 GHz 1.8, rec. (19)   72a2414  SIGNOFF PASS   +26.2      0    +9.5       0         0    9,301     58,920
+compact 1.8, rec. (19)    72a2414  SIGNOFF PASS   +56.1      0    +9.4       0         0    9,084     56,503
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -159,6 +162,10 @@ spare map in views/, which 6e8ee60 then committed with its figures in runs/signo
 (20 of 20 figures) included, and the own checks passed. The final DEFs equal the derivative's record layout and both
 grades' release 1.6 layouts byte for byte.
 
+(19) The record runs of release 1.8 (``--record``), three side by side on the working tree at 72a2414, with the RTL of
+the mended command crossing, new timing models and spare maps in views/: 30 checks passed in each, and the own checks
+passed. 13093ce committed their figures in runs/signoff.csv (runs/release_1_8.rst).
+
 Releases are listed in the table below, with the commit that builds each product. Every product was judged from a
 clean checkout of its commit with ``make signoff`` and its release bars.
 
@@ -206,6 +213,8 @@ The records are:
 * compact.rst: the compact derivative of release 1.3, its floorplan trials, bank clocks, spares, the record and release
   runs, and a comparison with the block's base.
 * reset_delays.rst: the reset delay harness and its results on the changed layouts and the derivative.
+* release_1_8.rst: release 1.8's mended drop attribution of the command crossing and its test, the own checks held to
+  their targets, and the three layouts against their previous releases.
 * release_1_7.rst: release 1.7's derivative on rtl/, the global-route blocker's cause and the trunk's density cap,
   its lanes and bank clocks against release 1.4, the grade's setup margin and its trials, the block's hold buffers by
   endpoint and clock branch, and the record and release runs.
