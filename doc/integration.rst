@@ -15,23 +15,27 @@ corner.
 The block comes in two speed grades of the same RTL, outline, pins and abstract: the 1.06 GHz block (core clock
 943 ps) and the 1.25 GHz grade (800 ps). Either grade can be placed in the cluster with the same footprint, pins and
 bumps; they differ in their netlist, their timing models and their power. The figures in these notes are those of the
-layouts of release 1.6 (section 1.1), which are the product. Sign-off's figures come from the record runs of their
+layouts of release 1.8 (section 1.1), which are the product. Sign-off's figures come from the record runs of their
 configurations weisshorn_rns and weisshorn_rns_1250, and the others from the project's reports and checks on the same
-databases. Where a figure differs between the grades, both are given. The compact derivative of release 1.7, built
+databases. Where a figure differs between the grades, both are given. The compact derivative of release 1.8, built
 from the same commit and RTL, has a footprint, pins and abstract of its own, and section 7 gives its figures.
 
-1.1 Layouts of Release 1.6
+1.1 Layouts of Release 1.8
 --------------------------
 
-Each grade has one layout in release 1.6, synthesized from the RTL in rtl/, which contains:
+Release 1.8 builds the layouts of both grades and of the compact derivative anew, with the flow of release 1.7, from
+an RTL that differs from release 1.7's only in the core half of the command crossing. Each grade has one layout,
+synthesized from the RTL in rtl/, which contains:
 
 * STATUS bit 5, RESULT_STALL (interface description, section 4.3),
 * a clock gate on each bank, enabled by the bank's select (specification, section 14.9),
-* clock gates on the lanes' and the correction unit's once-per-coefficient stages (specification, section 15.2).
+* clock gates on the lanes' and the correction unit's once-per-coefficient stages (specification, section 15.2),
+* a command crossing in which a fabric reset after a core reset sets DROP_FABRIC for every command that it drops
+  (interface description, section 9.3).
 
-Function, latency, rate, clocks, modes, port budgets and limits are those of release 1.2. So are the outline, the pins,
-the pin order and the abstract, which are the committed views/weisshorn_rns.lef and views/weisshorn_rns.pin_order in
-both grades. The timing models are new, since the bank clock branch and the register tree's insertion delay change
+Latency, rate, clocks, modes, port budgets and limits are those of release 1.2. So are the outline, the pins, the pin
+order and the abstract, which are the committed views/weisshorn_rns.lef and views/weisshorn_rns.pin_order in both
+grades. The timing models and the spare maps are new, because the new netlists were placed and clocked again
 (section 3.1).
 
 ``make`` builds the 1.06 GHz block in build/flow/ and ``make GRADE=1250`` the grade in build/flow_1250/.
@@ -41,15 +45,16 @@ and weisshorn_rns as the top; design.json lists them in that order. The testbenc
 tb/rns_bench_pkg.sv and the models in tb/models/.
 
 The make of this release builds these two layouts (LAYOUT=full, the default) and the compact derivative
-(LAYOUT=compact, section 7). Release 1.7 leaves both grades' layouts as release 1.6 made them, and its make rebuilds
-their final layouts byte for byte. The layouts of earlier releases build from their own commits, where their views are
-committed too. Release 1.5's layouts build from commit ccd7e31, release 1.4's derivative from commit 8de80a3, and
-release 1.2's base and changed layouts from commit f9cf896 (``git checkout f9cf896 && make signoff``, with GRADE=1250
-for the grade and LAYOUT=stall for the changed layout).
+(LAYOUT=compact, section 7). The layouts of earlier releases build from their own commits, where their views are
+committed too. Release 1.7's layouts build from commit 6e8ee60, and release 1.6's grades from commit 99be480. Release
+1.7 left both grades' layouts as release 1.6 made them, so 6e8ee60 rebuilds those byte for byte as well. Release 1.5's
+layouts build from commit ccd7e31, release 1.4's derivative from commit 8de80a3, and release 1.2's base and changed
+layouts from commit f9cf896 (``git checkout f9cf896 && make signoff``, with GRADE=1250 for the grade and LAYOUT=stall
+for the changed layout).
 
 The spare map of each grade is committed as views/weisshorn_rns.spares (views/weisshorn_rns_1250.spares for the
 grade), written from the final layout by ``make check-spares-final``: each cluster's name and centre, the clock of
-each of its flops, and the cells that a change took. Release 1.6 takes none. A later change in metal takes its cells
+each of its flops, and the cells that a change took. Release 1.8 takes none. A later change in metal takes its cells
 from the clusters that the map shows free, by the names of specification section 8.4. Its flops are clocked already
 and need no clock wiring, and they are on no scan chain.
 
@@ -124,9 +129,9 @@ has no layout for them. The chip's GDS merge must supply them. final/ also holds
 The timing models are written in the func mode, each corner in a session of its own, from the func constraints
 without their input drivers, so the parent applies its own. The grade's models are written at 800 ps and are named
 weisshorn_rns_1250_slow and weisshorn_rns_1250_fast; their cell is weisshorn_rns, as in the block's, so a parent loads
-the pair of the grade it places. They replace release 1.2's models, which stay at that release's commit. scan_en and
-test_mode carry no arcs. The area in the models (14,760 um2 for the block, 14,973 um2 for the grade) is not the area
-of the outline, which the abstract gives. Both SPEF files come from the kit's single set of RC rules, and their
+the pair of the grade it places. They replace the models of earlier releases, which stay at those releases' commits.
+scan_en and test_mode carry no arcs. The area in the models (14,762 um2 for the block, 14,947 um2 for the grade) is not
+the area of the outline, which the abstract gives. Both SPEF files come from the kit's single set of RC rules, and their
 parasitics differ only in rounding.
 
 The worst arcs of each model are given in the tables below beside the flat design's worst slack for the same ports,
@@ -138,14 +143,14 @@ views and are estimates. The first table gives the 1.06 GHz block.
 =============  =====  ==========  ========  =========  ========  =========
 Ports          Check  Clock       SS arc    SS slack   FF arc    FF slack
 =============  =====  ==========  ========  =========  ========  =========
-stream in      setup  clk_core    114.5 ps  +81.3 ps   44.5 ps   +283.8 ps
-stream in      hold   clk_core    247.9 ps  +27.7 ps   157.9 ps  +10.4 ps
-stream out     setup  clk_core    636.1 ps  +172.4 ps  369.4 ps  +338.6 ps
-stream out     hold   clk_core    404.4 ps  +57.8 ps   240.5 ps  +23.4 ps
-AXI4-Lite in   setup  clk_fabric  257.6 ps  +304.6 ps  116.0 ps  +589.6 ps
-AXI4-Lite in   hold   clk_fabric  254.6 ps  +43.3 ps   156.9 ps  +15.9 ps
-AXI4-Lite out  setup  clk_fabric  687.0 ps  +528.2 ps  390.0 ps  +704.2 ps
-AXI4-Lite out  hold   clk_fabric  439.4 ps  +88.3 ps   256.0 ps  +42.1 ps
+stream in      setup  clk_core    156.1 ps  +82.8 ps   63.5 ps   +291.2 ps
+stream in      hold   clk_core    201.1 ps  +48.7 ps   130.9 ps  +19.9 ps
+stream out     setup  clk_core    446.1 ps  +327.9 ps  257.3 ps  +434.9 ps
+stream out     hold   clk_core    357.0 ps  +53.0 ps   212.2 ps  +18.4 ps
+AXI4-Lite in   setup  clk_fabric  284.9 ps  +329.5 ps  135.5 ps  +602.2 ps
+AXI4-Lite in   hold   clk_fabric  212.8 ps  +33.9 ps   130.7 ps  +13.6 ps
+AXI4-Lite out  setup  clk_fabric  561.8 ps  +603.4 ps  317.4 ps  +748.7 ps
+AXI4-Lite out  hold   clk_fabric  394.9 ps  +92.9 ps   227.9 ps  +44.4 ps
 =============  =====  ==========  ========  =========  ========  =========
 
 The second table gives the 1.25 GHz grade.
@@ -153,14 +158,14 @@ The second table gives the 1.25 GHz grade.
 =============  =====  ==========  ========  =========  ========  =========
 Ports          Check  Clock       SS arc    SS slack   FF arc    FF slack
 =============  =====  ==========  ========  =========  ========  =========
-stream in      setup  clk_core    86.8 ps   +34.7 ps   34.7 ps   +215.6 ps
-stream in      hold   clk_core    221.2 ps  +45.9 ps   147.2 ps  +14.2 ps
-stream out     setup  clk_core    519.5 ps  +203.8 ps  300.1 ps  +316.2 ps
-stream out     hold   clk_core    386.8 ps  +48.6 ps   232.1 ps  +21.2 ps
-AXI4-Lite in   setup  clk_fabric  288.1 ps  +304.4 ps  133.8 ps  +589.3 ps
-AXI4-Lite in   hold   clk_fabric  225.6 ps  +44.3 ps   141.7 ps  +17.1 ps
-AXI4-Lite out  setup  clk_fabric  584.3 ps  +602.9 ps  333.4 ps  +746.3 ps
-AXI4-Lite out  hold   clk_fabric  413.9 ps  +88.8 ps   239.4 ps  +40.3 ps
+stream in      setup  clk_core    103.1 ps  +47.3 ps   45.2 ps   +223.6 ps
+stream in      hold   clk_core    204.7 ps  +50.4 ps   129.8 ps  +21.2 ps
+stream out     setup  clk_core    543.8 ps  +143.8 ps  322.7 ps  +274.4 ps
+stream out     hold   clk_core    363.8 ps  +53.7 ps   213.5 ps  +20.8 ps
+AXI4-Lite in   setup  clk_fabric  318.7 ps  +290.3 ps  156.3 ps  +579.1 ps
+AXI4-Lite in   hold   clk_fabric  208.6 ps  +45.1 ps   128.8 ps  +17.6 ps
+AXI4-Lite out  setup  clk_fabric  631.2 ps  +534.6 ps  345.5 ps  +719.8 ps
+AXI4-Lite out  hold   clk_fabric  392.4 ps  +82.1 ps   225.5 ps  +37.9 ps
 =============  =====  ==========  ========  =========  ========  =========
 
 An input arc is a constraint at the block's clock pin, so the flat slack is roughly the period less the uncertainty,
@@ -176,9 +181,9 @@ register nearest that mean with -reference_pin. That register differs between th
 of its own. The header of each file gives the arrival of the reference registers at that corner.
 
 The crossbar report gives the worst setup slack and the routed length of the exchange for each of the 36 lane pairs.
-In the block the worst pair is lane 1 to its own operand at +475.6 ps, with routed lengths from 54.0 to 165.8 um. In
-the grade it is lane 5 to lane 1 at +319.2 ps, with lengths from 54.0 to 180.8 um. Global routing has no overflow in
-the exchange region of either grade, nor anywhere else on the die.
+In the block the worst pair is lane 1 to lane 5 at +364.5 ps, with routed lengths from 45.6 to 198.5 um. In the
+grade it is lane 4 to lane 0 at +240.3 ps, with lengths from 79.8 to 222.3 um. Global routing has no overflow in the
+exchange region of either grade, nor anywhere else on the die.
 
 2 Outline and Pins
 ==================
@@ -189,7 +194,7 @@ the exchange region of either grade, nor anywhere else on the die.
 The outline is 220.806 x 139.590 um (30,822 um2), with its origin at the south-west corner. The core is a 1.6:1
 rectangle of 216.486 x 135.270 um (501 rows of 0.27 um, 4,009 sites of 0.054 um), 2.16 um inside the outline on each
 side. The specification (section 8.1) derives it from the block's synthesized area at a starting utilization of 46%.
-The routed block holds 56,770 cells at 51.1% utilization, and the grade 59,110 cells at 51.8%.
+The routed block holds 56,829 cells at 51.1% utilization, and the grade 58,920 cells at 51.7%.
 
 The memories form one row along the north edge of the core, with the constant bank at the centre. The block must be
 placed in orientation N, so that its south edge faces the scratchpad and lane 0 lies at the west end. A mirrored block
@@ -253,16 +258,16 @@ of a register behind a port from that mean. Pin capacitance is taken from the SS
 =====  ==========  ========  =========  ========================  ======================
 Grade  Clock       Pin cap   Port regs  Mean SS / TT / FF         Offset SS / TT / FF
 =====  ==========  ========  =========  ========================  ======================
-1.06   clk_core    4.95 fF   881        279.3 / 210.3 / 171.6 ps  8.5 / 5.5 / 3.9 ps
-1.06   clk_fabric  8.36 fF   295        268.6 / 198.7 / 158.5 ps  7.1 / 4.4 / 3.4 ps
-1.25   clk_core    5.87 fF   882        292.9 / 221.0 / 180.1 ps  5.6 / 4.9 / 5.2 ps
-1.25   clk_fabric  6.94 fF   295        302.3 / 224.3 / 178.6 ps  4.0 / 2.5 / 2.3 ps
+1.06   clk_core    5.33 fF   880        282.8 / 212.4 / 172.2 ps  6.6 / 6.1 / 5.7 ps
+1.06   clk_fabric  8.11 fF   295        294.3 / 216.7 / 171.6 ps  4.6 / 3.0 / 3.4 ps
+1.25   clk_core    5.66 fF   881        287.1 / 216.2 / 176.1 ps  6.7 / 6.7 / 7.1 ps
+1.25   clk_fabric  8.73 fF   295        301.3 / 221.9 / 175.8 ps  4.5 / 3.4 / 2.9 ps
 =====  ==========  ========  =========  ========================  ======================
 
 The port budgets of section 3.2 count from this mean. The parent's tree must therefore clock the register at the far
 end of each port (the scratchpad for the streams, the fabric for AXI4-Lite) at the arrival on the block's clock pin plus
 the mean of the table, which it does by giving each block's clock pin that insertion delay when the tree is balanced.
-The two grades differ by up to 34 ps here, so a parent balanced for one grade must be rebalanced for the other. A
+The two grades differ by up to 7.0 ps here, so a parent balanced for one grade must be rebalanced for the other. A
 parent clock that arrives late takes the difference from the setup margin at the block's inputs and the hold margin at
 its outputs, and an early one the reverse.
 
@@ -270,17 +275,21 @@ The banks are clocked by a branch of their own, tapped at the clk_core pin ahead
 of repeaters to a hub below the middle of the bank row, and two spines along the row with each bank's clock gate below
 its bank (specification, section 16.3). Each bank's clock is aimed 45 ps ahead of the registers' mean arrival at FF,
 where hold at the bank inputs binds. The register tree's root carries delay buffers only until the latest bank meets
-that aim: one in the block and two in the grade, against four and two in release 1.5. Against release 1.5 this makes
-the core clock's insertion delay 42 ps shorter at SS and 25 ps shorter at FF in the block, and 18 and 12 ps shorter in the
-grade. The clk_core pin, which also drives the feed's first repeater, has 4.95 fF against release 1.5's 5.81 fF
-(5.87 fF against 5.71 fF in the grade). A parent tree balanced for release 1.5 must be rebalanced for release 1.6.
+that aim: none in the block and one in the grade, against one and two in release 1.6. The clk_core pin, which also
+drives the feed's first repeater, has 5.33 fF against release 1.6's 4.95 fF (5.66 fF against 5.87 fF in the grade).
 
-The fabric tree starts with delay buffers (five in the block, six in the grade), so that its mean arrival follows the
+Against release 1.6 the block's core clock arrives 3.5 ps later at SS and 0.6 ps later at FF, and its fabric clock
+25.7 ps and 13.1 ps later. In the grade the core clock arrives 5.8 ps and 4.0 ps earlier, and the fabric clock 1.0 ps
+and 2.8 ps earlier. A parent tree balanced for release 1.6 must be rebalanced for release 1.8, above all for the
+block's fabric clock.
+
+The fabric tree starts with delay buffers (six in the block, five in the grade), so that its mean arrival follows the
 core's and the test modes, which clock both trees from one waveform, need little hold repair between them. The
 constraints of every mode set a clock-path transition of 70 ps, and the largest clock slew at any pin of either tree is
-55.0 ps at SS, 47.1 ps at TT and 44.6 ps at FF in the block, and 56.5, 46.1 and 43.9 ps in the grade. In the block each
-is at the input of a leaf buffer of the fabric tree. In the grade the SS one is at a leaf buffer of the core tree and
-the others at the constant bank's clock pin. The timing models give the shortest and longest paths of each tree as clock-tree-path arcs.
+55.3 ps at SS, 46.1 ps at TT and 43.8 ps at FF in the block, and 51.2, 46.3 and 44.0 ps in the grade. In the block the
+SS one is at the input of the buffer behind the correction products' clock gate, and the others at the constant bank's
+clock pin. In the grade all three are at the constant bank's clock pin. The timing models give the shortest and longest
+paths of each tree as clock-tree-path arcs.
 
 3.2 Port Budgets
 ----------------
@@ -311,10 +320,10 @@ budget.
 In the shift and capture modes each port is budgeted 0 to 4,000 ps of the 10 ns period against its own clock, with the
 same drivers and loads. scan_in[7] belongs to clk_fabric, and the other scan inputs and all scan outputs to clk_core.
 
-Both grades meet these budgets at SS, TT and FF in every mode. The block's worst setup slack is +44.5 ps and the
-grade's +32.8 ps (SS, func), and the worst hold slack is +8.1 ps in the block and +8.4 ps in the grade (FF). The
-grade also meets the block's 943 ps clock and 377 ps budgets, with +124.5 ps, so it can stand in for the block at its
-clock.
+Both grades meet these budgets at SS, TT and FF in every mode. The block's worst setup slack is +45.5 ps and the
+grade's +26.2 ps (SS, func, at 800 ps in the grade), and the worst hold slack is +8.1 ps in the block and +9.5 ps in
+the grade (FF). The grade also meets the block's 943 ps clock and 377 ps budgets, with +132.2 ps, so it can stand in
+for the block at its clock.
 
 3.3 Resets
 ----------
@@ -383,26 +392,26 @@ they rest on the memory power below.
 =====  ================  ================  ============================================  =====
 Rail   1.06 GHz block    1.25 GHz grade    Worst point, both grades                      Limit
 =====  ================  ================  ============================================  =====
-VDD    0.89% (6.2 mV)    0.92% (6.4 mV)    data bank of lane 5, at (210.3, 116.6) um     3%
-VSS    1.22% (8.6 mV)    1.29% (9.0 mV)    data bank of lane 0, at (10.5, 116.2) um      3%
+VDD    0.88% (6.1 mV)    0.92% (6.5 mV)    data bank of lane 5, at (210.3, 116.6) um     3%
+VSS    1.21% (8.5 mV)    1.30% (9.1 mV)    data bank of lane 0, at (10.5, 116.2) um      3%
 =====  ================  ================  ============================================  =====
 
 The percentages are of the typical 0.7 V at which the power is computed. Against the slow corner's 0.63 V the worst
-drops are 1.36% (block) and 1.43% (grade).
+drops are 1.34% (block) and 1.44% (grade).
 
-The power of the testbench's workload run is given in the table below beside that of release 1.5. The run streams
+The power of the testbench's workload run is given in the table below beside that of release 1.6. The run streams
 four back-to-back tiles on alternating constant sets in the func mode, with the core clock at each grade's period, and
 the power is computed at TT. Its activity comes from a simulation without cell delays, so glitch power is left out.
 
 =============================  ===============  ===============  ===============  ===============
-Group                          1.06 GHz block   1.25 GHz grade   Release 1.5,     Release 1.5,
+Group                          1.06 GHz block   1.25 GHz grade   Release 1.6,     Release 1.6,
                                                                  1.06 GHz         1.25 GHz
 =============================  ===============  ===============  ===============  ===============
 Sequential                     7.3 mW           8.6 mW           7.3 mW           8.6 mW
-Combinational                  10.3 mW          12.5 mW          10.3 mW          12.7 mW
-Clock tree                     3.3 mW           4.0 mW           3.5 mW           4.2 mW
-Memories (estimate)            29.4 mW          30.4 mW          29.4 mW          30.5 mW
-Total (estimate)               50.4 mW          55.5 mW          50.6 mW          55.9 mW
+Combinational                  10.4 mW          12.5 mW          10.3 mW          12.5 mW
+Clock tree                     3.5 mW           4.0 mW           3.3 mW           4.0 mW
+Memories (estimate)            29.4 mW          30.5 mW          29.4 mW          30.4 mW
+Total (estimate)               50.6 mW          55.6 mW          50.4 mW          55.5 mW
 =============================  ===============  ===============  ===============  ===============
 
 Leakage accounts for 1.0 mW of each total. The memory figures hold the 23 mW of the specification's estimates (3 mW per
@@ -410,12 +419,12 @@ data bank and 5 mW for the constant bank), which sign-off adds to the memories' 
 grow with the clock. The spare cells draw 0.14 mW in the block and 0.17 mW in the grade, nearly all of it at the clock
 pins of the 110 spare flops.
 
-Against release 1.2 (75.3 mW and 85.2 mW), most of the saving comes from the bank clock gates. On the workload the data banks see a clock edge in 18.3% of the
-core cycles and the constant bank in 73.5% (18.4% and 74.0% in the grade), where release 1.2 clocked every bank in
-every cycle. The stage clock gates clock the lanes' once-per-coefficient stages in 12.6% of the cycles (12.7% in the
-grade). In both grades the saving rests on the kit's memory view, which charges every clock edge of a bank, selected or
-not. A memory whose unselected clock costs less would save less, and a cluster that takes other memories should not
-count on it.
+Against release 1.2 (75.3 mW and 85.2 mW), most of the saving comes from the bank clock gates. On the workload the
+data banks see a clock edge in 18.3% of the core cycles and the constant bank in 73.5% (18.4% and 74.0% in the grade),
+where release 1.2 clocked every bank in every cycle. The stage clock gates clock the lanes' once-per-coefficient stages
+in 12.6% of the cycles (12.7% in the grade). In both grades the saving rests on the kit's memory view, which charges
+every clock edge of a bank, selected or not. A memory whose unselected clock costs less would save less, and a cluster
+that takes other memories should not count on it.
 
 5 Test
 ======
@@ -453,10 +462,11 @@ boxes whose outputs are unknown.
 
 The scan_enable mode times scan_en to every scan and test enable with the tester's 4 ns input budget, and it meets
 setup and hold at SS and FF in both grades. The tester changes it only in a 10 ns period without a clock pulse, before
-and after each capture. It reaches 9,152 pins, the 9,008 scan enables and the 144 test enables. Its last pin (the correction products'
-gate in the block, a load unpacker register in the grade) is reached 0.95 ns (block) and 1.10 ns (grade) after the
-block's pin at SS, and its first pin 95 ps and 68 ps after it at FF (``make report-scan-enable``). The timer does not separate a scan flop's functional and
-scan inputs by scan_en, so the shift and capture modes time the same paths and gave the same slack in every corner.
+and after each capture. It reaches 9,148 pins, the 9,004 scan enables and the 144 test enables. Its last pin (a result
+packer register in the block, a multiplier register of lane 5 in the grade) is reached 1.07 ns (block) and 0.91 ns
+(grade) after the block's pin at SS, and its first pin 82 ps and 75 ps after it at FF (``make report-scan-enable``).
+The timer does not separate a scan flop's functional and scan inputs by scan_en, so the shift and capture modes time
+the same paths, and their slacks agree within 0.2 ps in every corner.
 
 5.2 Scan Chains
 ---------------
@@ -464,25 +474,27 @@ scan inputs by scan_en, so the shift and capture modes time the same paths and g
 The 8 chains are given in the table below. They are stitched by placement, and both ends of each chain lie on the west
 edge.
 
-=======  ===================  ====================  ============  ==============================================
-Chain    Input                Output                Flops         Domain
-=======  ===================  ====================  ============  ==============================================
-0 to 6   scan_in[0] to [6]    scan_out[0] to [6]    1,126 each    clk_core
-7        scan_in[7]           scan_out[7]           1,126         302 clk_fabric, lockup latch, 824 clk_core
-=======  ===================  ====================  ============  ==============================================
+==========  ===================  ====================  ============  ==============================================
+Chain       Input                Output                Flops         Domain
+==========  ===================  ====================  ============  ==============================================
+0, 2, 4, 6  scan_in[n]           scan_out[n]           1,125 each    clk_core
+1, 3, 5     scan_in[n]           scan_out[n]           1,126 each    clk_core
+7           scan_in[7]           scan_out[7]           1,126         302 clk_fabric, lockup latch, 824 clk_core
+==========  ===================  ====================  ============  ==============================================
 
 Chain 7 starts in the fabric domain. A lockup latch (scan_lockup_7, a DLLx1_ASAP7_75t_L) follows its last fabric flop.
 It is clocked by clk_fabric and open while that clock is low, so it holds the last fabric value for half a cycle and
 absorbs the skew between the two trees. scan_in[7] is timed against clk_fabric, and each scan output against clk_core.
 A full load takes 1,126 shift cycles.
 
-Of the 9,016 flops of the product's RTL, 9,008 are on the chains in both grades, the seven of RESULT_STALL among them,
+Of the 9,012 flops of the product's RTL, 9,004 are on the chains in both grades, the seven of RESULT_STALL among them,
 so no register of the function is left out. The eight flops of the four reset copies stay plain flops and lie on no
-chain, and so do the 110 spare flops (specification, section 8.4), of which release 1.6 takes none. The spares form 59
-clusters of 877 cells, 1.2% of the cell area, and every register lies within 13.7 um (block) or 14.1 um (grade) of a
-cluster. A simulation of the final netlist of each grade shifted random bits through every chain and matched 1,143 of
-them at scan_out in each chain. The equivalence check compares the netlist with scan_en and test_mode at 0 only, so the
-chains rest on that simulation.
+chain, and so do the 110 spare flops (specification, section 8.4), of which release 1.8 takes none. The spares form 59
+clusters of 877 cells, 1.18% of the cell area in the block and 1.15% in the grade, and every register lies within
+14.4 um (block) or 13.7 um (grade) of a cluster. A simulation of the final netlist of each grade shifted random bits
+through every chain and matched 1,144 of them at scan_out in each chain of 1,125 flops and 1,143 in each chain of
+1,126. The equivalence check compares the netlist with scan_en and test_mode at 0 only, so the chains rest on that
+simulation.
 
 6 Open Points and Estimates
 ===========================
@@ -501,15 +513,16 @@ The points that remain open or estimated are given in the table below.
        the static drop are estimates. The power saving of the bank clock gates rests on the view's charge for every
        clock edge (section 4.2).
    * - DRC and LVS
-     - DRC ran the flow's deck on 65 of the die's 322 windows, because the kit has no sign-off deck. 78,831 markers in
-       the block and 79,582 in the grade lie in 14 rules that stock blocks break as well, and were not judged. The kit
+     - DRC ran the flow's deck on 65 of the die's 322 windows, because the kit has no sign-off deck. 79,989 markers in
+       the block and 79,377 in the grade lie in 14 rules that stock blocks break as well, and were not judged. The kit
        has no antenna rules. LVS traced metal and vias to the cells' pins without device extraction, and took the
        memories as their LEF pins. The chip's checks must cover the whole block with the memory layouts merged.
    * - Command crossing
-     - One mutant survives, in the term that attributes a dropped command to the fabric reset (DROP_FABRIC). Its branch
-       is reached only by a fabric reset shorter than the minimum of section 3.3 (6.7 ns in the func mode), as a bounded
-       proof shows, and the specification (section 6.4) gives what such a pulse does. The parent must not apply a
-       shorter rst_fabric_n.
+     - The term that charges a withdrawn request to the fabric reset (DROP_FABRIC) is reached only by a fabric reset
+       shorter than the minimum of section 3.3 (6.7 ns in the func mode), as the bounded proof of the crossing shows
+       (``make proof-crossing``), and the specification (section 6.4) gives what such a pulse does. The testbench does
+       not reach it, and the mutation check of each record run drew no mutant in it. That check caught all 30 mutants
+       that it drew (2 more proved equivalent, 1 set aside). The parent must not apply a shorter rst_fabric_n.
    * - Clock ratio
      - With clk_core slower than about 1.5 fabric periods (about 2.8 ns at 1,887 ps), a QUEUE command cut by a fabric
        reset can be lost without DROP_FABRIC. Every mode lies inside that limit, and the testbench runs at each grade's
@@ -522,13 +535,14 @@ The points that remain open or estimated are given in the table below.
        change it only in a 10 ns period without a clock pulse, since the mode's hold check counts on that period.
    * - Bank clock leads
      - The leads are set on global routes at FF. A trim adds 10 to 20 ps and goes in only where the bank stays at or
-       ahead of its aim, 45 ps before the registers' mean arrival at FF. With sign-off's parasitics one bank of each
-       grade stands just behind the aim (lane 5's by 0.2 ps in the block, lane 2's by 0.9 ps in the grade), where hold
-       is met, and others up to 7 ps (block) and 15 ps (grade) ahead of it. An early bank takes the difference from the
-       setup margin of its write paths, which sign-off meets in both grades, and it is not seen at the ports.
+       ahead of its aim, 45 ps before the registers' mean arrival at FF. With sign-off's parasitics every bank of the
+       block stands 2.7 to 9.2 ps ahead of the aim. In the grade the banks of lanes 1 and 2 stand 0.6 and 1.5 ps behind
+       it, where hold is met, and the others 6.5 to 12.9 ps ahead. An early bank takes the difference from the setup
+       margin of its write paths, which sign-off meets in both grades, and it is not seen at the ports.
    * - Setup of the 1.25 GHz grade
-     - The grade's worst path runs from lane 4's last result stage into the result packer, at +25.7 ps against the
-       +25 ps that the grade is closed to. The block's worst, on the same kind of path, is +51.3 ps.
+     - The grade's worst path runs from lane 2's last result stage into the result packer, at +26.2 ps against the
+       +25 ps that the grade is closed to. The block's worst, at +45.5 ps, runs inside lane 0 from the digits of its
+       modulus q_j into the first step of its scaling reduction.
    * - Sign-off
      - Nothing is open: no sign-off item is pending, and the record runs of both grades met every check, within their
        workload power goals of 51.1 mW (block) and 56.4 mW (grade). The timing models' clock-to-output arcs carry no
@@ -541,18 +555,18 @@ The compact derivative is the 1.06 GHz block on a smaller outline, for cluster f
 area (specification, section 14). It is synthesized from the RTL in rtl/, with the same netlist as the 1.06 GHz block,
 so it has the same function, ports, clocks, modes, budgets and limits, the bank clock gates and the stage clock gates,
 and its own outline, pins, abstract and timing models. Release 1.3 added it on release 1.2's RTL, and release 1.4
-gated its banks' clocks. Release 1.7 builds it from the same commit as the grades, with their lane regions and bank
-clock spines and a density cap on the crossbar's trunk (specification, sections 14.4 and 17).
+gated its banks' clocks. Since release 1.7 it is built from the same commit as the grades, with their lane regions
+and bank clock spines and a density cap on the crossbar's trunk (specification, sections 14.4 and 17).
 
 ``make LAYOUT=compact`` builds it in build/flow_compact/, and ``make signoff LAYOUT=compact`` signs it off under
 signoff/weisshorn_rns_compact.toml. Its views are committed as views/weisshorn_rns_compact.*. The figures below are
-release 1.7's, from its record run and from the project's checks on the same layout.
+release 1.8's, from its record run and from the project's reports and checks on the same layout.
 
 7.1 Outline and Pins
 --------------------
 
 The outline is 193.104 x 122.310 um (23,619 um2, 23.4% less than the block), with the core of 188.784 x 117.990 um
-(437 rows, 3,496 sites) 2.16 um inside it on each side. The routed derivative holds 56,888 cells at 67.1%
+(437 rows, 3,496 sites) 2.16 um inside it on each side. The routed derivative holds 56,503 cells at 66.9%
 utilization. The bank row, its order and orientations, the layers and the boundary are those of section 2, with the
 banks at the north edge of the smaller core. The pin rule is the block's: slots 0 to 5 take 28.1 um each on the south
 edge, the four handshakes sit at x = 86.7 to 87.9 um, and slots 6 and 7 are packed at the east end from
@@ -566,34 +580,39 @@ and neither equals the block's, so the derivative takes a footprint of its own i
 The derivative's banks are clocked by a branch of their own, tapped at the clk_core pin ahead of the tree's root
 buffer, with a feed to a hub at the middle of the bank row and a spine on each side to the banks' gates
 (specification, sections 14.5 and 16.3). The register tree starts behind one root delay. The clk_core pin
-capacitance in the SS model is 5.27 fF (5.30 fF in release 1.4); clk_fabric has 9.77 fF (8.52 fF). The mean register
+capacitance in the SS model is 7.58 fF (5.27 fF in release 1.7); clk_fabric has 9.31 fF (9.77 fF). The mean register
 arrival from the clock pins, which the port budgets count from, and the farthest port register from it are given in
 the table below.
 
 ==========  =========  ========================  ======================
 Clock       Port regs  Mean SS / TT / FF         Offset SS / TT / FF
 ==========  =========  ========================  ======================
-clk_core    880        267.1 / 201.3 / 164.2 ps  6.4 / 5.2 / 4.4 ps
-clk_fabric  295        281.6 / 206.9 / 163.4 ps  3.2 / 3.2 / 3.3 ps
+clk_core    880        279.0 / 211.1 / 172.5 ps  5.0 / 3.7 / 3.1 ps
+clk_fabric  295        280.0 / 206.9 / 164.7 ps  2.3 / 2.4 / 2.4 ps
 ==========  =========  ========================  ======================
 
-The clk_core means lie within 4 ps of release 1.4's, and the clk_fabric means 13 ps later at SS, so a parent tree
-balanced for release 1.4's derivative must take the fabric's new latency. The largest clock slew at any pin of either
-tree is 55.8 ps at SS, 51.3 ps at TT and 49.2 ps at FF, all at lane 3's bank clock pin, against the constraints'
-70 ps. The SS and FF timing models of the func mode are committed as views/weisshorn_rns_compact_slow.lib and
-views/weisshorn_rns_compact_fast.lib, each written in a session of its own corner, like the block's (section 1.2).
-They differ from release 1.4's; the abstract and the pin order do not.
+The clk_fabric means lie within 1.6 ps of release 1.7's, and the clk_core means 11.9 ps later at SS and 8.3 ps later
+at FF, so a parent tree balanced for release 1.7's derivative must take the core's new latency. The largest clock slew
+at any pin of either tree is 52.4 ps at SS, 49.6 ps at TT and 49.1 ps at FF, all at the input of the first buffer behind
+the register tree's root (clkbuf_1_0__f_clk_core), against the constraints' 70 ps. The SS and FF timing models of the
+func mode are committed as views/weisshorn_rns_compact_slow.lib and views/weisshorn_rns_compact_fast.lib, each written
+in a session of its own corner, like the block's (section 1.2). They differ from release 1.7's; the abstract and the
+pin order do not.
+
+The derivative meets the block's budgets at SS, TT and FF in every mode. Its worst setup slack is +56.1 ps (SS, func)
+and its worst hold slack +9.4 ps (FF).
 
 7.3 Power and Drop
 ------------------
 
 The grid, the straps and the bump lattice are the block's (section 4.1). On the derivative's die the arrays give 8 VDD
 bumps at (25 + 50 i, 25 + 50 j) um, i = 0 to 3, j = 0 to 1, and 6 VSS bumps at (50 + 50 i, 50 + 50 j) um, i = 0 to 2,
-j = 0 to 1, listed as source points in signoff/bumps_compact.toml. The workload power is 50.1 mW (release 1.4: 60.0
-mW): the memories take 29.4 mW, of which 23.0 mW are the fixed estimates, the lanes and the other logic 17.0 mW, the
-clock tree and bank branch 3.0 mW, and the hold, port and spare cells 0.75 mW. The static drop is 0.99% on VDD, at the
-constant bank, and 1.25% (8.7 mV) on VSS, at the data bank of lane 0. Both rest on the memories' typical-only views
-and are estimates. The drop holds only with the bumps on this lattice relative to the derivative's origin.
+j = 0 to 1, listed as source points in signoff/bumps_compact.toml. The workload power is 50.1 mW (release 1.4:
+60.0 mW): the memories take 29.4 mW, of which 23.0 mW are the fixed estimates, the lanes and the other logic 17.0 mW,
+the clock tree and bank branch 3.0 mW, and the hold, port and spare cells 0.68 mW. The static drop is 1.00% (7.0 mV)
+on VDD, at the constant bank, and 1.25% (8.7 mV) on VSS, at the data bank of lane 0. Both rest on the memories'
+typical-only views and are estimates. The drop holds only with the bumps on this lattice relative to the derivative's
+origin.
 
 The saving against release 1.4 comes from the stage clock gates, and the one against release 1.3 from the bank clock
 gates: on the workload the data banks see a clock edge in 18.3% of the core cycles and the constant bank in 73.5%.
@@ -604,16 +623,17 @@ it.
 7.4 Test and Spares
 -------------------
 
-The seven registers of RESULT_STALL are on the scan chains, which hold 9,008 flops in 8 chains of 1,126 each, as in
-both grades. scan_en reaches 9,152 pins, the test enables of the 144 clock gates among them. In the shift and capture
-modes the gates behave as in the grades (section 5.1), and pattern generation treats the banks as black boxes. The
-tester's shift count follows from the chain length. The derivative has 55 spare clusters (811 cells, 96 flops on no
-chain, 1.07% of the cell area) on a 17 um grid, mapped in views/weisshorn_rns_compact.spares, and every register lies
-within 11.6 um of a cluster.
+The seven registers of RESULT_STALL are on the scan chains, which hold 9,004 flops in 8 chains of 1,125 and 1,126
+flops, as in both grades. scan_en reaches 9,148 pins, the test enables of the 144 clock gates among them. In the
+shift and capture modes the gates behave as in the grades (section 5.1), and pattern generation treats the banks as
+black boxes. The tester's shift count follows from the chain length. The derivative has 55 spare clusters (811 cells,
+96 flops on no chain, 1.07% of the cell area) on a 17 um grid, mapped in views/weisshorn_rns_compact.spares, and every
+register lies within 11.6 um of a cluster.
 
 7.5 Open Points
 ---------------
 
-With sign-off's parasitics six of the derivative's banks stand 1.3 to 5.4 ps behind their aim at FF, where hold is
-met. The port registers take 1,102 hold buffers (release 1.4: 627), which was not traced. The other points of section
-6 hold for the derivative as well.
+With sign-off's parasitics every bank of the derivative stands 3.5 to 16.9 ps ahead of its aim at FF. The port
+registers take 913 hold buffers (release 1.7: 1,102, release 1.4: 627), for which no cause was traced. DRC ran the
+flow's deck on 52 of the die's 260 windows, where 61,408 markers lie in 16 rules that stock blocks break as well. The
+other points of section 6 hold for the derivative as well.

@@ -120,6 +120,7 @@ The rest lie at other registers. This rise was not traced further. The crossbar'
 * The bench's cuts check the drop flags at the register level, without path delays. The reset delay harness
   (``make check-reset-delays``) ran on each new layout with sign-off's parasitics: both faults at 5.7 ns and neither at
   6.7 ns.
-* The mutation check of each record run drew no mutant of rns_cmd_core, and caught 30 of the 30 mutants that it drew.
-  The branch that charges a withdrawn request to the fabric reset is reached only by a pulse below the minimum, as the
-  bounded proof shows.
+* The mutation check of each record run caught 30 of 30 drawn mutants and 20 of 20 control mutants. Three of them lay
+  in rns_cmd_core (the idle term, the valid output's reset gate and the acknowledge), none in the term that charges a
+  withdrawn request to the fabric reset. That term is reached only by a pulse below the minimum, as the bounded proof
+  shows, so no test within the specification can catch a mutant of it.
