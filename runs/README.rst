@@ -91,6 +91,9 @@ rel. 1.7, 1.25 GHz (18)   6e8ee60  SIGNOFF PASS   +25.7      0    +9.2       0  
 1.06 GHz 1.8, rec. (19)   72a2414  SIGNOFF PASS   +45.5      0    +8.1       0         0    9,116     56,829
 1.25 GHz 1.8, rec. (19)   72a2414  SIGNOFF PASS   +26.2      0    +9.5       0         0    9,301     58,920
 compact 1.8, rec. (19)    72a2414  SIGNOFF PASS   +56.1      0    +9.4       0         0    9,084     56,503
+rel. 1.8, 1.06 GHz (20)   13093ce  SIGNOFF PASS   +45.5      0    +8.1       0         0    9,116     56,829
+rel. 1.8, 1.25 GHz (20)   13093ce  SIGNOFF PASS   +26.2      0    +9.5       0         0    9,301     58,920
+rel. 1.8, compact (20)    13093ce  SIGNOFF PASS   +56.1      0    +9.4       0         0    9,084     56,503
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -166,6 +169,10 @@ grades' release 1.6 layouts byte for byte.
 the mended command crossing, new timing models and spare maps in views/: 30 checks passed in each, and the own checks
 passed. 13093ce committed their figures in runs/signoff.csv (runs/release_1_8.rst).
 
+(20) From clean checkouts of 13093ce, three runs side by side with CI beside them: 31 checks passed in each, the lock
+and the record (20 of 20 figures) included, and the own checks passed. The final DEFs equal the record layouts byte
+for byte.
+
 Releases are listed in the table below, with the commit that builds each product. Every product was judged from a
 clean checkout of its commit with ``make signoff`` and its release bars.
 
@@ -185,6 +192,8 @@ Release  Commit    Products
 1.7      6e8ee60   the compact derivative from rtl/ with the grades' flow and a density cap on the crossbar's
                    trunk, 50.1 mW against 60.0 mW, beside both grades' release 1.6 layouts, which it rebuilds
                    byte for byte
+1.8      13093ce   all three products from the mended command crossing (a fabric reset after a core reset flags
+                   every command that it drops), with release 1.7's flow
 =======  ========  ====================================================================================================
 
 The layouts of releases 1.0 and 1.1 were built again from their commits during release 1.3, release 1.3's derivative

@@ -124,3 +124,22 @@ The rest lie at other registers. This rise was not traced further. The crossbar'
   in rns_cmd_core (the idle term, the valid output's reset gate and the acknowledge), none in the term that charges a
   withdrawn request to the fabric reset. That term is reached only by a pulse below the minimum, as the bounded proof
   shows, so no test within the specification can catch a mutant of it.
+
+5 Release Runs
+==============
+
+Release 1.8 is commit 13093ce. Three clean checkouts of it, side by side, each ran ``make signoff`` with its product's
+arguments, and CI (``.ci/run`` in a clean clone with an empty HOME) ran beside them. The table below gives the
+outcome.
+
+==================  ======================================  ==========  ==================  =========
+Product             Sign-off with the release bars          Own checks  Final DEF           Minutes
+==================  ======================================  ==========  ==================  =========
+1.06 GHz block      SIGNOFF PASS, 31 checks, record 20/20   pass        the record's        73
+1.25 GHz grade      SIGNOFF PASS, 31 checks, record 20/20   pass        the record's        84
+Compact derivative  SIGNOFF PASS, 31 checks, record 20/20   pass        the record's        72
+==================  ======================================  ==========  ==================  =========
+
+CI passed in 855 s. Its placement checks include the new bad input of the chain balance, which failed as it must in
+all three layouts.
+

@@ -15,73 +15,73 @@ its faster grade), 256-bit load and result streams and an AXI4-Lite port on a 53
 The table below gives each product, the command that builds and judges it from a clean checkout, its release and
 commit, its sign-off state and its main figures. Every `make signoff` builds the layout from RTL to GDS with its
 hand-off views, runs the installed `signoff` command with the release bars (`--release`) and then the project's own
-checks. All three build from commit 6e8ee60.
+checks. All three build from commit 13093ce.
 
 | Product | Command | Release | Commit | Sign-off | Setup at SS | Hold | Workload power | Hold buffers |
 |---|---|---|---|---|---|---|---|---|
-| 1.06 GHz block, 943 ps, 30,822 um2 | `make signoff` | 1.7 | 6e8ee60 (release 1.6's layout) | SIGNOFF PASS, own checks pass | +51.3 ps (bar +40) | +9.2 ps | 50.40 mW (goal 51.1) | 2,779 (bar 2,840) |
-| 1.25 GHz grade, 800 ps, 30,822 um2 | `make signoff GRADE=1250` | 1.7 | 6e8ee60 (release 1.6's layout) | SIGNOFF PASS, own checks pass | +25.7 ps (bar +25) | +9.2 ps | 55.52 mW (goal 56.4) | 2,330 (bar 3,270) |
-| Compact derivative, 943 ps, 23,619 um2 | `make signoff LAYOUT=compact` | 1.7 | 6e8ee60 | SIGNOFF PASS, own checks pass | +60.8 ps (bar +40) | +8.5 ps | 50.13 mW (goal 50.9) | 2,877 (bar 3,190) |
+| 1.06 GHz block, 943 ps, 30,822 um2 | `make signoff` | 1.8 | 13093ce | SIGNOFF PASS, own checks pass | +45.5 ps (bar +40) | +8.1 ps | 50.57 mW (goal 51.1) | 2,565 (bar 2,840) |
+| 1.25 GHz grade, 800 ps, 30,822 um2 | `make signoff GRADE=1250` | 1.8 | 13093ce | SIGNOFF PASS, own checks pass | +26.2 ps (bar +25) | +9.5 ps | 55.59 mW (goal 56.4) | 3,038 (bar 3,270) |
+| Compact derivative, 943 ps, 23,619 um2 | `make signoff LAYOUT=compact` | 1.8 | 13093ce | SIGNOFF PASS, own checks pass | +56.1 ps (bar +40) | +9.4 ps | 50.10 mW (goal 50.9) | 2,507 (bar 3,190) |
 
 All three share one RTL, rtl/, with STATUS bit 5 RESULT_STALL, a clock gate on each bank and clock gates on the lanes'
 once-per-coefficient stages (specification, sections 14.9, 15 and 16), and tb/ holds the testbench that checks them.
 The block and the derivative share one netlist. Both grades share one outline, pin order and abstract
 (views/weisshorn_rns.lef, views/weisshorn_rns.pin_order); the derivative has its own
-(views/weisshorn_rns_compact.lef, views/weisshorn_rns_compact.pin_order). Release 1.7 brings the derivative onto rtl/
-and the grades' flow with one floorplan change of its own, a density cap on the crossbar's trunk (specification,
-section 17), and leaves both grades' layouts as release 1.6 made them: the make of 6e8ee60 rebuilds their final DEFs
-and views byte for byte. Release 1.5's layouts build from ccd7e31, release 1.4's derivative from 8de80a3, release
-1.2's (base and metal change of each grade) from f9cf896, and releases 1.3, 1.1 and 1.0 from 922575a, b3067ad and
-c40283c; runs/README.rst gives the history.
+(views/weisshorn_rns_compact.lef, views/weisshorn_rns_compact.pin_order). Release 1.8 mends the command crossing: a
+fabric reset after a core reset has ended sets DROP_FABRIC for every command that it drops (interface description,
+section 9.3). All three layouts are built anew from that RTL with release 1.7's flow, on unchanged outlines, pins and
+abstracts. Release 1.7's layouts build from 6e8ee60, release 1.5's from ccd7e31, release 1.4's derivative from
+8de80a3, release 1.2's (base and metal change of each grade) from f9cf896, and releases 1.3, 1.1 and 1.0 from
+922575a, b3067ad and c40283c; runs/README.rst gives the history. The scripts of release 1.2's metal change, which no
+current layout needs, are kept in eco/ and run at f9cf896.
 
-The grades' figures below come from their record runs of release 1.6 (`signoff run ... --record`, runs/signoff.csv and
-runs/release_1_6.rst), against release 1.5's records. The derivative's come from its record run of release 1.7
-(runs/release_1_7.rst), against release 1.4's. The release runs from clean checkouts at 6e8ee60 rebuilt the same final
-layouts and gave SIGNOFF PASS with the same figures. Later commits change only documents and records.
+The figures below come from the record runs of release 1.8 (`signoff run ... --record`, runs/signoff.csv and
+runs/release_1_8.rst), against release 1.6's records for the grades and release 1.7's for the derivative. The release
+runs from clean checkouts at 13093ce rebuilt the same final layouts and gave SIGNOFF PASS with the same figures.
 
-| Target (SS, 0.63 V, 100 C, 5% OCV) | 1.06 GHz | Release 1.6 | Release 1.5 | 1.25 GHz | Release 1.6 | Release 1.5 |
+| Target (SS, 0.63 V, 100 C, 5% OCV) | 1.06 GHz | Release 1.8 | Release 1.6 | 1.25 GHz | Release 1.8 | Release 1.6 |
 |---|---|---|---|---|---|---|
-| Core clock, setup | 943 ps, 28 ps uncertainty, at least +40 ps | +51.3 ps | +44.5 ps | 800 ps, at least +25 ps | +25.7 ps | +32.8 ps |
+| Core clock, setup | 943 ps, 28 ps uncertainty, at least +40 ps | +45.5 ps | +51.3 ps | 800 ps, at least +25 ps | +26.2 ps | +25.7 ps |
 | Fabric clock, setup | 1,887 ps | met | met | 1,887 ps | met | met |
-| Hold at FF and SS, all four modes | 10 ps uncertainty | +9.2 ps | +8.1 ps | 10 ps uncertainty | +9.2 ps | +8.4 ps |
+| Hold at FF and SS, all four modes | 10 ps uncertainty | +8.1 ps | +9.2 ps | 10 ps uncertainty | +9.5 ps | +9.2 ps |
 | Stream, AXI4-Lite and test-mode budgets | 377 ps streams, 943 ps AXI4-Lite | met | met | 320 ps streams | met | met |
-| Workload power (TT) | at most 51.1 mW | 50.4 mW | 50.6 mW | at most 56.4 mW | 55.5 mW | 55.9 mW |
-| Core clock insertion, registers' mean at SS / FF | | 279.3 / 171.6 ps | 321.4 / 197.0 ps | | 292.9 / 180.1 ps | 311.3 / 192.1 ps |
-| Root delays in the register tree | | 1 | 4 | | 2 | 2 |
-| SLVT share | at most 28% of cells | 1.3% | 0.8% | at most 28% | 1.7% | 4.1% |
-| Static IR drop | at most 3% per rail | 0.89% VDD, 1.22% VSS | 0.91%, 1.22% | at most 3% | 0.92%, 1.29% | 0.93%, 1.28% |
+| Workload power (TT) | at most 51.1 mW | 50.6 mW | 50.4 mW | at most 56.4 mW | 55.6 mW | 55.5 mW |
+| Core clock insertion, registers' mean at SS / FF | | 282.8 / 172.2 ps | 279.3 / 171.6 ps | | 287.1 / 176.1 ps | 292.9 / 180.1 ps |
+| Root delays in the register tree | | 0 | 1 | | 1 | 2 |
+| SLVT share | at most 28% of cells | 0.7% | 1.3% | at most 28% | 3.1% | 1.7% |
+| Static IR drop | at most 3% per rail | 0.88% VDD, 1.21% VSS | 0.89%, 1.22% | at most 3% | 0.92%, 1.30% | 0.92%, 1.29% |
 | Bank read to result write | at most L + 15 = 21 cycles | 20 | 20 | the same | 20 | 20 |
 | Sustained rate | L + 1 = 7 cycles per coefficient | 7.0 | 7.0 | the same | 7.0 | 7.0 |
 | Die, abstract, pin order | 30,822 um2, release 1.2's views | unchanged | unchanged | the block's | unchanged | unchanged |
-| Cells | about 51,000, 7 macros | 50,244 synthesized, 57,141 placed | 50,244, 56,770 | same RTL | 52,545 synthesized, 58,876 placed | 52,545, 59,110 |
-| Hold buffers | at most 2,840 / 3,270 (release 1.5 + 10%) | 2,779 (17 at bank inputs, 698 at port registers) | 2,585 (156, 768) | at most 3,270 | 2,330 (101, 757) | 2,971 (32, 945) |
-| Lane medians, west to east | each between its bank and slot, in lane order | 18.6 to 191.9 um, in order | in order | the same | 19.4 to 195.8 um, in order | lanes 0 and 1 swapped |
-| Spare cells | 1 to 2% of cell area, within about 15 um of every register | 877 cells, 1.17%, 13.7 um | 1.18%, 13.6 um | the same | 877 cells, 1.15%, 14.1 um | 1.15%, 13.7 um |
-| Scan | every functional flop on one of 8 chains | 9,008 flops, 8 x 1,126 | 9,008 | the same | 9,008 flops | 9,008 |
-| Crossbar, worst slack and longest route | | +433.7 ps, 173.8 um, no overflow | +475.6 ps, 165.8 um | | +257.7 ps, 200.9 um | +319.2 ps, 180.8 um |
+| Cells | about 51,000, 7 macros | 50,239 synthesized, 56,829 placed | 50,244, 57,141 | same RTL | 52,013 synthesized, 58,920 placed | 52,545, 58,876 |
+| Hold buffers | at most 2,840 / 3,270 (release 1.5 + 10%) | 2,565 (129 at bank inputs, 713 at port registers) | 2,779 (17, 698) | at most 3,270 | 3,038 (331, 913) | 2,330 (101, 757) |
+| Lane medians, west to east | each between its bank and slot, in lane order | 17.3 to 193.9 um, in order | 18.6 to 191.9 um | the same | 19.1 to 193.9 um, in order | 19.4 to 195.8 um |
+| Spare cells | 1 to 2% of cell area, within about 15 um of every register | 877 cells, 1.18%, 14.4 um | 1.17%, 13.7 um | the same | 877 cells, 1.15%, 13.7 um | 1.15%, 14.1 um |
+| Scan | every functional flop on one of 8 chains, lengths within one flop | 9,004 flops, 1,125 and 1,126 | 9,008, 8 x 1,126 | the same | 9,004 flops | 9,008 |
+| Crossbar, worst slack and longest route | | +364.5 ps, 198.5 um, no overflow | +433.7 ps, 173.8 um | | +240.3 ps, 222.3 um | +257.7 ps, 200.9 um |
 
 The derivative's targets are the block's, on its own outline, with its own goals.
 
-| Target (SS, 0.63 V, 100 C, 5% OCV) | Compact derivative | Release 1.7 | Release 1.4 |
+| Target (SS, 0.63 V, 100 C, 5% OCV) | Compact derivative | Release 1.8 | Release 1.7 |
 |---|---|---|---|
-| Core clock, setup | 943 ps, at least +40 ps | +60.8 ps | +50.4 ps |
-| Hold at FF and SS, all four modes | 10 ps uncertainty | +8.5 ps | +8.8 ps |
+| Core clock, setup | 943 ps, at least +40 ps | +56.1 ps | +60.8 ps |
+| Hold at FF and SS, all four modes | 10 ps uncertainty | +9.4 ps | +8.5 ps |
 | Stream, AXI4-Lite and test-mode budgets | the block's | met | met |
-| Workload power (TT) | at most 50.9 mW | 50.1 mW | 60.0 mW |
-| Core clock insertion, registers' mean at SS / FF | | 266.2 / 164.0 ps | 263.4 / 160.8 ps |
-| Bank leads at FF, root delays | aim 45 ps | 39.6 to 52.6 ps, 1 | 29.7 to 43.2 ps, none |
-| SLVT share | at most 28% of cells | 0.7% | 0.8% |
-| Static IR drop | at most 3% per rail | 0.99% VDD, 1.25% VSS | 1.03%, 1.33% |
+| Workload power (TT) | at most 50.9 mW | 50.1 mW | 50.1 mW |
+| Core clock insertion, registers' mean at SS / FF | | 280.8 / 174.4 ps | 266.2 / 164.0 ps |
+| Bank leads at FF, root delays | aim 45 ps | 48.5 to 61.9 ps, 1 | 39.6 to 52.6 ps, 1 |
+| SLVT share | at most 28% of cells | 0.6% | 0.7% |
+| Static IR drop | at most 3% per rail | 1.00% VDD, 1.25% VSS | 0.99%, 1.25% |
 | Latency and rate | 20 cycles, 7 cycles per coefficient | 20, 7.0 | 20, 7.0 |
-| Die, abstract, pin order | 23,619 um2 (goal at most 24,000), release 1.4's views | unchanged | 23,619 um2 |
-| Cells | the block's netlist | 50,244 synthesized, 56,888 placed | 50,025, 56,361 |
-| Hold buffers | at most 3,190 (release 1.4 + 10%) | 2,877 (102 at bank inputs, 1,102 at port registers) | 2,901 (762, 627) |
-| Lane medians, west to east | each between its bank and slot, in lane order | 15.4 to 172.6 um, in order | 16.1 to 172.3 um, in order |
-| Global-route overflow | none before detailed routing | 0 | 0 (1 in the trial with the stage gates) |
-| Spare cells | 1 to 2%, within about 15 um | 811 cells, 1.07%, 11.6 um | 811, 1.08%, 11.5 um |
-| Scan | 8 chains | 9,008 flops, 8 x 1,126 | the same |
-| Gates held open, caught | all | 8 of 8 | 2 of 2 |
-| Crossbar, worst slack and longest route | | +448.5 ps, 183.4 um, no overflow | +462.5 ps, 179.4 um |
+| Die, abstract, pin order | 23,619 um2 (goal at most 24,000), release 1.4's views | unchanged | unchanged |
+| Cells | the block's netlist | 50,239 synthesized, 56,503 placed | 50,244, 56,888 |
+| Hold buffers | at most 3,190 (release 1.4 + 10%) | 2,507 (0 at bank inputs, 913 at port registers) | 2,877 (102, 1,102) |
+| Lane medians, west to east | each between its bank and slot, in lane order | 15.1 to 175.4 um, in order | 15.4 to 172.6 um, in order |
+| Global-route overflow | none before detailed routing | 0 | 0 |
+| Spare cells | 1 to 2%, within about 15 um | 811 cells, 1.07%, 11.6 um | 811, 1.07%, 11.6 um |
+| Scan | 8 chains, lengths within one flop | 9,004 flops, 1,125 and 1,126 | 9,008, 8 x 1,126 |
+| Gates held open, caught | all | 8 of 8 | 8 of 8 |
+| Crossbar, worst slack and longest route | | +447.6 ps, 180.7 um, no overflow | +448.5 ps, 183.4 um |
 
 ![Final layout of the 1.25 GHz grade, cells coloured by unit: the same bank row and pins, with lanes 0 to 5 in order](doc/layout_1250.png)
 
@@ -99,48 +99,39 @@ less.
 
 ## Status
 
-Closed: the compact derivative of release 1.7 and both grades of release 1.6, built from 6e8ee60, give SIGNOFF PASS on
-every check of the installed `signoff` command with the release bars, their power goals and the eight faults that hold
-a clock gate open, directly or through its test enable; their abstracts and pin orders equal the committed ones. The
-project's own checks pass for each: scan shift through every chain, clock-tree slew against the constraints' 70 ps at
-every corner, port-register offsets within 20 ps of the mean arrival, the crossbar report, utilization, the hand-off
-SDC readback, the spare clusters' reach and share, the bad input of each own check, the four-state reset run, the SLVT
-share, the floorplan and scan check with the lanes in data-flow order, the bounded proofs of the crossings and the
-reset delay harness. The RTL in rtl/ is release 1.5's product sources, proved equivalent to them (`make check-fold`).
+Closed: all three products of release 1.8, built from 13093ce, give SIGNOFF PASS on every check of the installed
+`signoff` command with the release bars, their power goals and the eight faults that hold a clock gate open, directly
+or through its test enable; their abstracts and pin orders equal the committed ones. The project's own checks pass for
+each: scan shift through every chain, clock-tree slew against the constraints' 70 ps and port-register offsets within
+20 ps of the mean arrival, both in every mode that the product's sign-off configuration times and at SS, TT and FF,
+the crossbar report, utilization, the hand-off SDC readback, the spare clusters' reach and share, the bad input of
+each own check, the four-state reset run, the SLVT share, the floorplan and scan check with the lanes in data-flow
+order and the chains within one flop of each other, the bounded proofs of the crossings and the reset delay harness.
 No sign-off item is pending.
 
 Open or estimated, and listed in the run records and doc/integration.rst:
 
 - Timing, power and drop through the memories rest on their typical-only Liberty, derated by 10%, so those figures
   are estimates.
-- One mutant of the command crossing survives. Its branch is dead at every reset of the specified minimum length, as
-  runs/surviving_mutant.rst argues and the bounded proof shows at the clock ratios 1:1, 2:1, 7:3 and 12:5
-  (`make proof-crossing`).
+- The term of the command crossing that charges a withdrawn request to a fabric reset is reached only by a fabric
+  reset shorter than the minimum, as runs/surviving_mutant.rst argues and the bounded proof shows at the clock ratios
+  1:1, 2:1, 7:3 and 12:5 (`make proof-crossing`), so no test within the specification can catch a mutant of it.
+  Release 1.8's mutation draws took no mutant in that term.
 - The minimum reset length is 6.7 ns in func (specification, section 6.3). The bench and the bounded proofs have no
   path delays; the reset delay harness (`make check-reset-delays`) simulates the crossings with each routed layout's
-  delays, and both faults appear at 5.7 ns and neither at 6.7 ns in both grades.
+  delays, and both faults appear at 5.7 ns and neither at 6.7 ns in all three layouts.
 - With the core clock slower than about 1.5 fabric periods (outside every mode), a QUEUE command cut by a fabric reset
   can be lost without its drop flag.
 - DRC runs the flow's deck on the windows that sign-off samples; the kit has no sign-off deck and no antenna rules.
 - The timing models' clock-to-output arcs carry no OCV derate, so the parent applies its own (doc/integration.rst).
-- The bank clocks are set at FF on global routes. With sign-off's parasitics one bank of each grade stands just behind
-  its 45 ps aim at FF (lane 5's by 0.2 ps in the block, lane 2's by 0.9 ps in the grade), and hold is met there.
-  Others stand up to 7 ps (block) and 15 ps (grade) ahead (runs/release_1_6.rst, section 3).
-- The grade's bank inputs take 101 hold buffers against release 1.5's 32, most of them added by the global-route
-  repair where two trimmed banks meet hold narrowly; its hold buffers in all fall from 2,971 to 2,330.
-- With the lanes in order the crossbar's routes are longer (the 36 pairs add up to 4,161 um against 3,774 um in the
-  block, and 4,555 um against 4,126 um in the grade); its worst slack falls from +475.6 to +433.7 ps and from
-  +319.2 to +257.7 ps.
-- The grade's worst setup path runs from lane 4's last result stage into the result packer, at +25.7 ps against the
-  +25 ps bar (release 1.5: +32.8 ps, between two stage gates). The path lost its SLVT cells in the repair after the
-  tree and took a hold buffer that sign-off does not need; three trials of a wider repair margin either overflowed
-  the global route or took more hold buffers than the grade's bar (runs/release_1_7.rst, section 6).
-- The block's hold buffers rose by 194 in release 1.6 at the command crossing, timed in the test modes, because the
-  fabric tree's delay step now leaves the fabric clock 10.2 ps ahead of the core's. A rule that keeps it behind saves
-  about 300 buffers but changes the block's timing models, and is not taken (runs/release_1_7.rst, section 7).
-- With sign-off's parasitics six of the derivative's banks stand 1.3 to 5.4 ps behind their 45 ps aim at FF (release
-  1.4: up to 15.3 ps), where hold is met. Its port registers take 1,102 hold buffers against release 1.4's 627,
-  which was not traced.
+- The grade meets its +25 ps setup bar with 1.2 ps to spare. Its hold buffers rose from 2,330 to 3,038 with the new
+  layout, within its bar of 3,270: 331 at the bank inputs, where the banks of lanes 1 and 2 stand 0.6 and 1.5 ps
+  behind their 45 ps aim at FF with sign-off's parasitics (hold is met), and 913 at the port registers. The rise was
+  not traced further (runs/release_1_8.rst, section 3).
+- The derivative's timing models carry the block's library names (weisshorn_rns_slow, weisshorn_rns_fast), so a parent
+  must not load both products' models in one session.
+- The crossbar's routes are longer than in the previous layouts (the 36 pairs add up to 4,500, 5,146 and 4,529 um
+  against 4,161, 4,555 and 4,344 um), with the worst slack at +364.5, +240.3 and +447.6 ps.
 
 ## Use
 
@@ -149,11 +140,11 @@ tools/README.rst lists with their versions and the steps they run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, the function checks of rtl/ (design, testbench, coverage and mutants), the testbench in the simulator in four states, the flow through placement of both grades and the derivative with the early sign-off and the floorplan (lane order included), spare and scan checks, and equivalence of the 1.06 GHz grade's placed netlist, the function checks and the layouts side by side (13 minutes at 850d92b, beside the derivative's record run) |
+| `make ci` | the test command: model self-check, the function checks of rtl/ (design, testbench, coverage and mutants), the testbench in the simulator in four states, the flow through placement of both grades and the derivative with the early sign-off and the floorplan (lane order included), spare and scan checks, and equivalence of the 1.06 GHz grade's placed netlist, the function checks and the layouts side by side (14 minutes at 13093ce, beside the three release runs) |
 | `make` | every result of the 1.06 GHz block from the committed files: synthesis to GDS, the hand-off views and the crossbar report |
 | `make check-fold` | rtl/ and tb/ against release 1.5's patched sources (from the history), and equivalence of the synthesized netlist with them |
 | `make layout` | synthesis to GDS and the hand-off views in build/flow/ |
-| `make signoff` | the layout, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks (from clean checkouts at 6e8ee60, three side by side: 103 minutes for the block, 100 for the grade and 82 for the derivative, of which 7 to 8 for the layout and the views and 12 to 13 for the own checks) |
+| `make signoff` | the layout, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks (from clean checkouts at 13093ce, three side by side beside CI: 73 minutes for the block, 84 for the grade and 72 for the derivative) |
 | `make sim`, `make sim-xprop` | the testbench runs on rtl/, and the four-state reset run |
 | `make check-reset-delays` | the reset delay harness on the routed layout, with sign-off's parasitics |
 | `make proof-crossing`, `make proof-stall` | the bounded proofs of the command crossing and of the RESULT_STALL crossings under resets |
