@@ -721,3 +721,35 @@ Neither found a function fault. The findings are given in the table below, with 
      - The specification's sections 8.3, 14.4 and 17 and the run record describe them.
      - this review's reading of the documents
      - fixed
+
+8 Command Crossing of Release 1.8
+=================================
+
+The mended drop attribution of release 1.8 (specification, section 6.2) was run against every bench of the command
+crossing after the layouts of the release had been signed off: the testbench, the bounded proofs, the reset delay
+harness on each layout and the unit benches of tests/unit. The finding is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Action
+     - Test or run
+     - Result
+   * - DR-78
+     - The unit benches' synchronizer model lets every input that changed since the last edge resolve one cycle late.
+       With it, both pins low together at the minimum length can leave DROP_FABRIC at 1: a request raised before the
+       resets and not yet taken is still seen in the core after the core copy of rst_core_n ends, while the core copy
+       of rst_fabric_n is asserted, and counts as a held command. The fifteen-cycle gate of release 1.7 hid the case.
+       With path delays inside the extra cycle of the minimum (section 6.3), the request has fallen in the core
+       before the core copy ends, so the case needs a late resolution of a change made long before the edge.
+     - low
+     - Open. Clearing the request's seen-low flag with the core copy of rst_core_n passes every unit bench, the
+       testbench and the bounded proof. Its trial layouts of the grade and the derivative completed, and the block's
+       stopped at the global-route gate on an overflow of 1 in the crossbar's trunk, so it is not in release 1.8
+       (runs/release_1_8.rst, section 4).
+     - tests/unit/run.sh: crossing_jitter_1 to 3
+     - fail: 14, 12 and 9 of about 70,300 checks

@@ -522,7 +522,10 @@ The points that remain open or estimated are given in the table below.
        shorter than the minimum of section 3.3 (6.7 ns in the func mode), as the bounded proof of the crossing shows
        (``make proof-crossing``), and the specification (section 6.4) gives what such a pulse does. The testbench does
        not reach it, and the mutation check of each record run drew no mutant in it. That check caught all 30 mutants
-       that it drew (2 more proved equivalent, 1 set aside). The parent must not apply a shorter rst_fabric_n.
+       that it drew (2 more proved equivalent, 1 set aside). The parent must not apply a shorter rst_fabric_n. With
+       a synchronizer that resolves a change one cycle late even when it came long before the edge, both resets
+       together can leave DROP_FABRIC at 1, which three unit benches show (design review, DR-78). The flag then asks
+       software to repeat a command that the resets dropped.
    * - Clock ratio
      - With clk_core slower than about 1.5 fabric periods (about 2.8 ns at 1,887 ps), a QUEUE command cut by a fabric
        reset can be lost without DROP_FABRIC. Every mode lies inside that limit, and the testbench runs at each grade's

@@ -94,6 +94,9 @@ compact 1.8, rec. (19)    72a2414  SIGNOFF PASS   +56.1      0    +9.4       0  
 rel. 1.8, 1.06 GHz (20)   13093ce  SIGNOFF PASS   +45.5      0    +8.1       0         0    9,116     56,829
 rel. 1.8, 1.25 GHz (20)   13093ce  SIGNOFF PASS   +26.2      0    +9.5       0         0    9,301     58,920
 rel. 1.8, compact (20)    13093ce  SIGNOFF PASS   +56.1      0    +9.4       0         0    9,084     56,503
+seen-low fix, 1.06 (21)   (21)     global route   +34.9 (f)  0    n/a        1         n/a  n/a       n/a
+seen-low fix, 1.25 (21)   (21)     layout         +29.3 (f)  0    +10.2 (f)  0         n/a  n/a       n/a
+seen-low fix, comp. (21)  (21)     layout         +42.8 (f)  0    +9.8 (f)   0         n/a  n/a       n/a
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -172,6 +175,10 @@ passed. 13093ce committed their figures in runs/signoff.csv (runs/release_1_8.rs
 (20) From clean checkouts of 13093ce, three runs side by side with CI beside them: 31 checks passed in each, the lock
 and the record (20 of 20 figures) included, and the own checks passed. The final DEFs equal the record layouts byte
 for byte.
+
+(21) A trial after release 1.8 that clears the command request's seen-low flag at a core reset, for the unit benches
+that resolve synchronizers late (design review DR-78), built in a clone and not committed (runs/release_1_8.rst,
+section 4). Figures marked (f) are the flow's own.
 
 Releases are listed in the table below, with the commit that builds each product. Every product was judged from a
 clean checkout of its commit with ``make signoff`` and its release bars.

@@ -125,6 +125,35 @@ The rest lie at other registers. This rise was not traced further. The crossbar'
   withdrawn request to the fabric reset. That term is reached only by a pulse below the minimum, as the bounded proof
   shows, so no test within the specification can catch a mutant of it.
 
+* The unit benches of the command crossing (tests/unit/run.sh, outside make and CI) were run after the release
+  runs. Six pass; the three that model a synchronizer whose first stage may resolve any change one cycle late fail
+  (14, 12 and 9 of about 70,300 checks), all on the same check:
+
+  ::
+
+      FAIL 2138750588: both resets: DROP_FABRIC: got 0000000000000001, expected 0000000000000000
+
+  Both pins fall together at the minimum length. A request raised before them and not yet taken is still seen in the
+  core after the core copy of rst_core_n ends, while the core copy of rst_fabric_n is asserted, and counts as a
+  held command. The fifteen-cycle gate of release 1.7 hid this; on release 1.7's RTL all seven benches pass. Within
+  the timing of the specification (section 6.3) the request has fallen in the core before the core copy ends, since
+  only a change inside a first stage's setup and hold window resolves late, so the case lies outside it. The reset
+  delay harness, which times the layouts, cuts fabric resets alone and does not cover it. The case stays open as
+  design review DR-78.
+
+  A trial cleared the request's seen-low flag with the core copy of rst_core_n, so that a request from before a core
+  reset is neither taken nor held until it has been seen low. All seven unit benches, the twelve bench runs at
+  943 and 800 ps and the bounded proof passed on it. Its layouts, built with the flow of release 1.8 in a clone,
+  gave flow estimates of +29.3 ps (grade) and +42.8 ps (derivative) setup at SS, while the block stopped at the
+  global-route gate:
+
+  ::
+
+      Global route overflow 1, setup WNS at SS 34.9 ps, floor -20.0 ps
+
+  The overflowing edge lies at (115.7, 70.1) um in the crossbar's trunk, with capacity 13 and usage 14. The trial
+  is not in release 1.8, and it is not committed.
+
 5 Release Runs
 ==============
 

@@ -117,6 +117,11 @@ Open or estimated, and listed in the run records and doc/integration.rst:
   reset shorter than the minimum, as runs/surviving_mutant.rst argues and the bounded proof shows at the clock ratios
   1:1, 2:1, 7:3 and 12:5 (`make proof-crossing`), so no test within the specification can catch a mutant of it.
   Release 1.8's mutation draws took no mutant in that term.
+- Three unit benches of the command crossing (tests/unit/run.sh), whose synchronizer model lets any change resolve one
+  cycle late, fail on one check: after both resets together at the minimum length, DROP_FABRIC can read 1 (14, 12
+  and 9 of about 70,300 checks). The case needs a late resolution that the specification's timing excludes (section
+  6.3). A fix that clears the request's seen-low flag at a core reset passes them, but its block layout overflowed
+  the global route by 1, so it is not in release 1.8 (design review DR-78, runs/release_1_8.rst, section 4).
 - The minimum reset length is 6.7 ns in func (specification, section 6.3). The bench and the bounded proofs have no
   path delays; the reset delay harness (`make check-reset-delays`) simulates the crossings with each routed layout's
   delays, and both faults appear at 5.7 ns and neither at 6.7 ns in all three layouts.
