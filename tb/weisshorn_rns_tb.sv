@@ -3195,9 +3195,14 @@ module weisshorn_rns_tb;
       run_core_clock();
       run_fabric_clock();
       begin
+        // a tile takes L + 1 cycles a coefficient, so a design with more than
+        // six lanes gets (L + 1) / 7 times the time, once the ID register
+        // has given L
         #(watchdog_for(test_name) * 1000.0 * slowdown);
+        if (lanes > 6)
+          #(watchdog_for(test_name) * 1000.0 * slowdown * real'(lanes - 6) / 7.0);
         fail($sformatf("watchdog: run %s did not end within %0.1f us, in phase: %s", test_name,
-                       watchdog_for(test_name) * slowdown, phase_name));
+                       watchdog_for(test_name) * slowdown * (lanes > 6 ? real'(lanes + 1) / 7.0 : 1.0), phase_name));
         finish_run();
       end
     join_none
