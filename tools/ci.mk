@@ -6,7 +6,7 @@ CI_OUT        ?= build/signoff/ci
 SIGNOFF_JOBS  ?= 8
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-tools ci-function ci-sim ci-grade ci-compact check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
+.PHONY: ci ci-tools ci-function ci-sim ci-sim-lanes ci-grade ci-compact check-model signoff signoff-layout signoff-own check-slvt-final check-spares-final
 
 # ----------------------------------------------------------------------------
 # Installed tools that the checks need
@@ -39,6 +39,12 @@ ci-function:
 ci-sim:
 	$(MAKE) --no-print-directory sim SIM_DIR=build/sim_rtl SIM_JOBS=2
 
+# The testbench on rtl/ built with 4, 5, 7 and 8 lanes, and the bad inputs
+# of those runs
+ci-sim-lanes:
+	$(MAKE) --no-print-directory sim-lanes SIM_JOBS=2
+	$(MAKE) --no-print-directory check-lanes-bad SIM_JOBS=2
+
 # The 1.25 GHz grade through placement, with its own checks and early sign-off
 ci-grade:
 	$(MAKE) --no-print-directory ci-place GRADE=1250
@@ -55,6 +61,7 @@ ci-compact:
 ci-function-lane:
 	@$(MAKE) --no-print-directory ci-function
 	@$(MAKE) --no-print-directory ci-sim
+	@$(MAKE) --no-print-directory ci-sim-lanes
 
 ci-layout-lane:
 	@$(MAKE) --no-print-directory ci-place
@@ -64,7 +71,7 @@ ci-layout-lane:
 
 ci: ci-tools check-model
 	@$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function-lane ci-layout-lane
-	@echo "landing checks: 6 passed, 0 failed"
+	@echo "landing checks: 7 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off from a clean build, then the project's own checks
