@@ -107,7 +107,8 @@ each: scan shift through every chain, clock-tree slew against the constraints' 7
 the crossbar report, utilization, the hand-off SDC readback, the spare clusters' reach and share, the bad input of
 each own check, the four-state reset run, the SLVT share, the floorplan and scan check with the lanes in data-flow
 order and the chains within one flop of each other, the bounded proofs of the crossings and the reset delay harness.
-No sign-off item is pending.
+The testbench's twelve runs pass on rtl/ built with 4, 5, 7 and 8 lanes as well (`make sim-lanes`, in CI), each
+against the ID register's lane and set counts (specification, section 2). No sign-off item is pending.
 
 Open or estimated, and listed in the run records and doc/integration.rst:
 
@@ -145,12 +146,13 @@ tools/README.rst lists with their versions and the steps they run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, the function checks of rtl/ (design, testbench, coverage and mutants), the testbench in the simulator in four states, the flow through placement of both grades and the derivative with the early sign-off and the floorplan (lane order included), spare and scan checks, and equivalence of the 1.06 GHz grade's placed netlist, the function checks and the layouts side by side (14 minutes at 13093ce, beside the three release runs) |
+| `make ci` | the test command: model self-check, the function checks of rtl/ (design, testbench, coverage and mutants), the testbench in the simulator in four states, the testbench on rtl/ built with 4, 5, 7 and 8 lanes with the bad inputs of those runs, the flow through placement of both grades and the derivative with the early sign-off and the floorplan (lane order included), spare and scan checks, and equivalence of the 1.06 GHz grade's placed netlist, the function checks and the layouts side by side (14 minutes at 13093ce, beside the three release runs) |
 | `make` | every result of the 1.06 GHz block from the committed files: synthesis to GDS, the hand-off views and the crossbar report |
 | `make check-fold` | rtl/ and tb/ against release 1.5's patched sources (from the history), and equivalence of the synthesized netlist with them |
 | `make layout` | synthesis to GDS and the hand-off views in build/flow/ |
 | `make signoff` | the layout, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks (from clean checkouts at 13093ce, three side by side beside CI: 73 minutes for the block, 84 for the grade and 72 for the derivative) |
 | `make sim`, `make sim-xprop` | the testbench runs on rtl/, and the four-state reset run |
+| `make sim-lanes`, `make check-lanes-bad` | the testbench's twelve runs on rtl/ built with 4, 5, 7 and 8 lanes (sign-off's bench check runs the product's six), and the two bad inputs that must fail them: nine constant sets at four lanes (tests/lanes/sets_limit.patch) and a design left at six lanes |
 | `make check-reset-delays` | the reset delay harness on the routed layout, with sign-off's parasitics |
 | `make proof-crossing`, `make proof-stall` | the bounded proofs of the command crossing and of the RESULT_STALL crossings under resets |
 | `make report-paths`, `report-classes`, `report-cells`, `report-clock-gating`, `report-model-arcs`, `report-scan-enable`, `report-bank-leads`, `report-lanes` | worst paths with sign-off's parasitics, slack by path class of any stage (`STAGE=4_cts`), cells added after synthesis by origin, clock gating, the timing models' port arcs, the scan enable's arrival, each bank's clock lead, and each lane's place and wires, in build/flow/reports/ |
@@ -187,7 +189,7 @@ the abstract, pin order and models name flow/views.tcl in their first line, the 
 | rtl/ | the block's SystemVerilog, one module per file |
 | tb/ | top-level testbench, four-state run, simulation models of the memories and the clock gate |
 | model/ | bit-exact Python reference model and the vector generator |
-| tests/ | generated vectors and bad inputs of the own checks (cases/), unit testbenches of the units (unit/), bounded proofs of the crossings under resets with their shared clock timebase (formal/), the reset delay harness (reset_delays/), the faults that sign-off plants (faults/) |
+| tests/ | generated vectors and bad inputs of the own checks (cases/), unit testbenches of the units (unit/), bounded proofs of the crossings under resets with their shared clock timebase (formal/), the reset delay harness (reset_delays/), the faults that sign-off plants (faults/), the second top that builds the testbench's design at another lane count and the bad input of those runs (lanes/) |
 | constraints/ | func, shift, capture and scan_enable mode SDC, and the tester's clocks and ports that the test modes share |
 | flow/ | layout scripts, one per stage |
 | scripts/ | the project's own checks and reports |
