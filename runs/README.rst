@@ -97,6 +97,9 @@ rel. 1.8, compact (20)    13093ce  SIGNOFF PASS   +56.1      0    +9.4       0  
 seen-low fix, 1.06 (21)   (21)     global route   +34.9 (f)  0    n/a        1         n/a  n/a       n/a
 seen-low fix, 1.25 (21)   (21)     layout         +29.3 (f)  0    +10.2 (f)  0         n/a  n/a       n/a
 seen-low fix, comp. (21)  (21)     layout         +42.8 (f)  0    +9.8 (f)   0         n/a  n/a       n/a
+lane runs, 1.06 GHz (22)  0c9cc11  SIGNOFF PASS   +45.5      0    +8.1       0         0    9,116     56,829
+lane runs, 1.25 GHz (22)  0c9cc11  SIGNOFF PASS   +26.2      0    +9.5       0         0    9,301     58,920
+lane runs, compact (22)   0c9cc11  SIGNOFF PASS   +56.1      0    +9.4       0         0    9,084     56,503
 ========================  =======  =============  =========  ===  =========  ========  ===  ========  =============
 
 (1) The trial placements ran on RTL from before RTL freeze, and their commits were not kept. At five and
@@ -179,6 +182,11 @@ for byte.
 (21) A trial after release 1.8 that clears the command request's seen-low flag at a core reset, for the unit benches
 that resolve synchronizers late (design review DR-78), built in a clone and not committed (runs/release_1_8.rst,
 section 4). Figures marked (f) are the flow's own.
+
+(22) From clean checkouts of 0c9cc11, which keeps release 1.8's RTL, flow and views and adds the testbench's runs at
+4, 5, 7 and 8 lanes with a watchdog that grows with L above six lanes, three runs side by side with CI beside them
+(900 s): 31 checks passed in each, the lock and the record (20 of 20 figures) and the faults (8 of 8) included, and
+the own checks passed (74, 84 and 72 minutes). The final DEFs equal release 1.8's byte for byte.
 
 Releases are listed in the table below, with the commit that builds each product. Every product was judged from a
 clean checkout of its commit with ``make signoff`` and its release bars.

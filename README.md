@@ -15,7 +15,8 @@ its faster grade), 256-bit load and result streams and an AXI4-Lite port on a 53
 The table below gives each product, the command that builds and judges it from a clean checkout, its release and
 commit, its sign-off state and its main figures. Every `make signoff` builds the layout from RTL to GDS with its
 hand-off views, runs the installed `signoff` command with the release bars (`--release`) and then the project's own
-checks. All three build from commit 13093ce.
+checks. All three build from commit 13093ce, and from 0c9cc11, which adds the testbench's runs at the other lane
+counts and gave the same final layouts and SIGNOFF PASS for each from clean checkouts (runs/README.rst, note 22).
 
 | Product | Command | Release | Commit | Sign-off | Setup at SS | Hold | Workload power | Hold buffers |
 |---|---|---|---|---|---|---|---|---|
@@ -99,7 +100,7 @@ less.
 
 ## Status
 
-Closed: all three products of release 1.8, built from 13093ce, give SIGNOFF PASS on every check of the installed
+Closed: all three products of release 1.8, built from 13093ce and again from 0c9cc11, give SIGNOFF PASS on every check of the installed
 `signoff` command with the release bars, their power goals and the eight faults that hold a clock gate open, directly
 or through its test enable; their abstracts and pin orders equal the committed ones. The project's own checks pass for
 each: scan shift through every chain, clock-tree slew against the constraints' 70 ps and port-register offsets within
@@ -146,11 +147,11 @@ tools/README.rst lists with their versions and the steps they run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, the function checks of rtl/ (design, testbench, coverage and mutants), the testbench in the simulator in four states, the testbench on rtl/ built with 4, 5, 7 and 8 lanes with the bad inputs of those runs, the flow through placement of both grades and the derivative with the early sign-off and the floorplan (lane order included), spare and scan checks, and equivalence of the 1.06 GHz grade's placed netlist, the function checks and the layouts side by side (14 minutes at 13093ce, beside the three release runs) |
+| `make ci` | the test command: model self-check, the function checks of rtl/ (design, testbench, coverage and mutants), the testbench in the simulator in four states, the testbench on rtl/ built with 4, 5, 7 and 8 lanes with the bad inputs of those runs, the flow through placement of both grades and the derivative with the early sign-off and the floorplan (lane order included), spare and scan checks, and equivalence of the 1.06 GHz grade's placed netlist, the function checks and the layouts side by side (15 minutes at 0c9cc11, beside the three sign-off runs) |
 | `make` | every result of the 1.06 GHz block from the committed files: synthesis to GDS, the hand-off views and the crossbar report |
 | `make check-fold` | rtl/ and tb/ against release 1.5's patched sources (from the history), and equivalence of the synthesized netlist with them |
 | `make layout` | synthesis to GDS and the hand-off views in build/flow/ |
-| `make signoff` | the layout, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks (from clean checkouts at 13093ce, three side by side beside CI: 73 minutes for the block, 84 for the grade and 72 for the derivative) |
+| `make signoff` | the layout, the whole sign-off run with the release bars (`signoff run signoff/weisshorn_rns.toml --release`) and the project's own checks (from clean checkouts at 0c9cc11, three side by side beside CI: 74 minutes for the block, 84 for the grade and 72 for the derivative) |
 | `make sim`, `make sim-xprop` | the testbench runs on rtl/, and the four-state reset run |
 | `make sim-lanes`, `make check-lanes-bad` | the testbench's twelve runs on rtl/ built with 4, 5, 7 and 8 lanes (sign-off's bench check runs the product's six), and the two bad inputs that must fail them: nine constant sets at four lanes (tests/lanes/sets_limit.patch) and a design left at six lanes |
 | `make check-reset-delays` | the reset delay harness on the routed layout, with sign-off's parasitics |
