@@ -129,6 +129,8 @@ Open or estimated, and listed in the run records and doc/integration.rst:
   delays, and both faults appear at 5.7 ns and neither at 6.7 ns in all three layouts.
 - With the core clock slower than about 1.5 fabric periods (outside every mode), a QUEUE command cut by a fabric reset
   can be lost without its drop flag.
+- At 4, 5, 7 and 8 lanes only the testbench's runs on the RTL are made (`make sim-lanes`); coverage, mutation draws,
+  netlist runs and layouts are of the product's six lanes.
 - DRC runs the flow's deck on the windows that sign-off samples; the kit has no sign-off deck and no antenna rules.
 - The timing models' clock-to-output arcs carry no OCV derate, so the parent applies its own (doc/integration.rst).
 - The grade meets its +25 ps setup bar with 1.2 ps to spare. Its hold buffers rose from 2,330 to 3,038 with the new
